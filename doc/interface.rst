@@ -270,8 +270,8 @@ Edge    Register
 1       top capture register beside the macro
 2       top repeater register beside the slice
 3       slice input register holds beat 0, context state read
-5       slice input register holds beat 2, context state and slot committed
-6       slice ``st_slot_free`` output register
+5       slice input register holds beat 2, whose parity is checked
+6       context state and slot committed, slice ``st_slot_free`` register
 7       top status register beside the slice
 8       top ``fc_slot_free`` register beside the macro
 9       the macro samples the flag low

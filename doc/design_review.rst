@@ -1,0 +1,72 @@
+..
+   ===========================================================================
+   design_review.rst: faults found in the plan and their cover
+   ===========================================================================
+
+=======================================
+Egress Cell Reassembly Engine: Review
+=======================================
+
+1. Plan review
+==============
+
+The plan was read by people who had no part in it, given only the
+requirements and the plan, with the task of breaking it by working concrete
+cases. Each finding below comes with its failing case. The plan was changed for
+every finding except R12. The test or run named in the last column is the one
+that shows the fault is gone; bench runs are named by their ``+test`` value in
+the testbench.
+
+The findings are listed in the table below.
+
+=====  ========  ========================================================  ==========================================================  ==========================================
+Id     Severity  Failing case                                              Fix or reason for none                                       Test or run
+=====  ========  ========================================================  ==========================================================  ==========================================
+R1     critical  Beat 2 of a cell fails parity after beat 0 has already    Read the context state at beat 0, commit it at the edge      Bench ``parity``: each beat of start,
+                 advanced the sequence and write pointer; the next cell    that registers beat 2 and only if all three beats passed     middle and end cells; model
+                 is written 88 bytes too far on and no drop is seen                                                                     ``write_pipeline``
+R2     critical  One slice at one cell every three cycles with one line    Two line buffers (three after case S2 below)                 Bench ``single``
+                 buffer reads at 228 bits a cycle and is throttled
+R3     critical  ``out_ready`` registered twice lets three beats land      ``out_ready`` is a top register computed a cycle ahead       Bench ``backpressure``, ``workload``
+                 after ready falls, with room for one                      from a two-word buffer, used as the slice output enable
+R4     critical  150 mW in 160 x 40 um under four bumps a rail drops       Pad-wide sources, dense M8/M9 over the south band and        Bare-grid drop run, then the top's
+                 about 10% at the macro                                    the macro, vias at every M7 stripe, 1.7% / 0.3% split        sign-off ``ir``
+R5     major     Booking a slot by identity fails when two slots free      The fabric counts free flags less starts sent within L       Model ``slot_credit``; bench
+                 a few cycles apart; a correct start is dropped            (L = 9 cycles, Interface section 6)                           ``flowcontrol``
+R6     major     A one-cycle reset pulse resets the bands and the slices   Three reset stages to every block; one sampled low cycle     Bench ``reset``
+                 on different edges; a mid-packet beat leaves without sop  resets every register on one edge
+R7     major     A bit error sets the config flag and writes an enable     Apply a configuration cell only when all three beats pass;   Bench ``parity``, ``config``
+                 mask of zero from payload                                 a bad header beat goes to the slice as data
+R8     major     A packet's last word passes the FIFO without eop or       64 by 14 flop array for the control fields on the FIFO's     Bench ``backpressure`` (FIFO filled)
+                 byte count                                                pointers
+R9     major     M6 and M8 are both horizontal, so the slices' straps      M7 vertical straps at the top over each slice, at the        Top sign-off ``grid`` and ``ir``
+                 never meet the top's                                      deck's cut pitch
+R10    major     The plan's slice outline gives 47 to 50% utilization      Outline sized from the first synthesis; the project's own    Floorplan check at placement
+                                                                           utilization definition; outer-stack logic in the channels
+R11    major     The kit's bank model ORs writes into old data, so a       The project's own models of both memories, named as the      Bench ``sizes`` (slot reuse), every run
+                 reused slot reads back two packets merged                 macros' models
+R12    minor     The requirements speak of 264-bit buses; each stream      None needed: the framing bits are counted apart              Interface section 2.2
+                 is 266 pins with ``valid`` and ``sop``
+=====  ========  ========================================================  ==========================================================  ==========================================
+
+2. Second review
+================
+
+A second reading of the plan found the four cases below. Each held for the
+plan as written.
+
+=====  ========  ========================================================  ==========================================================  ==========================================
+Id     Severity  Failing case                                              Fix                                                          Test or run
+=====  ========  ========================================================  ==========================================================  ==========================================
+S1     major     The macro's Liberty used 578 ps as the earliest output    The Liberty gives each output a second arc at 0 ps; hold    Views check; sign-off hold at FF on the
+                 change too, so hold at stage 1 showed 500 ps of slack     is timed from 0 ps at every corner, setup from 578 ps       stage-1 registers
+                 that silicon would not have
+S2     major     Packets of 264 bytes (lines of 4, 4 and 1 beats) take     Three line buffers in rotation; a read is requested only     Bench ``single`` (264-byte packets)
+                 11 cycles each with two line buffers, so one slice is     into an empty buffer
+                 held below one cell every three cycles
+S3     major     A start cell that shows a gap had no defined outcome,     Every good cell sets the expected sequence to its own plus   Bench ``sequence``; reference model
+                 and after a reset the expected sequence could lock a      one; a gap drops only the open packet; a start opens its     cases
+                 context out                                               packet normally (Interface section 4.2)
+S4     major     Disabling a context left its open packet in place, so a   Clearing an enable bit drops the open packet and frees its   Bench ``config``; model ``slot_credit``
+                 middle cell after re-enabling could join two packets      slot; after re-enabling, cells are dropped until a start
+=====  ========  ========================================================  ==========================================================  ==========================================
