@@ -206,8 +206,11 @@ them; idle cycles may come between beats.
 
 A slot is freed when its last line has been read from the banks. A slice that
 receives one cell every three cycles, of any packet length, with its output
-never stalled, sends every complete packet and never runs short of slots
-while the fabric keeps the rule of section 6.
+never stalled, sends every complete packet at the rate it arrives. It never
+runs short of slots while the fabric keeps the rule of section 6 and spreads
+its packets over at least four contexts. A single context cannot take a
+packet every three cycles, since each of its two slots is held from its start
+until the flag loop of section 6 has shown it free again.
 
 4.4 Contexts at or above CONTEXTS
 ---------------------------------

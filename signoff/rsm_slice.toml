@@ -1,0 +1,34 @@
+# ============================================================================
+# rsm_slice.toml: sign-off configuration of the reassembly slice
+# ============================================================================
+
+include = "signoff/rsm_slice.limits.toml"
+design  = "designs/rsm_slice.json"
+
+[files]
+synth = "build/rsm_slice/1_synth.v"
+odb   = "build/rsm_slice/6_final.odb"
+gds   = "build/rsm_slice/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/rsm_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/rsm_slice.sdc"]
+
+# Macros
+[[macro]]
+name  = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+# Only named for the top's bench, in which the slice is tested where it stands
+[[macro]]
+name  = "serdes_rx"
+model = ["tb/rsm_tb_pkg.sv", "models/serdes_rx.sv"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
