@@ -25,9 +25,6 @@ module serdes_rx (
   input  logic [63:0]  fc_slot_free
 );
 
-  // The macro launches at most 578 ps after its clock edge
-  localparam realtime LAUNCH = 0.578ns;
-
   rsm_tb_pkg::beat_set_t beats;
 
   initial begin
@@ -39,7 +36,8 @@ module serdes_rx (
 
   always @(posedge clk) begin
     beats = rsm_tb_pkg::macro_edge(fc_slot_free);
-    #(LAUNCH);
+    // Launch at the latest time, 578 ps after the edge
+    #0.578;
     {rx0_valid, rx0_sop, rx0_data, rx0_par} = beats[0];
     {rx1_valid, rx1_sop, rx1_data, rx1_par} = beats[1];
     {rx2_valid, rx2_sop, rx2_data, rx2_par} = beats[2];

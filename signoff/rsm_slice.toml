@@ -32,3 +32,29 @@ model = ["tb/rsm_tb_pkg.sv", "models/serdes_rx.sv"]
 [[macro]]
 name  = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.sv"]
+
+# Port budgets of the slice, derived in the Slice Physical Design document.
+# Every functional port faces a top register beside the slice edge.
+[[timing.port]]
+name       = "*"
+modes      = ["func"]
+input_pct  = [0, 40]
+output_pct = [0, 40]
+driver     = "BUFx2_ASAP7_75t_R"
+load_ff    = 5
+
+[[timing.port]]
+name       = "scan_*"
+modes      = ["func"]
+input_pct  = [0, 50]
+output_pct = [0, 50]
+driver     = "BUFx2_ASAP7_75t_R"
+load_ff    = 5
+
+[[timing.port]]
+name       = "*"
+modes      = ["shift"]
+input_pct  = [0, 50]
+output_pct = [0, 50]
+driver     = "BUFx2_ASAP7_75t_R"
+load_ff    = 5

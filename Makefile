@@ -1,0 +1,179 @@
+# ============================================================================
+# Makefile: reassembly engine flow, slice and top
+# ============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+THREADS  := 4
+BUILD    := build
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+LIB_DIR  := $(PLATFORM)/lib/NLDM
+
+YOSYS    := yosys
+OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+PYTHON   := python3
+
+# Elapsed seconds and peak resident memory of one tool run
+TIME = /usr/bin/time -f "elapsed %e s, peak %M KB" -o
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stamp holds a hash of its stage's input files and settings, and is
+# rewritten only when that hash changes. Stages depend on stamps, so they
+# rerun when an input's content changes and never for a date alone.
+# $(call stamp,FILES,SETTINGS)
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum | cut -c1-64 > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Kit views
+# ----------------------------------------------------------------------------
+
+KIT_LIBS := $(foreach vt,LVT RVT,$(foreach corner,SS TT FF,\
+              $(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_$(corner)_nldm_2[12]*.lib*)))
+KIT_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+            $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+            $(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+            $(PLATFORM)/setRC.tcl
+BANK_VIEWS := $(PLATFORM)/lef/fakeram_256x128.lef $(LIB_DIR)/fakeram_256x128.lib
+
+FLOW_COMMON := flow/common.tcl $(KIT_LIBS) $(KIT_LEFS)
+
+# ----------------------------------------------------------------------------
+# Slice
+# ----------------------------------------------------------------------------
+
+SLICE         := $(BUILD)/rsm_slice
+SLICE_REPORTS := $(SLICE)/reports
+SLICE_SDC     := constraints/rsm_slice.sdc
+SLICE_PARAMS  :=
+PERIOD        := 889
+
+SLICE_RTL := rtl/rsm_pkg.sv \
+             rtl/rsm_clock_gate.sv \
+             rtl/rsm_sram_bank.sv \
+             rtl/rsm_slice_in.sv \
+             rtl/rsm_context.sv \
+             rtl/rsm_slot_status.sv \
+             rtl/rsm_rotate.sv \
+             rtl/rsm_merge.sv \
+             rtl/rsm_bank.sv \
+             rtl/rsm_readout.sv \
+             rtl/rsm_slice.sv
+
+SLICE_SYNTH_ENV = SYNTH_TOP=rsm_slice \
+                  SYNTH_RTL="$(SLICE_RTL)" \
+                  SYNTH_PARAMS="$(SLICE_PARAMS)" \
+                  SYNTH_MACRO_LIBS="$(LIB_DIR)/fakeram_256x128.lib" \
+                  SYNTH_PERIOD=$(PERIOD)
+
+SLICE_STAGE_ENV = QT_QPA_PLATFORM=offscreen \
+                  DESIGN_DIR=$(SLICE) \
+                  REPORTS_DIR=$(SLICE_REPORTS) \
+                  SDC_FILE=$(SLICE_SDC)
+
+.PHONY: slice-synth slice-units slice-floorplan slice-pdn slice-place slice-abstract \
+        slice-check-floorplan
+
+slice-synth:     $(SLICE)/1_synth.v
+slice-floorplan: $(SLICE)/2_floorplan.odb
+slice-pdn:       $(SLICE)/3_pdn.odb
+slice-place:     $(SLICE)/4_place.odb
+slice-abstract:  $(SLICE)/abstract/rsm_slice.lef
+
+# Synthesis
+$(SLICE)/.synth.stamp: FORCE
+	$(call stamp,$(SLICE_RTL) flow/synth.tcl $(FLOW_COMMON) $(BANK_VIEWS),$(SLICE_PARAMS) $(PERIOD))
+
+$(SLICE)/1_synth.v: $(SLICE)/.synth.stamp
+	@mkdir -p $(SLICE_REPORTS)
+	$(SLICE_SYNTH_ENV) SYNTH_REPORTS=$(SLICE_REPORTS) SYNTH_NETLIST=$@ \
+	    $(TIME) $(SLICE_REPORTS)/1_synth.time \
+	    $(YOSYS) -q -l $(SLICE_REPORTS)/1_synth.log -c flow/synth.tcl
+
+# Cell count of each unit, from a run that keeps the slice's submodules
+$(SLICE)/units/synth_cells.txt: $(SLICE)/.synth.stamp
+	@mkdir -p $(@D)
+	$(SLICE_SYNTH_ENV) SYNTH_REPORTS=$(@D) SYNTH_UNITS=1 \
+	    $(YOSYS) -q -l $(@D)/synth.log -c flow/synth.tcl
+
+slice-units: $(SLICE)/units/synth_cells.txt
+	@cat $<
+
+# Floorplan, power grid and placement
+$(SLICE)/.floorplan.stamp: $(SLICE)/1_synth.v FORCE
+	$(call stamp,$< flow/rsm_slice/floorplan.tcl $(FLOW_COMMON) $(BANK_VIEWS),)
+
+$(SLICE)/2_floorplan.odb: $(SLICE)/.floorplan.stamp
+	$(SLICE_STAGE_ENV) $(TIME) $(SLICE_REPORTS)/2_floorplan.time \
+	    $(OPENROAD) -log $(SLICE_REPORTS)/2_floorplan.log flow/rsm_slice/floorplan.tcl
+
+$(SLICE)/.pdn.stamp: $(SLICE)/2_floorplan.odb FORCE
+	$(call stamp,$< flow/rsm_slice/pdn.tcl $(FLOW_COMMON) $(BANK_VIEWS),)
+
+$(SLICE)/3_pdn.odb: $(SLICE)/.pdn.stamp
+	$(SLICE_STAGE_ENV) $(TIME) $(SLICE_REPORTS)/3_pdn.time \
+	    $(OPENROAD) -log $(SLICE_REPORTS)/3_pdn.log flow/rsm_slice/pdn.tcl
+
+$(SLICE)/.place.stamp: $(SLICE)/3_pdn.odb FORCE
+	$(call stamp,$< flow/rsm_slice/place.tcl $(SLICE_SDC) $(FLOW_COMMON) $(BANK_VIEWS),)
+
+$(SLICE)/4_place.odb: $(SLICE)/.place.stamp
+	$(SLICE_STAGE_ENV) $(TIME) $(SLICE_REPORTS)/4_place.time \
+	    $(OPENROAD) -log $(SLICE_REPORTS)/4_place.log flow/rsm_slice/place.tcl
+
+# Abstract views, from the latest stage that has been run
+SLICE_ABSTRACT_FROM := $(SLICE)/4_place.odb
+SLICE_ABSTRACT      := $(SLICE)/abstract
+
+$(SLICE)/.abstract.stamp: $(SLICE_ABSTRACT_FROM) FORCE
+	$(call stamp,$< flow/rsm_slice/abstract.tcl $(SLICE_SDC) $(FLOW_COMMON) $(BANK_VIEWS),)
+
+$(SLICE_ABSTRACT)/rsm_slice.lef: $(SLICE)/.abstract.stamp
+	@mkdir -p $(@D)
+	$(SLICE_STAGE_ENV) ABSTRACT_DB=$(SLICE_ABSTRACT_FROM) ABSTRACT_DIR=$(@D) ABSTRACT_CORNER=lef \
+	    $(OPENROAD) -log $(SLICE_REPORTS)/5_abstract_lef.log flow/rsm_slice/abstract.tcl
+	for corner in slow typical fast; do \
+	    $(SLICE_STAGE_ENV) ABSTRACT_DB=$(SLICE_ABSTRACT_FROM) ABSTRACT_DIR=$(@D) ABSTRACT_CORNER=$$corner \
+	        $(OPENROAD) -log $(SLICE_REPORTS)/5_abstract_$$corner.log flow/rsm_slice/abstract.tcl; \
+	done
+
+# Floorplan and scan targets on the placed slice. Until scan insertion, CI
+# passes CHECK_FLOORPLAN_FLAGS=-noscan.
+CHECK_FLOORPLAN_FLAGS :=
+
+slice-check-floorplan: $(SLICE)/4_place.odb
+	CHECK_FLOORPLAN_ARGS="-db $< $(CHECK_FLOORPLAN_FLAGS)" \
+	    $(OPENROAD) -log $(SLICE_REPORTS)/check_floorplan.log scripts/check_floorplan.tcl
+
+# ----------------------------------------------------------------------------
+# Models and tests
+# ----------------------------------------------------------------------------
+
+.PHONY: model check-views ref-cases
+
+model:
+	$(MAKE) -C model model
+
+check-views:
+	$(PYTHON) tests/check_views.py
+
+ref-cases:
+	$(PYTHON) tests/run_ref_cases.py
+
+# ----------------------------------------------------------------------------
+# Top level
+# ----------------------------------------------------------------------------
+
+include flow/rsm_top.mk

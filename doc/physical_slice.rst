@@ -1,0 +1,307 @@
+..
+   ===========================================================================
+   physical_slice.rst: floorplan, grid and budgets of rsm_slice
+   ===========================================================================
+
+===============================================
+Egress Cell Reassembly Engine: Physical Slice
+===============================================
+
+1. Outline
+==========
+
+The hardened partition ``rsm_slice`` is a rectangle of 149.04 by 168.48 um,
+placed four times at the top. Its eight packet buffer banks
+(``fakeram_256x128``, 16.72 by 84 um, every signal pin on the left edge in
+M4) stand in four stacks of two, and the standard cells fill two outer
+channels and a centre column between them. Data enters at the south edge of
+the centre column and leaves at its north edge. The slice routes signals on
+M2 to M6, its supply straps end on M6, and the top crosses it on M7 only.
+
+The stacks are listed below from west to east. The even bank of each stack is
+at the bottom (y = 0) and the odd bank on top (y = 84.0).
+
+=======  ======  ===========  ===============================================
+Stack    Banks   Orientation  Pins face
+=======  ======  ===========  ===============================================
+A        0, 1    MY           the west channel
+B        2, 3    MY           the centre column
+C        4, 5    R0           the centre column
+D        6, 7    R0           the east channel
+=======  ======  ===========  ===============================================
+
+The figure below shows the outline, not to scale, with the x coordinates of
+the stack edges in um.
+
+::
+
+    y=168.48 +------+-------+------+----- out_* pins -----+------+-------+------+
+             |  1   |       |  3   |                      |  5   |       |  7   |
+             |  MY >| west  |  MY >|    centre column     |< R0  | east  |< R0  |
+    y=84.0   |------| chan. |------|                      |------| chan. |------|
+             |  0   |       |  2   |                      |  4   |       |  6   |
+             |  MY >|       |  MY >|                      |< R0  |       |< R0  |
+    y=0      +------+-------+------+-- in_*, cfg_*, st_* -+------+-------+------+
+             0    16.72   26.51  43.23                  105.79 122.51  132.30 149.04
+
+The marks ``>`` and ``<`` show the side that carries the bank's pins. The
+bank-side logic of stacks A and D (request registers and read capture) stands
+in the outer channels, so that the centre column is not overfilled. Signals
+between the centre column and the outer channels cross stacks B and C on M6.
+
+2. Rows, halos and taps
+=======================
+
+Rows (site ``asap7sc7p5t``, 0.27 um) span the core from y = 0.27 to
+y = 168.21, one row inside the die at each edge. Every bank has a halo of
+2 um on each side, in which the rows are cut, so no standard cell can be
+placed there. ``TAPCELL_ASAP7_75t_L`` serves as tap and end cap, with taps at
+a distance of 25 um. The end caps at both ends of every row segment outnumber
+the taps, and together they take 127 um2, 1.1% of the rows.
+
+3. Outline derivation
+=====================
+
+Utilization, by the project's definition, is the standard-cell area (taps,
+tree and repair buffers included, fill and decap excluded) over the core area
+less the banks and their halos. The target is 54% in the routed slice. The
+outline is sized from the synthesized netlist by the floorplan script, which
+adds the area that later stages will bring:
+
+* scan insertion swaps every ``DFFHQNx1`` (0.2916 um2) for an ``SDFHx1``
+  (0.3645 um2),
+* hold repair at the banks, up to five ``BUFx2`` (0.0729 um2) on each of
+  the 138 bank inputs, since the banks need 50 ps of hold at every corner,
+* the clock tree (2%), other hold repair (2%) and timing repair after the
+  tree (6%), as shares of the synthesized area.
+
+The floorplan script computes the figures in the table below from the
+netlist at every run.
+
+================================  ==========  ============================================
+Figure                            Value       Derivation
+================================  ==========  ============================================
+Synthesized cell area             4,768 um2   netlist, banks excluded
+Flip-flops                        7,897       all ``DFFHQNx1``
+Scan growth                       576 um2     7,897 x 0.0729
+Bank hold buffers                 402 um2     8 x 138 x 5 x 0.0729
+Tree, hold and timing repair      477 um2     10% of 4,768
+Final cell area                   6,223 um2   sum of the above
+Rows needed                       11,764 um2  6,223 / (0.54 - 0.011)
+Outer stack, final cell area      512 um2     banks 0 and 1 (or 6 and 7), same rule
+Outer channel                     9.77 um     512 / 0.529 / 167.94 + 2 x 2 halo
+Centre column                     62.53 um    remaining rows / 167.94 + 2 x 2 halo
+Stack positions                   see 1       widths above, each edge on the site grid
+Die                               149.04 um   4 x 16.72 + 2 x 9.77 + 62.53, on the site grid
+Free area                         11,779 um2  core less banks and halos
+Predicted utilization             53.9%       (6,223 + 127) / 11,779
+================================  ==========  ============================================
+
+The logic beside a bank is found by name: its request registers
+(``u_bank.g_bank[k]``) and its 128 bits of each line buffer (bits 128k to
+128k+127 of ``u_readout.g_buffer[b].buffer_q``). The row span of 167.94 um is
+the core height. The floorplan stops with an error if the predicted
+utilization is more than 2 points from 54%.
+
+The plan's outline of 126 by 176 um held 5,700 um2 of cells. The first
+synthesis gives more (mostly the third line buffer of the read-out), so the
+slice is 23 um wider and 7.5 um lower than planned, and four slices with
+10 um channels need a die about 636 um wide.
+
+4. Pins
+=======
+
+Every pin is a 0.024 by 0.192 um rectangle on M5, on the die edge, centred
+on an M5 track (x = 0.012 + 0.048 n). The pins of each edge are spread evenly
+over the centre column less its halos, in bus order, as listed below.
+
+======  ============================================================  =====  ==========
+Edge    Ports, west to east                                           Pins   Pitch
+======  ============================================================  =====  ==========
+south   ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``,            302    0.192 um
+        ``cfg_enable``, ``st_slot_free``, ``in_valid``, ``in_sop``,
+        ``in_par``, ``in_data``, with ``core_clk`` in the middle
+north   ``out_valid``, ``out_ready``, ``out_sop``, ``out_eop``,       269    0.192 um
+        ``out_bytes``, ``out_context``, ``out_data``
+======  ============================================================  =====  ==========
+
+The pins stay where the floorplan puts them, so the abstract's pins are known
+from the first floorplan on.
+
+5. Power grid
+=============
+
+The grid is built from the layers in the table below. VDD and VSS straps
+alternate in pairs at the given pitch.
+
+=====  =========  ==========  ========  ========  ========================================
+Layer  Direction  Width (um)  Spacing   Pitch     Extent
+=====  =========  ==========  ========  ========  ========================================
+M1     rails      0.018       .         0.54      every row, on the cells' rails
+M2     rails      0.018       .         0.54      every row, over M1
+M5     vertical   0.12        0.072     5.4       whole slice
+M5     vertical   0.12        0.072     1.08      over each bank
+M6     horizontal 0.288       0.096     5.4       whole slice, the slice's supply pins
+=====  =========  ==========  ========  ========  ========================================
+
+The M5 straps cross the banks' M4 supply bars, which run across the full bank
+width every 0.768 um, and a via is placed at every crossing. The top joins
+the M6 straps with M7 straps of its own. The vias of the slice's grid (M4 to
+M5, M5 to M6) are the generated ones: the cut pitch that the deck needs is
+set at the top, on the M6 to M7 connection.
+
+The drop was estimated on the bare grid, with each bank drawing 10 mW at
+0.63 V and the supply fed over the whole M6 layer, as sign-off feeds a block.
+No standard cell is placed at that stage, so the cells' own current is left
+out. The results are listed below against the slice's share of 0.3%.
+
+============================================  ========  ========
+Bank straps                                   VDD drop  VSS drop
+============================================  ========  ========
+Core M5 straps only, 5.4 um                   5.41%     5.21%
+Bank M5 straps every 1.08 um (as built)       1.89%     1.91%
+Bank M5 straps every 0.54 um (trial)          1.26%     1.27%
+============================================  ========  ========
+
+Even the densest trial is four times over the share. The drop tool reports
+one voltage for each bank, so it is not known how it spreads a bank's
+current over the M4 bars, and the estimate may be pessimistic. The figure
+that counts is sign-off's ir check on the routed slice.
+
+6. Port budgets
+===============
+
+The slice's own limits fix only the clock. Its port budgets follow from the
+top registers beside it. Every input but ``out_ready`` is captured by a slice
+register at the port, and is driven by a top register near the slice edge
+(the stream repeater, the configuration, status and reset registers). Every
+output is launched by a slice register and captured by a top register near
+the edge. The outside part covers the top register's clock-to-output, the
+wire to the pin, and the skew between top and slice registers that the
+100 ps limit across the hierarchy allows. ``out_ready`` comes from a top
+register and only enables the slice's output register, whose 269 flip-flops
+need a buffer tree inside the slice.
+
+The budgets, counted from the mean clock arrival at the registers, are given
+in the table below. In shift mode every port is held to 5,000 ps.
+
+==============================================  ===========  ===========  ===========
+Ports                                           Outside      Inside       Share
+==============================================  ===========  ===========  ===========
+``in_*``, ``cfg_enable``, ``rst_n`` (input)      356 ps       533 ps       40%
+``out_ready`` (input delay)                     356 ps       533 ps       40%
+``out_*``, ``st_slot_free`` (output delay)      356 ps       533 ps       40%
+``scan_en``, ``scan_in``, ``scan_out``          445 ps       444 ps       50%
+==============================================  ===========  ===========  ===========
+
+Inputs are driven by ``BUFx2_ASAP7_75t_R`` and outputs load 5 fF. Minimum
+delays are 0 ps. The scan ports take 50%, as at the top's own pins. The timing views are written without the driving cell.
+
+``scan_en`` is held by case analysis at 0 in func and at 1 in shift. The
+implementation flow leaves it free, so that placement and later repair see
+the shift paths (hold repair between scan flops) as well as the functional
+ones, at the functional period.
+
+7. Synthesis
+============
+
+Synthesis runs Yosys with the settings listed below, the same script at both
+levels.
+
+=================================  ========================================================
+Setting                            Value
+=================================  ========================================================
+Front end                          ``read_slang``, hierarchy flattened after elaboration
+Liberty                            SS (0.63 V, 100 C), LVT then RVT; no SLVT
+Flip-flops                         ``DFFHQNx1_ASAP7_75t_L``; ``DFFHQx4_*`` not used
+Not used                           ``*x1p*``, ``*xp*``, ``SDF*``, ``ICG*`` and ``DFFHQx4_*``
+Arithmetic                         no adder map; Kogge-Stone carry, gates mapped by ABC
+ABC                                ``map`` for delay at a target of 667 ps (0.75 x 889)
+Macros                             Liberty black boxes (``-lib``)
+Clock gates                        ``ICGx1_ASAP7_75t_R`` inside ``rsm_clock_gate``, kept
+=================================  ========================================================
+
+ABC sees no wires, uncertainty, derate or flop overhead, hence the target of
+three quarters of the period. It picks LVT only where the delay needs it: of
+the 35,657 cells, 11,520 are LVT (flops included) and 24,137 RVT.
+
+8. Cell count and contexts
+==========================
+
+The count per slice at each value of ``CONTEXTS`` is listed below (flat
+netlist, banks excluded). The estimate is 26,000 cells.
+
+========  ========  ===========
+Contexts  Cells     Area (um2)
+========  ========  ===========
+8         35,657    4,768
+7         35,235    4,701
+6         34,968    4,649
+========  ========  ===========
+
+The number of contexts moves the count by 2% only, so the slice is over the
+estimate at any value. The count of each unit, from a run that keeps the
+units apart, is listed below for 8 contexts (33,755 cells in all, since the
+flat run cannot share logic across units).
+
+=====================  ========  ===========
+Unit                   Cells     Area (um2)
+=====================  ========  ===========
+``rsm_readout``        10,055    1,698
+``rsm_merge``          9,167     1,166
+``rsm_rotate``         8,700     871
+``rsm_bank``           2,386     387
+``rsm_slice_in``       1,722     286
+``rsm_context``        1,586     224
+``rsm_slot_status``    132       17
+=====================  ========  ===========
+
+Of the flat count, 3,077 cells are buffers that ABC inserted for fanout and
+7,897 are flip-flops, 3,072 of them in the three 1,024-bit line buffers.
+
+9. Placement
+============
+
+Placement runs timing-driven global placement at a density of 0.62, electrical
+repair, and detailed placement. Clocks are ideal, with the SDC's uncertainty
+and derates. Wires are estimated with the platform's layer resistance and
+capacitance for signals, and with M5 for clock nets. The results of one run
+at 4 threads are given below.
+
+=====================================  ============================
+Figure                                 Value
+=====================================  ============================
+Setup WNS, SS                          +27.6 ps (TNS 0)
+Setup WNS, FF                          +245.9 ps
+Hold WNS, SS / FF (before repair)      -12.3 ps / -16.6 ps
+Utilization, placed                    41.2%
+Utilization, projected when routed     53.5%
+=====================================  ============================
+
+The worst setup paths run inside the read-out, from its drain counter to the
+output data registers. Hold is repaired after the tree. The outer channels
+hold less logic than sized for, since global placement keeps the line buffers
+near the centre column.
+
+Run times and peak memory of each stage are listed below.
+
+===========  ========  ===========
+Stage        Time      Peak memory
+===========  ========  ===========
+Synthesis    17 s      0.23 GB
+Floorplan    5 s       0.40 GB
+Power grid   35 s      0.86 GB
+Placement    133 s     0.98 GB
+===========  ========  ===========
+
+10. Checks
+==========
+
+The placed slice is held to this floorplan by ``scripts/check_floorplan.tcl``
+(``make slice-check-floorplan``): bank stacks and orientations, empty halos,
+pins on the south and north edges of the centre column on M5, no layer above
+M6 in the flow's settings or the wiring, no ``DFFHQx4``, utilization within
+2 points of 54% once the budgeted growth is added, and three scan chains from
+``scan_in[k]`` to ``scan_out[k]`` that hold every flop. Until scan insertion
+it is run with ``-noscan``, and it states that the chains are not inserted.
+Without that option it fails.

@@ -1,0 +1,134 @@
+# ============================================================================
+# place.tcl: rsm_top timing-driven placement with electrical repair
+# ============================================================================
+
+source [file join [file dirname [info script]] .. common.tcl]
+
+set design_dir $::env(DESIGN_DIR)
+set reports    $::env(REPORTS_DIR)
+
+read_kit {slow fast}
+foreach {corner view} {slow ss fast ff} {
+    read_liberty -corner $corner $::env(SERDES_VIEWS)/serdes_rx_$view.lib
+    read_liberty -corner $corner $::env(SLICE_VIEWS)/rsm_slice_$view.lib
+    read_liberty -corner $corner $lib_dir/fakeregfile_64x64.lib
+}
+read_db $design_dir/3_pdn.odb
+set_flow_rc
+
+# The top routes up to M7, its only layer over the slices.
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# scan_en stays held low here, as in the func sign-off mode. Left free, its
+# 50% budget into every clock gate outweighs all real paths in the placer,
+# and placement has no hold repair that would need it free.
+read_sdc $::env(SDC_FILE)
+set_dont_use $dont_use_cells
+
+# Clocks stay ideal, with the SDC's uncertainty, until the tree is built.
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+
+global_placement -timing_driven -density 0.60
+
+# ----------------------------------------------------------------------------
+# Electrical repair
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_design
+
+# ----------------------------------------------------------------------------
+# Detailed placement
+# ----------------------------------------------------------------------------
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+set report [open $reports/4_place.rpt w]
+foreach corner {slow fast} {
+    puts $report [format "%-6s setup WNS %8.1f ps  TNS %10.1f ps  hold WNS %8.1f ps" $corner \
+        [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+        [worst_slack -min -corner $corner]]
+}
+
+# Distance from each receive macro output pin to the registers it drives
+set far 0.0
+set far_name ""
+set stage1 0
+foreach iterm [[$block findInst u_serdes_rx] getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    foreach load [[$iterm getNet] getITerms] {
+        set inst [$load getInst]
+        if {![$load isInputSignal] || [[$inst getMaster] isBlock] || ![[$inst getMaster] isSequential]} continue
+        lassign [$inst getLocation] x y
+        set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+        incr stage1
+        if {$distance > $far} {
+            set far $distance
+            set far_name [$inst getName]
+        }
+    }
+}
+puts $report [format "stage 1: %d registers, farthest %.1f um from its macro pin (%s)" $stage1 $far $far_name]
+
+set cell_area 0.0
+set cells 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    incr cells
+}
+puts $report [format "top cells %d, area %.1f um2 (taps excluded)" $cells $cell_area]
+close $report
+
+# Worst paths by interface
+set paths $reports/4_place_paths.rpt
+set groups [list \
+    "macro to stage 1"     [list -through [get_pins u_serdes_rx/rx*]] \
+    "stage 2 to slices"    [list -to [get_pins -of_objects [get_cells u_slice*] -filter "direction == input"]] \
+    "slices to north band" [list -from [get_cells u_slice*]] \
+    "status to macro"      [list -to [get_pins u_serdes_rx/fc_slot_free*]] \
+    "egress outputs"       [list -to [get_ports eg_*]] \
+    "egress ready"         [list -from [get_ports eg_ready]]]
+set file [open $paths w]
+close $file
+foreach {title selection} $groups {
+    set file [open $paths a]
+    puts $file "\n==== $title"
+    close $file
+    report_checks -corner slow -path_delay max {*}$selection -group_path_count 3 \
+        -fields {fanout cap slew} -digits 1 >> $paths
+}
+report_checks -corner slow -path_delay max -group_path_count 20 -fields {fanout cap slew} \
+    -digits 1 > $reports/4_place_setup.rpt
+report_checks -corner fast -path_delay min -group_path_count 5 -digits 1 > $reports/4_place_hold.rpt
+puts [exec cat $reports/4_place.rpt]
+
+write_db $design_dir/4_place.odb
+stage_done place
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+
+# Cells and macros only: the grid would cover them.
+set hidden {}
+foreach layer {V0 M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7 V7 M8 V8 M9} {
+    lappend hidden -display_option [list Layers/$layer false]
+}
+save_image -resolution 0.8 {*}$hidden $reports/4_place.png
