@@ -5,7 +5,7 @@
 module rsm_slice
   import rsm_pkg::*;
 #(
-  parameter int CONTEXTS = 8
+  parameter int CONTEXTS = 6
 ) (
   input  logic                    core_clk,
   input  logic                    rst_n,

@@ -9,11 +9,14 @@ package rsm_tb_pkg;
   // ==========================================================================
 
   localparam int STREAMS      = 4;
-  localparam int CONTEXTS     = 8;
+  localparam int CONTEXTS     = 6;
+  localparam int CONTEXT_IDS  = 8;
   localparam int CELL_BYTES   = 88;
   localparam int PACKET_BYTES = 2048;
   localparam int FC_LOOP      = 9;
   localparam int SCAN_DEPTH   = 16;
+
+  localparam bit [7:0] CONTEXT_MASK = 8'((1 << CONTEXTS) - 1);
 
   typedef struct packed {
     logic         valid;
@@ -60,7 +63,7 @@ package rsm_tb_pkg;
     bit [7:0]   par [3];
     int         beats;
     bit         stray;
-    int         gap;
+    bit         silent;
     int         not_before;
     bit         gated;
     bit         no_slot;
@@ -116,8 +119,8 @@ package rsm_tb_pkg;
 
     function beat_t beat(int b);
       beat_t out;
-      out.valid = 1'b1;
-      out.sop   = (b == 0) && !stray;
+      out.valid = !silent;
+      out.sop   = silent || ((b == 0) && !stray);
       out.data  = data[b];
       out.par   = par[b];
       return out;
@@ -141,6 +144,11 @@ package rsm_tb_pkg;
   // Macro state
   // ==========================================================================
 
+  // Per-context arrays span every context number a header can carry, so
+  // cells to missing contexts can be built. The size must stay a power of
+  // two: Verilator loses the element taken by pop_front when the index of
+  // an unpacked array needs a bound check.
+
   int          edge_number;
   logic [63:0] fc_at         [int];
   launch       launches      [$];
@@ -149,10 +157,10 @@ package rsm_tb_pkg;
   fabric_cell  current       [STREAMS];
   int          beat_index    [STREAMS];
   bit          last_valid    [STREAMS];
-  int          start_edges   [STREAMS][CONTEXTS][$];
+  int          start_edges   [STREAMS][CONTEXT_IDS][$];
   int          fc_stalls     [STREAMS];
   int          last_fc_stall [STREAMS];
-  bit [7:0]    next_sequence [STREAMS][CONTEXTS];
+  bit [7:0]    next_sequence [STREAMS][CONTEXT_IDS];
 
   // ==========================================================================
   // Flow control count rule
@@ -182,7 +190,7 @@ package rsm_tb_pkg;
   // and by configuration cells, never by other barrier cells or by a later
   // cell of its own context.
   function automatic fabric_cell choose(int k, logic [63:0] fc);
-    bit  skipped [CONTEXTS];
+    bit  skipped [CONTEXT_IDS];
     bit  blocked;
     int  depth;
     fabric_cell candidate;
@@ -192,11 +200,7 @@ package rsm_tb_pkg;
       candidate = waiting[k][i];
       if (candidate.not_before > edge_number)
         break;
-      if (i == 0 && candidate.gap > 0) begin
-        candidate.gap--;
-        return null;
-      end
-      if (i > 0 && ((candidate.barrier && !candidate.is_config) || candidate.gap > 0))
+      if (i > 0 && candidate.barrier && !candidate.is_config)
         break;
       if (skipped[candidate.context_id] && !candidate.is_config)
         continue;
@@ -244,7 +248,7 @@ package rsm_tb_pkg;
       beat.valid = 1'b0;
       beat.sop   = 1'($urandom_range(1));
       beat.data  = random_bits();
-      beat.par   = 8'($urandom);
+      beat.par   = ($urandom_range(1) == 1) ? lane_parity(beat.data) : 8'($urandom);
       record(k, beat, null);
       return beat;
     end
@@ -308,6 +312,34 @@ package rsm_tb_pkg;
     item.stray   = 1'b1;
     item.beats   = count;
     item.barrier = 1'b1;
+    return item;
+  endfunction
+
+  // Valid low with sop high and good parity, to cut a cell
+  function automatic fabric_cell idle_beats(int k, int count);
+    fabric_cell item;
+    item         = new();
+    item.stream  = k;
+    item.silent  = 1'b1;
+    item.stray   = 1'b1;
+    item.beats   = count;
+    item.barrier = 1'b1;
+    item.build();
+    return item;
+  endfunction
+
+  // Same header as the model cell but for a context at or above CONTEXTS.
+  // Sent past the count rule, since the flags of such a context stay low.
+  function automatic fabric_cell missing_copy(fabric_cell model, int c);
+    fabric_cell item;
+    item                 = new();
+    item.stream          = model.stream;
+    item.context_id      = 3'(c);
+    item.is_start        = model.is_start;
+    item.is_end          = model.is_end;
+    item.length          = model.length;
+    item.sequence_number = model.sequence_number;
+    item.build();
     return item;
   endfunction
 

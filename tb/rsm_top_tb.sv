@@ -191,16 +191,16 @@ module rsm_top_tb;
     int           last_beat_edge;
   endclass
 
-  packet      open_packet  [STREAMS][CONTEXTS];
-  int         open_edge    [STREAMS][CONTEXTS];
+  packet      open_packet  [STREAMS][CONTEXT_IDS];
+  int         open_edge    [STREAMS][CONTEXT_IDS];
   packet      complete     [STREAMS][$];
   int         word_index   [STREAMS];
-  int         pending      [STREAMS][CONTEXTS];
-  bit [7:0]   expected     [STREAMS][CONTEXTS];
+  int         pending      [STREAMS][CONTEXT_IDS];
+  bit [7:0]   expected     [STREAMS][CONTEXT_IDS];
   bit [7:0]   enable       [STREAMS];
-  int         dark_from    [STREAMS][CONTEXTS];
-  int         dark_until   [STREAMS][CONTEXTS];
-  int         quiet_after  [STREAMS][CONTEXTS];
+  int         dark_from    [STREAMS][CONTEXT_IDS];
+  int         dark_until   [STREAMS][CONTEXT_IDS];
+  int         quiet_after  [STREAMS][CONTEXT_IDS];
 
   int         frame_state  [STREAMS];
   beat_t      frame_beat   [STREAMS][3];
@@ -212,6 +212,7 @@ module rsm_top_tb;
   int         words_out;
   int         cells_good;
   int         cells_discarded;
+  int         cells_missing;
   int         packets_dropped;
   int         cells_dropped;
   int         configs_applied;
@@ -314,6 +315,8 @@ module rsm_top_tb;
     stop     = header[4];
     if (length == 0 || length > CELL_BYTES || c >= CONTEXTS || !enable[k][c]) begin
       cells_discarded++;
+      if (c >= CONTEXTS)
+        cells_missing++;
       return;
     end
     cells_good++;
@@ -509,7 +512,7 @@ module rsm_top_tb;
     if (reset_acts(register_edge - 1) || reset_acts(register_edge - 2))
       return;
     for (int k = 0; k < STREAMS; k++)
-      for (int c = 0; c < 8; c++) begin
+      for (int c = 0; c < CONTEXT_IDS; c++) begin
         pair = flags[16*k + 2*c +: 2];
         if (c >= CONTEXTS) begin
           if (pair != 2'b00)
@@ -581,10 +584,11 @@ module rsm_top_tb;
   int         feed_profile  = 0;
   int         feed_error    = 0;
   int         feed_gap      = 0;
+  int         feed_missing  = 0;
   int         feed_mixed    = 10;
   bit         feed_rotate   = 1'b0;
   int         rotation      [STREAMS];
-  fabric_cell lane          [STREAMS][CONTEXTS][$];
+  fabric_cell lane          [STREAMS][CONTEXT_IDS][$];
 
   function automatic int packet_length();
     int roll;
@@ -636,6 +640,8 @@ module rsm_top_tb;
     end
     if ($urandom_range(999) < feed_error)
       item.corrupt($urandom_range(2));
+    if (CONTEXTS < CONTEXT_IDS && $urandom_range(999) < feed_missing)
+      send(missing_copy(item, pick(CONTEXTS, CONTEXT_IDS - 1)));
     send(item);
   endfunction
 
@@ -722,9 +728,9 @@ module rsm_top_tb;
     feed_stop();
     wait_idle(limit);
     wait_cycles(30);
-    $display("cycles %0d, packets %0d out of %0d, words %0d, cells %0d good %0d discarded %0d dropped, packets dropped %0d, configs %0d",
+    $display("cycles %0d, packets %0d out of %0d, words %0d, cells %0d good %0d discarded (%0d to missing contexts) %0d dropped, packets dropped %0d, configs %0d",
              cycle, packets_out, packet_count, words_out, cells_good, cells_discarded,
-             cells_dropped, packets_dropped, configs_applied);
+             cells_missing, cells_dropped, packets_dropped, configs_applied);
     finish_bench();
   endtask
 
@@ -744,7 +750,7 @@ module rsm_top_tb;
     feed_open    = 3;
     feed_depth   = 12;
     ready_plan(1, 1, 0, 0);
-    feed_start(8'hff >> (8 - CONTEXTS));
+    feed_start(CONTEXT_MASK);
     wait_cycles(1500);
     load_from  = cycle;
     load_until = cycle + 5000;
@@ -808,7 +814,7 @@ module rsm_top_tb;
     int k;
     k = (seed + 1) % STREAMS;
     ready_plan(1, 1, 0, 0);
-    single_phase(k, 2, 8'hff >> (8 - CONTEXTS), 2000);
+    single_phase(k, 2, CONTEXT_MASK, 2000);
     feed_stop();
     wait_idle(1500);
     single_phase(k, 3, 8'h0f, 3000);
@@ -823,7 +829,7 @@ module rsm_top_tb;
     feed_profile = 0;
     feed_open    = 3;
     feed_depth   = 8;
-    feed_start(8'hff >> (8 - CONTEXTS));
+    feed_start(CONTEXT_MASK);
     ready_plan(5, 120, 150, 500);
     wait_cycles(4000);
     ready_plan(1, 3, 1, 4);
@@ -896,7 +902,7 @@ module rsm_top_tb;
     feed_profile = 0;
     feed_open    = 3;
     feed_error   = 30;
-    feed_start(8'hff >> (8 - CONTEXTS));
+    feed_start(CONTEXT_MASK);
     ready_plan(1, 30, 1, 10);
     wait_cycles(3000);
     ready_plan(1, 1, 0, 0);
@@ -911,6 +917,7 @@ module rsm_top_tb;
     fabric_cell item;
     cell_list   cells;
     int         c;
+    int         target;
     ready_plan(1, 1, 0, 0);
 
     for (int k = 0; k < STREAMS; k++) begin
@@ -955,27 +962,32 @@ module rsm_top_tb;
       item.sequence_number = cells[1].sequence_number;
       item.build();
       send(item);
-      if (CONTEXTS < 8) begin
-        item = data_cell(k, 7, 1'b1, 1'b1, 40);
-        item.gated = 1'b0;
+      for (int m = CONTEXTS; m < CONTEXT_IDS; m++) begin
+        send(missing_copy(cells[1], m));
+        item = missing_copy(cells[1], m);
+        item.is_start = 1'b1;
+        item.is_end   = 1'b1;
         item.build();
         send(item);
       end
       send(cells[1]);
 
-      // Cells cut short by an idle beat and by a new sop, and stray beats
+      // Cells cut short at beat 2 by an idle beat with good parity and by a
+      // new sop, at beat 1 by a new sop, and stray beats
       item = directed(k, c, 1'b0, 1'b0, 88);
       item.sequence_number = cells[2].sequence_number;
       item.build();
       item.beats = 2;
       send(item);
-      cells[2].gap = 1;
+      send(idle_beats(k, 1));
       send(cells[2]);
-      item = directed(k, c, 1'b0, 1'b0, 88);
-      item.sequence_number = cells[3].sequence_number;
-      item.build();
-      item.beats = 1;
-      send(item);
+      for (int beats = 2; beats > 0; beats--) begin
+        item = directed(k, c, 1'b0, 1'b0, 88);
+        item.sequence_number = cells[3].sequence_number;
+        item.build();
+        item.beats = beats;
+        send(item);
+      end
       send(cells[3]);
       send(stray_beats(k, 2));
       send(cells[4]);
@@ -984,6 +996,19 @@ module rsm_top_tb;
       // Sequence wrap
       next_sequence[k][c] = 8'd250;
       send_packet(k, c, 12 * CELL_BYTES);
+
+      // Each cell of a packet follows a copy of its header sent to a missing
+      // context that folds onto the packet's context by the low bits or
+      // modulo CONTEXTS
+      for (int m = CONTEXTS; m < CONTEXT_IDS; m++)
+        for (int fold = 0; fold < 2; fold++) begin
+          target = (fold == 1) ? m % CONTEXTS : m % 4;
+          cells  = packet_cells(k, target, 3 * CELL_BYTES, 1'b1, -1);
+          foreach (cells[i]) begin
+            send(missing_copy(cells[i], m));
+            send(cells[i]);
+          end
+        end
     end
     wait_idle(4000);
 
@@ -1158,12 +1183,19 @@ module rsm_top_tb;
       send(item);
       send(directed(k, c, 1'b0, 1'b1, 77));
 
-      // Cut configuration cells write nothing
+      // Cut configuration cells write nothing and leave the next cell whole.
+      // The end cell finds no packet open, so only its sequence counts.
       item = config_cell(k, 8'h00, 32'h0000_0000);
       item.build();
       item.beats = 2;
       send(item);
       send_packet(k, (c + 3) % CONTEXTS, 150);
+      item = config_cell(k, 8'h00, 32'h0000_0000);
+      item.build();
+      item.beats = 1;
+      send(item);
+      send(directed(k, c, 1'b0, 1'b1, 60));
+      send_packet(k, c, 130);
     end
     wait_idle(2000);
 
@@ -1194,7 +1226,7 @@ module rsm_top_tb;
     // Configuration against random traffic on the same streams
     feed_profile = 0;
     feed_open    = 3;
-    feed_start(8'hff >> (8 - CONTEXTS));
+    feed_start(CONTEXT_MASK);
     ready_plan(1, 20, 1, 10);
     for (int round = 0; round < 12; round++) begin
       wait_cycles(250);
@@ -1220,7 +1252,7 @@ module rsm_top_tb;
     // Reset in mid-traffic
     feed_profile = 0;
     feed_open    = 3;
-    feed_start(8'hff >> (8 - CONTEXTS));
+    feed_start(CONTEXT_MASK);
     ready_plan(1, 10, 1, 10);
     wait_cycles(1500);
     pulse_reset(4);
@@ -1280,7 +1312,7 @@ module rsm_top_tb;
     end
 
     // Traffic after the last reset
-    feed_start(8'hff >> (8 - CONTEXTS));
+    feed_start(CONTEXT_MASK);
     ready_plan(1, 10, 1, 6);
     wait_cycles(800);
     ready_plan(1, 1, 0, 0);
@@ -1320,8 +1352,9 @@ module rsm_top_tb;
     feed_open    = 4;
     feed_error   = 10;
     feed_gap     = 10;
+    feed_missing = 20;
     feed_mixed   = 30;
-    feed_start(8'hff >> (8 - CONTEXTS));
+    feed_start(CONTEXT_MASK);
     for (int round = 0; round < 16; round++) begin
       case ($urandom_range(3))
         0: ready_plan(1, 1, 0, 0);
