@@ -177,3 +177,25 @@ ref-cases:
 # ----------------------------------------------------------------------------
 
 include flow/rsm_top.mk
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+# The function checks and the flow run side by side: make -j2 ci.
+SIGNOFF      := signoff run
+SIGNOFF_JOBS := 8
+CI           := $(BUILD)/ci
+
+.PHONY: ci ci-function ci-flow
+
+ci: ci-function ci-flow
+
+ci-function: check-views ref-cases
+	$(SIGNOFF) signoff/rsm_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI)/rsm_top
+	$(SIGNOFF) signoff/rsm_slice.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI)/rsm_slice
+
+ci-flow: $(SLICE)/4_place.odb $(SLICE_ABSTRACT)/rsm_slice.lef $(TOP)/1_synth.v
+	$(MAKE) slice-check-floorplan CHECK_FLOORPLAN_FLAGS=-noscan
+	$(SIGNOFF) signoff/rsm_slice.toml --early $(SLICE)/4_place.odb -j 4 --out $(CI)/rsm_slice.early
+	$(SIGNOFF) signoff/rsm_top.toml --early $(TOP)/1_synth.v -j 4 --out $(CI)/rsm_top.early

@@ -134,15 +134,15 @@ from the first floorplan on.
 The grid is built from the layers in the table below. VDD and VSS straps
 alternate in pairs at the given pitch.
 
-=====  =========  ==========  ========  ========  ========================================
-Layer  Direction  Width (um)  Spacing   Pitch     Extent
-=====  =========  ==========  ========  ========  ========================================
-M1     rails      0.018       .         0.54      every row, on the cells' rails
-M2     rails      0.018       .         0.54      every row, over M1
-M5     vertical   0.12        0.072     5.4       whole slice
-M5     vertical   0.12        0.072     1.08      over each bank
-M6     horizontal 0.288       0.096     5.4       whole slice, the slice's supply pins
-=====  =========  ==========  ========  ========  ========================================
+=====  ==========  ==========  ========  ========  ========================================
+Layer  Direction   Width (um)  Spacing   Pitch     Extent
+=====  ==========  ==========  ========  ========  ========================================
+M1     rails       0.018       .         0.54      every row, on the cells' rails
+M2     rails       0.018       .         0.54      every row, over M1
+M5     vertical    0.12        0.072     5.4       whole slice
+M5     vertical    0.12        0.072     1.08      over each bank
+M6     horizontal  0.288       0.096     5.4       whole slice, the slice's supply pins
+=====  ==========  ==========  ========  ========  ========================================
 
 The M5 straps cross the banks' M4 supply bars, which run across the full bank
 width every 0.768 um, and a via is placed at every crossing. The top joins
