@@ -193,7 +193,7 @@ ci: ci-function ci-flow
 
 ci-function: check-views ref-cases
 	$(SIGNOFF) signoff/rsm_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI)/rsm_top
-	$(SIGNOFF) signoff/rsm_slice.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI)/rsm_slice
+	$(SIGNOFF) signoff/rsm_slice.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI)/rsm_slice
 
 ci-flow: $(SLICE)/4_place.odb $(SLICE_ABSTRACT)/rsm_slice.lef $(TOP)/1_synth.v
 	$(MAKE) slice-check-floorplan CHECK_FLOORPLAN_FLAGS=-noscan

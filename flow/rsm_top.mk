@@ -101,3 +101,7 @@ $(TOP)/bumps.toml: $(TOP)/3_pdn.odb flow/rsm_top/bumps.tcl
 $(TOP_REPORTS)/grid_drop.rpt: $(TOP)/3_pdn.odb $(TOP)/bumps.toml flow/rsm_top/grid_drop.tcl
 	$(TOP_STAGE_ENV) $(TIME) $(TOP_REPORTS)/grid_drop.time \
 	    $(OPENROAD) -log $(TOP_REPORTS)/grid_drop.log flow/rsm_top/grid_drop.tcl
+
+# The committed copy of the bump sources that the sign-off configuration includes
+signoff/rsm_top.bumps.toml: $(TOP)/bumps.toml
+	cp $< $@

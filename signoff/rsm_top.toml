@@ -2,7 +2,7 @@
 # rsm_top.toml: sign-off configuration of the top level
 # ============================================================================
 
-include  = "signoff/rsm_top.limits.toml"
+include  = ["signoff/rsm_top.limits.toml", "signoff/rsm_top.bumps.toml"]
 design   = "designs/rsm_top.json"
 patience = 4
 
@@ -40,3 +40,8 @@ name = "rsm_slice"
 lef  = "build/rsm_slice/abstract/rsm_slice.lef"
 gds  = "build/rsm_slice/6_final.gds"
 lib  = { slow = "build/rsm_slice/abstract/rsm_slice_ss.lib", typical = "build/rsm_slice/abstract/rsm_slice_tt.lib", fast = "build/rsm_slice/abstract/rsm_slice_ff.lib" }
+
+# Bump sources, generated from the power grid
+[[rebuilt]]
+committed = "signoff/rsm_top.bumps.toml"
+built     = "build/rsm_top/bumps.toml"

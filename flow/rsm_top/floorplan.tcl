@@ -151,7 +151,6 @@ set pair_w  [expr {2 * $lane_w + $lane_gap}]
 set lanes_w [expr {4 * $pair_w + 3 * $pair_gap}]
 set lanes_x [expr {round(($die_w - $lanes_w) / 2.0 / $site_w) * $site_w}]
 set lane_y  [snap_up [expr {$slice_y + $slice_h + $lane_below}] $row_h]
-set lane_x  {}
 foreach {left right} $lanes pair {0 1 2 3} {
     set x [expr {$lanes_x + $pair * ($pair_w + $pair_gap)}]
     $left setOrient MY
@@ -159,7 +158,6 @@ foreach {left right} $lanes pair {0 1 2 3} {
     set x2 [expr {$x + $lane_w + $lane_gap}]
     $right setOrient R0
     $right setLocation [to_dbu $x2] [to_dbu $lane_y]
-    lappend lane_x $x $x2
 }
 foreach inst [concat $slices $lanes [list $serdes]] {
     $inst setPlacementStatus FIRM
@@ -198,7 +196,7 @@ foreach row [$block getRows] {
         odb::dbRow_create $block ${name}_east $site [to_dbu $start] [to_dbu $ry1] $orient HORIZONTAL $sites $spacing
     }
 }
-set halo_blockage [odb::dbBlockage_create $block {*}[lmap v $halo_box {to_dbu $v}]]
+odb::dbBlockage_create $block {*}[lmap v $halo_box {to_dbu $v}]
 
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell
 

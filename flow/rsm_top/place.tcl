@@ -126,9 +126,6 @@ stage_done place
 # Picture
 # ----------------------------------------------------------------------------
 
-# Cells and macros only: the grid would cover them.
-set hidden {}
-foreach layer {V0 M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7 V7 M8 V8 M9} {
-    lappend hidden -display_option [list Layers/$layer false]
-}
-save_image -resolution 0.8 {*}$hidden $reports/4_place.png
+# Supply nets hidden, since the grid covers the whole die
+save_image -resolution 0.4 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    $reports/4_place.png

@@ -1,0 +1,279 @@
+..
+   ===========================================================================
+   physical_top.rst: floorplan, grid and budgets of rsm_top
+   ===========================================================================
+
+=============================================
+Egress Cell Reassembly Engine: Physical Top
+=============================================
+
+1. Outline
+==========
+
+The top is a rectangle of 636.336 by 272.70 um (2.33 to 1). Data flows from
+south to north. The receive macro ``u_serdes_rx`` sits at the centre of the
+south edge, the four slices stand in one row above the south band, and the
+egress band with the FIFO lanes runs along the north edge. The top routes
+signals on M2 to M7 and reaches over a slice on M7 alone. M8 and M9 carry
+only the supply mesh.
+
+The die is derived from the slice abstract (149.04 by 168.48 um) and the
+receive macro (160 by 40 um) as given in the table below. Every length is
+rounded up to the site (0.054 um) or the row (0.27 um).
+
+=======================  ============================================  ==========
+Dimension                Derivation                                    um
+=======================  ============================================  ==========
+Slice step               149.04 + 10 um channel                        159.084
+Die width                2 x 5.022 edge + 3 x 159.084 + 149.04         636.336
+South band               40 macro + 10 halo + 15 stage 1 strip         65.07
+North band               28 lane + 11 for egress registers and wires   39.15
+Die height               65.07 + 168.48 + 39.15                        272.70
+=======================  ============================================  ==========
+
+The north band also has to hold the top's own cells at 40% across both
+bands. With 3,906 um2 after synthesis that asks for less than the lanes
+do, so the lanes set its height. The slices are wider than first planned
+(126 um), which takes the outline from 2:1 to 2.33:1.
+
+2. Regions
+==========
+
+The regions and fixed instances are listed below, with coordinates in um
+from the die's lower left corner.
+
+==================  ==================================  ===========================================
+Region or instance  x, y (lower left to upper right)    Content
+==================  ==================================  ===========================================
+``u_serdes_rx``     238.194, 0 to 398.194, 40           receive macro, R0, FIXED
+Halo                228.194, 0 to 408.194, 50           placement blockage, no rows or taps
+Stage 1 strip       228.194, 50 to 408.194, 65.07       capture registers of ``u_rx0`` to ``u_rx3``
+South band, west    0, 0 to 228.194, 65.07              repeaters, configuration, status, reset
+South band, east    408.194, 0 to 636.336, 65.07        repeaters, configuration, status, reset
+``u_slice0``        5.022, 65.07 to 154.062, 233.55     R0, FIXED
+``u_slice1``        164.106, 65.07 to 313.146, 233.55   R0, FIXED
+``u_slice2``        323.190, 65.07 to 472.230, 233.55   R0, FIXED
+``u_slice3``        482.274, 65.07 to 631.314, 233.55   R0, FIXED
+Channels            10.044 wide between slices          top rows, vertical wiring
+North band          0, 233.55 to 636.336, 272.70        egress buffers, arbiter, FIFO, output
+FIFO lanes          258.714, 237.60 to 377.594, 265.60  eight ``fakeregfile_64x64``, FIXED
+==================  ==================================  ===========================================
+
+Rows stop 1.08 um inside the die on every side, so that the outer rails and
+their vias lie inside it. Rows are cut 1 um around every macro, and the
+macro's halo on its west, east and north sides is a hard placement blockage
+whose rows are removed. ``TAPCELL_ASAP7_75t_L`` serves as tap and end cap,
+25 um apart.
+
+Routing is kept out of the slices on M1 to M6 by obstructions of the top
+over each slice, set back 0.39 um from its pin edges for pin access, because
+an abstract obstructs only the shapes that it holds. The receive macro's own
+abstract must obstruct M1 to M7, and the floorplan stops if a layer is
+missing. A top obstruction on M7 there would also stop the supply vias onto
+its stripes.
+
+3. FIFO lanes
+=============
+
+The eight lanes form four facing pairs at the centre of the north band. A
+lane's pins lie on one edge, so the left lane of each pair is mirrored (MY)
+and the right one is not (R0), and both face a 10 um channel that holds the
+lane's address, data and control wiring. The pairs stand 4 um apart, back to
+back, and lane ``k`` holds bits ``64k`` to ``64k+63`` of the word, so that
+lanes 0 to 7 run west to east in the order of the ``eg_data`` pins above
+them. The lanes stand 4.05 um above the slices and leave 7.1 um below the
+north edge for the output registers.
+
+The lanes are listed below.
+
+======  ===========  ========  ===================
+Lane    Orientation  x (um)    Pins face
+======  ===========  ========  ===================
+0       MY           258.714   channel of pair 0
+1       R0           277.074   channel of pair 0
+2       MY           289.434   channel of pair 1
+3       R0           307.794   channel of pair 1
+4       MY           320.154   channel of pair 2
+5       R0           338.514   channel of pair 2
+6       MY           350.874   channel of pair 3
+7       R0           369.234   channel of pair 3
+======  ===========  ========  ===================
+
+4. Pins
+=======
+
+The pins are placed on M4 on the west edge and on M5 on the north edge, as
+given in the table below.
+
+=============================================  =====  ===========================  ============================
+Ports                                          Edge   Span (um)                    Order
+=============================================  =====  ===========================  ============================
+``eg_data``, ``eg_bytes``, the other ``eg_*``  north  253.8 to 382.5, 0.24 apart   bit order, then control ports
+Clock, reset, ``scan_en``, ``scan_*``          west   y 5 to 60.07                 free
+=============================================  =====  ===========================  ============================
+
+5. Channels and tracks
+======================
+
+The three channels between slices are 10.044 um wide, under the limit of
+12 um, and hold rows and vertical wiring between the bands. East-west wiring
+of the top stays in the bands. The south band offers about 4,100 horizontal
+tracks on M2, M4 and M6 west and east of the macro, against 266 stream bits
+and 24 configuration and status bits for each slice. The north band offers
+about 2,500, and about 1,100 where it passes the lanes, which obstruct M1 to
+M4.
+
+Over a slice the top has M7 only. Its supply straps there take 2 of every
+5.4 um (22% of the M7 tracks), which leaves about 1,800 M7 tracks over each
+slice for the few top signals that must cross it.
+
+6. Power grid
+=============
+
+6.1 Straps
+----------
+
+The grid is built by pdngen in one core grid and three macro grids, as given
+in the table below.
+
+==========  ======  =========  =========  ==========================================
+Layer       Dir     Width um   Pitch um   Where
+==========  ======  =========  =========  ==========================================
+M1, M2      H       0.018      0.54       rails of the top's rows
+M5          V       0.12       5.4        top's rows
+M5          V       0.12       2.16       over the FIFO lanes, onto their M4 pins
+M6          H       0.288      5.4        top's rows
+M7          V       0.544      10.8       top's rows and bands
+M7          V       0.544      5.4        over each slice, a pair centred on its centre column
+M8          H       2.0        6.0        whole die (67% of the layer)
+M9          V       2.0        6.0        whole die (67% of the layer)
+==========  ======  =========  =========  ==========================================
+
+Vias join every crossing of adjacent layers of one net, the slices' M6 pins
+to M7, the lanes' M4 pins to M5, and every crossing of the receive macro's
+M7 stripes with M8 (350 VDD and 300 VSS arrays). Above M6 the cut pitch is
+set to the deck's via spacing: 0.078 um on V6 and V7, 0.114 um on V8.
+
+M8 and M9 allow 2 um at most and need 1 um between wide straps, so 2 um at
+6 um is as close to solid as they go. The plan had this density over the
+south band and the macro only, with 1.6 um straps at 13.32 um elsewhere. An
+early run on a placeholder slice outline showed that the slices' load needs
+the same density, and that the solver draws each slice's current from the
+middle of every M6 pin strap, under its centre column. Both changes were
+needed, as the table below shows (bare grid, loads of section 6.3).
+
+==============================================  ==========  ==========
+Grid, placeholder slice outline                 VDD mV      VSS mV
+==============================================  ==========  ==========
+Dense M8 and M9 over the south band only        24.8        21.0
+Dense M8 and M9 over the whole die              15.4        15.7
+M7 at 5.4 um over the slices only               19.4        14.8
+Both                                            11.6        9.6
+==============================================  ==========  ==========
+
+6.2 Bumps
+---------
+
+Each rail has bumps on a 40 um lattice, VSS on the die's vertical centre line
+(x = 318.168 + 40i, y = 30 + 40j) and VDD half a pitch away in both
+directions (x = 298.168 + 40i, y = 10 + 40j). Every pad is 16 um square and
+lies whole inside the die, which gives 112 VDD and 90 VSS bumps. A pad is a
+source on each whole M9 strap of its net beneath it, at points 2 um apart
+along the strap. ``flow/rsm_top/bumps.tcl`` reads the grid and writes these
+points as the ``[power]`` lines ``sources.VDD`` and ``sources.VSS`` of the
+sign-off configuration (``make top-bumps``, file ``bumps.toml`` in the top's
+build folder, 2,035 and 1,680 points). It stops if a pad covers no whole
+strap of its net.
+
+6.3 Bare-grid drop
+------------------
+
+The drop is estimated on the grid before placement, at 0.7 V, by
+``analyze_power_grid`` from the 16 um pads, with set_pdnsim_inst_power on
+each macro. M8 and M9 take the extraction rules' 8.4e-3 and 8.9e-3 per um,
+since the platform gives them no resistance. The load and the result are
+given below (``make top-grid-drop``).
+
+================================  ============
+Load                              mW
+================================  ============
+``u_serdes_rx``                   150
+Each slice, eight banks of 10 mW  80
+Total                             470
+================================  ============
+
+=====  ===========  =========  =========  =================================
+Rail   Worst drop   Share      Limit      Where
+=====  ===========  =========  =========  =================================
+VDD    6.08 mV      0.87%      1.7%       ``u_serdes_rx``
+VSS    7.13 mV      1.02%      1.7%       ``u_serdes_rx``
+=====  ===========  =========  =========  =================================
+
+The FIFO lanes (4 mW each) are left out. This solver reads a
+``fakeregfile_64x64`` supply pin as nearly open: one lane on a test die at
+1 nW read -8 mV, and in the full grid the error spread over the north band.
+The lanes' pins are therefore disconnected in the estimate. The logic of the
+top and of the slices is not loaded either, so the figure rests on the
+macros alone and on the slice abstract's pins.
+
+7. Port budgets
+===============
+
+The port budgets are set by the SDC (``constraints/rsm_top.sdc``) from the
+mean clock arrival at the registers, as given below.
+
+========================================  ====  ====================  ===================
+Ports                                     Dir   func (ps)             shift (ps)
+========================================  ====  ====================  ===================
+``eg_*`` outputs                          out   355 max, 0 min        5000 max, 0 min
+``eg_ready``                              in    445 max, 0 min        5000 max, 0 min
+``rst_n``, ``scan_en``, ``scan_in``       in    444.5 max, 0 min      5000 max, 0 min
+``scan_out``                              out   444.5 max, 0 min      5000 max, 0 min
+========================================  ====  ====================  ===================
+
+Inputs are driven by ``BUFx2_ASAP7_75t_R`` and outputs load 5 fF. The
+receive macro's pins carry no delay: its Liberty times them (578 ps), which
+leaves 311 ps to the capture registers. With 27 ps of uncertainty and 5% of
+derate, the capture registers must stand within about 20 um of the pins.
+
+8. Placed timing
+================
+
+Placement is timing driven at a target density of 0.60, followed by
+electrical repair and detailed placement, with ideal clocks and the SDC's
+uncertainty. Wires are estimated with the platform's RC, and clock wires on
+M5. ``scan_en`` is held low in this step, as in the func sign-off mode.
+The results at SS and FF are given below (``make top-place``).
+
+=========================  =============  ==============
+Figure                     SS             FF
+=========================  =============  ==============
+Setup WNS                  -544.2 ps      +91.8 ps
+Setup TNS                  -755,045 ps    0
+Hold WNS (no tree)         -19.3 ps       -15.7 ps
+=========================  =============  ==============
+
+The top has 24,736 cells after synthesis and 28,313 after repair (taps
+excluded, 4,309 um2), against a limit of 28,000. The worst path of each
+interface at SS is listed below.
+
+===================================  ==========  =====================================================
+Interface                            Slack (ps)  Note
+===================================  ==========  =====================================================
+Receive macro to stage 1             +86.7       922 capture registers, the farthest 62 um from its pin
+Stage 2 to slice inputs              +347.6
+Slot status to ``fc_slot_free``      +70.1
+Egress registers to ``eg_*``         +352.8
+``eg_ready`` to its registers        +282.2
+Receive buffers to FIFO and output   -544.2      2,495 endpoints, all in ``u_egress``
+===================================  ==========  =====================================================
+
+Every failing endpoint is in the egress band. The worst path starts at
+``u_egress.g_buffer[0].u_buffer.read_select_q``, passes the arbiter
+(``u_arbiter``) and the bypass selection, and ends at
+``u_egress.u_output.eg_data_q[245]``, with 26 cells and 1,391 ps of
+arrival. The FIFO lane inputs (``u_fifo.g_lane[*]``, -510 ps), the control
+rows (``u_fifo.g_row``, -381 ps) and the skid registers follow. The receive
+buffers stand near their slices, up to 300 um from the lanes, so the word
+selection needs a register stage of its own in the RTL, ahead of the FIFO
+and the output register.
