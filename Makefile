@@ -83,13 +83,16 @@ SLICE_STAGE_ENV = QT_QPA_PLATFORM=offscreen \
                   REPORTS_DIR=$(SLICE_REPORTS) \
                   SDC_FILE=$(SLICE_SDC)
 
-.PHONY: slice-synth slice-units slice-floorplan slice-pdn slice-place slice-abstract \
-        slice-check-floorplan
+.PHONY: slice-synth slice-units slice-floorplan slice-pdn slice-place slice-cts \
+        slice-route slice-finish slice-abstract slice-check-floorplan
 
 slice-synth:     $(SLICE)/1_synth.v
 slice-floorplan: $(SLICE)/2_floorplan.odb
 slice-pdn:       $(SLICE)/3_pdn.odb
 slice-place:     $(SLICE)/4_place.odb
+slice-cts:       $(SLICE)/5_cts.odb
+slice-route:     $(SLICE)/6_route.odb
+slice-finish:    $(SLICE)/6_final.gds
 slice-abstract:  $(SLICE)/abstract/rsm_slice.lef
 
 # Synthesis
@@ -127,26 +130,72 @@ $(SLICE)/3_pdn.odb: $(SLICE)/.pdn.stamp
 	    $(OPENROAD) -log $(SLICE_REPORTS)/3_pdn.log flow/rsm_slice/pdn.tcl
 
 $(SLICE)/.place.stamp: $(SLICE)/3_pdn.odb FORCE
-	$(call stamp,$< flow/rsm_slice/place.tcl $(SLICE_SDC) $(FLOW_COMMON) $(BANK_VIEWS),)
+	$(call stamp,$< flow/rsm_slice/place.tcl flow/scan_stitch.tcl $(SLICE_SDC) $(FLOW_COMMON) $(BANK_VIEWS),)
 
 $(SLICE)/4_place.odb: $(SLICE)/.place.stamp
 	$(SLICE_STAGE_ENV) $(TIME) $(SLICE_REPORTS)/4_place.time \
 	    $(OPENROAD) -log $(SLICE_REPORTS)/4_place.log flow/rsm_slice/place.tcl
 
-# Abstract views, from the latest stage that has been run
-SLICE_ABSTRACT_FROM := $(SLICE)/4_place.odb
-SLICE_ABSTRACT      := $(SLICE)/abstract
+# Clock tree, routing and fill
+$(SLICE)/.cts.stamp: $(SLICE)/4_place.odb FORCE
+	$(call stamp,$< flow/rsm_slice/cts.tcl $(SLICE_SDC) $(FLOW_COMMON) $(BANK_VIEWS),)
 
-$(SLICE)/.abstract.stamp: $(SLICE_ABSTRACT_FROM) FORCE
-	$(call stamp,$< flow/rsm_slice/abstract.tcl $(SLICE_SDC) $(FLOW_COMMON) $(BANK_VIEWS),)
+$(SLICE)/5_cts.odb: $(SLICE)/.cts.stamp
+	$(SLICE_STAGE_ENV) $(TIME) $(SLICE_REPORTS)/5_cts.time \
+	    $(OPENROAD) -log $(SLICE_REPORTS)/5_cts.log flow/rsm_slice/cts.tcl
+
+$(SLICE)/.route.stamp: $(SLICE)/5_cts.odb FORCE
+	$(call stamp,$< flow/rsm_slice/route.tcl $(SLICE_SDC) $(FLOW_COMMON) $(BANK_VIEWS),)
+
+$(SLICE)/6_route.odb: $(SLICE)/.route.stamp
+	$(SLICE_STAGE_ENV) $(TIME) $(SLICE_REPORTS)/6_route.time \
+	    $(OPENROAD) -log $(SLICE_REPORTS)/6_route.log flow/rsm_slice/route.tcl
+
+$(SLICE)/.finish.stamp: $(SLICE)/6_route.odb FORCE
+	$(call stamp,$< flow/rsm_slice/finish.tcl $(SLICE_SDC) $(FLOW_COMMON) $(BANK_VIEWS),)
+
+$(SLICE)/6_final.odb: $(SLICE)/.finish.stamp
+	$(SLICE_STAGE_ENV) $(TIME) $(SLICE_REPORTS)/6_finish.time \
+	    $(OPENROAD) -log $(SLICE_REPORTS)/6_finish.log flow/rsm_slice/finish.tcl
+
+$(SLICE)/6_final.def $(SLICE)/6_final.v $(SLICE)/6_final.spef: $(SLICE)/6_final.odb
+
+# GDS from the final DEF and the kit's cell layouts. The banks ship no
+# layout, so their cell stays empty. The technology file names its LEFs
+# relative to the DEF's folder, or KLayout drops the vias with a warning.
+SLICE_GDS_LEFS := $(filter %.lef,$(KIT_LEFS)) $(PLATFORM)/lef/fakeram_256x128.lef
+KIT_GDS        := $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds \
+                  $(PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds
+
+$(SLICE)/klayout.lyt: $(PLATFORM)/KLayout/asap7.lyt $(SLICE_GDS_LEFS)
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	    --lef-files $(SLICE_GDS_LEFS) --reference-dir $(SLICE)
+
+$(SLICE)/6_final.gds: $(SLICE)/6_final.def $(SLICE)/klayout.lyt $(KIT_GDS)
+	GDS_ALLOW_EMPTY=fakeram_256x128 $(TIME) $(SLICE_REPORTS)/6_gds.time \
+	    klayout -zz -rd design_name=rsm_slice -rd in_def=$< -rd in_files="$(KIT_GDS)" \
+	        -rd seal_file= -rd layer_map= -rd tech_file=$(SLICE)/klayout.lyt -rd out_file=$@ \
+	        -r $(FLOW_HOME)/util/def2stream.py > $(SLICE_REPORTS)/6_gds.log 2>&1 \
+	    || { tail $(SLICE_REPORTS)/6_gds.log; exit 1; }
+
+# Abstract views, from the final database and its extracted parasitics. An
+# earlier stage can stand in, with SLICE_ABSTRACT_SPEF left empty.
+SLICE_ABSTRACT_FROM := $(SLICE)/6_final.odb
+SLICE_ABSTRACT_SPEF := $(SLICE)/6_final.spef
+SLICE_ABSTRACT      := $(SLICE)/abstract
+SLICE_ABSTRACT_ENV   = $(SLICE_STAGE_ENV) ABSTRACT_DB=$(SLICE_ABSTRACT_FROM) \
+                       ABSTRACT_SPEF=$(SLICE_ABSTRACT_SPEF) ABSTRACT_DIR=$(SLICE_ABSTRACT)
+
+$(SLICE)/.abstract.stamp: $(SLICE_ABSTRACT_FROM) $(SLICE_ABSTRACT_SPEF) FORCE
+	$(call stamp,$(SLICE_ABSTRACT_FROM) $(SLICE_ABSTRACT_SPEF) flow/rsm_slice/abstract.tcl $(SLICE_SDC) $(FLOW_COMMON) $(BANK_VIEWS),)
 
 $(SLICE_ABSTRACT)/rsm_slice.lef: $(SLICE)/.abstract.stamp
 	@mkdir -p $(@D)
-	$(SLICE_STAGE_ENV) ABSTRACT_DB=$(SLICE_ABSTRACT_FROM) ABSTRACT_DIR=$(@D) ABSTRACT_CORNER=lef \
-	    $(OPENROAD) -log $(SLICE_REPORTS)/5_abstract_lef.log flow/rsm_slice/abstract.tcl
+	$(SLICE_ABSTRACT_ENV) ABSTRACT_CORNER=lef \
+	    $(OPENROAD) -log $(SLICE_REPORTS)/7_abstract_lef.log flow/rsm_slice/abstract.tcl
 	for corner in slow typical fast; do \
-	    $(SLICE_STAGE_ENV) ABSTRACT_DB=$(SLICE_ABSTRACT_FROM) ABSTRACT_DIR=$(@D) ABSTRACT_CORNER=$$corner \
-	        $(OPENROAD) -log $(SLICE_REPORTS)/5_abstract_$$corner.log flow/rsm_slice/abstract.tcl; \
+	    $(SLICE_ABSTRACT_ENV) ABSTRACT_CORNER=$$corner \
+	        $(OPENROAD) -log $(SLICE_REPORTS)/7_abstract_$$corner.log flow/rsm_slice/abstract.tcl; \
 	done
 
 # Floorplan and scan targets on the placed slice. Until scan insertion, CI
@@ -177,6 +226,7 @@ ref-cases:
 # ----------------------------------------------------------------------------
 
 include flow/rsm_top.mk
+include flow/checks.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -191,11 +241,27 @@ CI           := $(BUILD)/ci
 
 ci: ci-function ci-flow
 
-ci-function: check-views ref-cases
+ci-function: check-views ref-cases check-fourstate
 	$(SIGNOFF) signoff/rsm_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI)/rsm_top
 	$(SIGNOFF) signoff/rsm_slice.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI)/rsm_slice
 
-ci-flow: $(SLICE)/4_place.odb $(SLICE_ABSTRACT)/rsm_slice.lef $(TOP)/1_synth.v
+# CI takes the slice's views from placement, since it routes nothing.
+ci-flow: $(SLICE)/4_place.odb
+	$(MAKE) top-synth SLICE_ABSTRACT_FROM=$(SLICE)/4_place.odb
 	$(MAKE) slice-check-floorplan CHECK_FLOORPLAN_FLAGS=-noscan
+	$(MAKE) check-stages
 	$(SIGNOFF) signoff/rsm_slice.toml --early $(SLICE)/4_place.odb -j 4 --out $(CI)/rsm_slice.early
 	$(SIGNOFF) signoff/rsm_top.toml --early $(TOP)/1_synth.v -j 4 --out $(CI)/rsm_top.early
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+
+PICTURE = openroad -python -exit scripts/picture.py
+
+.PHONY: pictures
+
+pictures: $(SLICE)/4_place.odb $(TOP)/4_place.odb
+	@mkdir -p runs/pictures
+	$(PICTURE) $(SLICE)/4_place.odb runs/pictures/rsm_slice_place.png 0.5
+	$(PICTURE) $(TOP)/4_place.odb runs/pictures/rsm_top_place.png 1.0

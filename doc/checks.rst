@@ -1,0 +1,199 @@
+..
+   ===========================================================================
+   checks.rst: the project's own checks beside sign-off
+   ===========================================================================
+
+==========================================
+Egress Cell Reassembly Engine: Own Checks
+==========================================
+
+1. Own checks
+=============
+
+The sign-off command does not measure the targets below, so the project
+checks them with scripts of its own. Each script prints one line for each
+item and ends with ``NAME: PASS`` or ``NAME: FAIL``. It exits non-zero on a
+fail, and a missing input, tool or report line, a crash or a time-out is a
+fail. The make targets in ``flow/checks.mk`` read what the flow has built and
+never start the flow, and ``make checks`` runs them all.
+
+The checks are listed in the table below.
+
+=======================  ===================================  ========================  ===========================  ==================================
+Target                   Script                               Reads                     Limit                        Source of the limit
+=======================  ===================================  ========================  ===========================  ==================================
+``check-fourstate``      ``scripts/fourstate.tcl``            RTL, models               no unknown control output    specification, Interface section 8
+``check-stages``         ``scripts/check_stages.tcl``         both ``1_synth.v``        2 top registers, then slice  Interface section 6, edges 1 to 3
+``check-top-floorplan``  ``scripts/check_top_floorplan.tcl``  top ``4_place.odb``       see section 4                specification, Datasheet section 6
+``check-slvt``           ``scripts/check_slvt.tcl``           both ``4_place.odb``      28% of cells                 specification
+``check-flat-timing``    ``scripts/flat_timing.tcl``          both ``6_final.v``, SPEF  slack 0 at SS and FF         specification (flat closure)
+``check-skew``           ``scripts/check_skew.tcl``           both ``6_final.v``, SPEF  100 ps at SS and FF          Datasheet section 4.1
+=======================  ===================================  ========================  ===========================  ==================================
+
+2. Four-state reset run
+=======================
+
+``tests/fourstate_tb.sv`` drives ``rsm_top`` in Icarus through its ports
+only. The receive macro is its behavioural model, fed by
+``tests/fourstate_pkg.sv``, which stands in for the testbench package because
+Icarus cannot parse that one. Every register, bank word and FIFO lane word
+starts unknown. ``rst_n``, ``eg_ready``, ``scan_in`` and the macro outputs
+are unknown before the first reset, and ``eg_ready`` and the macro outputs
+are unknown again at every edge at which Interface section 8 lets the design
+ignore them. ``scan_en`` is low.
+
+The run holds ``rst_n`` low for 8 edges, then sends on each stream an ENABLE
+write of 0xFF, a one-cell packet of 40 bytes and a three-cell packet of 193
+bytes, with ``eg_ready`` low at every fifth edge. The same cells follow with
+``rst_n`` low for one edge while the first words leave, and once more after
+that reset. The items below are checked at every edge from ``t + 3`` on,
+where ``t`` is the first edge that samples ``rst_n`` low.
+
+=======================================  =================================================
+Item                                     Rule
+=======================================  =================================================
+``eg_valid``, ``scan_out``               known at every edge
+``eg_sop``, ``eg_eop``, ``eg_bytes``,    known at every edge with ``eg_valid`` high
+``eg_slice``, ``eg_context``
+``fc_slot_free``                         known at every edge, as the macro samples it
+``eg_valid``, ``fc_slot_free``           low from ``t + 3`` to ``t' + 2``
+Cells after each reset                   8 packets, 20 words, 233 bytes from each slice
+Cells cut by the one-edge reset          between 1 and 19 words moved before it
+=======================================  =================================================
+
+Icarus 13 cannot elaborate parts of the RTL (a two-dimensional packed select
+in a loop of ``rsm_merge``). The script therefore elaborates the RTL with
+slang in Yosys, as synthesis does, lowers the processes, and writes the
+result as Verilog with no optimisation and no cell mapping. Note that an
+``if`` on an unknown value then becomes a multiplexer, which merges both
+values instead of taking the ``else`` branch, so the run is closer to gates
+than an RTL simulation. The kit's model of ``ICGx1_ASAP7_75t_R`` compiles in
+Icarus when its file is read as a library, so the project needs no clock gate
+model of its own. The run takes about 1 s against a limit of 60 s.
+
+3. Receive stages
+=================
+
+``check_stages.tcl`` links the top and slice netlists flat in sta and walks
+back from each of the 266 stream ports of each slice (``in_valid``,
+``in_sop``, ``in_data``, ``in_par``) through the start points of the timing
+graph. For every macro pin that reaches a port it records the number of top
+registers on each path. A port passes when its own pin (``rxK_data[i]`` for
+``in_data[i]`` of ``u_sliceK``) reaches it, every pin that reaches it is of
+stream ``K``, and the shortest path from every such pin passes exactly 2 top
+registers. Every endpoint of a stream port inside the slice must be the D pin
+of a slice register, so the third register is the slice input register.
+
+The shortest path is counted because ``in_valid`` also has paths of three
+registers from every data pin. Beat 0 of a configuration cell stops its own
+beats 1 and 2 through the framing registers of ``rsm_config``, so these paths
+carry a decision on an earlier beat, and no beat. The script lists them.
+
+4. Top floorplan
+================
+
+``check_top_floorplan.tcl`` opens the placed top database apart from the
+session's own, so nothing is written back. Its items are listed below.
+
+==================================  ===========================================  ==========================================
+Item                                Limit                                        Source
+==================================  ===========================================  ==========================================
+Channels between adjacent slices    at most 12 um                                specification
+Outline aspect                      1.6 to 2.4                                   specification (about 2:1), see below
+Receive macro                       fixed, R0, on the south edge, centre within  specification, Macro Views section 1
+                                    0.096 um of the die's, origin x on a
+                                    0.192 um grid
+Receive macro halo                  no standard cell within 10 um on the west,   specification
+                                    east and north sides
+FIFO lanes                          above the slices' top edge                   Datasheet section 6
+Pins                                ``eg_*`` on the north edge, clock, reset     specification
+                                    and scan on the west edge
+==================================  ===========================================  ==========================================
+
+The slices set the die's width, so the aspect is allowed 20% either side of
+2:1. The Physical Top document, section 1, derives the present 2.3:1 from
+the slice outline. The macro's pins and M7 stripes fall on their tracks only
+with its origin on the 0.192 um grid, and its centre can then be up to half
+that step from the die's.
+
+5. SLVT share
+=============
+
+``check_slvt.tcl`` counts the standard cells of each database, which are the
+instances that are not blocks, fill excluded and taps included. A cell is
+SLVT when its master ends in ``_SL``. The limit is 28% of the cells of each
+level.
+
+6. Flat timing
+==============
+
+``flat_timing.tcl`` reads both levels' final netlists into one sta session at
+a time, one corner each (SS with the SS and macro SS views, FF with the FF
+views). Each of ``u_slice0`` to ``u_slice3`` is linked to the one slice
+netlist and takes the slice SPEF of its corner with ``-path``, and the top
+takes its own. The top's SDC is read in ``func`` mode (``SIGNOFF_MODE``
+selects another), with the banks derated by 10% as in the slice's own
+constraints, and the clocks propagated. The run fails on a loaded driver
+with no parasitics or with a partial network, and reports setup and hold
+WNS and TNS. The worst paths and the annotation report go to
+``build/checks/flat_timing_CORNER.rpt``.
+
+The file names are make variables (``FLAT_TOP_NETLIST``,
+``FLAT_SLICE_NETLIST``, ``FLAT_TOP_SPEF_slow`` and the like). With
+``FLAT_PARASITICS=none`` the netlists are timed without wires and with ideal
+clocks. That mode prints the figures with a fail line that says so, and
+never passes.
+
+7. Skew across the hierarchy
+============================
+
+``check_skew.tcl`` uses the same flat setup. The skew is the spread of the
+rising clock arrival, in the late analysis, over every register clock pin of
+the top and of the four slices, the receive macro's ``clk``, the banks' and
+the FIFO lanes' clock pins. Each level's clock port must feed only buffers
+and inverters. Otherwise the check stops with ``no clock tree``, because
+ideal arrivals measure nothing. The limit is 100 ps at SS and at FF.
+
+8. Results
+==========
+
+The results on the current design are listed below. The databases are those
+of the build folder, made from commit 636fa5e with the egress and slice work
+then in progress, so the figures move with each rebuild.
+
+=======================  ==========================================  ======  ================================================
+Check                    Read                                        Result  Figures
+=======================  ==========================================  ======  ================================================
+``check-fourstate``      RTL of the working tree                     pass    180 edges, no unknown control output
+``check-stages``         both ``1_synth.v``                          pass    2 top registers on all 4 x 266 ports
+``check-top-floorplan``  top ``4_place.odb``                         fail    macro origin 0.114 um off the 0.192 um grid
+``check-slvt``           both ``4_place.odb``                        pass    0 of 37,564 (top), 0 of 39,186 (slice)
+``check-flat-timing``    ``6_final`` netlists and SPEF               fail    not built yet
+``check-skew``           ``6_final`` netlists and SPEF               fail    not built yet
+=======================  ==========================================  ======  ================================================
+
+The top floorplan meets its other items: channels of 10.044 um, an outline of
+629.424 by 272.70 um (2.31), the macro fixed R0 0.026 um from the centre with
+no cell in its halo, the lanes from y = 237.60 um above the slices' edge at
+233.55 um, and 528 egress and 35 clock, reset and scan pins on their edges.
+
+The flat scripts were also run on netlists written from the placed
+databases. Without parasitics, SS setup WNS is +116.0 ps and hold WNS
+-20.8 ps (FF +236.2 ps and -16.1 ps), with ideal clocks and no hold repair.
+With SPEF from the placement estimate, 2,184 drivers of the slice have partial
+networks, because the scan enable buffers share their names with their nets
+and sta takes the nets' internal nodes for instance pins. The skew check
+stops with ``no clock tree`` for the top and each slice.
+
+Each check was run once on a bad input and failed, as listed below.
+
+=======================  ==========================================================================
+Check                    Bad input
+=======================  ==========================================================================
+``check-fourstate``      RTL copy with the reset of ``rsm_status`` removed (``fc_slot_free`` unknown)
+``check-stages``         top netlist with ``repeat_data_q[5]`` of ``u_rx0`` fed from the macro pin
+``check-top-floorplan``  database with ``u_slice3`` moved 3 um east and the macro 20 um east
+``check-slvt``           slice database with 12,000 cells swapped to SLVT (30.8%)
+``check-flat-timing``    missing final netlist; run without parasitics; SPEF with partial networks
+``check-skew``           missing final netlist; netlists with no clock tree
+=======================  ==========================================================================
