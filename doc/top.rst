@@ -27,11 +27,11 @@ Module                      Instances                             Function
 ``rsm_status``              ``u_status``                          Slot flags to ``fc_slot_free``
 ``rsm_egress``              ``u_egress``                          Egress band
 ``rsm_egress_buffer``       ``u_egress/g_buffer[k].u_buffer``     Two-word receive buffer of slice ``k``
-``rsm_egress_arbiter``      ``u_egress/u_arbiter``                Round-robin word arbiter
+``rsm_egress_arbiter``      ``u_egress/u_arbiter``                Round-robin arbiter, selected word register
 ``rsm_egress_fifo``         ``u_egress/u_fifo``                   64-entry FIFO with bypass
 ``rsm_fifo_lane``           ``u_egress/u_fifo/g_lane[i].u_lane``  64 bits of each FIFO entry
 ``rsm_egress_output``       ``u_egress/u_output``                 Output and skid registers
-``rsm_clock_gate``          82 in the egress band                 Clock gate of a register group
+``rsm_clock_gate``          83 in the egress band                 Clock gate of a register group
 ==========================  ====================================  =============================================
 
 The slices are instantiated with no parameter override.
@@ -129,6 +129,14 @@ and each can stand beside its own block.
 3. Egress band
 ==============
 
+The egress band packs the slices' beats into words and sends one word a cycle
+to the egress port. The slices' output pins span the full die width, while
+the FIFO lanes and the egress pins are at the centre of the north band, so a
+beat from slice 0 or 3 travels about 300 um. The stages are cut so that this
+distance is crossed by plain register transfers (slice output to buffer, and
+``out_ready`` back to the slice), and so that the arbitration, the 512-bit
+select and the FIFO write or bypass each have a cycle of their own.
+
 3.1 Receive buffer and ready rule
 ---------------------------------
 
@@ -141,11 +149,17 @@ word of one beat has its upper 32 bytes zero. The word's byte count is the
 first beat's count, or 32 plus the second beat's. An entry is complete after
 its upper half is written, or after a lower beat with ``out_eop``.
 
-``out_ready`` is a top register beside the slice. At each edge it is loaded
-with "the entry under the write pointer is not complete" in the buffer state
-that the same edge produces, which already includes the beat taken and the
-word granted at that edge. A beat taken at the next edge therefore always
+``out_ready`` is a top register. At each edge it is loaded with "the entry
+under the write pointer is not complete" in the buffer state that the same
+edge produces, which already includes the beat taken and the word granted at
+that edge. A beat taken at the next edge therefore always
 finds its entry free, and no beat is ever lost.
+
+A word granted at an edge is sent from its entry in the following cycle
+(section 3.2). The entry counts as free from the grant edge, and the first
+beat that can be written into it is taken at the next edge, at which the word
+has already been read. The ready rule is therefore the same as for a buffer
+read at its grant edge, and two entries suffice.
 
 One slice can stream a beat every cycle. Its entry completes every second
 cycle and is granted in the cycle that follows, while the other entry fills.
@@ -154,9 +168,19 @@ cycle and is granted in the cycle that follows, while the other entry fills.
 -----------
 
 The arbiter takes one whole word a cycle, round robin from the slice after the
-last one granted, among the slices whose buffer holds a complete entry. It
-takes no word while the FIFO holds 64 entries. The granted word is selected by
-an AND-OR on the one-hot grant, so it is zero when nothing is granted.
+last one granted, among the slices whose buffer holds a complete entry. The
+grant releases the entry at the edge where it is made, and each buffer
+registers which of its entries was taken. In the next cycle each buffer drives
+that entry through an AND-OR, or zero when nothing was taken, and the OR of
+the four is loaded into the selected word register together with a valid flag
+and the slice number. The 512-bit select is thus driven from registers, and
+the selected word register is the only source of the FIFO write data.
+
+A word granted at edge ``t`` is in the selected word register from ``t + 1``
+and is written into the FIFO at ``t + 2`` at the earliest. The FIFO therefore
+keeps a count of the entries it holds plus the words granted but not yet
+written or bypassed, and the arbiter takes no word while that count is 64. The
+FIFO can still fill all 64 entries, and never more.
 
 With four slices backlogged, each slice is granted every fourth cycle and
 refills its freed entry in two, so a whole word is waiting at every cycle and
@@ -187,7 +211,7 @@ rule. A write and a read therefore never meet on one address. The write mask
 is tied high, taken as write-enabling, since the Liberty file states no
 polarity.
 
-While the FIFO is empty and the skid register is empty, the granted word goes
+While the FIFO is empty and the skid register is empty, the selected word goes
 straight to the output stage. Otherwise it is written into the FIFO. The FIFO
 head goes to the output stage whenever the skid register is empty.
 
@@ -198,10 +222,11 @@ The egress outputs come straight from the output register. The skid register
 behind it takes the word that arrives while the output register holds a word
 that is not accepted. The upstream logic sees only the skid register's valid
 flag, so ``eg_ready`` reaches only the output register's clock gate enable and
-the two valid flags, through two gates. Once ``eg_valid`` is high, the output
-register is not loaded until the word moves. The output control fields are
-reset to zero, so no egress control output is unknown while ``eg_valid`` is
-low.
+the valid flags, through two gates. The skid flag has four copies, each of
+which selects 128 bits of the output data. Once ``eg_valid`` is high, the
+output register is not loaded until the word moves. The output control fields
+are reset to zero, so no egress control output is unknown while ``eg_valid``
+is low.
 
 3.5 Clock gates
 ---------------
@@ -215,6 +240,7 @@ Group                  Gates  Flip-flops per gate  Enable
 =====================  =====  ===================  ===========================
 Buffer lower half      8      260                  beat into the lower half
 Buffer upper half      8      264                  beat into the entry
+Selected word          1      526                  word granted at the last edge
 FIFO control row       64     14                   write at the row
 Skid register          1      526                  word into the output stage
 Output register        1      526                  load, or reset
@@ -233,15 +259,17 @@ Edge     Register
 X        slice output register holds beat 0
 X + 1    buffer lower half holds beat 0, slice output register holds beat 1
 X + 2    buffer upper half holds beat 1, the entry is complete
-X + 3    egress output register holds the word (FIFO bypassed)
+X + 3    grant made and registered, entry released
+X + 4    selected word register holds the word
+X + 5    egress output register holds the word (FIFO bypassed)
 =======  ========================================================================
 
-A word of one beat reaches the egress output register at ``X + 2``. The top
-adds 3 cycles from the macro to the slice input register and 3 from the slice
+A word of one beat reaches the egress output register at ``X + 4``. The top
+adds 3 cycles from the macro to the slice input register and 5 from the slice
 output register to the egress port. The slice holds beat 0 of a complete
 packet in its output register 6 cycles after the packet's last beat reaches its
 input register, so the last beat of a packet launched at edge 0 gives its first
-egress word at edge 12, within the specification's 16.
+egress word at edge 14, within the specification's 16.
 
 5. Size
 =======
@@ -251,21 +279,21 @@ The flip-flops of each unit are listed in the table below.
 =========================  ===========
 Unit                       Flip-flops
 =========================  ===========
-Receive band               2,132
+Receive band               2,129
 Configuration              76
 Status                     128
 Reset tree                 11
-Egress receive buffers     4,212
-Arbiter                    2
-FIFO control               930
-Output and skid            1,054
-Total                      8,545
+Egress receive buffers     4,224
+Arbiter and selected word  533
+FIFO control               943
+Output and skid            1,058
+Total                      9,102
 =========================  ===========
 
-A generic mapping to the ASAP7 RVT library at the slow corner, with the slices,
-the macro and the lanes as black boxes, gives 17,641 cells, of which 8,546 are
-flip-flops and 82 are clock gates. This is an estimate before sizing and
-buffering.
+Synthesis to the ASAP7 library at the slow corner, with the slices, the macro
+and the lanes as black boxes, gives 22,790 cells of 3,909 um2, of which 9,102
+are flip-flops and 83 are clock gates. Placement with electrical repair brings
+this to 25,186 cells.
 
 6. Interpretations
 ==================
@@ -279,6 +307,10 @@ room, and the testbench should hold the design to them.
 * The Interface, section 7.2, bypasses the FIFO "when the output register can
   take a word". This is taken as "when the skid register is empty", since the
   word then enters the output or the skid register with the order unchanged.
+* The Interface, section 7.2, has the arbiter take no word when the FIFO is
+  full. It also takes none while the FIFO's entries and the words granted but
+  not yet written add up to 64 (section 3.2), because those words may need
+  entries. The FIFO still holds 64 words under back-pressure.
 * The Interface, section 5, names ENABLE a register of the slice. It is held in
   the top and registered again at the slice's ``cfg_enable`` input.
 * Beats with ``valid`` high and ``sop`` low that belong to no configuration

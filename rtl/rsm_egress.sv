@@ -28,20 +28,20 @@ module rsm_egress (
 );
 
   logic [3:0]        request;
-  logic [3:0]        request_sop;
-  logic [3:0]        request_eop;
-  logic [3:0][6:0]   request_bytes;
-  logic [3:0][2:0]   request_context;
-  logic [3:0][511:0] request_data;
   logic [3:0]        grant;
+  logic [3:0]        taken_sop;
+  logic [3:0]        taken_eop;
+  logic [3:0][6:0]   taken_bytes;
+  logic [3:0][2:0]   taken_context;
+  logic [3:0][511:0] taken_data;
   logic              fifo_full;
-  logic              granted_valid;
-  logic              granted_sop;
-  logic              granted_eop;
-  logic [6:0]        granted_bytes;
-  logic [1:0]        granted_slice;
-  logic [2:0]        granted_context;
-  logic [511:0]      granted_data;
+  logic              selected_valid;
+  logic              selected_sop;
+  logic              selected_eop;
+  logic [6:0]        selected_bytes;
+  logic [1:0]        selected_slice;
+  logic [2:0]        selected_context;
+  logic [511:0]      selected_data;
   logic              head_ready;
   logic              head_valid;
   logic              head_sop;
@@ -64,35 +64,36 @@ module rsm_egress (
       .beat_context (slice_context[slice]),
       .beat_data    (slice_data[slice]),
       .beat_ready   (slice_ready[slice]),
-      .word_valid   (request[slice]),
-      .word_sop     (request_sop[slice]),
-      .word_eop     (request_eop[slice]),
-      .word_bytes   (request_bytes[slice]),
-      .word_context (request_context[slice]),
-      .word_data    (request_data[slice]),
-      .word_taken   (grant[slice])
+      .word_request (request[slice]),
+      .word_taken   (grant[slice]),
+      .word_sop     (taken_sop[slice]),
+      .word_eop     (taken_eop[slice]),
+      .word_bytes   (taken_bytes[slice]),
+      .word_context (taken_context[slice]),
+      .word_data    (taken_data[slice])
     );
   end
 
-  // Arbiter
+  // Arbiter and selected word register
   rsm_egress_arbiter u_arbiter (
-    .core_clk        (core_clk),
-    .rst_n           (rst_n),
-    .request         (request),
-    .request_sop     (request_sop),
-    .request_eop     (request_eop),
-    .request_bytes   (request_bytes),
-    .request_context (request_context),
-    .request_data    (request_data),
-    .grant           (grant),
-    .enable          (~fifo_full),
-    .word_valid      (granted_valid),
-    .word_sop        (granted_sop),
-    .word_eop        (granted_eop),
-    .word_bytes      (granted_bytes),
-    .word_slice      (granted_slice),
-    .word_context    (granted_context),
-    .word_data       (granted_data)
+    .core_clk      (core_clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .request       (request),
+    .grant         (grant),
+    .taken_sop     (taken_sop),
+    .taken_eop     (taken_eop),
+    .taken_bytes   (taken_bytes),
+    .taken_context (taken_context),
+    .taken_data    (taken_data),
+    .enable        (~fifo_full),
+    .word_valid    (selected_valid),
+    .word_sop      (selected_sop),
+    .word_eop      (selected_eop),
+    .word_bytes    (selected_bytes),
+    .word_slice    (selected_slice),
+    .word_context  (selected_context),
+    .word_data     (selected_data)
   );
 
   // FIFO and bypass
@@ -100,13 +101,14 @@ module rsm_egress (
     .core_clk    (core_clk),
     .rst_n       (rst_n),
     .scan_en     (scan_en),
-    .in_valid    (granted_valid),
-    .in_sop      (granted_sop),
-    .in_eop      (granted_eop),
-    .in_bytes    (granted_bytes),
-    .in_slice    (granted_slice),
-    .in_context  (granted_context),
-    .in_data     (granted_data),
+    .reserve     (|grant),
+    .in_valid    (selected_valid),
+    .in_sop      (selected_sop),
+    .in_eop      (selected_eop),
+    .in_bytes    (selected_bytes),
+    .in_slice    (selected_slice),
+    .in_context  (selected_context),
+    .in_data     (selected_data),
     .full        (fifo_full),
     .out_ready   (head_ready),
     .out_valid   (head_valid),

@@ -16,14 +16,14 @@ module rsm_egress_buffer (
   input  logic [255:0] beat_data,
   output logic         beat_ready,
 
-  // Word to the arbiter
-  output logic         word_valid,
+  // Arbiter side
+  output logic         word_request,
+  input  logic         word_taken,
   output logic         word_sop,
   output logic         word_eop,
   output logic [6:0]   word_bytes,
   output logic [2:0]   word_context,
-  output logic [511:0] word_data,
-  input  logic         word_taken
+  output logic [511:0] word_data
 );
 
   logic              take;
@@ -35,6 +35,7 @@ module rsm_egress_buffer (
   logic              read_select_q;
   logic              upper_q;
   logic              ready_q;
+  logic [1:0]        taken_q;
   logic [1:0][511:0] entry_data;
   logic [1:0][6:0]   entry_bytes;
   logic [1:0]        entry_sop;
@@ -78,12 +79,14 @@ module rsm_egress_buffer (
       read_select_q  <= 1'b0;
       upper_q        <= 1'b0;
       ready_q        <= 1'b0;
+      taken_q        <= '0;
     end else begin
       full_q         <= full_next;
       write_select_q <= write_select_next;
       read_select_q  <= read_select_q ^ word_taken;
       upper_q        <= take ? ~upper_q & ~beat_eop : upper_q;
       ready_q        <= ~full_next[write_select_next];
+      taken_q        <= {2{word_taken}} & {read_select_q, ~read_select_q};
     end
   end
 
@@ -137,14 +140,30 @@ module rsm_egress_buffer (
     assign entry_context[entry] = context_q;
   end
 
+  // --------------------------------------------------------------------------
   // Word out
-  assign word_valid   = full_q[read_select_q];
-  assign word_sop     = entry_sop[read_select_q];
-  assign word_eop     = entry_eop[read_select_q];
-  assign word_bytes   = entry_bytes[read_select_q];
-  assign word_context = entry_context[read_select_q];
-  assign word_data    = entry_data[read_select_q];
+  // --------------------------------------------------------------------------
 
-  assign beat_ready = ready_q;
+  // The word taken at an edge is sent in the next cycle. Its entry is free by
+  // then, but the earliest beat into it lands only at the following edge. The
+  // select is an AND-OR on taken_q, so the word is zero when nothing was
+  // taken and the arbiter can OR the four slices together.
+  always_comb begin
+    word_sop     = 1'b0;
+    word_eop     = 1'b0;
+    word_bytes   = '0;
+    word_context = '0;
+    word_data    = '0;
+    for (int entry = 0; entry < 2; entry++) begin
+      word_sop     = word_sop | (taken_q[entry] & entry_sop[entry]);
+      word_eop     = word_eop | (taken_q[entry] & entry_eop[entry]);
+      word_bytes   = word_bytes | ({7{taken_q[entry]}} & entry_bytes[entry]);
+      word_context = word_context | ({3{taken_q[entry]}} & entry_context[entry]);
+      word_data    = word_data | ({512{taken_q[entry]}} & entry_data[entry]);
+    end
+  end
+
+  assign word_request = full_q[read_select_q];
+  assign beat_ready   = ready_q;
 
 endmodule

@@ -8,6 +8,7 @@ module rsm_egress_fifo (
   input  logic         scan_en,
 
   // Word from the arbiter
+  input  logic         reserve,
   input  logic         in_valid,
   input  logic         in_sop,
   input  logic         in_eop,
@@ -35,11 +36,14 @@ module rsm_egress_fifo (
   logic                               empty;
   logic                               pop;
   logic                               write;
+  logic                               bypass;
   logic                               read_enable;
   logic [5:0]                         read_address;
   logic [6:0]                         count_q;
+  logic [6:0]                         reserved_q;
   logic [5:0]                         write_pointer_q;
   logic [5:0]                         read_pointer_q;
+  logic [5:0]                         read_after_q;
   logic                               read_valid_q;
   logic [DEPTH-1:0][CONTROL_BITS-1:0] control_rows;
   logic [CONTROL_BITS-1:0]            control_read_q;
@@ -52,26 +56,37 @@ module rsm_egress_fifo (
 
   // While the FIFO is empty the arbiter word goes straight to the output stage
   // if it has room, and is written otherwise.
-  assign empty = count_q == '0;
-  assign full  = count_q[6];
-  assign pop   = read_valid_q & out_ready;
-  assign write = in_valid & ~(empty & out_ready);
+  assign empty  = count_q == '0;
+  assign pop    = read_valid_q & out_ready;
+  assign write  = in_valid & ~(empty & out_ready);
+  assign bypass = in_valid & ~write;
+
+  // A granted word reaches the FIFO two edges after its grant, so the arbiter
+  // stops on the entries held plus the words still on their way. reserved_q
+  // counts both, never exceeds the depth, and count_q can never overflow.
+  assign full = reserved_q[6];
 
   // The head is read at every edge while an entry written before that edge
   // remains after the pop. read_valid_q then marks the read data as the head.
-  assign read_address = read_pointer_q + 6'(pop);
+  // read_after_q holds read_pointer_q + 1, so the late pop only picks one of
+  // two registers on its way to the lane and control row addresses.
+  assign read_address = pop ? read_after_q : read_pointer_q;
   assign read_enable  = count_q > 7'(pop);
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       count_q         <= '0;
+      reserved_q      <= '0;
       write_pointer_q <= '0;
       read_pointer_q  <= '0;
+      read_after_q    <= 6'd1;
       read_valid_q    <= 1'b0;
     end else begin
       count_q         <= count_q + 7'(write) - 7'(pop);
+      reserved_q      <= reserved_q + 7'(reserve) - 7'(bypass) - 7'(pop);
       write_pointer_q <= write_pointer_q + 6'(write);
       read_pointer_q  <= read_address;
+      read_after_q    <= read_address + 6'd1;
       read_valid_q    <= read_enable;
     end
   end

@@ -33,6 +33,7 @@ module rsm_egress_output (
   logic         load;
   logic         skid_clk;
   logic         out_clk;
+  logic         skid_next;
   logic         skid_valid_q;
   logic         skid_sop_q;
   logic         skid_eop_q;
@@ -54,15 +55,18 @@ module rsm_egress_output (
   assign push       = word_valid & ~skid_valid_q;
   assign out_free   = ~eg_valid_q | eg_ready;
   assign load       = out_free & (skid_valid_q | push);
+  assign skid_next  = ~out_free & (skid_valid_q | push);
 
   // Valid flags
+  // Kept apart from the data select copies below
+  (* keep *)
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       eg_valid_q   <= 1'b0;
       skid_valid_q <= 1'b0;
     end else begin
       eg_valid_q   <= ~out_free | skid_valid_q | push;
-      skid_valid_q <= ~out_free & (skid_valid_q | push);
+      skid_valid_q <= skid_next;
     end
   end
 
@@ -109,8 +113,25 @@ module rsm_egress_output (
     end
   end
 
-  always_ff @(posedge out_clk) begin
-    eg_data_q <= skid_valid_q ? skid_data_q : word_data;
+  // Each quarter of the data has its own copy of the skid flag as its select,
+  // which keeps the select fan-out shallow. The copies carry a keep attribute
+  // so that synthesis does not merge them.
+  for (genvar quarter = 0; quarter < 4; quarter++) begin : g_data
+    logic select_q;
+
+    (* keep *)
+    always_ff @(posedge core_clk) begin
+      if (!rst_n) begin
+        select_q <= 1'b0;
+      end else begin
+        select_q <= skid_next;
+      end
+    end
+
+    always_ff @(posedge out_clk) begin
+      eg_data_q[128*quarter +: 128] <= select_q ? skid_data_q[128*quarter +: 128]
+                                                : word_data[128*quarter +: 128];
+    end
   end
 
   assign eg_valid   = eg_valid_q;
