@@ -261,7 +261,8 @@ PICTURE = openroad -python -exit scripts/picture.py
 
 .PHONY: pictures
 
-pictures: $(SLICE)/4_place.odb $(TOP)/4_place.odb
+# Drawn from the databases as they stand; a missing one fails.
+pictures:
 	@mkdir -p runs/pictures
 	$(PICTURE) $(SLICE)/4_place.odb runs/pictures/rsm_slice_place.png 0.5
 	$(PICTURE) $(TOP)/4_place.odb runs/pictures/rsm_top_place.png 1.0

@@ -100,7 +100,14 @@ set lane_gap    10.0
 set pair_gap    4.0
 set lane_below  4.05
 
-set die_w [expr {2 * [snap_up $edge $site_w] + 3 * [snap_up [expr {$slice_w + $channel}] $site_w] + [snap_up $slice_w $site_w]}]
+# Macro origins on grids that keep their pins on the routing tracks: 0.192 um
+# for the receive macro (its own pin grid), and for the slices and lanes
+# 0.432 um in x (M5 tracks and sites) and 2.16 um in y (M4 tracks and rows).
+set serdes_grid 0.192
+set track_x     0.432
+set track_y     2.16
+
+set die_w [expr {2 * [snap_up $edge $track_x] + 3 * [snap_up [expr {$slice_w + $channel}] $track_x] + [snap_up $slice_w $site_w]}]
 
 set south_h [snap_up [expr {$serdes_h + $halo + $strip}] $row_h]
 
@@ -126,15 +133,15 @@ source $platform_dir/openRoad/make_tracks.tcl
 # ----------------------------------------------------------------------------
 
 # Receive macro at the south edge's centre
-set serdes_x [expr {round(($die_w - $serdes_w) / 2.0 / $site_w) * $site_w}]
+set serdes_x [expr {round(($die_w - $serdes_w) / 2.0 / $serdes_grid) * $serdes_grid}]
 $serdes setOrient R0
 $serdes setLocation [to_dbu $serdes_x] 0
 $serdes setPlacementStatus FIRM
 
 # Slices west to east, one row above the south band
 set slice_y $south_h
-set slice_step [snap_up [expr {$slice_w + $channel}] $site_w]
-set slice_x0   [snap_up $edge $site_w]
+set slice_step [snap_up [expr {$slice_w + $channel}] $track_x]
+set slice_x0   [snap_up $edge $track_x]
 set slice_x {}
 foreach inst $slices k {0 1 2 3} {
     set x [expr {$slice_x0 + $k * $slice_step}]
@@ -149,13 +156,13 @@ foreach inst $slices k {0 1 2 3} {
 # between them.
 set pair_w  [expr {2 * $lane_w + $lane_gap}]
 set lanes_w [expr {4 * $pair_w + 3 * $pair_gap}]
-set lanes_x [expr {round(($die_w - $lanes_w) / 2.0 / $site_w) * $site_w}]
-set lane_y  [snap_up [expr {$slice_y + $slice_h + $lane_below}] $row_h]
+set lanes_x [expr {round(($die_w - $lanes_w) / 2.0 / $track_x) * $track_x}]
+set lane_y  [snap_up [expr {$slice_y + $slice_h + $lane_below}] $track_y]
 foreach {left right} $lanes pair {0 1 2 3} {
-    set x [expr {$lanes_x + $pair * ($pair_w + $pair_gap)}]
+    set x [snap_up [expr {$lanes_x + $pair * ($pair_w + $pair_gap)}] $track_x]
     $left setOrient MY
     $left setLocation [to_dbu $x] [to_dbu $lane_y]
-    set x2 [expr {$x + $lane_w + $lane_gap}]
+    set x2 [snap_up [expr {$x + $lane_w + $lane_gap}] $track_x]
     $right setOrient R0
     $right setLocation [to_dbu $x2] [to_dbu $lane_y]
 }

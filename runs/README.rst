@@ -1,0 +1,54 @@
+..
+   ===========================================================================
+   README.rst: run table of the engine
+   ===========================================================================
+
+=====================================
+Egress Cell Reassembly Engine: Runs
+=====================================
+
+1. Layout runs
+==============
+
+Each layout run is listed below with the commit of its RTL and scripts. Timing
+is at the SS corner, in ps, with ideal clocks, 27 ps of setup uncertainty and
+5% derates until a clock tree exists. Hold before the tree is reported only
+for information, since no hold repair has been run. Area is the standard-cell
+area in um2 with taps. A record names the run that decided something.
+
+=====  =========  =========================  =========  ========  =========  ========  ========  ====  =========  ================================
+Run    Level      RTL and scripts            Stage      WNS       TNS        Hold WNS  Overflow  DRC   Area       Record
+=====  =========  =========================  =========  ========  =========  ========  ========  ====  =========  ================================
+r01    slice      0b28c34, CONTEXTS 6 to 8   synthesis  .         .          .         .         .     4,649      ``r01_first_synthesis.rst``
+r02    slice      0b28c34, CONTEXTS 8        placement  +27.6     0          -12.3     .         .     4,854.5    ``r01_first_synthesis.rst``
+r03    slice      2b3acd8, CONTEXTS 6        placement  -5.9      -21.8      -12.3     .         .     4,743.8    ``r01_first_synthesis.rst``
+r04    top        0b28c34, CONTEXTS 8 views  placement  -544.2    -755,045   -19.3     .         .     4,308.7    ``r04_top_first_placement.rst``
+r05    top        0e9eae2, CONTEXTS 6 views  placement  +63.2     0          -18.2     .         .     4,143.2    ``r04_top_first_placement.rst``
+r06    top        macro grid fix             placement  +69.6     0          -19.0     .         .     4,141.1    .
+=====  =========  =========================  =========  ========  =========  ========  ========  ====  =========  ================================
+
+2. Function runs
+================
+
+The testbench and sign-off function runs are listed below.
+
+=====  =========================  ==================================================  ==========  ==========  ==============
+Run    Commit                     Command                                             Load (%)    Latency     Mutants
+=====  =========================  ==================================================  ==========  ==========  ==============
+b01    6405788, CONTEXTS 8        ``signoff run signoff/rsm_top.toml --only           99          12          18/20 control
+                                  lock,design,bench,mutants``
+b02    2b3acd8, CONTEXTS 6        same                                                99          12          30/30, 20/20
+b03    6c37ce2, clean checkout    ``.ci/run`` (5 min 16 s)                            99          12          passed
+b04    0e9eae2                    ``signoff run signoff/rsm_top.toml --only           99          14          30/30, 19/20
+                                  lock,design,bench,mutants``
+=====  =========================  ==================================================  ==========  ==========  ==============
+
+Run b01's mutant analysis first left two control survivors (a configuration
+cell cut short after beat 0, and a cell cut short at beat 2). Both were
+answered with directed cases in the bench, and run b02 catches all 30 and all
+20.
+
+Run r06 differs from r05 only in the floorplan: the receive macro's origin is
+put on its own 0.192 um pin grid, and the slices and lanes on the M4 and M5
+track grids, which widens the channels from 10.044 to 10.368 um and leaves the
+die 630.720 by 272.70 um. The top floorplan check passes on it.
