@@ -248,7 +248,7 @@ ci-function: check-views ref-cases check-fourstate
 # CI takes the slice's views from placement, since it routes nothing.
 ci-flow: $(SLICE)/4_place.odb
 	$(MAKE) top-synth SLICE_ABSTRACT_FROM=$(SLICE)/4_place.odb
-	$(MAKE) slice-check-floorplan CHECK_FLOORPLAN_FLAGS=-noscan
+	$(MAKE) slice-check-floorplan
 	$(MAKE) check-stages
 	$(SIGNOFF) signoff/rsm_slice.toml --early $(SLICE)/4_place.odb -j 4 --out $(CI)/rsm_slice.early
 	$(SIGNOFF) signoff/rsm_top.toml --early $(TOP)/1_synth.v -j 4 --out $(CI)/rsm_top.early

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] .. common.tcl]
+source [file join [file dirname [info script]] .. scan_stitch.tcl]
 
 set design_dir $::env(DESIGN_DIR)
 set reports    $::env(REPORTS_DIR)
@@ -15,10 +16,29 @@ set_dont_use $dont_use_cells
 # The banks' clock pins are left on the clock net until then.
 
 # ----------------------------------------------------------------------------
+# Scan flops
+# ----------------------------------------------------------------------------
+
+# Flops become scan flops before placement, so that the placer sees their
+# full width. The chains and the enable tree follow once the flops have a
+# location.
+set plain_area [lindex [slice_utilization_figures] 0]
+set scan_flops [scan_swap]
+set scan_growth [expr {[lindex [slice_utilization_figures] 0] - $plain_area}]
+
+# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 
 global_placement -timing_driven -density 0.62
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+set scan_lengths [scan_stitch {scan_in[0] scan_in[1] scan_in[2]} {scan_out[0] scan_out[1] scan_out[2]}]
+set scan_buffers [scan_enable_tree scan_en 16 \
+    [lmap drive {4 8 12} { format BUFx%d_ASAP7_75t_%s $drive $vt_primary }]]
 
 # ----------------------------------------------------------------------------
 # Electrical repair
@@ -61,6 +81,8 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 set later [slice_growth_area [expr {$cell_area - $tap_area}] $flops $bank_inputs]
+puts $report [format "scan flops %d, growth %.1f um2, chains %s, enable buffers %s" \
+    $scan_flops $scan_growth [join $scan_lengths " "] [join $scan_buffers " "]]
 puts $report [format "cell area %.1f um2 (taps %.1f), free area %.1f um2" $cell_area $tap_area $free_area]
 puts $report [format "utilization %.1f%%, projected to the routed slice %.1f%%" \
     [expr {100 * $cell_area / $free_area}] [expr {100 * ($cell_area + $later) / $free_area}]]

@@ -1,0 +1,191 @@
+# ============================================================================
+# cts.tcl: slice clock tree, bank clocks and timing repair
+# ============================================================================
+
+source [file join [file dirname [info script]] .. common.tcl]
+source [file join [file dirname [info script]] .. scan_stitch.tcl]
+
+set design_dir $::env(DESIGN_DIR)
+set reports    $::env(REPORTS_DIR)
+
+load_stage $design_dir/4_place.odb {slow fast}
+read_flow_sdc $::env(SDC_FILE)
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Bank clock pins
+# ----------------------------------------------------------------------------
+
+# The tree builder would put the banks on a macro tree of their own, clocked
+# well ahead of the registers around them. They are taken off the clock net
+# here and joined to the nearest leaf of the register tree once it is built.
+set bank_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pin [$inst findITerm clk]
+    lappend bank_clocks [list $pin [$pin getNet]]
+    $pin disconnect
+}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+set tree_buffers [lmap drive {4 8 12} { format BUFx%d_ASAP7_75t_%s $drive $vt_primary }]
+
+clock_tree_synthesis \
+    -buf_list $tree_buffers \
+    -root_buf [lindex $tree_buffers end] \
+    -sink_clustering_enable \
+    -repair_clock_nets
+
+# ----------------------------------------------------------------------------
+# Propagated clocks
+# ----------------------------------------------------------------------------
+
+# The SDC is read again once the tree stands, so that the port delays count
+# from the registers' mean clock arrival.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_flow_sdc $::env(SDC_FILE)
+
+# scan_en changes only in shift mode, at 100 MHz, and is held low in func.
+# The flow leaves it free for hold repair of the shift paths, but its setup
+# at the functional period is no real path: the clock gates sit 240 ps ahead
+# of the registers in the tree and would need the enable within 100 ps.
+set_false_path -setup -from [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Banks onto the register tree
+# ----------------------------------------------------------------------------
+
+# Each bank is hung on the net of the register tree whose fast-corner arrival
+# best matches that of the registers that drive its inputs, with 0.5 ps for
+# each um to the net's driver. A bank clocked at its drivers' latency needs
+# about one hold buffer an input, against four on the nearest leaf.
+proc tree_nets {net} {
+    set nets {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        lappend nets $net
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![string match BUF* [[$inst getMaster] getName]]} continue
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL"} { lappend pending $output }
+        }
+    }
+    return $nets
+}
+
+proc launch_registers {bank} {
+    set registers {}
+    set pending {}
+    foreach iterm [$bank getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend pending [list [$iterm getNet] 0] }
+    }
+    while {[llength $pending]} {
+        set pending [lassign $pending entry]
+        lassign $entry net depth
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set inst [$driver getInst]
+        if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+            dict set registers [$inst getName] 1
+        } elseif {$depth < 3} {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend pending [list [$iterm getNet] [expr {$depth + 1}]] }
+            }
+        }
+    }
+    return [dict keys $registers]
+}
+
+proc centre {box} {
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+set dbu [$block getDbUnitsPerMicron]
+foreach entry $bank_clocks {
+    lassign $entry pin root
+    set bank [$pin getInst]
+    set arrivals [lmap name [launch_registers $bank] { get_property [get_pins $name/CLK] arrival_min_rise }]
+    if {![llength $arrivals]} { error "cts.tcl: no register drives [$bank getName]" }
+    set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+
+    lassign [centre [$pin getBBox]] x y
+    set best ""
+    foreach net [tree_nets $root] {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        lassign [centre [[$driver getInst] getBBox]] driver_x driver_y
+        set arrival [get_property [get_pins [[$driver getInst] getName]/Y] arrival_min_rise]
+        set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
+        set cost [expr {abs($arrival - $target) + 0.5 * $distance}]
+        if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $net $arrival $distance] }
+    }
+    if {$best eq ""} { error "cts.tcl: no tree net below [$root getName]" }
+    lassign $best - net arrival distance
+    $pin connect $net
+    puts [format "bank clock %-36s on %-36s drivers at %6.1f ps, net at %6.1f ps, %5.1f um" \
+        [$bank getName] [$net getName] $target $arrival $distance]
+}
+
+# ----------------------------------------------------------------------------
+# Scan chains again
+# ----------------------------------------------------------------------------
+
+# Stitched again on the tree's leaf nets, so that a chain leaves a leaf
+# cluster only once and few shift paths see the skew between two leaves.
+estimate_parasitics -placement
+set scan_lengths [scan_stitch {scan_in[0] scan_in[1] scan_in[2]} {scan_out[0] scan_out[1] scan_out[2]}]
+puts "scan chains $scan_lengths"
+estimate_parasitics -placement
+repair_design
+estimate_parasitics -placement
+
+report_clock_skew -setup > $reports/5_cts_skew_pre.rpt
+foreach corner {slow fast} {
+    puts [format "before repair %-6s setup WNS %8.1f ps  hold WNS %8.1f ps" $corner \
+        [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+}
+
+repair_timing -setup
+repair_timing -hold -hold_margin 6
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+
+set report [open $reports/5_cts.rpt w]
+foreach corner {slow fast} {
+    puts $report [format "%-6s setup WNS %8.1f ps  TNS %10.1f ps  hold WNS %8.1f ps  TNS %10.1f ps" $corner \
+        [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+        [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+}
+lassign [slice_utilization_figures] cell_area tap_area free_area
+puts $report [format "cell area %.1f um2 (taps %.1f), utilization %.1f%%" \
+    $cell_area $tap_area [expr {100 * $cell_area / $free_area}]]
+close $report
+
+report_clock_skew -setup > $reports/5_cts_skew.rpt
+report_clock_latency > $reports/5_cts_latency.rpt
+report_checks -corner slow -path_delay max -group_path_count 20 -format full_clock_expanded \
+    -fields {fanout cap slew} -digits 1 > $reports/5_cts_setup.rpt
+report_checks -corner fast -path_delay min -group_path_count 5 -format full_clock_expanded \
+    -digits 1 > $reports/5_cts_hold.rpt
+report_design_area
+puts [exec cat $reports/5_cts.rpt]
+
+write_db $design_dir/5_cts.odb
+stage_done cts
