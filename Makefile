@@ -198,8 +198,8 @@ $(SLICE_ABSTRACT)/rsm_slice.lef: $(SLICE)/.abstract.stamp
 	        $(OPENROAD) -log $(SLICE_REPORTS)/7_abstract_$$corner.log flow/rsm_slice/abstract.tcl; \
 	done
 
-# Floorplan and scan targets on the placed slice. Until scan insertion, CI
-# passes CHECK_FLOORPLAN_FLAGS=-noscan.
+# Floorplan and scan targets on the placed slice; -noscan accepts a database
+# without chains.
 CHECK_FLOORPLAN_FLAGS :=
 
 slice-check-floorplan: $(SLICE)/4_place.odb
