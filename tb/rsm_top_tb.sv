@@ -474,6 +474,57 @@ module rsm_top_tb;
     end
   endfunction
 
+  // ==========================================================================
+  // Arbiter turns
+  // ==========================================================================
+
+  // The FIFO counts at most 64 words granted and not yet moved, and the skid
+  // and output registers hold two more, so the 67th word moved after an edge
+  // was granted after it.
+  localparam int IN_FLIGHT = 66;
+
+  bit turns_on      = 1'b0;
+  int turns_moved   = 0;
+  int turns_checked = 0;
+  int turns_recent  [$];
+
+  function automatic int words_waiting(int k);
+    int count;
+    count = -word_index[k];
+    foreach (complete[k][i])
+      count += (complete[k][i].bytes.size() + WORD_BYTES - 1) / WORD_BYTES;
+    return count;
+  endfunction
+
+  // Words leave in grant order, so a slice whose predicted words outnumber
+  // those it has moved still had a word to grant when this word was granted.
+  function automatic void check_turns(int k);
+    bit waiting_all;
+    bit seen [STREAMS];
+    seen = '{default: 1'b0};
+    turns_moved++;
+    turns_recent.push_back(k);
+    if (turns_recent.size() > STREAMS)
+      void'(turns_recent.pop_front());
+    if (turns_moved <= IN_FLIGHT + STREAMS - 1)
+      return;
+
+    waiting_all = 1'b1;
+    for (int slice = 0; slice < STREAMS; slice++)
+      if (words_waiting(slice) < 1)
+        waiting_all = 1'b0;
+    if (!waiting_all)
+      return;
+
+    foreach (turns_recent[i])
+      seen[turns_recent[i]] = 1'b1;
+    for (int slice = 0; slice < STREAMS; slice++)
+      if (!seen[slice])
+        fail($sformatf("slice %0d waited through words %0d to %0d (slices %p) with every slice waiting",
+                       slice, turns_moved - STREAMS + 1, turns_moved, turns_recent));
+    turns_checked++;
+  endfunction
+
   function automatic void check_egress(int sample);
     word_t word;
     word = {eg_data, eg_bytes, eg_sop, eg_eop, eg_slice, eg_context};
@@ -488,6 +539,8 @@ module rsm_top_tb;
     held      = eg_valid === 1'b1 && eg_ready !== 1'b1 && !reset_acts(sample);
     held_word = word;
     if (eg_valid === 1'b1 && eg_ready === 1'b1) begin
+      if (turns_on)
+        check_turns(int'(eg_slice));
       check_word(word, sample);
       if (sample >= load_from && sample < load_until)
         load_moves++;
@@ -837,7 +890,28 @@ module rsm_top_tb;
     ready_plan(1, 40, 1, 300);
     wait_cycles(3000);
     ready_plan(1, 1, 0, 0);
-    end_run(6000);
+    feed_stop();
+    wait_idle(6000);
+
+    // Backlog on every slice behind a stopped egress
+    ready_plan(0, 0, 1, 1);
+    for (int c = 0; c < CONTEXTS; c++)
+      for (int k = 0; k < STREAMS; k++)
+        send_packet(k, c, pick(1000, PACKET_BYTES), 1'($urandom_range(1)));
+    while (!streams_idle())
+      @(edge_done);
+    wait_cycles(40);
+
+    // One or two words out at a time, so the arbiter idles between grants
+    turns_on = 1'b1;
+    ready_plan(1, 2, 1, 6);
+    wait_idle(4000);
+    turns_on = 1'b0;
+    $display("arbiter turns checked over %0d words", turns_checked);
+    if (turns_checked < 100)
+      fail($sformatf("only %0d words checked for arbiter turns", turns_checked));
+    ready_plan(1, 1, 0, 0);
+    end_run(1000);
   endtask
 
   // ==========================================================================
