@@ -247,7 +247,7 @@ ci-function: check-views ref-cases check-fourstate
 
 # CI takes the slice's views from placement, since it routes nothing.
 ci-flow: $(SLICE)/4_place.odb
-	$(MAKE) top-synth SLICE_ABSTRACT_FROM=$(SLICE)/4_place.odb
+	$(MAKE) top-synth SLICE_ABSTRACT_FROM=$(SLICE)/4_place.odb SLICE_ABSTRACT_SPEF=
 	$(MAKE) slice-check-floorplan
 	$(MAKE) check-stages
 	$(SIGNOFF) signoff/rsm_slice.toml --early $(SLICE)/4_place.odb -j 4 --out $(CI)/rsm_slice.early
