@@ -41,12 +41,16 @@ b02    2b3acd8, CONTEXTS 6        same                                          
 b03    6c37ce2, clean checkout    ``.ci/run`` (5 min 16 s)                            99          12          passed
 b04    0e9eae2                    ``signoff run signoff/rsm_top.toml --only           99          14          30/30, 19/20
                                   lock,design,bench,mutants``
+b05    eb36ab7                    same                                                99          14          30/30, 20/20
 =====  =========================  ==================================================  ==========  ==========  ==============
 
 Run b01's mutant analysis first left two control survivors (a configuration
 cell cut short after beat 0, and a cell cut short at beat 2). Both were
 answered with directed cases in the bench, and run b02 catches all 30 and all
-20.
+20. The reworked egress band of run b04 left one survivor, the arbiter's
+round-robin pointer stuck at "granted", which only changes fairness. The
+back-pressure run now checks that any four consecutive words come from four
+slices while every slice is backlogged, and run b05 catches all 50.
 
 Run r06 differs from r05 only in the floorplan: the receive macro's origin is
 put on its own 0.192 um pin grid, and the slices and lanes on the M4 and M5
