@@ -30,6 +30,12 @@ top          ``rsm_top``    1                                  receive and egres
 partition    ``rsm_slice``  4 (``u_slice0`` to ``u_slice3``)   8 packet buffer banks each
 ===========  =============  =================================  ==============================================
 
+Each slice serves six contexts. The parameter ``CONTEXTS`` of ``rsm_slice``
+accepts 6 to 8; the first synthesis gave about 35,000 cells per slice at any
+of the three values, against an estimate of 26,000, so the value nearest the
+estimate, 6, was set (run r01). The top instantiates the slices with no
+parameter override.
+
 What is seen at the ports and registers is given in the Interface document.
 The slice pipeline is described in the Slice document and the top's units in
 the Top document. The physical design of each level is in the Slice Physical
@@ -150,8 +156,9 @@ four slices stand in one row above it, west to east, with channels of at most
 12 um. The north band holds the gearboxes, the arbiter, the eight FIFO lanes
 as four facing pairs at the centre, and the egress registers under the egress
 pins. Clock, reset and scan pins are on the west edge. The outline is about
-twice as wide as tall. The figures are derived in the Top Physical Design
-document.
+twice as wide as tall: the slices came out wider than planned, so the die is
+630.72 by 272.70 um, 2.31 to 1. The figures are derived in the Top Physical
+Design document.
 
 Inside a slice the eight banks stand in four stacks of two, oriented MY, MY,
 R0 and R0 from west to east, so that the pins of the outer stacks face their
