@@ -242,8 +242,8 @@ CI           := $(BUILD)/ci
 ci: ci-function ci-flow
 
 ci-function: check-views ref-cases check-fourstate
-	$(SIGNOFF) signoff/rsm_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI)/rsm_top
-	$(SIGNOFF) signoff/rsm_slice.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI)/rsm_slice
+	$(SIGNOFF) signoff/rsm_top.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(CI)/rsm_top
+	$(SIGNOFF) signoff/rsm_slice.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(CI)/rsm_slice
 
 # CI takes the slice's views from placement, since it routes nothing.
 ci-flow: $(SLICE)/4_place.odb

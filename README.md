@@ -31,7 +31,8 @@ Each figure names the run that measured it (see `runs/README.rst`).
 | Egress load, four streams at full rate | at least 95% | 99% | b04 |
 | Latency, last beat to first egress word | at most 16 cycles | 14 | b04 |
 | Macro to slice input register | 3 cycles | 3 (`make check-stages`) | r06 |
-| Mutants caught (all / control) | 26 of 30 / 14 of 20 | 30 of 30 / 19 of 20 | b04 |
+| Mutants caught (all / control) | 26 of 30 / 14 of 20 | 30 of 30 / 20 of 20 | b05 |
+| Line and branch coverage, both levels | 90% | 100% / 100% | b05 |
 | Slice utilization, project definition | 54% | 41.3% placed, 53.6% projected | r03 |
 | Channels between slices | at most 12 um | 10.368 um | r06 |
 | Top outline aspect | about 2:1 | 2.31:1 (630.72 x 272.70 um) | r06 |
@@ -45,6 +46,14 @@ gives the slice's clock port a 3 ns tree path, so paths from the slices show
 false slack there. Re-timed with that path at zero, the worst slice-to-band
 path had +13.5 ps (run r05). Figures at the SS corner with 5% derates and
 27 ps of uncertainty, ideal clocks until the clock tree.
+
+## RTL freeze
+
+The RTL is frozen at commit 0e9eae2 (the last change to `rtl/`): the bench
+passes all twelve runs, every drawn mutant is caught (30 of 30 and 20 of 20,
+run b05), and line and branch coverage are 100% at both levels (444 lines
+and 146 branches at the top). A later RTL change needs a reason from a
+report, a review or a failing test, and goes into the run table.
 
 ## Layout of the repository
 
@@ -75,12 +84,13 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
 make -j2 ci
 ```
 
-It runs the views check, the reference-model cases, `signoff run --only
-lock,design,bench,mutants` on the top and `--only lock,design,bench` on the
-slice (tested where it stands, all four copies), the slice flow through
-placement with `signoff run --early` on the placed slice and on the top's
-netlist, and the floorplan check of the placed slice. `.ci/run` installs what
-it needs and calls it.
+It runs the views check, the reference-model cases, the four-state
+simulation, `signoff run --only lock,design,bench,mutants,coverage` on the top
+and on the slice (tested where it stands, all four copies), the slice flow
+through placement with scan, `signoff run --early` on the placed slice and on
+the top's netlist, the floorplan and scan check of the placed slice, and the
+stage count from the receive macro to the slices. `.ci/run` installs what it
+needs and calls it, in about nine minutes.
 
 ## Build
 
