@@ -25,6 +25,7 @@ r03    slice      2b3acd8, CONTEXTS 6        placement  -5.9      -21.8      -12
 r04    top        0b28c34, CONTEXTS 8 views  placement  -544.2    -755,045   -19.3     .         .     4,308.7    ``r04_top_first_placement.rst``
 r05    top        0e9eae2, CONTEXTS 6 views  placement  +63.2     0          -18.2     .         .     4,143.2    ``r04_top_first_placement.rst``
 r06    top        macro grid fix             placement  +69.6     0          -19.0     .         .     4,141.1    .
+r07    slice      d3f7fdf, scan, tree        route      -15.6     -48.0      +14.8     0         44    6,316.2    ``r07_slice_first_route.rst``
 =====  =========  =========================  =========  ========  =========  ========  ========  ====  =========  ================================
 
 2. Function runs
