@@ -14,18 +14,19 @@ Each layout run is listed below with the commit of its RTL and scripts. Timing
 is at the SS corner, in ps, with ideal clocks, 27 ps of setup uncertainty and
 5% derates until a clock tree exists. Hold before the tree is reported only
 for information, since no hold repair has been run. Area is the standard-cell
-area in um2 with taps. A record names the run that decided something.
+area in um2 with taps. The last column names the record, kept under that
+run's number, for the runs that decided something.
 
 =====  =========  =========================  =========  ========  =========  ========  ========  ====  =========  ================================
 Run    Level      RTL and scripts            Stage      WNS       TNS        Hold WNS  Overflow  DRC   Area       Record
 =====  =========  =========================  =========  ========  =========  ========  ========  ====  =========  ================================
-r01    slice      0b28c34, CONTEXTS 6 to 8   synthesis  .         .          .         .         .     4,649      ``r01_first_synthesis.rst``
-r02    slice      0b28c34, CONTEXTS 8        placement  +27.6     0          -12.3     .         .     4,854.5    ``r01_first_synthesis.rst``
-r03    slice      2b3acd8, CONTEXTS 6        placement  -5.9      -21.8      -12.3     .         .     4,743.8    ``r01_first_synthesis.rst``
-r04    top        0b28c34, CONTEXTS 8 views  placement  -544.2    -755,045   -19.3     .         .     4,308.7    ``r04_top_first_placement.rst``
-r05    top        0e9eae2, CONTEXTS 6 views  placement  +63.2     0          -18.2     .         .     4,143.2    ``r04_top_first_placement.rst``
+r01    slice      0b28c34, CONTEXTS 6 to 8   synthesis  .         .          .         .         .     4,649      r01
+r02    slice      0b28c34, CONTEXTS 8        placement  +27.6     0          -12.3     .         .     4,854.5    r01
+r03    slice      2b3acd8, CONTEXTS 6        placement  -5.9      -21.8      -12.3     .         .     4,743.8    r01
+r04    top        0b28c34, CONTEXTS 8 views  placement  -544.2    -755,045   -19.3     .         .     4,308.7    r04
+r05    top        0e9eae2, CONTEXTS 6 views  placement  +63.2     0          -18.2     .         .     4,143.2    r04
 r06    top        macro grid fix             placement  +69.6     0          -19.0     .         .     4,141.1    .
-r07    slice      d3f7fdf, scan, tree        route      -15.6     -48.0      +14.8     0         44    6,316.2    ``r07_slice_first_route.rst``
+r07    slice      d3f7fdf, scan, tree        route      -15.6     -48.0      +14.8     0         44    6,316.2    r07
 =====  =========  =========================  =========  ========  =========  ========  ========  ====  =========  ================================
 
 2. Function runs
