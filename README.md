@@ -19,7 +19,7 @@ stands in `signoff/pending`.
 
 ## Targets
 
-Each figure names the run that measured it (see `runs/README.rst`).
+Each figure names the run that measured it, from the run table in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
