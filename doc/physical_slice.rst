@@ -113,17 +113,25 @@ slice is 23 um wider and 7.5 um lower than planned, and four slices with
 
 Every pin is a 0.024 by 0.192 um rectangle on M5, on the die edge, centred
 on an M5 track (x = 0.012 + 0.048 n). The pins of each edge are spread evenly
-over the centre column less its halos, in bus order, as listed below.
+over the free tracks of the centre column less its halos, in bus order, as
+listed below.
 
-======  ============================================================  =====  ==========
+======  ============================================================  =====  ==============
 Edge    Ports, west to east                                           Pins   Pitch
-======  ============================================================  =====  ==========
-south   ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``,            302    0.192 um
+======  ============================================================  =====  ==============
+south   ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``,            302    3 or 4 tracks
         ``cfg_enable``, ``st_slot_free``, ``in_valid``, ``in_sop``,
         ``in_par``, ``in_data``, with ``core_clk`` in the middle
-north   ``out_valid``, ``out_ready``, ``out_sop``, ``out_eop``,       269    0.192 um
+north   ``out_valid``, ``out_ready``, ``out_sop``, ``out_eop``,       269    4 or 5 tracks
         ``out_bytes``, ``out_context``, ``out_data``
-======  ============================================================  =====  ==========
+======  ============================================================  =====  ==============
+
+The pitch is given in M5 tracks of 0.048 um, and is 13 to 15 tracks across a
+strap pair. A track is free when the pin keeps 0.072 um from the M5 strap
+pairs of the grid (section 5), which cover 0.24 to 0.552 um of every 5.4 um. The straps
+end 0.055 um inside the die edge, so a pin under one has no way out on M5.
+The first routed slice, with its pins at a fixed pitch of 0.192 um, kept
+50 such violations in detailed routing.
 
 The pins stay where the floorplan puts them, so the abstract's pins are known
 from the first floorplan on.
@@ -262,46 +270,129 @@ Of the flat count, 3,077 cells are buffers that ABC inserted for fanout and
 9. Placement
 ============
 
-Placement runs timing-driven global placement at a density of 0.62, electrical
-repair, and detailed placement. Clocks are ideal, with the SDC's uncertainty
+Placement starts by swapping every ``DFFHQNx1`` for the ``SDFHx1`` of the same
+flavour, so that the placer sees the scan flops at their full width. It then
+runs timing-driven global placement at a density of 0.62, stitches the scan
+chains and builds the scan enable tree (section 10), and ends with electrical
+repair and detailed placement. Clocks are ideal, with the SDC's uncertainty
 and derates. Wires are estimated with the platform's layer resistance and
-capacitance for signals, and with M5 for clock nets. The results of one run
-at 4 threads are given below.
+capacitance for signals, and with M5 for clock nets. The results of the run at
+8 threads are given below.
 
 =====================================  ============================
 Figure                                 Value
 =====================================  ============================
-Setup WNS, SS                          +27.6 ps (TNS 0)
-Setup WNS, FF                          +245.9 ps
-Hold WNS, SS / FF (before repair)      -12.3 ps / -16.6 ps
-Utilization, placed                    41.2%
-Utilization, projected when routed     53.5%
+Setup WNS, SS                          -48.8 ps (TNS -651 ps)
+Setup WNS, FF                          +161.2 ps
+Hold WNS, SS / FF (before repair)      -7.9 ps / -12.2 ps
+Scan growth                            554 um2 (7,601 flops)
+Utilization, placed                    46.8%
+Utilization, projected when routed     54.9%
 =====================================  ============================
 
 The worst setup paths run inside the read-out, from its drain counter to the
-output data registers. Hold is repaired after the tree. The outer channels
-hold less logic than sized for, since global placement keeps the line buffers
-near the centre column.
+output data registers. Against the same netlist without scan (WNS -5.9 ps),
+the scan flop costs about 40 ps, most of it in its clock-to-output and in the
+input multiplexer's setup. Setup is repaired once the tree is built.
 
-Run times and peak memory of each stage are listed below.
+10. Scan
+========
 
-===========  ========  ===========
-Stage        Time      Peak memory
-===========  ========  ===========
-Synthesis    17 s      0.23 GB
-Floorplan    5 s       0.40 GB
-Power grid   35 s      0.86 GB
-Placement    133 s     0.98 GB
-===========  ========  ===========
+Each slice holds three chains, from ``scan_in[k]`` to ``scan_out[k]``, which
+contain every flop. ``SDFHx1`` has only an inverted output, so each link
+inverts. The flops, their scan enable and the chains are listed below.
 
-10. Checks
-==========
+=================================  ==========================================
+Item                               Value
+=================================  ==========================================
+Scan flops                         7,601 ``SDFHx1_ASAP7_75t_L``
+Chains                             3, of 2,533, 2,534 and 2,534 flops
+Scan enable                        ``scan_en``, on SE and on the clock gates
+Enable tree                        fanout 16, 547 buffers in four levels
+Chain ends                         the buffers that the netlist put ahead
+                                   of ``scan_out``
+=================================  ==========================================
 
-The placed slice is held to this floorplan by ``scripts/check_floorplan.tcl``
-(``make slice-check-floorplan``): bank stacks and orientations, empty halos,
-pins on the south and north edges of the centre column on M5, no layer above
-M6 in the flow's settings or the wiring, no ``DFFHQx4``, utilization within
-2 points of 54% once the budgeted growth is added, and three scan chains from
-``scan_in[k]`` to ``scan_out[k]`` that hold every flop. Until scan insertion
-it is run with ``-noscan``, and it states that the chains are not inserted.
-Without that option it fails.
+The chains are stitched by location. The flops are taken in groups that
+share a clock net, the nearest group first, and each group is walked nearest
+flop first. The path starts at ``scan_in[0]`` and is cut into three parts of
+equal length, each of which starts at the end nearer its ports. At placement
+the groups are the gated clock nets, and after the clock tree the chains are
+stitched again on the tree's leaf nets. A chain then leaves a leaf cluster
+only once, so few shift paths see the skew between two leaves. On the nearest
+leaf alone the first tree run found 2,316 shift paths short of hold.
+
+The synthesized netlist drives each ``scan_out[k]`` through a buffer from the
+constant-zero net. The stitch moves that buffer's input to the last flop of
+the chain.
+
+The resizer buffered ``scan_en``, with its 7,620 loads, as a daisy chain of
+50 buffers (2.2 ns at SS). The enable therefore gets a tree of its own after
+global placement. Its loads are halved across their longer side until a
+group has at most 16 pins, each group gets a buffer at its centre
+(``BUFx4``, ``BUFx8``, then ``BUFx12``), and a last ``BUFx12`` stands at the
+port. The SE pins stay open during global placement, so that the placer's own
+buffering does not touch them.
+
+The enable changes only in shift mode, at 100 MHz, and sign-off holds it low
+in func. The flow leaves it free so that shift paths get hold repair, but its
+setup at 889 ps is no real path, since the clock gates are clocked about
+240 ps ahead of the registers. The flow therefore sets a setup false path from
+``scan_en`` from the clock tree on. Its hold checks stay.
+
+11. Clock tree
+==============
+
+The tree is built by TritonCTS with ``BUFx4``, ``BUFx8`` and ``BUFx12`` (LVT),
+``BUFx12`` at the root, sink clustering, and clock wires estimated on M5
+(``set_wire_rc -clock -layer M5``). The 19 clock gates (``ICGx1``) are sinks
+of the main tree and each drives a subtree of its own. The banks' clock pins
+are taken off the clock net before the tree is built, since the tree builder
+would put them on a macro tree of their own, clocked well ahead of the
+registers around them.
+
+Once the tree stands, each bank is hung on the net of the register tree whose
+fast-corner arrival best matches the mean arrival of the registers that drive
+its inputs, with 0.5 ps added for each um between the net's driver and the
+bank's clock pin. Every bank landed on a leaf net 3 to 16 um away, within
+13 ps of its drivers.
+
+The SDC is then read again with the tree built, so that the port delays count
+from the registers' mean clock arrival, and the chains are stitched again
+(section 10). Setup and hold are repaired at both corners, hold with a margin
+of 6 ps, since hold inside a slice reads a few ps worse in flat timing.
+Detailed placement follows.
+
+The latencies after the tree are given below. They are network latencies of
+the rising edge, at the clock pins of the registers and banks (clock gates
+excluded).
+
+======================  =============  =============
+Figure                  SS             FF
+======================  =============  =============
+Registers, min to max   380 to 448 ps  186 to 249 ps
+Registers, mean         419 ps         .
+Banks, latest           453 ps         256 ps
+Spread with banks       74 ps          70 ps
+======================  =============  =============
+
+Note that ``report_clock_skew`` gives 269 ps at SS, because it counts the clock
+gates' enable checks, whose clock pins sit near the root. The results of the
+stage are listed below.
+
+=====================================  ============================
+Figure                                 Value
+=====================================  ============================
+Setup WNS / TNS, SS (before repair)    -104.3 ps
+Hold WNS, SS / FF (before repair)      -63.6 ps / -67.7 ps
+Hold endpoints repaired                1,939
+Hold buffers                           8,129 (+3.5% area)
+Setup WNS / TNS, SS                    -2.4 ps / -6.9 ps
+Hold WNS, SS / FF                      +14.4 ps / -1.7 ps
+Utilization                            55.0%
+=====================================  ============================
+
+Most hold buffers stand at the bank inputs, which need 50 ps of hold, as
+budgeted in section 3.
+
+@@REST@@

@@ -277,3 +277,120 @@ rows (``u_fifo.g_row``, -381 ps) and the skid registers follow. The receive
 buffers stand near their slices, up to 300 um from the lanes, so the word
 selection needs a register stage of its own in the RTL, ahead of the FIFO
 and the output register.
+
+9. Scan
+=======
+
+The top's own 9,102 flops form four chains on ``scan_in[15:12]`` and
+``scan_out[15:12]``. The slices' chains pass through the top unchanged, so
+``scan_in[3k+2:3k]`` enters slice ``k`` and leaves it on
+``scan_out[3k+2:3k]``. The clock gates take ``scan_en`` as their test enable
+in the RTL.
+
+Every ``DFFHQNx1`` is replaced by ``SDFHx1`` of the same flavour before
+global placement, so that the placer sees the scan flop's width (0.27 um
+wider, 664 um2 in all). Once the flops are placed they are ordered in one
+path from the west pins, clock net by clock net, and stitched from SI to QN.
+The scan ports keep their half-cycle budget in func mode, which a chain end
+300 um from the pins misses by 120 to 150 ps. Each chain therefore runs the
+whole path out and back. The path is cut into pieces of at most 32 flops on
+one clock net, and chain ``k`` takes every eighth piece from piece ``k`` on
+the way out and every eighth piece from piece ``7-k`` on the way back, so
+that both of its ends lie beside the west pins and it changes clock net
+about once a piece. The chains are stitched again on the leaf nets once the
+clock tree is built.
+
+``scan_en`` reaches the 9,102 SE pins, the 83 clock gates and the four slices
+through a tree of its own, split in halves until a group has 16 loads. The
+chains and the enable tree are given below.
+
+=========================  ==========================================
+Item                       Value
+=========================  ==========================================
+Chains 12 to 15            2,275, 2,275, 2,276 and 2,276 flops
+Enable tree levels         1,024 ``BUFx4``, 64 ``BUFx8``, 4 and 1 ``BUFx12``
+Setup WNS at SS, placed    -11.4 ps (one egress path, +69.6 ps without scan)
+=========================  ==========================================
+
+10. Clock tree
+==============
+
+10.1 Structure
+--------------
+
+The tree starts at the west pin ``core_clk`` and is built by the tree
+builder from ``BUFx4``, ``BUFx8`` and ``BUFx12`` (LVT), with a ``BUFx12``
+root and clock wires estimated on M5. The builder sees only the top's
+registers and clock gates. The receive macro's ``clk``, the FIFO lanes'
+``wclk`` and ``rclk`` and the slices' ``core_clk`` are taken off the clock
+net before the tree is built, because the builder would clock them on a
+macro tree of its own, far from the registers.
+
+The builder also clocks the 83 clock gates on a tree of their own, which
+left the gated registers about 450 ps ahead of the free ones. Each gate is
+therefore moved onto the register tree, to the net whose arrival makes the
+mean of its own registers meet the free registers' mean at SS, and the
+branches that no longer feed anything are removed.
+
+Each block then gets a ``BUFx16f`` beside its clock pins, because a lane
+loads 25 fF a pin and a slice view can give its pin far more. The buffer's
+input is joined to the tree net whose arrival best meets the block's target,
+with 0.5 ps for each um of distance, and is joined again once the delay from
+that net to the pins is known. Long taps are buffered afterwards so that the
+tree above keeps its timing. The targets are given below.
+
+==================  ======  ====================================================
+Pin                 Corner  Target arrival
+==================  ======  ====================================================
+``u_serdes_rx/clk`` FF      mean of its capture registers + 15 ps
+Lane clocks         FF      mean of the registers that drive the lane's inputs
+Slice ``core_clk``  SS      mean of the top's registers - slice insertion delay
+==================  ======  ====================================================
+
+The receive macro's outputs can change 0 ps after its clock, so it is clocked
+15 ps after its capture registers. That covers their hold time and the 8 ps
+of hold uncertainty, and its inputs (0 ps hold) gain the same 15 ps of setup.
+
+10.2 Slice insertion delay
+--------------------------
+
+The slice's insertion delay is read from its SS timing view, as the mean of
+the minimum and maximum clock tree paths of ``core_clk``. A view written
+before the slice's tree is built has a minimum of 0 and times every arc from
+the pin, so its slices are clocked with the top's registers (insertion 0).
+The view from the placed slice is of that kind: it gives a maximum of
+3,024 ps, which is the unbuffered clock net, and a pin load of 1,020 fF. That
+load costs the slice's ``BUFx16f`` about 470 ps, so the slice pins arrive
+150 to 200 ps after the registers' mean. The figures below rest on that view
+and are estimates. A view from the routed slice gives the pin a small load
+and a real insertion delay, and the tree is then rebuilt from it.
+
+10.3 Timing repair
+------------------
+
+Once the tree stands, ``::clock_tree_built`` is set and the SDC is read again,
+so that the port budgets count from the registers' mean arrival.
+``scan_en`` is left free in the flow, so that shift paths get hold repair,
+and its setup at the func period is declared false, since it changes only in
+shift mode. Setup and hold are then repaired at SS and FF together, with a
+hold margin of 6 ps, and the cells are legalized again.
+
+11. Routing and finish
+======================
+
+Signals are routed on M2 to M7 and clock nets on M4 to M7. Over a slice the
+top has M7 alone, and M8 and M9 carry only the supply mesh. Global routing
+reduces every layer's capacity by 25% and stops with an error on any
+overflow that remains, so detailed routing never starts on one. Setup and
+hold are repaired again on the global-route parasitics, the cells are
+legalized, and the top is routed globally again from scratch. Detailed
+routing starts only when setup at SS is within 20 ps, and the stage fails on
+any violation that the router leaves.
+
+The finish places plain fillers (``FILLER`` and ``FILLERxp5``), joins every
+supply pin, writes the final database, DEF and netlist, and extracts the
+parasitics, which are read for each corner. The GDS is streamed by KLayout
+from the final DEF, the kit's cell layouts and the slice's own GDS. The
+receive macro is a black box and the kit's ``fakeregfile_64x64`` has no
+layout, so their cells stay empty. Until the slice has been streamed, its
+cell stays empty as well, and the stream log names every empty cell.

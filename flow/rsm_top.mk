@@ -1,5 +1,5 @@
 # ============================================================================
-# rsm_top.mk: top-level synthesis, floorplan, power grid and placement
+# rsm_top.mk: top-level flow, synthesis to GDS
 # ============================================================================
 
 TOP         := $(BUILD)/rsm_top
@@ -41,12 +41,16 @@ TOP_STAGE_ENV = QT_QPA_PLATFORM=offscreen \
                 SLICE_VIEWS=$(SLICE_ABSTRACT) \
                 SERDES_VIEWS=$(SERDES_VIEWS)
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-bumps top-grid-drop
+.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-route top-finish \
+        top-bumps top-grid-drop
 
 top-synth:     $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
 top-pdn:       $(TOP)/3_pdn.odb
 top-place:     $(TOP)/4_place.odb
+top-cts:       $(TOP)/5_cts.odb
+top-route:     $(TOP)/6_route.odb
+top-finish:    $(TOP)/6_final.gds
 top-bumps:     $(TOP)/bumps.toml
 top-grid-drop: $(TOP_REPORTS)/grid_drop.rpt
 
@@ -84,11 +88,59 @@ $(TOP)/3_pdn.odb: $(TOP)/.pdn.stamp
 	    $(OPENROAD) -log $(TOP_REPORTS)/3_pdn.log flow/rsm_top/pdn.tcl
 
 $(TOP)/.place.stamp: $(TOP)/3_pdn.odb FORCE
-	$(call stamp,$< flow/rsm_top/place.tcl $(TOP_SDC) $(FLOW_COMMON) $(TOP_BLOCK_VIEWS),)
+	$(call stamp,$< flow/rsm_top/place.tcl flow/scan_stitch.tcl $(TOP_SDC) $(FLOW_COMMON) $(TOP_BLOCK_VIEWS),)
 
 $(TOP)/4_place.odb: $(TOP)/.place.stamp
 	$(TOP_STAGE_ENV) $(TIME) $(TOP_REPORTS)/4_place.time \
 	    $(OPENROAD) -log $(TOP_REPORTS)/4_place.log flow/rsm_top/place.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing and fill
+# ----------------------------------------------------------------------------
+
+$(TOP)/.cts.stamp: $(TOP)/4_place.odb FORCE
+	$(call stamp,$< flow/rsm_top/cts.tcl flow/scan_stitch.tcl $(TOP_SDC) $(FLOW_COMMON) $(TOP_BLOCK_VIEWS),)
+
+$(TOP)/5_cts.odb: $(TOP)/.cts.stamp
+	$(TOP_STAGE_ENV) $(TIME) $(TOP_REPORTS)/5_cts.time \
+	    $(OPENROAD) -log $(TOP_REPORTS)/5_cts.log flow/rsm_top/cts.tcl
+
+$(TOP)/.route.stamp: $(TOP)/5_cts.odb FORCE
+	$(call stamp,$< flow/rsm_top/route.tcl $(TOP_SDC) $(FLOW_COMMON) $(TOP_BLOCK_VIEWS),)
+
+$(TOP)/6_route.odb: $(TOP)/.route.stamp
+	$(TOP_STAGE_ENV) $(TIME) $(TOP_REPORTS)/6_route.time \
+	    $(OPENROAD) -log $(TOP_REPORTS)/6_route.log flow/rsm_top/route.tcl
+
+$(TOP)/.finish.stamp: $(TOP)/6_route.odb FORCE
+	$(call stamp,$< flow/rsm_top/finish.tcl $(TOP_SDC) $(FLOW_COMMON) $(TOP_BLOCK_VIEWS),)
+
+$(TOP)/6_final.odb: $(TOP)/.finish.stamp
+	$(TOP_STAGE_ENV) $(TIME) $(TOP_REPORTS)/6_finish.time \
+	    $(OPENROAD) -log $(TOP_REPORTS)/6_finish.log flow/rsm_top/finish.tcl
+
+$(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef: $(TOP)/6_final.odb
+
+# GDS from the final DEF, the kit's cell layouts and the slice's own GDS. The
+# receive macro is a black box and the kit's FIFO lane has no layout, so their
+# cells stay empty. Until the slice is streamed, its cell stays empty too and
+# the log says so.
+TOP_GDS_LEFS := $(filter %.lef,$(KIT_LEFS)) $(PLATFORM)/lef/fakeregfile_64x64.lef \
+                $(SERDES_VIEWS)/serdes_rx.lef $(SLICE_ABSTRACT)/rsm_slice.lef
+TOP_GDS_EMPTY = fakeregfile_64x64|serdes_rx$(if $(wildcard $(SLICE)/6_final.gds),,|rsm_slice)
+
+$(TOP)/klayout.lyt: $(PLATFORM)/KLayout/asap7.lyt $(TOP_GDS_LEFS)
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	    --lef-files $(TOP_GDS_LEFS) --reference-dir $(TOP)
+
+$(TOP)/6_final.gds: $(TOP)/6_final.def $(TOP)/klayout.lyt $(KIT_GDS) $(wildcard $(SLICE)/6_final.gds)
+	GDS_ALLOW_EMPTY='$(TOP_GDS_EMPTY)' $(TIME) $(TOP_REPORTS)/6_gds.time \
+	    klayout -zz -rd design_name=rsm_top -rd in_def=$< \
+	        -rd in_files="$(KIT_GDS) $(wildcard $(SLICE)/6_final.gds)" \
+	        -rd seal_file= -rd layer_map= -rd tech_file=$(TOP)/klayout.lyt -rd out_file=$@ \
+	        -r $(FLOW_HOME)/util/def2stream.py > $(TOP_REPORTS)/6_gds.log 2>&1 \
+	    || { tail $(TOP_REPORTS)/6_gds.log; exit 1; }
+	@grep -h "GDS_ALLOW_EMPTY\|ignored" $(TOP_REPORTS)/6_gds.log
 
 # ----------------------------------------------------------------------------
 # Bumps and the bare-grid drop

@@ -121,8 +121,10 @@ proc inst_distance {inst location} {
 # buffer that drives its output port. That buffer was fed by a tie cell,
 # which is removed once it drives nothing. Chains that stand already are
 # taken apart first, so the flops can be stitched again once the clock tree
-# is built. Returns the chain lengths.
-proc scan_stitch {input_ports output_ports} {
+# is built. With loops set, every chain runs the whole path out and back
+# instead, so that both its ends lie beside the ports. Returns the chain
+# lengths.
+proc scan_stitch {input_ports output_ports {loops 0}} {
     set block [ord::get_db_block]
     set count [llength $input_ports]
     if {[llength $output_ports] != $count} { error "scan_stitch: ports do not pair up" }
@@ -158,15 +160,42 @@ proc scan_stitch {input_ports output_ports} {
         if {[$si getNet] ne "NULL"} { $si disconnect }
     }
 
+    # Pieces of the path for loops: runs of flops on one clock net, at most
+    # 32 long, so that a chain leaves a clock net about once a piece
+    set pieces {}
+    set piece {}
+    set clock ""
+    foreach flop $flops {
+        set net [[$flop findITerm CLK] getNet]
+        if {[llength $piece] && ($net ne $clock || [llength $piece] >= 32)} {
+            lappend pieces $piece
+            set piece {}
+        }
+        set clock $net
+        lappend piece $flop
+    }
+    if {[llength $piece]} { lappend pieces $piece }
+
     set lengths {}
     for {set chain 0} {$chain < $count} {incr chain} {
         set input  [$block findBTerm [lindex $input_ports $chain]]
         set output [$block findBTerm [lindex $output_ports $chain]]
         if {$input eq "NULL" || $output eq "NULL"} { error "scan_stitch: chain $chain has no port" }
 
-        set first [expr {$chain * [llength $flops] / $count}]
-        set last  [expr {($chain + 1) * [llength $flops] / $count - 1}]
-        set links [lrange $flops $first $last]
+        if {$loops} {
+            # Out on every 2n-th piece from piece k, back on those from
+            # piece 2n-1-k
+            set step [expr {2 * $count}]
+            set out  {}
+            set back {}
+            for {set i $chain} {$i < [llength $pieces]} {incr i $step} { lappend out {*}[lindex $pieces $i] }
+            for {set i [expr {$step - 1 - $chain}]} {$i < [llength $pieces]} {incr i $step} { lappend back {*}[lindex $pieces $i] }
+            set links [concat $out [lreverse $back]]
+        } else {
+            set first [expr {$chain * [llength $flops] / $count}]
+            set last  [expr {($chain + 1) * [llength $flops] / $count - 1}]
+            set links [lrange $flops $first $last]
+        }
 
         # Start at whichever end lies nearer the ports
         set here [pin_location $input]
@@ -281,7 +310,7 @@ proc scan_enable_tree {enable_port fanout buffers} {
             set x [expr {round([tcl::mathop::+ {*}[lmap load $group { lindex $load 0 }]] / double([llength $group]))}]
             set y [expr {round([tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / double([llength $group]))}]
             set name "scan_enable_${level}_$index"
-            set buffer [odb::dbInst_create $block $master $name]
+            set buffer [odb::dbInst_create $block $master scan_enable_buffer_${level}_$index]
             $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
             $buffer setPlacementStatus PLACED
             set net [odb::dbNet_create $block $name]
@@ -302,7 +331,7 @@ proc scan_enable_tree {enable_port fanout buffers} {
     set core [$block getCoreArea]
     set x [expr {min(max($x - [$master getWidth] / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
     set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
-    set buffer [odb::dbInst_create $block $master scan_enable_root]
+    set buffer [odb::dbInst_create $block $master scan_enable_buffer_root]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     set net [odb::dbNet_create $block scan_enable_root]

@@ -21,8 +21,11 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 
 # Plain fillers only: decap cells placed after routing can break spacing to
-# the wires above them.
-set fillers [lmap name {FILLER FILLERxp5} { format %s_ASAP7_75t_%s $name $vt_primary }]
+# the wires above them. Each Vt flavour needs its own, next to its implant.
+set fillers {}
+foreach vt $vt_flavors {
+    foreach name {FILLER FILLERxp5} { lappend fillers ${name}_ASAP7_75t_[string index $vt 0] }
+}
 filler_placement $fillers
 global_connect
 check_placement -verbose
@@ -95,8 +98,10 @@ foreach corner {slow fast} {
     report_checks -corner $corner -path_delay min -group_path_count 10 -format full_clock_expanded \
         -digits 1 > $reports/6_final_hold_$corner.rpt
 }
-report_clock_skew -setup > $reports/6_final_skew.rpt
-report_clock_latency > $reports/6_final_latency.rpt
+foreach corner {slow fast} {
+    report_clock_latency -scenes $corner > $reports/6_final_latency_$corner.rpt
+    report_clock_skew -setup -scenes $corner > $reports/6_final_skew_$corner.rpt
+}
 report_design_area
 puts [exec cat $reports/6_final.rpt]
 

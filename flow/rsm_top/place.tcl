@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] .. common.tcl]
+source [file join [file dirname [info script]] .. scan_stitch.tcl]
 
 set design_dir $::env(DESIGN_DIR)
 set reports    $::env(REPORTS_DIR)
@@ -28,10 +29,32 @@ set_dont_use $dont_use_cells
 # Clocks stay ideal, with the SDC's uncertainty, until the tree is built.
 
 # ----------------------------------------------------------------------------
+# Scan flops
+# ----------------------------------------------------------------------------
+
+# Flops become scan flops ahead of placement, so that the placer sees their
+# full width. Chains and the enable tree follow once the flops have a place.
+set scan_flops [scan_swap]
+
+# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 
 global_placement -timing_driven -density 0.60
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+# The slices' chains run through their own ports, so only the top's flops
+# are stitched here, on chains 12 to 15. The scan ports keep their half-cycle
+# budget in func mode too, so each chain runs out across the die and back,
+# and starts and ends beside the west pins.
+set scan_inputs  {scan_in[12] scan_in[13] scan_in[14] scan_in[15]}
+set scan_outputs {scan_out[12] scan_out[13] scan_out[14] scan_out[15]}
+set scan_lengths [scan_stitch $scan_inputs $scan_outputs 1]
+set scan_buffers [scan_enable_tree scan_en 16 \
+    [lmap drive {4 8 12} { format BUFx%d_ASAP7_75t_%s $drive $vt_primary }]]
 
 # ----------------------------------------------------------------------------
 # Electrical repair
@@ -93,6 +116,8 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     incr cells
 }
+puts $report [format "scan flops %d, chains %s, enable buffers %s" \
+    $scan_flops [join $scan_lengths " "] [join $scan_buffers " "]]
 puts $report [format "top cells %d, area %.1f um2 (taps excluded)" $cells $cell_area]
 close $report
 
