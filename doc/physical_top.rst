@@ -10,22 +10,22 @@ Egress Cell Reassembly Engine: Physical Top
 1. Outline
 ==========
 
-The top is a rectangle of 636.336 by 272.70 um (2.33 to 1). Data flows from
+The top is a rectangle of 630.720 by 272.70 um (2.31 to 1). Data flows from
 south to north. The receive macro ``u_serdes_rx`` sits at the centre of the
 south edge, the four slices stand in one row above the south band, and the
 egress band with the FIFO lanes runs along the north edge. The top routes
 signals on M2 to M7 and reaches over a slice on M7 alone. M8 and M9 carry
 only the supply mesh.
 
-The die is derived from the slice abstract (149.04 by 168.48 um) and the
+The die is derived from the slice abstract (147.312 by 168.48 um) and the
 receive macro (160 by 40 um) as given in the table below. Every length is
 rounded up to the site (0.054 um) or the row (0.27 um).
 
 =======================  ============================================  ==========
 Dimension                Derivation                                    um
 =======================  ============================================  ==========
-Slice step               149.04 + 10 um channel                        159.084
-Die width                2 x 5.022 edge + 3 x 159.084 + 149.04         636.336
+Slice step               147.312 + 10 um channel, on 0.432 um          157.680
+Die width                2 x 5.184 edge + 3 x 157.680 + 147.312        630.720
 South band               40 macro + 10 halo + 15 stage 1 strip         65.07
 North band               28 lane + 11 for egress registers and wires   39.15
 Die height               65.07 + 168.48 + 39.15                        272.70
@@ -34,7 +34,7 @@ Die height               65.07 + 168.48 + 39.15                        272.70
 The north band also has to hold the top's own cells at 40% across both
 bands. With 3,906 um2 after synthesis that asks for less than the lanes
 do, so the lanes set its height. The slices are wider than first planned
-(126 um), which takes the outline from 2:1 to 2.33:1.
+(126 um), which takes the outline from 2:1 to 2.31:1.
 
 2. Regions
 ==========
@@ -45,18 +45,18 @@ from the die's lower left corner.
 ==================  ==================================  ===========================================
 Region or instance  x, y (lower left to upper right)    Content
 ==================  ==================================  ===========================================
-``u_serdes_rx``     238.194, 0 to 398.194, 40           receive macro, R0, FIXED
-Halo                228.194, 0 to 408.194, 50           placement blockage, no rows or taps
-Stage 1 strip       228.194, 50 to 408.194, 65.07       capture registers of ``u_rx0`` to ``u_rx3``
-South band, west    0, 0 to 228.194, 65.07              repeaters, configuration, status, reset
-South band, east    408.194, 0 to 636.336, 65.07        repeaters, configuration, status, reset
-``u_slice0``        5.022, 65.07 to 154.062, 233.55     R0, FIXED
-``u_slice1``        164.106, 65.07 to 313.146, 233.55   R0, FIXED
-``u_slice2``        323.190, 65.07 to 472.230, 233.55   R0, FIXED
-``u_slice3``        482.274, 65.07 to 631.314, 233.55   R0, FIXED
-Channels            10.044 wide between slices          top rows, vertical wiring
-North band          0, 233.55 to 636.336, 272.70        egress buffers, arbiter, FIFO, output
-FIFO lanes          258.714, 237.60 to 377.594, 265.60  eight ``fakeregfile_64x64``, FIXED
+``u_serdes_rx``     235.392, 0 to 395.392, 40           receive macro, R0, FIXED
+Halo                225.392, 0 to 405.392, 50           placement blockage, no rows or taps
+Stage 1 strip       225.392, 50 to 405.392, 65.07       capture registers of ``u_rx0`` to ``u_rx3``
+South band, west    0, 0 to 225.392, 65.07              repeaters, configuration, status, reset
+South band, east    405.392, 0 to 630.720, 65.07        repeaters, configuration, status, reset
+``u_slice0``        5.184, 65.07 to 152.496, 233.55     R0, FIXED
+``u_slice1``        162.864, 65.07 to 310.176, 233.55   R0, FIXED
+``u_slice2``        320.544, 65.07 to 467.856, 233.55   R0, FIXED
+``u_slice3``        478.224, 65.07 to 625.536, 233.55   R0, FIXED
+Channels            10.368 wide between slices          top rows, vertical wiring
+North band          0, 233.55 to 630.720, 272.70        egress buffers, arbiter, FIFO, output
+FIFO lanes          255.744, 237.60 to 375.128, 265.60  eight ``fakeregfile_64x64``, FIXED
 ==================  ==================================  ===========================================
 
 Rows stop 1.08 um inside the die on every side, so that the outer rails and
@@ -89,14 +89,14 @@ The lanes are listed below.
 ======  ===========  ========  ===================
 Lane    Orientation  x (um)    Pins face
 ======  ===========  ========  ===================
-0       MY           258.714   channel of pair 0
-1       R0           277.074   channel of pair 0
-2       MY           289.434   channel of pair 1
-3       R0           307.794   channel of pair 1
-4       MY           320.154   channel of pair 2
-5       R0           338.514   channel of pair 2
-6       MY           350.874   channel of pair 3
-7       R0           369.234   channel of pair 3
+0       MY           255.744   channel of pair 0
+1       R0           274.320   channel of pair 0
+2       MY           286.848   channel of pair 1
+3       R0           305.424   channel of pair 1
+4       MY           317.520   channel of pair 2
+5       R0           336.096   channel of pair 2
+6       MY           348.192   channel of pair 3
+7       R0           366.768   channel of pair 3
 ======  ===========  ========  ===================
 
 4. Pins
@@ -115,7 +115,7 @@ Clock, reset, ``scan_en``, ``scan_*``          west   y 5 to 60.07              
 5. Channels and tracks
 ======================
 
-The three channels between slices are 10.044 um wide, under the limit of
+The three channels between slices are 10.368 um wide, under the limit of
 12 um, and hold rows and vertical wiring between the bands. East-west wiring
 of the top stays in the bands. The south band offers about 4,100 horizontal
 tracks on M2, M4 and M6 west and east of the macro, against 266 stream bits
@@ -304,13 +304,15 @@ clock tree is built.
 through a tree of its own, split in halves until a group has 16 loads. The
 chains and the enable tree are given below.
 
-=========================  ==========================================
-Item                       Value
-=========================  ==========================================
-Chains 12 to 15            2,275, 2,275, 2,276 and 2,276 flops
-Enable tree levels         1,024 ``BUFx4``, 64 ``BUFx8``, 4 and 1 ``BUFx12``
-Setup WNS at SS, placed    -11.4 ps (one egress path, +69.6 ps without scan)
-=========================  ==========================================
+=============================  ==================================================
+Item                           Value
+=============================  ==================================================
+Chains 12 to 15, placed        2,284, 2,272, 2,268 and 2,278 flops
+Chains 12 to 15, after tree    2,318, 2,273, 2,253 and 2,258 flops
+Enable tree levels             1,024 ``BUFx4``, 64 ``BUFx8``, 4 and 1 ``BUFx12``
+Setup WNS at SS, placed        -9.0 ps (one egress path, +69.6 ps without scan)
+Top cells, area, placed        26,893, 5,037 um2 (taps excluded)
+=============================  ==================================================
 
 10. Clock tree
 ==============
@@ -339,13 +341,13 @@ with 0.5 ps for each um of distance, and is joined again once the delay from
 that net to the pins is known. Long taps are buffered afterwards so that the
 tree above keeps its timing. The targets are given below.
 
-==================  ======  ====================================================
-Pin                 Corner  Target arrival
-==================  ======  ====================================================
-``u_serdes_rx/clk`` FF      mean of its capture registers + 15 ps
-Lane clocks         FF      mean of the registers that drive the lane's inputs
-Slice ``core_clk``  SS      mean of the top's registers - slice insertion delay
-==================  ======  ====================================================
+=====================  ======  ====================================================
+Pin                    Corner  Target arrival
+=====================  ======  ====================================================
+``u_serdes_rx/clk``    FF      mean of its capture registers + 15 ps
+Lane clocks            FF      mean of the registers that drive the lane's inputs
+Slice ``core_clk``     SS      mean of the top's registers - slice insertion delay
+=====================  ======  ====================================================
 
 The receive macro's outputs can change 0 ps after its clock, so it is clocked
 15 ps after its capture registers. That covers their hold time and the 8 ps
@@ -375,6 +377,49 @@ and its setup at the func period is declared false, since it changes only in
 shift mode. Setup and hold are then repaired at SS and FF together, with a
 hold margin of 6 ps, and the cells are legalized again.
 
+10.4 Results
+------------
+
+The results after the tree and repair are given below (``make top-cts``).
+With the placed slice's view, hold repair stops at the resizer's buffer
+limit (RSZ-0060, 8,266 buffers), because the four slice pins arrive 150 to
+200 ps late behind their 1,020 fF. The figures are therefore from a run in
+which the slice views were the placed ones with the ``core_clk`` load set to
+2 fF, which is what a routed slice gives. They are estimates until the
+routed slice's views are in.
+
+=================================  =============  ==============
+Figure                             SS             FF
+=================================  =============  ==============
+Setup WNS                          -55.7 ps       +135.7 ps
+Setup TNS                          -314 ps        0
+Hold WNS                           -10.7 ps       -26.5 ps
+Hold TNS                           -70 ps         -3,343 ps
+=================================  =============  ==============
+
+The worst setup path runs from ``eg_ready`` to the enable of the output
+clock gate ``u_egress.u_output.u_out_gate``. That gate is clocked the delay
+of its 526-register subtree (about 240 ps) ahead of the registers' mean,
+against which the 445 ps input delay counts, so the enable needs a register
+stage or a shallower gated tree. The clock figures are listed below.
+
+=========================================  ===================================
+Item                                       Value
+=========================================  ===================================
+Register arrival at SS                     675.1 to 860.3 ps, mean 763.0 ps
+Skew across the hierarchy at SS            185.2 ps, against 100 ps
+Receive macro ``clk`` at SS                -7.1 ps from the mean
+FIFO lane clocks at SS                     -60.7 to +53.8 ps from the mean
+Slice ``core_clk`` pins at SS              -58.6 to +29.6 ps from the mean
+Hold buffers                               6,134
+Top cells, area (taps excluded)            35,343, 5,883 um2
+Run time, peak memory                      233 s, 1.35 GB
+=========================================  ===================================
+
+The register spread comes from the tree builder. Cluster size, cluster
+diameter, buffer distance and level balancing each left it between 155 and
+263 ps.
+
 11. Routing and finish
 ======================
 
@@ -394,3 +439,25 @@ from the final DEF, the kit's cell layouts and the slice's own GDS. The
 receive macro is a black box and the kit's ``fakeregfile_64x64`` has no
 layout, so their cells stay empty. Until the slice has been streamed, its
 cell stays empty as well, and the stream log names every empty cell.
+
+Routing has not been reached. A global route of the database above that
+allows congestion (clock rules removed) leaves a total overflow of 39,566 at
+12.6% average use, almost all of it horizontal, as given below. Of the
+overflow markers, 96% lie between x 240 and 400 um and y 220 and 272 um,
+around the FIFO lanes, where the slices' output buses, the egress buffers,
+the lanes and the output registers meet and the lanes obstruct M1 to M4.
+The placed top without the tree gives 34,201, 98% of it in the same place,
+so the congestion comes from the floorplan and not from the tree or the
+hold buffers. The flow stops there, as intended, until the north band is
+widened or its wiring is reduced.
+
+=====  ==========  ==========  ==========
+Layer  Capacity    Demand      Overflow
+=====  ==========  ==========  ==========
+M2     1,756,350   345,379     10,838
+M3     2,231,937   253,479     807
+M4     1,710,893   336,826     20,856
+M5     1,666,458   100,326     479
+M6     1,097,703   159,688     6,548
+M7     1,087,536   6,029       38
+=====  ==========  ==========  ==========

@@ -27,6 +27,7 @@ r04    top        0b28c34, CONTEXTS 8 views  placement  -544.2    -755,045   -19
 r05    top        0e9eae2, CONTEXTS 6 views  placement  +63.2     0          -18.2     .         .     4,143.2    r04
 r06    top        macro grid fix             placement  +69.6     0          -19.0     .         .     4,141.1    .
 r07    slice      d3f7fdf, scan, tree        route      -15.6     -48.0      +14.8     0         44    6,316.2    r07
+r08    top        scan and tree              tree       -55.7     -314       -10.7     39,566    .     5,883      r08
 =====  =========  =========================  =========  ========  =========  ========  ========  ====  =========  ================================
 
 2. Function runs

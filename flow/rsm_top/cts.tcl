@@ -1,0 +1,453 @@
+# ============================================================================
+# cts.tcl: top clock tree, block clocks and timing repair
+# ============================================================================
+
+source [file join [file dirname [info script]] .. common.tcl]
+source [file join [file dirname [info script]] .. scan_stitch.tcl]
+
+set design_dir $::env(DESIGN_DIR)
+set reports    $::env(REPORTS_DIR)
+
+read_kit {slow fast}
+foreach {corner view} {slow ss fast ff} {
+    read_liberty -corner $corner $::env(SERDES_VIEWS)/serdes_rx_$view.lib
+    read_liberty -corner $corner $::env(SLICE_VIEWS)/rsm_slice_$view.lib
+    read_liberty -corner $corner $lib_dir/fakeregfile_64x64.lib
+}
+read_db $design_dir/4_place.odb
+set_flow_rc
+set_routing_layers -signal M2-M7 -clock M4-M7
+read_flow_sdc $::env(SDC_FILE)
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Slice insertion delay
+# ----------------------------------------------------------------------------
+
+# The slice is balanced on the mean of its view's clock tree paths at SS. A
+# view written before the slice's tree is built has a minimum of 0 and times
+# every arc from the pin, so its slices are clocked with the top's registers.
+proc clock_tree_path {file} {
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    if {![regexp -indices {pin\s*\(\s*"?core_clk"?\s*\)} $text found]} {
+        error "cts.tcl: no core_clk pin in $file"
+    }
+    set start [lindex $found 1]
+    set body [string range $text $start end]
+    if {![regexp -indices {\n\s*pin\s*\(} $body next]} {
+        error "cts.tcl: core_clk is the last pin in $file"
+    }
+    set body [string range $body 0 [lindex $next 0]]
+    set path {}
+    foreach side {min max} {
+        set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.eE]+)"\)} $side]
+        if {![regexp $pattern $body -> value]} {
+            error "cts.tcl: no ${side}_clock_tree_path on core_clk in $file"
+        }
+        dict set path $side $value
+    }
+    return $path
+}
+
+set slice_path [clock_tree_path $::env(SLICE_VIEWS)/rsm_slice_ss.lib]
+if {[dict get $slice_path min] == 0} {
+    set slice_insertion 0.0
+} else {
+    set slice_insertion [expr {([dict get $slice_path min] + [dict get $slice_path max]) / 2.0}]
+}
+puts [format "slice view clock tree path %.1f to %.1f ps, insertion taken %.1f ps" \
+    [dict get $slice_path min] [dict get $slice_path max] $slice_insertion]
+
+# ----------------------------------------------------------------------------
+# Block clock pins
+# ----------------------------------------------------------------------------
+
+# The tree builder would put the macros and slices on a macro tree of their
+# own, clocked well apart from the registers. Their clock pins are taken off
+# the clock net here and joined to the register tree once it is built.
+set block_clocks {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} continue
+    foreach pin [dict get {serdes_rx clk fakeregfile_64x64 {wclk rclk} rsm_slice core_clk} [$master getName]] {
+        set iterm [$inst findITerm $pin]
+        lappend block_clocks [list $iterm [$iterm getNet]]
+        $iterm disconnect
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+set tree_buffers [lmap drive {4 8 12} { format BUFx%d_ASAP7_75t_%s $drive $vt_primary }]
+
+clock_tree_synthesis \
+    -buf_list $tree_buffers \
+    -root_buf [lindex $tree_buffers end] \
+    -sink_clustering_enable \
+    -repair_clock_nets
+
+# ----------------------------------------------------------------------------
+# Propagated clocks
+# ----------------------------------------------------------------------------
+
+# The SDC is read again once the tree stands, so that the port delays count
+# from the registers' mean clock arrival.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_flow_sdc $::env(SDC_FILE)
+
+# scan_en changes only in shift mode, at 100 MHz, and is held low in func.
+# The flow leaves it free for hold repair of the shift paths, but its setup
+# at the functional period is no real path: the clock gates sit ahead of the
+# registers in the tree and would need the enable well inside the cycle.
+set_false_path -setup -from [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Clock gates and blocks onto the register tree
+# ----------------------------------------------------------------------------
+
+# Nets of the ungated tree, from the clock port through its buffers, and
+# short of the blocks' own drivers
+proc tree_nets {net} {
+    set nets {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        lappend nets $net
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![string match BUF* [[$inst getMaster] getName]]} continue
+            if {[string match clock_driver_* [$inst getName]]} continue
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL"} { lappend pending $output }
+        }
+    }
+    return $nets
+}
+
+# Registers within three cells of a macro pin, upstream for inputs and
+# downstream for outputs
+proc near_registers {macro direction} {
+    set registers {}
+    set pending {}
+    foreach iterm [$macro getITerms] {
+        if {[$iterm getNet] eq "NULL" || [$iterm getSigType] ne "SIGNAL"} continue
+        if {($direction eq "in" && [$iterm isInputSignal]) || ($direction eq "out" && [$iterm isOutputSignal])} {
+            lappend pending [list [$iterm getNet] 0]
+        }
+    }
+    while {[llength $pending]} {
+        set pending [lassign $pending entry]
+        lassign $entry net depth
+        if {$direction eq "in"} {
+            set driver [$net getFirstOutput]
+            set cells [expr {$driver eq "NULL" ? {} : [list [$driver getInst]]}]
+        } else {
+            set cells [lmap iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                $iterm getInst
+            }]
+        }
+        foreach inst $cells {
+            set master [$inst getMaster]
+            if {[$master isBlock]} continue
+            if {[string match SDF* [$master getName]]} {
+                dict set registers [$inst getName] 1
+            } elseif {$depth < 3} {
+                foreach iterm [$inst getITerms] {
+                    if {[$iterm getNet] eq "NULL" || [$iterm getSigType] ne "SIGNAL"} continue
+                    if {($direction eq "in" && [$iterm isInputSignal]) || ($direction eq "out" && [$iterm isOutputSignal])} {
+                        lappend pending [list [$iterm getNet] [expr {$depth + 1}]]
+                    }
+                }
+            }
+        }
+    }
+    return [dict keys $registers]
+}
+
+proc centre {box} {
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc mean {values} {
+    expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+proc clock_arrival {pin side} {
+    get_property [get_pins $pin] arrival_${side}_rise
+}
+
+# Buffered nets of the tree with their arrivals at SS and FF and the place of
+# their driver. The port's own net is left out, since it runs from the west
+# edge.
+proc tree_taps {root} {
+    set taps {}
+    foreach net [tree_nets $root] {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set name [[$driver getInst] getName]
+        lappend taps [list $net [clock_arrival $name/Y max] [clock_arrival $name/Y min] \
+            {*}[centre [[$driver getInst] getBBox]]]
+    }
+    return $taps
+}
+
+# Joins a clock pin to the tap whose arrival (min: FF, max: SS) best matches
+# the target, with 0.5 ps for each um from the tap's driver to the location
+# given.
+proc hang_clock_pin {iterm location taps target side} {
+    lassign $location x y
+    set best ""
+    foreach tap $taps {
+        lassign $tap net slow fast driver_x driver_y
+        set arrival [expr {$side eq "max" ? $slow : $fast}]
+        set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($::dbu)}]
+        set cost [expr {abs($arrival - $target) + 0.5 * $distance}]
+        if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $net $arrival $distance] }
+    }
+    lassign $best - net arrival distance
+    $iterm connect $net
+    return [list $net $arrival $distance]
+}
+
+# Register clock pins below a net, through the tree's buffers
+proc tree_registers {net} {
+    set names {}
+    foreach tree_net [tree_nets $net] {
+        foreach iterm [$tree_net getITerms] {
+            if {[string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+                lappend names [[$iterm getInst] getName]
+            }
+        }
+    }
+    return $names
+}
+
+# Removes tree buffers that drive nothing, until none is left
+proc remove_idle_branches {root} {
+    while 1 {
+        set idle {}
+        foreach net [tree_nets $root] {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || [llength [$net getITerms]] > 1} continue
+            lappend idle [[$driver getInst] getName]
+        }
+        if {![llength $idle]} break
+        estimate_parasitics -placement
+        remove_buffers {*}$idle
+    }
+    estimate_parasitics -placement
+}
+
+set root [[$block findBTerm core_clk] getNet]
+set registers [lmap inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    $inst getName
+}]
+
+# Clock gates
+# The tree builder clocks the gates on a tree of their own, well ahead of the
+# free registers. Each gate is moved onto the tree net where its own
+# registers then meet the free registers' mean arrival at SS.
+set free_mean [mean [lmap name [tree_registers $root] { clock_arrival $name/CLK max }]]
+set taps [tree_taps $root]
+set gate_moves {}
+foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set clock [$gate findITerm CLK]
+    set gated [tree_registers [[$gate findITerm GCLK] getNet]]
+    if {![llength $gated]} continue
+    set below [expr {[mean [lmap name $gated { clock_arrival $name/CLK max }]] - [clock_arrival [$gate getName]/CLK max]}]
+    $clock disconnect
+    lassign [hang_clock_pin $clock [centre [$clock getBBox]] $taps [expr {$free_mean - $below}] max] net arrival distance
+    lappend gate_moves [format "%-60s below %6.1f ps, net %-32s %6.1f ps, %5.1f um" \
+        [$gate getName] $below [$net getName] $arrival $distance]
+}
+remove_idle_branches $root
+repair_clock_nets
+estimate_parasitics -placement
+set register_mean [mean [lmap name $registers { clock_arrival $name/CLK max }]]
+
+# Each block gets a BUFx16f of its own beside its clock pins, since the FIFO
+# lanes load 25 fF a pin and a slice view can give its pin far more than a
+# leaf net can carry.
+set driver_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_$vt_primary]
+set drivers {}
+foreach entry $block_clocks {
+    set iterm [lindex $entry 0]
+    set inst [$iterm getInst]
+    set name clock_driver_[string map {. _ \\ "" [ _ ] _} [$inst getName]]
+    set driver [$block findInst $name]
+    if {$driver eq "NULL"} {
+        set driver [odb::dbInst_create $block $driver_master $name]
+        lassign [centre [$iterm getBBox]] x y
+        set box [$inst getBBox]
+        set row [expr {round(0.27 * $dbu)}]
+        set y [expr {$y > ([$box yMin] + [$box yMax]) / 2 ? [$box yMax] + 4 * $row : [$box yMin] - 5 * $row}]
+        $driver setLocation [expr {$x - [$driver_master getWidth] / 2}] $y
+        $driver setPlacementStatus PLACED
+        set output [odb::dbNet_create $block $name]
+        $output setSigType CLOCK
+        [$driver findITerm Y] connect $output
+        dict set drivers $name [list $driver $iterm]
+    }
+    $iterm connect [[$driver findITerm Y] getNet]
+}
+
+# Targets for each block's clock pins
+# The receive macro's outputs can change at its own clock edge, so it is
+# clocked 15 ps after its capture registers at FF, which covers their hold
+# time and the 8 ps of uncertainty. Its inputs have 0 ps of hold and gain the
+# same 15 ps of setup. A FIFO lane is clocked with the registers that drive
+# its inputs at FF, which keeps its hold buffers few. A slice pin is reached
+# its insertion delay ahead of the registers' mean at SS.
+set serdes_lag 15.0
+set targets {}
+dict for {name entry} $drivers {
+    lassign $entry driver iterm
+    set inst [$iterm getInst]
+    switch -- [[$inst getMaster] getName] {
+        serdes_rx {
+            set capture [near_registers $inst out]
+            if {![llength $capture]} { error "cts.tcl: no register captures [$inst getName]" }
+            set target [expr {[mean [lmap register $capture { clock_arrival $register/CLK min }]] + $serdes_lag}]
+            dict set targets $name [list $target min]
+        }
+        fakeregfile_64x64 {
+            set launch [near_registers $inst in]
+            if {![llength $launch]} { error "cts.tcl: no register drives [$inst getName]" }
+            dict set targets $name [list [mean [lmap register $launch { clock_arrival $register/CLK min }]] min]
+        }
+        rsm_slice {
+            dict set targets $name [list [expr {$register_mean - $slice_insertion}] max]
+        }
+    }
+}
+
+# Each driver is hung twice: first at its pins' target, then again earlier
+# by the delay from its tap to the pins. Long taps are buffered after that,
+# so that the tree above keeps its timing.
+foreach pass {first second} {
+    set hung {}
+    set taps [tree_taps $root]
+    dict for {name entry} $drivers {
+        lassign $entry driver iterm
+        lassign [dict get $targets $name] target side
+        set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        set input [$driver findITerm A]
+        set delay 0.0
+        if {$pass eq "second"} {
+            set tap [[$input getNet] getFirstOutput]
+            set delay [expr {[clock_arrival $pin $side] - [clock_arrival [[$tap getInst] getName]/Y $side]}]
+            $input disconnect
+        }
+        set location [centre [$iterm getBBox]]
+        lassign [hang_clock_pin $input $location $taps [expr {$target - $delay}] $side] net arrival distance
+        lappend hung [format "%-48s %-32s %s target %6.1f ps, tap to pin %5.1f ps, net %6.1f ps, %5.1f um" \
+            $pin [$net getName] [dict get {min FF max SS} $side] $target $delay $arrival $distance]
+    }
+    estimate_parasitics -placement
+}
+repair_clock_nets
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Scan chains again
+# ----------------------------------------------------------------------------
+
+# Stitched again on the tree's leaf nets, so that few shift paths see the
+# skew between two leaves.
+set scan_lengths [scan_stitch {scan_in[12] scan_in[13] scan_in[14] scan_in[15]} \
+    {scan_out[12] scan_out[13] scan_out[14] scan_out[15]} 1]
+puts "scan chains $scan_lengths"
+estimate_parasitics -placement
+repair_design
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+foreach corner {slow fast} {
+    puts [format "before repair %-6s setup WNS %8.1f ps  hold WNS %8.1f ps" $corner \
+        [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+}
+
+repair_timing -setup
+repair_timing -hold -hold_margin 6
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+
+set report [open $reports/5_cts.rpt w]
+foreach corner {slow fast} {
+    puts $report [format "%-6s setup WNS %8.1f ps  TNS %10.1f ps  hold WNS %8.1f ps  TNS %10.1f ps" $corner \
+        [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+        [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+}
+
+# Clock arrivals across the hierarchy at SS, slices at their pin plus the
+# insertion delay taken from the view
+set register_arrivals [lmap name $registers { clock_arrival $name/CLK max }]
+set register_mean [mean $register_arrivals]
+set low  [tcl::mathfunc::min {*}$register_arrivals]
+set high [tcl::mathfunc::max {*}$register_arrivals]
+puts $report [format "registers %d, SS arrival %.1f to %.1f ps, mean %.1f ps" \
+    [llength $registers] $low $high $register_mean]
+foreach entry $block_clocks {
+    set iterm [lindex $entry 0]
+    set inst [$iterm getInst]
+    set pin [$inst getName]/[[$iterm getMTerm] getName]
+    set arrival [clock_arrival $pin max]
+    if {[[$inst getMaster] getName] eq "rsm_slice"} {
+        set arrival [expr {$arrival + $slice_insertion}]
+    }
+    set low  [expr {min($low, $arrival)}]
+    set high [expr {max($high, $arrival)}]
+    puts $report [format "%-48s SS %6.1f ps, %+6.1f ps from the mean" $pin $arrival [expr {$arrival - $register_mean}]]
+}
+puts $report [format "hierarchy skew at SS %.1f ps (%.1f to %.1f ps)" [expr {$high - $low}] $low $high]
+
+set cell_area 0.0
+set cells 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    incr cells
+}
+puts $report [format "scan chains %s" [join $scan_lengths " "]]
+puts $report [format "top cells %d, area %.1f um2 (taps excluded)" $cells $cell_area]
+close $report
+
+set file [open $reports/5_cts_block_clocks.rpt w]
+puts $file [join $hung \n]
+puts $file [join $gate_moves \n]
+close $file
+
+report_clock_skew -setup > $reports/5_cts_skew.rpt
+report_clock_latency > $reports/5_cts_latency.rpt
+report_checks -corner slow -path_delay max -group_path_count 20 -format full_clock_expanded \
+    -fields {fanout cap slew} -digits 1 > $reports/5_cts_setup.rpt
+report_checks -corner fast -path_delay min -group_path_count 10 -format full_clock_expanded \
+    -digits 1 > $reports/5_cts_hold.rpt
+puts [exec cat $reports/5_cts_block_clocks.rpt $reports/5_cts.rpt]
+
+write_db $design_dir/5_cts.odb
+stage_done cts

@@ -1,0 +1,113 @@
+# ============================================================================
+# route.tcl: top global and detailed routing
+# ============================================================================
+
+source [file join [file dirname [info script]] .. common.tcl]
+
+set design_dir $::env(DESIGN_DIR)
+set reports    $::env(REPORTS_DIR)
+
+read_kit {slow fast}
+foreach {corner view} {slow ss fast ff} {
+    read_liberty -corner $corner $::env(SERDES_VIEWS)/serdes_rx_$view.lib
+    read_liberty -corner $corner $::env(SLICE_VIEWS)/rsm_slice_$view.lib
+    read_liberty -corner $corner $lib_dir/fakeregfile_64x64.lib
+}
+read_db $design_dir/5_cts.odb
+set_flow_rc
+set_routing_layers -signal M2-M7 -clock M4-M7
+set ::clock_tree_built 1
+read_flow_sdc $::env(SDC_FILE)
+
+# Shift-mode enable, no setup path at the functional period (see cts.tcl)
+set_false_path -setup -from [get_ports scan_en]
+set_dont_use $dont_use_cells
+
+proc timing_line {label} {
+    set line $label
+    foreach corner {slow fast} {
+        append line [format "\n  %-6s setup WNS %8.1f ps  TNS %10.1f ps  hold WNS %8.1f ps  TNS %10.1f ps" $corner \
+            [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+            [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+    }
+    return $line
+}
+
+# ----------------------------------------------------------------------------
+# Global routing
+# ----------------------------------------------------------------------------
+
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# Without -allow_congestion, global routing stops with an error on any
+# overflow that remains, so detailed routing never starts on one.
+global_route -congestion_report_file $reports/6_grt_congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+set report [open $reports/6_route.rpt w]
+puts $report [timing_line "global route"]
+flush $report
+
+# ----------------------------------------------------------------------------
+# Repair on global-route parasitics
+# ----------------------------------------------------------------------------
+
+# The top is routed again from scratch after repair, as incremental global
+# routing stopped on hold buffers in the slice (GRT-0228).
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin 6
+detailed_placement
+check_placement -verbose
+global_route -congestion_report_file $reports/6_grt_congestion_repair.rpt -verbose
+
+estimate_parasitics -global_routing
+puts $report [timing_line "global route, repaired"]
+puts $report "global route overflow 0"
+flush $report
+write_db $design_dir/6_grt.odb
+
+# Detailed routing takes most of the run and tends to gain setup slack, so it
+# starts only from a top within 20 ps of setup at SS.
+set setup_slow [worst_slack -max -corner slow]
+if {$setup_slow < -20} {
+    close $report
+    error "route.tcl: setup WNS [format %.1f $setup_slow] ps at global route, fix before routing"
+}
+
+# ----------------------------------------------------------------------------
+# Detailed routing
+# ----------------------------------------------------------------------------
+
+detailed_route \
+    -bottom_routing_layer M2 \
+    -top_routing_layer M7 \
+    -output_drc $reports/6_route_drc.rpt \
+    -drc_report_iter_step 5 \
+    -verbose 1
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+set file [open $reports/6_route_drc.rpt]
+set violations [regexp -all -line {^\s*violation type:} [read $file]]
+close $file
+puts $report "detailed route violations $violations"
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+puts $report [format "top cell area %.1f um2 (taps excluded)" $cell_area]
+close $report
+puts [exec cat $reports/6_route.rpt]
+
+write_db $design_dir/6_route.odb
+stage_done route
+
+if {$violations} { error "route.tcl: $violations routing violations" }
