@@ -13,9 +13,13 @@ register-file macros.
 
 ![placed top](runs/pictures/rsm_top_place.png)
 
-The design is **not signed off**. It is placed at both levels; clock tree,
-routing, GDS and the full sign-off run are still to come, and every open item
-stands in `signoff/pending`.
+The design is **not signed off**. Both levels are placed with scan and meet
+889 ps at placement. The slice has a clock tree and routes globally with no
+overflow, while its detailed routing has not yet reached zero violations (run
+r07). The top's clock tree and global route show the next work: skew of
+185 ps, and routing congestion around the FIFO lanes in the north band (run
+r08). No GDS exists yet and no whole `signoff run` has been made; every open
+item stands in `signoff/pending`.
 
 ## Targets
 
@@ -38,7 +42,7 @@ Each figure names the run that measured it, from the run table in `runs/`.
 | Top outline aspect | about 2:1 | 2.31:1 (630.72 x 272.70 um) | r06 |
 | Static IR, top share | 1.7% | bare-grid estimate 0.87% VDD, 1.02% VSS (macro only) | r04 |
 | Static IR, slice share | 0.3% | bare-grid estimate 1.9% (missed) | r03 |
-| Skew across the hierarchy | 100 ps | not measured yet (no clock tree) | |
+| Skew across the hierarchy | 100 ps | not measured flat; slice tree alone 267 ps, top tree 185 ps | r07, r08 |
 | SLVT share | at most 28% | 0% placed, both levels (`make check-slvt`) | r03, r06 |
 
 The top's placed timing uses the slice's timing view from placement, which
