@@ -282,12 +282,12 @@ capacitance for signals, and with M5 for clock nets. The results of the run at
 =====================================  ============================
 Figure                                 Value
 =====================================  ============================
-Setup WNS, SS                          -48.8 ps (TNS -651 ps)
-Setup WNS, FF                          +161.2 ps
-Hold WNS, SS / FF (before repair)      -7.9 ps / -12.2 ps
+Setup WNS, SS                          -44.7 ps (TNS -297 ps)
+Setup WNS, FF                          +153.3 ps
+Hold WNS, SS / FF (before repair)      -7.9 ps / -12.1 ps
 Scan growth                            554 um2 (7,601 flops)
-Utilization, placed                    46.8%
-Utilization, projected when routed     54.9%
+Utilization, placed                    46.7%
+Utilization, projected when routed     54.8%
 =====================================  ============================
 
 The worst setup paths run inside the read-out, from its drain counter to the
@@ -354,45 +354,97 @@ registers around them.
 Once the tree stands, each bank is hung on the net of the register tree whose
 fast-corner arrival best matches the mean arrival of the registers that drive
 its inputs, with 0.5 ps added for each um between the net's driver and the
-bank's clock pin. Every bank landed on a leaf net 3 to 16 um away, within
-13 ps of its drivers.
+bank's clock pin. Every bank landed on a leaf net 5 to 17 um away, within
+15 ps of its drivers.
 
 The SDC is then read again with the tree built, so that the port delays count
 from the registers' mean clock arrival, and the chains are stitched again
 (section 10). Setup and hold are repaired at both corners, hold with a margin
-of 6 ps, since hold inside a slice reads a few ps worse in flat timing.
-Detailed placement follows.
+of 6 ps, since hold inside a slice reads a few ps worse in flat timing. The
+resizer's cap on new buffers is raised from 20% to 30% of the instances,
+since it stopped hold repair at 8,235 buffers. Detailed placement follows.
 
-The latencies after the tree are given below. They are network latencies of
-the rising edge, at the clock pins of the registers and banks (clock gates
-excluded).
-
-======================  =============  =============
-Figure                  SS             FF
-======================  =============  =============
-Registers, min to max   380 to 448 ps  186 to 249 ps
-Registers, mean         419 ps         .
-Banks, latest           453 ps         256 ps
-Spread with banks       74 ps          70 ps
-======================  =============  =============
-
-Note that ``report_clock_skew`` gives 269 ps at SS, because it counts the clock
-gates' enable checks, whose clock pins sit near the root. The results of the
-stage are listed below.
+The results of the stage are listed below. The clock latencies of the
+routed slice are given in section 13.
 
 =====================================  ============================
 Figure                                 Value
 =====================================  ============================
-Setup WNS / TNS, SS (before repair)    -104.3 ps
-Hold WNS, SS / FF (before repair)      -63.6 ps / -67.7 ps
-Hold endpoints repaired                1,939
-Hold buffers                           8,129 (+3.5% area)
-Setup WNS / TNS, SS                    -2.4 ps / -6.9 ps
-Hold WNS, SS / FF                      +14.4 ps / -1.7 ps
-Utilization                            55.0%
+Setup WNS, SS (before repair)          -91.3 ps
+Hold WNS, SS / FF (before repair)      -72.2 ps / -69.7 ps
+Hold endpoints repaired                1,962
+Hold buffers                           8,621
+Setup WNS / TNS, SS                    -5.2 ps / -7.1 ps
+Hold WNS / TNS, FF                     -6.1 ps / -50.2 ps
+Utilization                            55.2%
 =====================================  ============================
 
 Most hold buffers stand at the bank inputs, which need 50 ps of hold, as
 budgeted in section 3.
 
-@@REST@@
+12. Routing
+===========
+
+Signals are routed on M2 to M6 and clock nets on M4 to M6, so nothing of the
+slice reaches above M6. Global routing runs with an adjustment of 0.25 on
+every layer. It stops with an error on any overflow that remains, so
+detailed routing never starts on one. On global-route parasitics the slice is
+repaired once more (electrical repair, setup, hold with a margin of 6 ps),
+legalized and routed globally again from scratch, because incremental global
+routing stopped on the new hold buffers (GRT-0228). Detailed routing starts
+only when setup at SS is then within 20 ps, and the stage fails on any
+violation that the router leaves.
+
+The results of global routing are given below.
+
+======================================  ==========================
+Figure                                  Value
+======================================  ==========================
+Overflow                                0
+Usage, all layers / M3                  34.8% / 52.1%
+Setup WNS / TNS, SS (before repair)     -82.2 ps / -3,002 ps
+Setup WNS / TNS, SS (repaired)          -17.0 ps / -80.1 ps
+Hold WNS, FF (repaired)                 -2.3 ps
+======================================  ==========================
+
+@DRT_TEXT@
+
+13. Finish and results
+======================
+
+Every row is filled with ``FILLER`` and ``FILLERxp5`` cells of both flavours,
+since each Vt implant needs its own. Decap cells are left out, because placed
+after routing they can break spacing to the wires above them. The stage fails
+when a net with two or more pins has no wire. The database and DEF are
+written ahead of extraction, which drops the router's patches. Parasitics are
+extracted by OpenRCX with the platform's ``rcx_patterns.rules``, the kit's
+only set, and the SPEF is read once for each corner. The GDS is streamed by
+KLayout from the DEF with the platform's layer map (pins on datatype 251),
+and merges the LVT and RVT cell layouts. The platform ships no layout for
+``fakeram_256x128``, so its cell stays empty and sign-off treats the bank as
+a black box.
+
+@FINAL_TEXT@
+
+14. Run times
+=============
+
+Run times and peak memory of each stage at 8 threads are listed below.
+
+===========  ========  ===========
+Stage        Time      Peak memory
+===========  ========  ===========
+@TIMES@
+===========  ========  ===========
+
+15. Checks
+==========
+
+The placed slice is held to this floorplan by ``scripts/check_floorplan.tcl``
+(``make slice-check-floorplan``): bank stacks and orientations, empty halos,
+pins on the south and north edges of the centre column on M5, no layer above
+M6 in the flow's settings or the wiring, no ``DFFHQx4``, utilization within
+2 points of 54% once the budgeted growth is added, and three scan chains from
+``scan_in[k]`` to ``scan_out[k]`` that hold every flop. With ``-final`` it
+measures the routed slice, with no growth added. With ``-noscan`` it accepts
+a netlist without scan flops, and states that the chains are not inserted.

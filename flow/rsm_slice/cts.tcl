@@ -155,7 +155,10 @@ foreach corner {slow fast} {
 }
 
 repair_timing -setup
-repair_timing -hold -hold_margin 6
+
+# The banks' inputs alone take about 5,000 hold buffers, and the stock cap of
+# 20% of the instances stopped repair (RSZ-0060) at 8,235.
+repair_timing -hold -hold_margin 6 -max_buffer_percent 30
 
 detailed_placement
 optimize_mirroring

@@ -172,14 +172,33 @@ set pin_length 0.192
 set first_track [expr {int(ceil(($centre_x0 + $halo - 0.012) / $track))}]
 set last_track  [expr {int(floor(($centre_x1 - $halo - 0.012) / $track))}]
 
+# Tracks beside the grid's M5 strap pairs are left free. The straps end
+# 0.055 um inside the die edge, so a pin under one has no way out on M5, and
+# such pins kept the detailed router at 50 violations. A pair covers 0.24 to
+# 0.552 um of every 5.4 um (the grid's offset of 0.3 um is to the first
+# strap's centre), and a pin keeps 0.072 um from it.
+set strap_pitch  5.4
+set strap_start  0.24
+set strap_end    0.552
+set strap_margin 0.072
+set free_tracks {}
+for {set index $first_track} {$index <= $last_track} {incr index} {
+    set x [expr {0.012 + $track * $index}]
+    set phase [expr {fmod($x, $strap_pitch)}]
+    if {$phase > $strap_start - $strap_margin - 0.012 && $phase < $strap_end + $strap_margin + 0.012} continue
+    lappend free_tracks $index
+}
+
 foreach {edge names y} [list south $south [expr {$pin_length / 2}] \
                              north $north [expr {$die_height - $pin_length / 2}]] {
-    set step [expr {($last_track - $first_track) / [llength $names]}]
-    if {$step < 2} { error "floorplan.tcl: $edge edge has no room for [llength $names] pins" }
-    set start [expr {$first_track + ($last_track - $first_track - $step * ([llength $names] - 1)) / 2}]
+    set count [llength $names]
+    if {[llength $free_tracks] < 2 * $count} {
+        error "floorplan.tcl: $edge edge has no room for $count pins"
+    }
     set index 0
     foreach name $names {
-        set x [expr {0.012 + $track * ($start + $step * $index)}]
+        set slot [expr {round(($index + 0.5) * [llength $free_tracks] / double($count) - 0.5)}]
+        set x [expr {0.012 + $track * [lindex $free_tracks $slot]}]
         place_pin -pin_name $name -layer $pin_layer -location [list $x $y] \
             -pin_size [list 0.024 $pin_length] -placed_status
         incr index
