@@ -28,6 +28,7 @@ r05    top        0e9eae2, CONTEXTS 6 views  placement  +63.2     0          -18
 r06    top        macro grid fix             placement  +69.6     0          -19.0     .         .     4,141.1    .
 r07    slice      d3f7fdf, scan, tree        route      -15.6     -48.0      +14.8     0         44    6,316.2    r07
 r08    top        scan and tree              tree       -55.7     -314       -10.7     39,566    .     5,883      r08
+r09    slice      edea7ba, second attempt    route      -17.0     -80.1      +14.6     0         4     .          .
 =====  =========  =========================  =========  ========  =========  ========  ========  ====  =========  ================================
 
 2. Function runs
@@ -59,3 +60,9 @@ Run r06 differs from r05 only in the floorplan: the receive macro's origin is
 put on its own 0.192 um pin grid, and the slices and lanes on the M4 and M5
 track grids, which widens the channels from 10.044 to 10.368 um and leaves the
 die 630.720 by 272.70 um. The top floorplan check passes on it.
+
+Run r09 is the slice's second routing attempt with the floorplan and tree
+settings of commit edea7ba. Global routing had no overflow and -17.0 ps at SS
+after repair. Detailed routing fell from 15,672 violations to 4 by the sixth
+iteration and then stayed at 4 for over thirty iterations, so it is not
+converging; the four markers were not read before this table was written.
