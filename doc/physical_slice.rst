@@ -19,7 +19,9 @@ the centre column and leaves at its north edge. The slice routes signals on
 M2 to M6, its supply straps end on M6, and the top crosses it on M7 only.
 
 The stacks are listed below from west to east. The even bank of each stack is
-at the bottom (y = 0) and the odd bank on top (y = 84.0).
+at the bottom (y = 0) and the odd bank on top (y = 84.096), two M4 tracks
+above it, since an abutted upper bank's lowest M4 pin touches the lower
+bank's obstruction.
 
 =======  ======  ===========  ===============================================
 Stack    Banks   Orientation  Pins face
@@ -38,7 +40,7 @@ the stack edges in um.
     y=168.48 +------+-------+------+----- out_* pins -----+------+-------+------+
              |  1   |       |  3   |                      |  5   |       |  7   |
              |  MY >| west  |  MY >|    centre column     |< R0  | east  |< R0  |
-    y=84.0   |------| chan. |------|                      |------| chan. |------|
+    y=84.1   |------| chan. |------|                      |------| chan. |------|
              |  0   |       |  2   |                      |  4   |       |  6   |
              |  MY >|       |  MY >|                      |< R0  |       |< R0  |
     y=0      +------+-------+------+-- in_*, cfg_*, st_* -+------+-------+------+
@@ -128,8 +130,8 @@ north   ``out_valid``, ``out_ready``, ``out_sop``, ``out_eop``,       269    4 o
 
 The pitch is given in M5 tracks of 0.048 um, and is 13 to 15 tracks across a
 strap pair. A track is free when the pin keeps 0.072 um from the M5 strap
-pairs of the grid (section 5), which cover 0.24 to 0.552 um of every 5.4 um. The straps
-end 0.055 um inside the die edge, so a pin under one has no way out on M5.
+pairs of the grid (section 5), which cover 0.24 to 0.552 um of every
+5.4 um. The straps end 0.055 um inside the die edge, so a pin under one has no way out on M5.
 The first routed slice, with its pins at a fixed pitch of 0.192 um, kept
 50 such violations in detailed routing.
 
@@ -407,7 +409,26 @@ Setup WNS / TNS, SS (repaired)          -17.0 ps / -80.1 ps
 Hold WNS, FF (repaired)                 -2.3 ps
 ======================================  ==========================
 
-@DRT_TEXT@
+Detailed routing runs with the router's default 64 iterations. Its results
+on the two routed slices are listed below.
+
+=================================  ==============  ==============
+Figure                             First slice     Second slice
+=================================  ==============  ==============
+Pins                               0.192 um pitch  free tracks
+Violations, iteration 0            15,216          15,672
+Violations, iteration 3            210             108
+Violations left                    44 (stopped)    4 (stopped)
+Iteration 0 time                   10.6 min        about 11 min
+Peak memory                        about 20 GB     about 18 GB
+=================================  ==============  ==============
+
+The first slice kept 44 to 50 violations between pins and the M5 supply
+straps at the die edge, which led to the free-track rule of section 4. The
+second slice kept four M4 spacing violations, one in each bank stack, where
+the upper bank's pin ``rd_out[0]`` touches the lower bank's obstruction. The
+stacks now stand two tracks apart (section 1), and the slice has not been
+routed since.
 
 13. Finish and results
 ======================
@@ -424,18 +445,44 @@ and merges the LVT and RVT cell layouts. The platform ships no layout for
 ``fakeram_256x128``, so its cell stays empty and sign-off treats the bank as
 a black box.
 
-@FINAL_TEXT@
+No slice has yet passed detailed routing, so fill, the GDS and the final
+checks have not run, and the last stage that completed cleanly is global
+routing. The second routed slice (with its four violations) was extracted by
+the same commands, and gave the figures below. They show where the slice
+stands, and are not sign-off figures.
+
+=====================================  =========================
+Figure                                 Value
+=====================================  =========================
+Setup WNS / TNS, SS                    -33.4 ps / -114 ps
+Setup WNS, FF                          +262.8 ps
+Hold WNS, SS                           +15.8 ps
+Hold WNS / TNS, FF                     -5.2 ps / -50.2 ps
+Clock latency, SS (registers, banks)   313 to 475 ps
+Clock latency, FF (registers, banks)   177 to 272 ps
+Utilization                            55.3%
+SLVT cells                             none
+=====================================  =========================
+
+The latency spread at SS (138 ps on the rising edge) is over the 100 ps that
+the hierarchy allows. The earliest registers are the banks' data registers,
+behind their clock gates on short subtrees, and the latest are the banks'
+row registers and the banks themselves.
 
 14. Run times
 =============
 
 Run times and peak memory of each stage at 8 threads are listed below.
 
-===========  ========  ===========
-Stage        Time      Peak memory
-===========  ========  ===========
-@TIMES@
-===========  ========  ===========
+===========  ===========  ===========
+Stage        Time         Peak memory
+===========  ===========  ===========
+Floorplan    6 s          0.39 GB
+Power grid   41 s         0.84 GB
+Placement    180 s        0.97 GB
+Clock tree   119 s        1.24 GB
+Routing      over 60 min  about 20 GB
+===========  ===========  ===========
 
 15. Checks
 ==========

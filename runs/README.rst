@@ -65,4 +65,8 @@ Run r09 is the slice's second routing attempt with the floorplan and tree
 settings of commit edea7ba. Global routing had no overflow and -17.0 ps at SS
 after repair. Detailed routing fell from 15,672 violations to 4 by the sixth
 iteration and then stayed at 4 for over thirty iterations, so it is not
-converging; the four markers were not read before this table was written.
+converging. The four markers are M4 spacing faults at each upper bank's
+``rd_out[0]`` pin, which touches the lower bank of its stack, so the floorplan
+now leaves two M4 tracks between the banks of a stack; that change is not yet
+routed. With OpenRCX parasitics the routed database had -33.4 ps of setup at
+SS and -5.2 ps of hold at FF.

@@ -82,8 +82,10 @@ set bank_height [um [$bank_master getHeight]]
 set halo        $slice_bank_halo
 
 # Banks start on an M4 track (0.048 um), so their pins line up with it. The
-# die is one row taller than the stacks, and rows keep that row clear.
-set top_bank_y [snap $bank_height 0.048]
+# upper bank stands two tracks above the lower one: abutted, its lowest M4
+# pin touched the lower bank's obstruction, which no router can mend. The die
+# is one row taller than the stacks, and rows keep that row clear.
+set top_bank_y [snap [expr {$bank_height + 2 * 0.048}] 0.048]
 set die_height [snap [expr {$top_bank_y + $bank_height + $row_height}] $row_height]
 set row_span   [expr {$die_height - 2 * $row_height}]
 
