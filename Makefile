@@ -145,7 +145,7 @@ $(SLICE)/5_cts.odb: $(SLICE)/.cts.stamp
 	    $(OPENROAD) -log $(SLICE_REPORTS)/5_cts.log flow/rsm_slice/cts.tcl
 
 $(SLICE)/.route.stamp: $(SLICE)/5_cts.odb FORCE
-	$(call stamp,$< flow/rsm_slice/route.tcl $(SLICE_SDC) $(FLOW_COMMON) $(BANK_VIEWS),)
+	$(call stamp,$< flow/rsm_slice/route.tcl flow/clock_balance.tcl $(SLICE_SDC) $(FLOW_COMMON) $(BANK_VIEWS),)
 
 $(SLICE)/6_route.odb: $(SLICE)/.route.stamp
 	$(SLICE_STAGE_ENV) $(TIME) $(SLICE_REPORTS)/6_route.time \

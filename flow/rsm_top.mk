@@ -157,3 +157,13 @@ $(TOP_REPORTS)/grid_drop.rpt: $(TOP)/3_pdn.odb $(TOP)/bumps.toml flow/rsm_top/gr
 # The committed copy of the bump sources that the sign-off configuration includes
 signoff/rsm_top.bumps.toml: $(TOP)/bumps.toml
 	cp $< $@
+
+# ----------------------------------------------------------------------------
+# Global-route probe
+# ----------------------------------------------------------------------------
+
+# Global route of the placed top with congestion allowed, for judging a
+# floorplan before the tree is built. It writes no database.
+.PHONY: top-route-probe
+top-route-probe: $(TOP)/4_place.odb
+	$(TOP_STAGE_ENV) $(OPENROAD) -log $(TOP_REPORTS)/probe.log flow/rsm_top/route_probe.tcl

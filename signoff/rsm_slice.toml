@@ -19,6 +19,13 @@ sdc  = ["constraints/rsm_slice.sdc"]
 name = "shift"
 sdc  = ["constraints/rsm_slice.sdc"]
 
+# Scan
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "chains are stitched by location at placement, so the RTL ties scan_out low and leaves scan_in unread"
+
 # Macros
 [[macro]]
 name  = "fakeram_256x128"

@@ -20,6 +20,13 @@ sdc  = ["constraints/rsm_top.sdc"]
 name = "shift"
 sdc  = ["constraints/rsm_top.sdc"]
 
+# Scan
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "chains are stitched by location at placement, so the RTL ties scan_out low and leaves scan_in unread"
+
 # Macros
 [[macro]]
 name  = "serdes_rx"

@@ -61,10 +61,13 @@ set_false_path -setup -from [get_ports scan_en]
 # Banks onto the register tree
 # ----------------------------------------------------------------------------
 
-# Each bank is hung on the net of the register tree whose fast-corner arrival
-# best matches that of the registers that drive its inputs, with 0.5 ps for
-# each um to the net's driver. A bank clocked at its drivers' latency needs
-# about one hold buffer an input, against four on the nearest leaf.
+# Each bank gets a clock buffer of its own beside its clock pin, fed from the
+# net of the register tree whose slow-corner arrival, plus the delay to the
+# bank's pin, best matches that of the registers that drive the bank's
+# inputs. A bank clocked at its drivers' latency
+# needs about one hold buffer an input, against four on the nearest leaf. On a
+# shared leaf (run r09) two banks came 50 ps late with 84 to 91 ps of clock
+# slew at SS; their own buffer keeps the leaf's load and the pin's slew small.
 proc tree_nets {net} {
     set nets {}
     set pending [list $net]
@@ -110,29 +113,80 @@ proc centre {box} {
 }
 
 set dbu [$block getDbUnitsPerMicron]
-foreach entry $bank_clocks {
-    lassign $entry pin root
-    set bank [$pin getInst]
-    set arrivals [lmap name [launch_registers $bank] { get_property [get_pins $name/CLK] arrival_min_rise }]
-    if {![llength $arrivals]} { error "cts.tcl: no register drives [$bank getName]" }
-    set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set bank_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_$vt_primary]
 
-    lassign [centre [$pin getBBox]] x y
+# The tree net for one bank: the slow-corner arrival at the net's driver plus
+# the delay from there to the bank's pin, against the target, and 0.5 ps for
+# each um from the driver to the bank's pin.
+proc pick_tree_net {root x y target delay} {
     set best ""
     foreach net [tree_nets $root] {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} continue
         lassign [centre [[$driver getInst] getBBox]] driver_x driver_y
-        set arrival [get_property [get_pins [[$driver getInst] getName]/Y] arrival_min_rise]
-        set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
-        set cost [expr {abs($arrival - $target) + 0.5 * $distance}]
+        set arrival [get_property [get_pins [[$driver getInst] getName]/Y] arrival_max_rise]
+        set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($::dbu)}]
+        set cost [expr {abs($arrival + $delay - $target) + 0.5 * $distance}]
         if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $net $arrival $distance] }
     }
     if {$best eq ""} { error "cts.tcl: no tree net below [$root getName]" }
-    lassign $best - net arrival distance
-    $pin connect $net
-    puts [format "bank clock %-36s on %-36s drivers at %6.1f ps, net at %6.1f ps, %5.1f um" \
-        [$bank getName] [$net getName] $target $arrival $distance]
+    return [lrange $best 1 end]
+}
+
+# First pass: each bank gets its buffer, on a net picked with an assumed
+# 60 ps from the net's driver to the bank's pin (a BUFx4 took 65 ps at SS in
+# the first trial).
+set bank_hookups {}
+set bank_index 0
+foreach entry $bank_clocks {
+    lassign $entry pin root
+    set bank [$pin getInst]
+    set arrivals [lmap name [launch_registers $bank] { get_property [get_pins $name/CLK] arrival_max_rise }]
+    if {![llength $arrivals]} { error "cts.tcl: no register drives [$bank getName]" }
+    set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+
+    lassign [centre [$pin getBBox]] x y
+    lassign [pick_tree_net $root $x $y $target 60.0] net arrival distance
+
+    # The buffer stands just outside the bank's halo, level with the clock
+    # pin; detailed placement below puts it on a legal site.
+    set bank_box [$bank getBBox]
+    set halo [expr {round(($slice_bank_halo + 0.5) * $dbu)}]
+    if {$x < ([$bank_box xMin] + [$bank_box xMax]) / 2} {
+        set buffer_x [expr {[$bank_box xMin] - $halo - [$bank_buffer getWidth]}]
+    } else {
+        set buffer_x [expr {[$bank_box xMax] + $halo}]
+    }
+    set buffer [odb::dbInst_create $block $bank_buffer bank_clock_buffer_$bank_index]
+    set bank_net [odb::dbNet_create $block bank_clock_$bank_index]
+    $bank_net setSigType CLOCK
+    $buffer setLocation $buffer_x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $bank_net
+    $pin connect $bank_net
+    lappend bank_hookups [list $pin $root $buffer $target $x $y]
+    incr bank_index
+}
+
+# Second pass: the delay from the net's driver to the pin is measured, and
+# each buffer is moved to the net that this delay calls for.
+estimate_parasitics -placement
+foreach hookup $bank_hookups {
+    lassign $hookup pin root buffer target x y
+    set bank [$pin getInst]
+    set input [$buffer findITerm A]
+    set old_net [$input getNet]
+    set driver [[$old_net getFirstOutput] getInst]
+    set pin_arrival [get_property [get_pins "[$bank getName]/clk"] arrival_max_rise]
+    set delay [expr {$pin_arrival - [get_property [get_pins [$driver getName]/Y] arrival_max_rise]}]
+    lassign [pick_tree_net $root $x $y $target $delay] net arrival distance
+    if {$net ne $old_net} {
+        $input disconnect
+        $input connect $net
+    }
+    puts [format "bank clock %-36s on %-36s drivers at %6.1f ps, net at %6.1f ps, %5.1f ps to the pin, %5.1f um" \
+        [$bank getName] [$net getName] $target $arrival $delay $distance]
 }
 
 # ----------------------------------------------------------------------------
@@ -163,6 +217,7 @@ repair_timing -hold -hold_margin 6 -max_buffer_percent 30
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+global_connect
 
 # ----------------------------------------------------------------------------
 # Reports
@@ -179,6 +234,12 @@ foreach corner {slow fast} {
 lassign [slice_utilization_figures] cell_area tap_area free_area
 puts $report [format "cell area %.1f um2 (taps %.1f), utilization %.1f%%" \
     $cell_area $tap_area [expr {100 * $cell_area / $free_area}]]
+
+foreach entry $bank_clocks {
+    set pin [get_pins "[[[lindex $entry 0] getInst] getName]/clk"]
+    puts $report [format "bank clock %-36s slow arrival %6.1f ps, slew %5.1f ps" [get_full_name $pin] \
+        [get_property $pin arrival_max_rise] [get_property $pin slew_max_rise]]
+}
 close $report
 
 report_clock_skew -setup > $reports/5_cts_skew.rpt

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] .. common.tcl]
+source [file join [file dirname [info script]] .. clock_balance.tcl]
 
 set design_dir $::env(DESIGN_DIR)
 set reports    $::env(REPORTS_DIR)
@@ -41,6 +42,16 @@ puts $report [timing_line "global route"]
 flush $report
 
 # ----------------------------------------------------------------------------
+# Gated branches
+# ----------------------------------------------------------------------------
+
+# Measured on global-route parasitics, where the tree's wires have their
+# layers; each BUFx12 adds about 27 ps at SS.
+set balanced [balance_gated_branches *u_icg BUFx12_ASAP7_75t_$vt_primary 27.0 12.0]
+puts $report "gated branches delayed: [llength $balanced] ([join [lmap entry $balanced {format {%s %.0f ps %d} {*}$entry}] {, }])"
+flush $report
+
+# ----------------------------------------------------------------------------
 # Repair on global-route parasitics
 # ----------------------------------------------------------------------------
 
@@ -48,13 +59,18 @@ flush $report
 # routing stopped on hold buffers with an edge usage of 65533 (GRT-0228).
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 6
+repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose
 global_route -congestion_report_file $reports/6_grt_congestion_repair.rpt -verbose
 
 estimate_parasitics -global_routing
 puts $report [timing_line "global route, repaired"]
+lassign [gated_arrivals *u_icg] branches free
+dict for {name arrivals} $branches {
+    puts $report [format "  %-50s mean arrival %6.1f ps" $name [mean_of $arrivals]]
+}
+puts $report [format "  %-50s mean arrival %6.1f ps" "free registers" [mean_of $free]]
 puts $report "global route overflow 0"
 flush $report
 write_db $design_dir/6_grt.odb

@@ -97,8 +97,7 @@ set edge        5.0
 set halo        10.0
 set strip       15.0
 set lane_gap    10.0
-set pair_gap    4.0
-set lane_below  4.05
+set pair_gap    16.0
 
 # Macro origins on grids that keep their pins on the routing tracks: 0.192 um
 # for the receive macro (its own pin grid), and for the slices and lanes
@@ -112,10 +111,13 @@ set die_w [expr {2 * [snap_up $edge $track_x] + 3 * [snap_up [expr {$slice_w + $
 set south_h [snap_up [expr {$serdes_h + $halo + $strip}] $row_h]
 
 # The north band holds the FIFO lanes with egress registers above them, and
-# must also give the top's own cells room at 40% across both bands.
-set lane_room [expr {$lane_h + 11.0}]
-set area_room [expr {$cell_area / 0.40 / $die_w - $south_h}]
-set north_h [snap_up [expr {max($lane_room, $area_room)}] $row_h]
+# must also give the top's own cells room at 40% across both bands. It is
+# then made tall enough for a 2:1 outline: a band of 39 um overflowed global
+# routing around the lanes by 39,566 (run r08).
+set lane_room   [expr {$lane_h + 11.0}]
+set area_room   [expr {$cell_area / 0.40 / $die_w - $south_h}]
+set aspect_room [expr {$die_w / 2.0 - $south_h - $slice_h}]
+set north_h [snap_up [expr {max($lane_room, $area_room, $aspect_room)}] $row_h]
 
 set die_h [expr {$south_h + $slice_h + $north_h}]
 set die_h [snap_up $die_h $row_h]
@@ -151,13 +153,14 @@ foreach inst $slices k {0 1 2 3} {
     $inst setPlacementStatus FIRM
 }
 
-# FIFO lanes as four facing pairs at the centre of the north band. The left
-# lane of a pair is mirrored so that both lanes' pins face the channel
-# between them.
+# FIFO lanes as four facing pairs at the centre of the north band, half way
+# up it, so that the gearboxes fit below them and the egress registers
+# above. The left lane of a pair is mirrored so that both lanes' pins face
+# the channel between them.
 set pair_w  [expr {2 * $lane_w + $lane_gap}]
 set lanes_w [expr {4 * $pair_w + 3 * $pair_gap}]
 set lanes_x [expr {round(($die_w - $lanes_w) / 2.0 / $track_x) * $track_x}]
-set lane_y  [snap_up [expr {$slice_y + $slice_h + $lane_below}] $track_y]
+set lane_y  [snap_up [expr {$slice_y + $slice_h + ($north_h - $lane_h) / 2.0}] $track_y]
 foreach {left right} $lanes pair {0 1 2 3} {
     set x [snap_up [expr {$lanes_x + $pair * ($pair_w + $pair_gap)}] $track_x]
     $left setOrient MY
@@ -277,13 +280,13 @@ foreach bterm [$block getBTerms] {
     }
 }
 
-# Egress pins in bit order above the lanes, the clock, reset and scan pins in
-# the south band's part of the west edge.
-set pins_w [expr {[llength $egress_names] * 0.240 + 2.0}]
+# Egress pins in bit order above the lanes at twice the minimum pitch, the
+# clock, reset and scan pins in the south band's part of the west edge.
+set pins_w [expr {[llength $egress_names] * 0.480 + 2.0}]
 set pins_x [expr {($die_w - $pins_w) / 2.0}]
 set_io_pin_constraint -pin_names $egress_names -region top:$pins_x-[expr {$pins_x + $pins_w}] -group -order
 set_io_pin_constraint -pin_names $west_names -region left:5-[expr {$south_h - 5}]
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.24
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.48
 
 # ----------------------------------------------------------------------------
 # Reports
