@@ -84,7 +84,7 @@ SLICE_STAGE_ENV = QT_QPA_PLATFORM=offscreen \
                   SDC_FILE=$(SLICE_SDC)
 
 .PHONY: slice-synth slice-units slice-floorplan slice-pdn slice-place slice-cts \
-        slice-route slice-finish slice-abstract slice-check-floorplan
+        slice-route slice-eco slice-finish slice-abstract slice-check-floorplan
 
 slice-synth:     $(SLICE)/1_synth.v
 slice-floorplan: $(SLICE)/2_floorplan.odb
@@ -92,6 +92,7 @@ slice-pdn:       $(SLICE)/3_pdn.odb
 slice-place:     $(SLICE)/4_place.odb
 slice-cts:       $(SLICE)/5_cts.odb
 slice-route:     $(SLICE)/6_route.odb
+slice-eco:       $(SLICE)/6_eco.odb
 slice-finish:    $(SLICE)/6_final.gds
 slice-abstract:  $(SLICE)/abstract/rsm_slice.lef
 
@@ -150,6 +151,16 @@ $(SLICE)/.route.stamp: $(SLICE)/5_cts.odb FORCE
 $(SLICE)/6_route.odb: $(SLICE)/.route.stamp
 	$(SLICE_STAGE_ENV) $(TIME) $(SLICE_REPORTS)/6_route.time \
 	    $(OPENROAD) -log $(SLICE_REPORTS)/6_route.log flow/rsm_slice/route.tcl
+
+# Repair on extracted parasitics, with an incremental route. Not yet in the
+# chain to the final database: its detailed route stopped on a broken net
+# (run r10), so finish still reads the routed database.
+$(SLICE)/.eco.stamp: $(SLICE)/6_route.odb FORCE
+	$(call stamp,$< flow/rsm_slice/eco.tcl $(SLICE_SDC) $(FLOW_COMMON) $(BANK_VIEWS),)
+
+$(SLICE)/6_eco.odb: $(SLICE)/.eco.stamp
+	$(SLICE_STAGE_ENV) $(TIME) $(SLICE_REPORTS)/6_eco.time \
+	    $(OPENROAD) -log $(SLICE_REPORTS)/6_eco.log flow/rsm_slice/eco.tcl
 
 $(SLICE)/.finish.stamp: $(SLICE)/6_route.odb FORCE
 	$(call stamp,$< flow/rsm_slice/finish.tcl $(SLICE_SDC) $(FLOW_COMMON) $(BANK_VIEWS),)
@@ -227,6 +238,7 @@ ref-cases:
 
 include flow/rsm_top.mk
 include flow/checks.mk
+include flow/scan.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration

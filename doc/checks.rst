@@ -15,7 +15,8 @@ checks them with scripts of its own. Each script prints one line for each
 item and ends with ``NAME: PASS`` or ``NAME: FAIL``. It exits non-zero on a
 fail, and a missing input, tool or report line, a crash or a time-out is a
 fail. The make targets in ``flow/checks.mk`` read what the flow has built and
-never start the flow, and ``make checks`` runs them all.
+never start the flow, and ``make checks`` runs them all. The scan flush is in
+``flow/scan.mk``.
 
 The checks are listed in the table below.
 
@@ -28,6 +29,7 @@ Target                   Script                               Reads             
 ``check-slvt``           ``scripts/check_slvt.tcl``           both ``4_place.odb``      28% of cells                 specification
 ``check-flat-timing``    ``scripts/flat_timing.tcl``          both ``6_final.v``, SPEF  slack 0 at SS and FF         specification (flat closure)
 ``check-skew``           ``scripts/check_skew.tcl``           both ``6_final.v``, SPEF  100 ps at SS and FF          Datasheet section 4.1
+``check-scan``           ``scripts/scan_trace.py``, bench     both ``6_final.v``        every chain flushed          specification (full scan)
 =======================  ===================================  ========================  ===========================  ==================================
 
 2. Four-state reset run
@@ -154,7 +156,40 @@ the FIFO lanes' clock pins. Each level's clock port must feed only buffers
 and inverters. Otherwise the check stops with ``no clock tree``, because
 ideal arrivals measure nothing. The limit is 100 ps at SS and at FF.
 
-8. Results
+8. Scan chain flush
+===================
+
+``flow/scan.mk`` flushes every chain of the final netlists with ``scan_en``
+high, in Icarus for the slice (``check-scan-slice``) and in Verilator for the
+top with its four slices (``check-scan-top``). ``scripts/scan_trace.py``
+first follows each chain from ``scan_in[k]`` through SI, QN, buffers and
+inverters to ``scan_out[k]``, through ``u_slice(k/3)`` for k below 12, and
+through the plain register that the top puts beside each west scan pin of a
+slice chain (D to QN). It
+fails on a break, a fork, a loop or a scan flop on no chain, and gives each
+chain's length and polarity to ``tests/scan_flush_tb.sv``. The testbench
+drives a seeded pseudo-random sequence, 256 bits longer than the longest
+chain, into all chains at once. A chain passes when each of its last bits (at
+least 256) equals the input delayed by its length and inverted for an odd
+number of inverting stages. An unknown bit fails. Verilator starts every flop
+and memory at random instead, so an undriven link shows as wrong bits.
+
+The runs with seed 1, on the slice's ``6_final.v`` and a top netlist written
+from ``5_cts.odb``, are listed below. Every chain passed.
+
+==========  ======  ======  =======  =====  ======  ===========
+Level       Chains  Flops   Longest  Build  Run     Peak memory
+==========  ======  ======  =======  =====  ======  ===========
+rsm_slice   3       7,601   2,534    4 s    100 s   0.3 GB
+rsm_top     16      39,506  2,534    255 s  0.9 s   2.3 GB
+==========  ======  ======  =======  =====  ======  ===========
+
+Both targets failed on a missing netlist and on copies with one SI pin moved
+or left open (slice chain 1, top chain 13). With one SE pin tied low, the
+trace passes and the flush fails (slice chain 2 with all 257 bits unknown, top
+chain 14 with 281 of 538 bits wrong).
+
+9. Results
 ==========
 
 The results on the current design are listed below. The databases are those

@@ -11,7 +11,7 @@ TCLSH  := tclsh
 .PHONY: checks check-fourstate check-stages check-top-floorplan check-slvt \
         check-flat-timing check-skew
 
-checks: check-fourstate check-stages check-top-floorplan check-slvt check-flat-timing check-skew
+checks: check-fourstate check-stages check-top-floorplan check-slvt check-flat-timing check-skew check-scan
 
 # ----------------------------------------------------------------------------
 # Four-state reset run
@@ -62,10 +62,11 @@ check-slvt:
 FLAT_CORNERS         := slow fast
 FLAT_TOP_NETLIST     := $(TOP)/6_final.v
 FLAT_SLICE_NETLIST   := $(SLICE)/6_final.v
-FLAT_TOP_SPEF_slow   := $(TOP)/6_final_slow.spef
-FLAT_TOP_SPEF_fast   := $(TOP)/6_final_fast.spef
-FLAT_SLICE_SPEF_slow := $(SLICE)/6_final_slow.spef
-FLAT_SLICE_SPEF_fast := $(SLICE)/6_final_fast.spef
+# The kit has one set of extraction rules, so one SPEF serves both corners.
+FLAT_TOP_SPEF_slow   := $(TOP)/6_final.spef
+FLAT_TOP_SPEF_fast   := $(TOP)/6_final.spef
+FLAT_SLICE_SPEF_slow := $(SLICE)/6_final.spef
+FLAT_SLICE_SPEF_fast := $(SLICE)/6_final.spef
 FLAT_PARASITICS      := spef
 
 FLAT_ENV = FLAT_CORNER=$* \

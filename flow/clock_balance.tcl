@@ -81,3 +81,71 @@ proc balance_gated_branches {gate_pattern buffer step tolerance} {
     }
     return $changed
 }
+
+# ----------------------------------------------------------------------------
+# Leaf nets
+# ----------------------------------------------------------------------------
+
+# balance_leaves evens out the leaf nets of a tree that the tree builder
+# left apart. The registers of each leaf net are given their mean arrival at
+# the slow corner, and every leaf whose mean lies more than the tolerance
+# ahead of the given percentile of all registers gets a chain of buffers
+# ahead of its driver's clock input. Later leaves are left as they are.
+#
+#   balance_leaves BUFFER STEP_PS TOLERANCE_PS PERCENTILE
+#
+# The result is {target leaves buffers}.
+
+proc balance_leaves {buffer step tolerance percentile} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $buffer]
+    if {$master eq "NULL"} { error "clock_balance: no master $buffer" }
+
+    set leaves {}
+    set arrivals {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm CLK] getNet]
+        if {$net eq "NULL"} continue
+        set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+        dict lappend leaves [$net getName] $arrival
+        lappend arrivals $arrival
+    }
+    set arrivals [lsort -real $arrivals]
+    set target [lindex $arrivals [expr {int($percentile / 100.0 * ([llength $arrivals] - 1))}]]
+
+    set changed 0
+    set added 0
+    dict for {name values} $leaves {
+        set early [expr {$target - [mean_of $values]}]
+        if {$early <= $tolerance} continue
+        set net [$block findNet $name]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set inst [$driver getInst]
+        set input ""
+        foreach pin {A CLK} {
+            set iterm [$inst findITerm $pin]
+            if {$iterm ne "NULL"} { set input $iterm; break }
+        }
+        if {$input eq ""} continue
+        set count [expr {int(round($early / double($step)))}]
+        if {!$count} continue
+        lassign [$inst getLocation] x y
+        for {set k 0} {$k < $count} {incr k} {
+            set upstream [$input getNet]
+            set delay [odb::dbInst_create $block $master clock_leaf_${changed}_$k]
+            set out [odb::dbNet_create $block clock_leaf_${changed}_$k]
+            $out setSigType CLOCK
+            $delay setLocation $x $y
+            $delay setPlacementStatus PLACED
+            $input disconnect
+            [$delay findITerm A] connect $upstream
+            [$delay findITerm Y] connect $out
+            $input connect $out
+        }
+        incr changed
+        incr added $count
+    }
+    return [list $target $changed $added]
+}

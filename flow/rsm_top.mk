@@ -99,17 +99,20 @@ $(TOP)/4_place.odb: $(TOP)/.place.stamp
 # ----------------------------------------------------------------------------
 
 $(TOP)/.cts.stamp: $(TOP)/4_place.odb FORCE
-	$(call stamp,$< flow/rsm_top/cts.tcl flow/scan_stitch.tcl $(TOP_SDC) $(FLOW_COMMON) $(TOP_BLOCK_VIEWS),)
+	$(call stamp,$< flow/rsm_top/cts.tcl flow/scan_stitch.tcl flow/clock_balance.tcl $(TOP_SDC) $(FLOW_COMMON) $(TOP_BLOCK_VIEWS),)
 
 $(TOP)/5_cts.odb: $(TOP)/.cts.stamp
 	$(TOP_STAGE_ENV) $(TIME) $(TOP_REPORTS)/5_cts.time \
 	    $(OPENROAD) -log $(TOP_REPORTS)/5_cts.log flow/rsm_top/cts.tcl
 
+# Setup at SS, in ps, below which detailed routing does not start
+TOP_ROUTE_FLOOR := -20
+
 $(TOP)/.route.stamp: $(TOP)/5_cts.odb FORCE
-	$(call stamp,$< flow/rsm_top/route.tcl $(TOP_SDC) $(FLOW_COMMON) $(TOP_BLOCK_VIEWS),)
+	$(call stamp,$< flow/rsm_top/route.tcl $(TOP_SDC) $(FLOW_COMMON) $(TOP_BLOCK_VIEWS),$(TOP_ROUTE_FLOOR))
 
 $(TOP)/6_route.odb: $(TOP)/.route.stamp
-	$(TOP_STAGE_ENV) $(TIME) $(TOP_REPORTS)/6_route.time \
+	$(TOP_STAGE_ENV) ROUTE_SETUP_FLOOR=$(TOP_ROUTE_FLOOR) $(TIME) $(TOP_REPORTS)/6_route.time \
 	    $(OPENROAD) -log $(TOP_REPORTS)/6_route.log flow/rsm_top/route.tcl
 
 $(TOP)/.finish.stamp: $(TOP)/6_route.odb FORCE

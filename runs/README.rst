@@ -29,6 +29,9 @@ r06    top        macro grid fix             placement  +69.6     0          -19
 r07    slice      d3f7fdf, scan, tree        route      -15.6     -48.0      +14.8     0         44    6,316.2    r07
 r08    top        scan and tree              tree       -55.7     -314       -10.7     39,566    .     5,883      r08
 r09    slice      edea7ba, second attempt    route      -17.0     -80.1      +14.6     0         4     .          .
+r10    slice      fd9168d, bank clocks       final      -9.2      -19.9      -2.3 FF   0         0     6,317.8    r10
+r11    top        fd9168d, 2:1 outline       placement  -9.0      -9.0       -7.2      0 (probe) .     5,037.4    .
+r12    top        scan stages, leaf balance  tree       -130.3    -1,561.6   -75.8 FF  .         .     6,066.6    r12
 =====  =========  =========================  =========  ========  =========  ========  ========  ====  =========  ================================
 
 2. Function runs
@@ -70,3 +73,17 @@ converging. The four markers are M4 spacing faults at each upper bank's
 now leaves two M4 tracks between the banks of a stack; that change is not yet
 routed. With OpenRCX parasitics the routed database had -33.4 ps of setup at
 SS and -5.2 ps of hold at FF.
+
+Run r11 grows the top's north band from 39.15 to 81.81 um, for an outline of
+630.720 by 315.360 um (2.00 to 1), sets the lane pairs 16 um apart half way
+up the band and puts the egress pins at a 0.48 um pitch. A global route of
+the placed top (``make top-route-probe``) then leaves no overflow, against
+34,201 in the same probe on the outline of run r08. It used the slice's
+placement view, since the routed one did not exist yet.
+
+After run r10 a repair stage on extracted parasitics (``make slice-eco``)
+was tried on the routed slice. It inserted buffers on two bare input ports
+and rerouted 1,275 nets, but its incremental detailed route stopped with a
+broken net (``checkConnectivity break, net cfg_enable[5]``) and a crash, so
+the final slice is still the one routed in run r10, and the stage is not yet
+part of the chain to the final database.

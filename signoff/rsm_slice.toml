@@ -26,6 +26,17 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "chains are stitched by location at placement, so the RTL ties scan_out low and leaves scan_in unread"
 
+# Contexts 6 and 7
+[[allow]]
+what   = "constant_output"
+names  = ["st_slot_free[12]", "st_slot_free[13]", "st_slot_free[14]", "st_slot_free[15]"]
+reason = "with CONTEXTS = 6 the slots of contexts 6 and 7 do not exist and their flags are low (Interface, section 4.4)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_enable[6]", "cfg_enable[7]"]
+reason = "with CONTEXTS = 6 contexts 6 and 7 do not exist, so their enable bits are not read (Interface, section 4.4)"
+
 # Macros
 [[macro]]
 name  = "fakeram_256x128"

@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] .. common.tcl]
 source [file join [file dirname [info script]] .. scan_stitch.tcl]
+source [file join [file dirname [info script]] .. clock_balance.tcl]
 
 set design_dir $::env(DESIGN_DIR)
 set reports    $::env(REPORTS_DIR)
@@ -125,7 +126,7 @@ proc tree_nets {net} {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
             if {![string match BUF* [[$inst getMaster] getName]]} continue
-            if {[string match clock_driver_* [$inst getName]]} continue
+            if {[string match clock_driver_* [$inst getName]] || [string match clock_spine_* [$inst getName]]} continue
             set output [[$inst findITerm Y] getNet]
             if {$output ne "NULL"} { lappend pending $output }
         }
@@ -275,16 +276,166 @@ foreach gate [$block getInsts] {
 remove_idle_branches $root
 repair_clock_nets
 estimate_parasitics -placement
+
+# Leaves
+# The tree builder left the registers' arrivals spread over 237 ps at SS
+# (run r12), with the south band's registers last. Early leaves are delayed
+# to the 95th percentile of all arrivals.
+lassign [balance_leaves BUFx4_ASAP7_75t_$vt_primary 20.0 10.0 95] leaf_target leaf_count leaf_buffers
+estimate_parasitics -placement
+puts [format "leaf balance: target %.1f ps, %d leaves, %d buffers" $leaf_target $leaf_count $leaf_buffers]
+
+# ----------------------------------------------------------------------------
+# Slice clock spine
+# ----------------------------------------------------------------------------
+
+# The slices' clock pins sit at the centre of their south edges. They are fed
+# by a spine of their own along the south band: from the port to the centre
+# of the four pins, then to the centre of each pair and on to each pin, with
+# a buffer every 60 um or less. Both halves and all four ends have the same
+# length, so the slices are clocked together.
+set spine_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_$vt_primary]
+set spine_step 60.0
+set spine_index 0
+
+proc spine_buffer {input x y} {
+    set name clock_spine_$::spine_index
+    incr ::spine_index
+    set inst [odb::dbInst_create $::block $::spine_master $name]
+    $inst setLocation [expr {round($x * $::dbu - [$::spine_master getWidth] / 2)}] [expr {round($y * $::dbu)}]
+    $inst setPlacementStatus PLACED
+    set output [odb::dbNet_create $::block $name]
+    $output setSigType CLOCK
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $output
+    return $output
+}
+
+# Buffers from x1 to x2 at height y, the last one at x2; returns its net
+proc spine_line {input x1 x2 y} {
+    set count [expr {max(1, int(ceil(abs($x2 - $x1) / $::spine_step)))}]
+    set net $input
+    for {set k 1} {$k <= $count} {incr k} {
+        set net [spine_buffer $net [expr {$x1 + ($x2 - $x1) * $k / double($count)}] $y]
+    }
+    return $net
+}
+
+set slice_pins {}
+foreach entry $block_clocks {
+    set iterm [lindex $entry 0]
+    if {[[[$iterm getInst] getMaster] getName] ne "rsm_slice"} continue
+    lassign [centre [$iterm getBBox]] x y
+    lappend slice_pins [list [expr {$x / double($dbu)}] $iterm]
+}
+set slice_pins [lsort -real -index 0 $slice_pins]
+if {[llength $slice_pins] != 4} { error "cts.tcl: expected 4 slice clock pins, found [llength $slice_pins]" }
+lassign [centre [[lindex $slice_pins 0 1] getBBox]] - pin_y
+set spine_y [expr {$pin_y / double($dbu) - 5.0}]
+set xs [lmap entry $slice_pins {lindex $entry 0}]
+set centre_x [mean $xs]
+set west_x   [mean [lrange $xs 0 1]]
+set east_x   [mean [lrange $xs 2 3]]
+
+lassign [centre [[lindex [$root getBTerms] 0] getBBox]] port_x port_y
+set port_x [expr {$port_x / double($dbu)}]
+set trunk [spine_buffer $root [expr {$port_x + 5.0}] $spine_y]
+set trunk [spine_line $trunk [expr {$port_x + 5.0}] $centre_x $spine_y]
+set spine_ends {}
+foreach {half_x pair} [list $west_x [lrange $slice_pins 0 1] $east_x [lrange $slice_pins 2 3]] {
+    set half [spine_line $trunk $centre_x $half_x $spine_y]
+    foreach entry $pair {
+        lassign $entry x iterm
+        set end [spine_line $half $half_x $x $spine_y]
+        $iterm connect $end
+        lappend spine_ends [[$iterm getInst] getName]/core_clk
+    }
+}
+estimate_parasitics -placement
+set spine_arrivals [lmap pin $spine_ends { clock_arrival $pin max }]
+puts [format "slice spine: %d buffers, slice pins at %s ps at SS" $spine_index \
+    [join [lmap value $spine_arrivals {format %.1f $value}] ", "]]
+
+# ----------------------------------------------------------------------------
+# Register tree delay
+# ----------------------------------------------------------------------------
+
+# The slices' registers are clocked their insertion delay after the slice
+# pin. The top's own tree is shorter, so a chain of buffers goes between the
+# port and the root of the register tree until the top's registers meet the
+# slices' registers at SS.
 set register_mean [mean [lmap name $registers { clock_arrival $name/CLK max }]]
+set lag [expr {[mean $spine_arrivals] + $slice_insertion - $register_mean}]
+set root_loads {}
+foreach iterm [$root getITerms] {
+    if {[[$iterm getInst] getName] ne "clock_spine_0"} { lappend root_loads $iterm }
+}
+set chain_count [expr {$lag > 13.5 ? int(round($lag / 27.0)) : 0}]
+# The slices' spine gets the delay instead where the top's registers come
+# late.
+if {$lag < -13.5} {
+    set spine_start [[$block findInst clock_spine_0] findITerm A]
+    set count [expr {int(round(-$lag / 27.0))}]
+    lassign [[$spine_start getInst] getLocation] x y
+    for {set k 0} {$k < $count} {incr k} {
+        set upstream [$spine_start getNet]
+        set inst [odb::dbInst_create $block $spine_master clock_spine_delay_$k]
+        set output [odb::dbNet_create $block clock_spine_delay_$k]
+        $output setSigType CLOCK
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        $spine_start disconnect
+        [$inst findITerm A] connect $upstream
+        [$inst findITerm Y] connect $output
+        $spine_start connect $output
+    }
+    estimate_parasitics -placement
+    puts [format "slice spine delay: %d buffers for %.1f ps, slice pins now %.1f ps" $count [expr {-$lag}] \
+        [mean [lmap pin $spine_ends { clock_arrival $pin max }]]]
+}
+# The chain is built in two steps: the first assumes 27 ps a buffer, the
+# second adds what the measured delay a buffer calls for.
+lassign [centre [[[lindex $root_loads 0] getInst] getBBox]] chain_x chain_y
+set chain_end $root
+set chain_built 0
+foreach step {first second} {
+    for {set k 0} {$k < $chain_count} {incr k} {
+        set inst [odb::dbInst_create $block $spine_master clock_delay_$chain_built]
+        $inst setLocation [expr {$chain_x + $chain_built * round(1.0 * $dbu)}] $chain_y
+        $inst setPlacementStatus PLACED
+        set output [odb::dbNet_create $block clock_delay_$chain_built]
+        $output setSigType CLOCK
+        [$inst findITerm A] connect $chain_end
+        [$inst findITerm Y] connect $output
+        set chain_end $output
+        incr chain_built
+    }
+    foreach iterm $root_loads {
+        $iterm disconnect
+        $iterm connect $chain_end
+    }
+    estimate_parasitics -placement
+    set register_mean [mean [lmap name $registers { clock_arrival $name/CLK max }]]
+    set remaining [expr {[mean [lmap pin $spine_ends { clock_arrival $pin max }]] + $slice_insertion - $register_mean}]
+    set per_buffer [expr {$chain_built ? ($lag - $remaining) / $chain_built : 27.0}]
+    if {$per_buffer < 5.0} { error "cts.tcl: the register tree delay gains [format %.1f $per_buffer] ps a buffer" }
+    set chain_count [expr {$remaining > $per_buffer / 2 ? int(round($remaining / $per_buffer)) : 0}]
+}
+puts [format "register tree delay: %.1f ps needed, %d buffers, register mean now %.1f ps, slice pins %.1f ps" \
+    $lag $chain_built $register_mean [mean [lmap pin $spine_ends { clock_arrival $pin max }]]]
+
+# ----------------------------------------------------------------------------
+# Receive macro and FIFO lanes
+# ----------------------------------------------------------------------------
 
 # Each block gets a BUFx16f of its own beside its clock pins, since the FIFO
-# lanes load 25 fF a pin and a slice view can give its pin far more than a
-# leaf net can carry.
+# lanes load 25 fF a pin.
 set driver_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_$vt_primary]
 set drivers {}
 foreach entry $block_clocks {
     set iterm [lindex $entry 0]
     set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq "rsm_slice"} continue
     set name clock_driver_[string map {. _ \\ "" [ _ ] _} [$inst getName]]
     set driver [$block findInst $name]
     if {$driver eq "NULL"} {
@@ -308,8 +459,7 @@ foreach entry $block_clocks {
 # clocked 15 ps after its capture registers at FF, which covers their hold
 # time and the 8 ps of uncertainty. Its inputs have 0 ps of hold and gain the
 # same 15 ps of setup. A FIFO lane is clocked with the registers that drive
-# its inputs at FF, which keeps its hold buffers few. A slice pin is reached
-# its insertion delay ahead of the registers' mean at SS.
+# its inputs at FF, which keeps its hold buffers few.
 set serdes_lag 15.0
 set targets {}
 dict for {name entry} $drivers {
@@ -326,9 +476,6 @@ dict for {name entry} $drivers {
             set launch [near_registers $inst in]
             if {![llength $launch]} { error "cts.tcl: no register drives [$inst getName]" }
             dict set targets $name [list [mean [lmap register $launch { clock_arrival $register/CLK min }]] min]
-        }
-        rsm_slice {
-            dict set targets $name [list [expr {$register_mean - $slice_insertion}] max]
         }
     }
 }
@@ -383,7 +530,7 @@ foreach corner {slow fast} {
 }
 
 repair_timing -setup
-repair_timing -hold -hold_margin 6
+repair_timing -hold -hold_margin 6 -max_buffer_percent 40
 
 detailed_placement
 optimize_mirroring

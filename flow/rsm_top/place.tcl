@@ -43,6 +43,47 @@ set scan_flops [scan_swap]
 global_placement -timing_driven -density 0.60
 
 # ----------------------------------------------------------------------------
+# Slice chain stages at the west pins
+# ----------------------------------------------------------------------------
+
+# The scan ports keep half the cycle outside in func mode too, and a slice
+# takes the other half inside, so its chain ends cannot also cross up to
+# 550 um of the top. Each slice chain gets a plain register beside its west
+# pin, on each side, which makes the long wire a whole-cycle path. The stages
+# are no scan flops and join no top chain: they are links of their slice's
+# chain, which each invert it once more.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set stage_master [[ord::get_db] findMaster DFFHQNx1_ASAP7_75t_$vt_primary]
+set clock_net [[$block findBTerm core_clk] getNet]
+set scan_stages 0
+for {set chain 0} {$chain < 12} {incr chain} {
+    foreach side {in out} {
+        set port [$block findBTerm "scan_${side}\[$chain\]"]
+        if {$port eq "NULL"} { error "place.tcl: no port scan_${side}\[$chain\]" }
+        set port_net [$port getNet]
+        set box [$port getBBox]
+        set stage [odb::dbInst_create $block $stage_master scan_${side}_stage_$chain]
+        $stage setLocation [expr {[$box xMax] + round(3.0 * $dbu)}] [$box yMin]
+        $stage setPlacementStatus PLACED
+        set stage_net [odb::dbNet_create $block scan_${side}_stage_$chain]
+        [$stage findITerm CLK] connect $clock_net
+        [$stage findITerm QN] connect $stage_net
+        if {$side eq "in"} {
+            foreach load [$port_net getITerms] {
+                $load disconnect
+                $load connect $stage_net
+            }
+            [$stage findITerm D] connect $port_net
+        } else {
+            [$stage findITerm D] connect $port_net
+            $port connect $stage_net
+        }
+        incr scan_stages
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
 
@@ -76,9 +117,6 @@ check_placement -verbose
 # ----------------------------------------------------------------------------
 
 estimate_parasitics -placement
-
-set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
 
 set report [open $reports/4_place.rpt w]
 foreach corner {slow fast} {
@@ -116,8 +154,8 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     incr cells
 }
-puts $report [format "scan flops %d, chains %s, enable buffers %s" \
-    $scan_flops [join $scan_lengths " "] [join $scan_buffers " "]]
+puts $report [format "scan flops %d, chains %s, enable buffers %s, slice chain stages %d" \
+    $scan_flops [join $scan_lengths " "] [join $scan_buffers " "] $scan_stages]
 puts $report [format "top cells %d, area %.1f um2 (taps excluded)" $cells $cell_area]
 close $report
 

@@ -68,9 +68,12 @@ flush $report
 write_db $design_dir/6_grt.odb
 
 # Detailed routing takes most of the run and tends to gain setup slack, so it
-# starts only from a top within 20 ps of setup at SS.
+# starts only from a top within ROUTE_SETUP_FLOOR (20 ps by default) of setup
+# at SS. A first pass to GDS may set the floor lower, and its record says so.
+set floor [expr {[info exists ::env(ROUTE_SETUP_FLOOR)] ? $::env(ROUTE_SETUP_FLOOR) : -20}]
 set setup_slow [worst_slack -max -corner slow]
-if {$setup_slow < -20} {
+puts $report [format "setup floor for detailed routing %.0f ps" $floor]
+if {$setup_slow < $floor} {
     close $report
     error "route.tcl: setup WNS [format %.1f $setup_slow] ps at global route, fix before routing"
 }
