@@ -353,11 +353,16 @@ are taken off the clock net before the tree is built, since the tree builder
 would put them on a macro tree of their own, clocked well ahead of the
 registers around them.
 
-Once the tree stands, each bank is hung on the net of the register tree whose
-fast-corner arrival best matches the mean arrival of the registers that drive
-its inputs, with 0.5 ps added for each um between the net's driver and the
-bank's clock pin. Every bank landed on a leaf net 5 to 17 um away, within
-15 ps of its drivers.
+Once the tree stands, each bank gets a ``BUFx8`` of its own beside its clock
+pin, fed from the net of the register tree whose arrival at SS, plus the
+delay from that net to the bank's pin, best matches the mean arrival of the
+registers that drive the bank's inputs. Each um between the net's driver and
+the bank's pin costs 0.5 ps in the choice. The delay to the pin is first
+taken as 60 ps, then measured, and each buffer moves to the net that the
+measured delay calls for. Banks hung directly on a shared leaf came up to
+50 ps late with 91 ps of clock slew at SS (run r09). With their own buffers
+they lie at 444 to 452 ps at SS, 10 to 20 ps after their drivers, with 37 ps
+of slew (run r10).
 
 The SDC is then read again with the tree built, so that the port delays count
 from the registers' mean clock arrival, and the chains are stitched again
@@ -366,19 +371,19 @@ of 6 ps, since hold inside a slice reads a few ps worse in flat timing. The
 resizer's cap on new buffers is raised from 20% to 30% of the instances,
 since it stopped hold repair at 8,235 buffers. Detailed placement follows.
 
-The results of the stage are listed below. The clock latencies of the
-routed slice are given in section 13.
+The results of the stage in run r10 are listed below. The clock latencies
+of the routed slice are given in section 13.
 
 =====================================  ============================
 Figure                                 Value
 =====================================  ============================
-Setup WNS, SS (before repair)          -91.3 ps
-Hold WNS, SS / FF (before repair)      -72.2 ps / -69.7 ps
-Hold endpoints repaired                1,962
-Hold buffers                           8,621
-Setup WNS / TNS, SS                    -5.2 ps / -7.1 ps
-Hold WNS / TNS, FF                     -6.1 ps / -50.2 ps
-Utilization                            55.2%
+Setup WNS, SS (before repair)          -95.9 ps
+Hold WNS, SS / FF (before repair)      -67.0 ps / -56.1 ps
+Hold endpoints repaired                1,941
+Hold buffers                           7,712
+Setup WNS / TNS, SS                    -3.7 ps / -38.5 ps
+Hold WNS / TNS, FF                     -5.4 ps / -30.6 ps
+Utilization                            54.6%
 =====================================  ============================
 
 Most hold buffers stand at the bank inputs, which need 50 ps of hold, as
@@ -391,44 +396,54 @@ Signals are routed on M2 to M6 and clock nets on M4 to M6, so nothing of the
 slice reaches above M6. Global routing runs with an adjustment of 0.25 on
 every layer. It stops with an error on any overflow that remains, so
 detailed routing never starts on one. On global-route parasitics the slice is
-repaired once more (electrical repair, setup, hold with a margin of 6 ps),
+balanced and repaired once more (electrical repair, setup, hold with a margin
+of 10 ps),
 legalized and routed globally again from scratch, because incremental global
 routing stopped on the new hold buffers (GRT-0228). Detailed routing starts
 only when setup at SS is then within 20 ps, and the stage fails on any
 violation that the router leaves.
 
-The results of global routing are given below.
+The balance measures, on global-route parasitics, the mean arrival at SS of
+the registers behind each clock gate and of the free registers, and puts a
+chain of ``BUFx12`` (about 27 ps each) ahead of any gate whose registers come
+more than 12 ps early. On the placement estimate the read-out's output
+registers came 54 ps ahead of the registers that feed them. In run r10 every
+gated branch lay within 12 ps of the free registers' 436.5 ps, so no buffer
+was added.
+
+The results of global routing in run r10 are given below.
 
 ======================================  ==========================
 Figure                                  Value
 ======================================  ==========================
 Overflow                                0
-Usage, all layers / M3                  34.8% / 52.1%
-Setup WNS / TNS, SS (before repair)     -82.2 ps / -3,002 ps
-Setup WNS / TNS, SS (repaired)          -17.0 ps / -80.1 ps
-Hold WNS, FF (repaired)                 -2.3 ps
+Usage, all layers / M3                  34.7% / 51.1%
+Setup WNS / TNS, SS (before repair)     -55.1 ps / -5,333 ps
+Setup WNS / TNS, SS (repaired)          -18.8 ps / -33.9 ps
+Hold WNS, FF (repaired)                 +2.9 ps
 ======================================  ==========================
 
 Detailed routing runs with the router's default 64 iterations. Its results
-on the two routed slices are listed below.
+on the three routed slices are listed below.
 
-=================================  ==============  ==============
-Figure                             First slice     Second slice
-=================================  ==============  ==============
-Pins                               0.192 um pitch  free tracks
-Violations, iteration 0            15,216          15,672
-Violations, iteration 3            210             108
-Violations left                    44 (stopped)    4 (stopped)
-Iteration 0 time                   10.6 min        about 11 min
-Peak memory                        about 20 GB     about 18 GB
-=================================  ==============  ==============
+=================================  ==============  ==============  ==============
+Figure                             First slice     Second slice    Third slice
+=================================  ==============  ==============  ==============
+Run                                r07             r09             r10
+Pins                               0.192 um pitch  free tracks     free tracks
+Violations, iteration 0            15,216          15,672          2,421
+Violations, iteration 3            210             108             14
+Violations left                    44 (stopped)    4 (stopped)     0
+Time                               70 min          58 min          44 min
+Peak memory                        about 20 GB     about 18 GB     19.1 GB
+=================================  ==============  ==============  ==============
 
 The first slice kept 44 to 50 violations between pins and the M5 supply
 straps at the die edge, which led to the free-track rule of section 4. The
 second slice kept four M4 spacing violations, one in each bank stack, where
 the upper bank's pin ``rd_out[0]`` touches the lower bank's obstruction. The
-stacks now stand two tracks apart (section 1), and the slice has not been
-routed since.
+stacks now stand two tracks apart (section 1), and the third slice routed
+clean.
 
 13. Finish and results
 ======================
@@ -445,29 +460,33 @@ and merges the LVT and RVT cell layouts. The platform ships no layout for
 ``fakeram_256x128``, so its cell stays empty and sign-off treats the bank as
 a black box.
 
-No slice has yet passed detailed routing, so fill, the GDS and the final
-checks have not run, and the last stage that completed cleanly is global
-routing. The second routed slice (with its four violations) was extracted by
-the same commands, and gave the figures below. They show where the slice
-stands, and are not sign-off figures.
+The figures of the final slice of run r10, from its extracted parasitics in
+the flow's own timing, are given below. The sign-off figures are in the
+run table.
 
 =====================================  =========================
 Figure                                 Value
 =====================================  =========================
-Setup WNS / TNS, SS                    -33.4 ps / -114 ps
-Setup WNS, FF                          +262.8 ps
-Hold WNS, SS                           +15.8 ps
-Hold WNS / TNS, FF                     -5.2 ps / -50.2 ps
-Clock latency, SS (registers, banks)   313 to 475 ps
-Clock latency, FF (registers, banks)   177 to 272 ps
-Utilization                            55.3%
-SLVT cells                             none
+Setup WNS / TNS, SS                    -9.2 ps / -19.9 ps
+Setup WNS, FF                          +231.4 ps
+Hold WNS, SS                           +11.3 ps
+Hold WNS / TNS, FF                     -2.3 ps / -2.3 ps
+Clock latency, SS (registers)          318 to 441 ps
+Clock latency, FF (registers)          181 to 251 ps
+Cells, LVT / RVT / SLVT                16,230 / 33,239 / 0
+Utilization                            55.0%
 =====================================  =========================
 
-The latency spread at SS (138 ps on the rising edge) is over the 100 ps that
-the hierarchy allows. The earliest registers are the banks' data registers,
-behind their clock gates on short subtrees, and the latest are the banks'
-row registers and the banks themselves.
+The latency spread at SS (123 ps on the rising edge) is over the 100 ps that
+the hierarchy allows. On global-route parasitics every gated branch lay
+within 30 ps, so the spread comes with extraction. The earliest registers
+are the third line buffer's, the latest the merge's held words.
+
+A repair stage on the extracted parasitics (``flow/rsm_slice/eco.tcl``) adds
+a buffer at every input port that meets logic directly, repairs slew, setup
+and hold, and reroutes the nets whose cells changed. Its first run stopped in
+detailed routing on a broken net, so it is not yet in the chain to the final
+database.
 
 14. Run times
 =============
@@ -481,7 +500,9 @@ Floorplan    6 s          0.39 GB
 Power grid   41 s         0.84 GB
 Placement    180 s        0.97 GB
 Clock tree   119 s        1.24 GB
-Routing      over 60 min  about 20 GB
+Routing      44 min       19.1 GB
+Finish       60 s         2.0 GB
+GDS          7 s          0.7 GB
 ===========  ===========  ===========
 
 15. Checks

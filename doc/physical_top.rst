@@ -10,7 +10,7 @@ Egress Cell Reassembly Engine: Physical Top
 1. Outline
 ==========
 
-The top is a rectangle of 630.720 by 272.70 um (2.31 to 1). Data flows from
+The top is a rectangle of 630.720 by 315.360 um (2.00 to 1). Data flows from
 south to north. The receive macro ``u_serdes_rx`` sits at the centre of the
 south edge, the four slices stand in one row above the south band, and the
 egress band with the FIFO lanes runs along the north edge. The top routes
@@ -27,14 +27,16 @@ Dimension                Derivation                                    um
 Slice step               147.312 + 10 um channel, on 0.432 um          157.680
 Die width                2 x 5.184 edge + 3 x 157.680 + 147.312        630.720
 South band               40 macro + 10 halo + 15 stage 1 strip         65.07
-North band               28 lane + 11 for egress registers and wires   39.15
-Die height               65.07 + 168.48 + 39.15                        272.70
+North band               630.720 / 2 - 65.07 - 168.48, on the row      81.81
+Die height               65.07 + 168.48 + 81.81                        315.360
 =======================  ============================================  ==========
 
-The north band also has to hold the top's own cells at 40% across both
-bands. With 3,906 um2 after synthesis that asks for less than the lanes
-do, so the lanes set its height. The slices are wider than first planned
-(126 um), which takes the outline from 2:1 to 2.31:1.
+The north band must hold the lanes with the egress registers and wires
+(39.15 um) and the top's own cells at 40% across both bands, which asks for
+less. It is made tall enough for a 2:1 outline instead. A band of 39.15 um,
+with the slices wider than first planned, gave 2.31 to 1, and global routing
+overflowed around the lanes by 39,566 (run r08). The 2:1 band leaves none in
+a global route of the placed top (run r11).
 
 2. Regions
 ==========
@@ -55,8 +57,8 @@ South band, east    405.392, 0 to 630.720, 65.07        repeaters, configuration
 ``u_slice2``        320.544, 65.07 to 467.856, 233.55   R0, FIXED
 ``u_slice3``        478.224, 65.07 to 625.536, 233.55   R0, FIXED
 Channels            10.368 wide between slices          top rows, vertical wiring
-North band          0, 233.55 to 630.720, 272.70        egress buffers, arbiter, FIFO, output
-FIFO lanes          255.744, 237.60 to 375.128, 265.60  eight ``fakeregfile_64x64``, FIXED
+North band          0, 233.55 to 630.720, 315.36        egress buffers, arbiter, FIFO, output
+FIFO lanes          238.032, 261.36 to 393.272, 289.36  eight ``fakeregfile_64x64``, FIXED
 ==================  ==================================  ===========================================
 
 Rows stop 1.08 um inside the die on every side, so that the outer rails and
@@ -78,25 +80,26 @@ its stripes.
 The eight lanes form four facing pairs at the centre of the north band. A
 lane's pins lie on one edge, so the left lane of each pair is mirrored (MY)
 and the right one is not (R0), and both face a 10 um channel that holds the
-lane's address, data and control wiring. The pairs stand 4 um apart, back to
-back, and lane ``k`` holds bits ``64k`` to ``64k+63`` of the word, so that
+lane's address, data and control wiring. The pairs stand 16 um apart, back
+to back, and lane ``k`` holds bits ``64k`` to ``64k+63`` of the word, so that
 lanes 0 to 7 run west to east in the order of the ``eg_data`` pins above
-them. The lanes stand 4.05 um above the slices and leave 7.1 um below the
-north edge for the output registers.
+them. The lanes stand half way up the north band, 27.8 um above the slices
+and 26 um below the north edge, with the gearboxes below them and the output
+registers above.
 
 The lanes are listed below.
 
 ======  ===========  ========  ===================
 Lane    Orientation  x (um)    Pins face
 ======  ===========  ========  ===================
-0       MY           255.744   channel of pair 0
-1       R0           274.320   channel of pair 0
-2       MY           286.848   channel of pair 1
-3       R0           305.424   channel of pair 1
-4       MY           317.520   channel of pair 2
-5       R0           336.096   channel of pair 2
-6       MY           348.192   channel of pair 3
-7       R0           366.768   channel of pair 3
+0       MY           238.032   channel of pair 0
+1       R0           256.608   channel of pair 0
+2       MY           280.800   channel of pair 1
+3       R0           299.376   channel of pair 1
+4       MY           323.568   channel of pair 2
+5       R0           342.144   channel of pair 2
+6       MY           366.336   channel of pair 3
+7       R0           384.912   channel of pair 3
 ======  ===========  ========  ===================
 
 4. Pins
@@ -108,7 +111,7 @@ given in the table below.
 =============================================  =====  ===========================  ============================
 Ports                                          Edge   Span (um)                    Order
 =============================================  =====  ===========================  ============================
-``eg_data``, ``eg_bytes``, the other ``eg_*``  north  253.8 to 382.5, 0.24 apart   bit order, then control ports
+``eg_data``, ``eg_bytes``, the other ``eg_*``  north  187.6 to 443.1, 0.48 apart   bit order, then control ports
 Clock, reset, ``scan_en``, ``scan_*``          west   y 5 to 60.07                 free
 =============================================  =====  ===========================  ============================
 
@@ -120,7 +123,7 @@ The three channels between slices are 10.368 um wide, under the limit of
 of the top stays in the bands. The south band offers about 4,100 horizontal
 tracks on M2, M4 and M6 west and east of the macro, against 266 stream bits
 and 24 configuration and status bits for each slice. The north band offers
-about 2,500, and about 1,100 where it passes the lanes, which obstruct M1 to
+about 5,200, and about 3,800 where it passes the lanes, which obstruct M1 to
 M4.
 
 Over a slice the top has M7 only. Its supply straps there take 2 of every

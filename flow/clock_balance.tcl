@@ -92,16 +92,18 @@ proc balance_gated_branches {gate_pattern buffer step tolerance} {
 # ahead of the given percentile of all registers gets a chain of buffers
 # ahead of its driver's clock input. Later leaves are left as they are.
 #
-#   balance_leaves BUFFER STEP_PS TOLERANCE_PS PERCENTILE
+#   balance_leaves PREFIX BUFFER STEP_PS TOLERANCE_PS PERCENTILE
 #
+# PREFIX names the new buffers and nets, and must differ between calls.
 # The result is {target leaves buffers}.
 
-proc balance_leaves {buffer step tolerance percentile} {
+proc balance_leaves {prefix buffer step tolerance percentile} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $buffer]
     if {$master eq "NULL"} { error "clock_balance: no master $buffer" }
 
     set leaves {}
+    set leaf_nets {}
     set arrivals {}
     foreach inst [$block getInsts] {
         if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
@@ -109,6 +111,7 @@ proc balance_leaves {buffer step tolerance percentile} {
         if {$net eq "NULL"} continue
         set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
         dict lappend leaves [$net getName] $arrival
+        dict set leaf_nets [$net getName] $net
         lappend arrivals $arrival
     }
     set arrivals [lsort -real $arrivals]
@@ -119,7 +122,7 @@ proc balance_leaves {buffer step tolerance percentile} {
     dict for {name values} $leaves {
         set early [expr {$target - [mean_of $values]}]
         if {$early <= $tolerance} continue
-        set net [$block findNet $name]
+        set net [dict get $leaf_nets $name]
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} continue
         set inst [$driver getInst]
@@ -134,8 +137,9 @@ proc balance_leaves {buffer step tolerance percentile} {
         lassign [$inst getLocation] x y
         for {set k 0} {$k < $count} {incr k} {
             set upstream [$input getNet]
-            set delay [odb::dbInst_create $block $master clock_leaf_${changed}_$k]
-            set out [odb::dbNet_create $block clock_leaf_${changed}_$k]
+            set delay [odb::dbInst_create $block $master ${prefix}_${changed}_$k]
+            set out [odb::dbNet_create $block ${prefix}_${changed}_$k]
+            if {$delay eq "NULL" || $out eq "NULL"} { error "clock_balance: ${prefix}_${changed}_$k exists" }
             $out setSigType CLOCK
             $delay setLocation $x $y
             $delay setPlacementStatus PLACED
@@ -148,4 +152,33 @@ proc balance_leaves {buffer step tolerance percentile} {
         incr added $count
     }
     return [list $target $changed $added]
+}
+
+# ----------------------------------------------------------------------------
+# Block views
+# ----------------------------------------------------------------------------
+
+# Minimum and maximum clock tree path of core_clk in a block's Liberty view
+proc clock_tree_path {file} {
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    if {![regexp -indices {pin\s*\(\s*"?core_clk"?\s*\)} $text found]} {
+        error "clock_balance: no core_clk pin in $file"
+    }
+    set start [lindex $found 1]
+    set body [string range $text $start end]
+    if {![regexp -indices {\n\s*pin\s*\(} $body next]} {
+        error "clock_balance: core_clk is the last pin in $file"
+    }
+    set body [string range $body 0 [lindex $next 0]]
+    set path {}
+    foreach side {min max} {
+        set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.eE]+)"\)} $side]
+        if {![regexp $pattern $body -> value]} {
+            error "clock_balance: no ${side}_clock_tree_path on core_clk in $file"
+        }
+        dict set path $side $value
+    }
+    return $path
 }

@@ -109,7 +109,7 @@ $(TOP)/5_cts.odb: $(TOP)/.cts.stamp
 TOP_ROUTE_FLOOR := -20
 
 $(TOP)/.route.stamp: $(TOP)/5_cts.odb FORCE
-	$(call stamp,$< flow/rsm_top/route.tcl $(TOP_SDC) $(FLOW_COMMON) $(TOP_BLOCK_VIEWS),$(TOP_ROUTE_FLOOR))
+	$(call stamp,$< flow/rsm_top/route.tcl flow/clock_balance.tcl $(TOP_SDC) $(FLOW_COMMON) $(TOP_BLOCK_VIEWS),$(TOP_ROUTE_FLOOR))
 
 $(TOP)/6_route.odb: $(TOP)/.route.stamp
 	$(TOP_STAGE_ENV) ROUTE_SETUP_FLOOR=$(TOP_ROUTE_FLOOR) $(TIME) $(TOP_REPORTS)/6_route.time \

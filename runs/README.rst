@@ -87,3 +87,31 @@ and rerouted 1,275 nets, but its incremental detailed route stopped with a
 broken net (``checkConnectivity break, net cfg_enable[5]``) and a crash, so
 the final slice is still the one routed in run r10, and the stage is not yet
 part of the chain to the final database.
+
+3. Sign-off runs
+================
+
+Each whole ``signoff run`` is listed below with the database it judged. Its
+main figures are recorded in ``runs/signoff.csv`` by ``--record``.
+
+=====  =========  =======================  =========  ==============================================
+Run    Level      Database                 Verdict    Failed checks
+=====  =========  =======================  =========  ==============================================
+s01    rsm_slice  r10 final, 3438759       FAIL       structure, ir, slack, electrical (23 passed)
+s02    rsm_slice  r10 final, allow entries FAIL       ir, slack, electrical (24 passed)
+=====  =========  =======================  =========  ==============================================
+
+Run s01 found the slot flags of contexts 6 and 7 constant and their enable
+bits unread, as the Interface, section 4.4, requires for CONTEXTS of 6.
+They are listed under ``[[allow]]`` for run s02. In run s02 DRC, LVS, the
+equivalence and RTL proofs, the gate-level runs, the clocks check (registers
+on port paths near the mean arrival) and the bench, coverage and mutant bars
+pass. The misses stand in ``signoff/pending`` with their figures: setup at SS
+by 9.2 ps on 4 endpoints, hold at FF by 2.3 ps on one, 83 to 94 pins over
+the 320 ps slew limit, two input ports without a buffer, and a static drop of
+0.59% (VDD) and 0.48% (VSS) against the slice's 0.3%. Power on the workload
+run is 124.6 mW a slice. The mutant analysis left two survivors inside the
+bars: bit 0 of ``open_slot``'s reset value inverted, and ``pointer``'s reset
+value. Both registers are written by every start cell before they are read,
+so no input sequence can show either change; this was reasoned from the RTL
+and is not proved.

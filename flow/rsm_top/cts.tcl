@@ -30,31 +30,8 @@ set dbu   [$block getDbUnitsPerMicron]
 
 # The slice is balanced on the mean of its view's clock tree paths at SS. A
 # view written before the slice's tree is built has a minimum of 0 and times
-# every arc from the pin, so its slices are clocked with the top's registers.
-proc clock_tree_path {file} {
-    set channel [open $file]
-    set text [read $channel]
-    close $channel
-    if {![regexp -indices {pin\s*\(\s*"?core_clk"?\s*\)} $text found]} {
-        error "cts.tcl: no core_clk pin in $file"
-    }
-    set start [lindex $found 1]
-    set body [string range $text $start end]
-    if {![regexp -indices {\n\s*pin\s*\(} $body next]} {
-        error "cts.tcl: core_clk is the last pin in $file"
-    }
-    set body [string range $body 0 [lindex $next 0]]
-    set path {}
-    foreach side {min max} {
-        set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.eE]+)"\)} $side]
-        if {![regexp $pattern $body -> value]} {
-            error "cts.tcl: no ${side}_clock_tree_path on core_clk in $file"
-        }
-        dict set path $side $value
-    }
-    return $path
-}
-
+# every arc from the pin, so its slices are clocked with the top's registers
+# (clock_tree_path is in clock_balance.tcl).
 set slice_path [clock_tree_path $::env(SLICE_VIEWS)/rsm_slice_ss.lib]
 if {[dict get $slice_path min] == 0} {
     set slice_insertion 0.0
@@ -281,7 +258,7 @@ estimate_parasitics -placement
 # The tree builder left the registers' arrivals spread over 237 ps at SS
 # (run r12), with the south band's registers last. Early leaves are delayed
 # to the 95th percentile of all arrivals.
-lassign [balance_leaves BUFx4_ASAP7_75t_$vt_primary 20.0 10.0 95] leaf_target leaf_count leaf_buffers
+lassign [balance_leaves clock_leaf BUFx4_ASAP7_75t_$vt_primary 20.0 10.0 95] leaf_target leaf_count leaf_buffers
 estimate_parasitics -placement
 puts [format "leaf balance: target %.1f ps, %d leaves, %d buffers" $leaf_target $leaf_count $leaf_buffers]
 
@@ -535,6 +512,58 @@ repair_timing -hold -hold_margin 6 -max_buffer_percent 40
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Balance on global-route parasitics
+# ----------------------------------------------------------------------------
+
+# On global-route parasitics the top's tree came out 230 ps slower than on the
+# placement estimate, and the slices' spine only 37 ps slower (run r13), so
+# the leaves and the spine are balanced again on a global route here. The
+# route stage repairs on its own global route after that.
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -allow_congestion
+estimate_parasitics -global_routing
+
+proc slice_lag {} {
+    set registers [lmap inst [[ord::get_db_block] getInsts] {
+        if {![string match SDF* [[$inst getMaster] getName]]} continue
+        $inst getName
+    }]
+    set register_mean [mean [lmap name $registers { clock_arrival $name/CLK max }]]
+    return [expr {[mean [lmap pin $::spine_ends { clock_arrival $pin max }]] + $::slice_insertion - $register_mean}]
+}
+puts [format "global route: slices against the top's registers %+.1f ps" [slice_lag]]
+
+lassign [balance_leaves clock_leaf_route BUFx4_ASAP7_75t_$vt_primary 22.0 15.0 90] leaf_target leaf_count leaf_buffers
+estimate_parasitics -placement
+global_route -allow_congestion
+estimate_parasitics -global_routing
+set lag [slice_lag]
+
+# Only an early spine is corrected: a chain goes ahead of its first buffer.
+set spine_route 0
+if {$lag < -15.0} {
+    set input [[$block findInst clock_spine_0] findITerm A]
+    lassign [[$input getInst] getLocation] x y
+    set spine_route [expr {int(round(-$lag / 30.0))}]
+    for {set k 0} {$k < $spine_route} {incr k} {
+        set upstream [$input getNet]
+        set inst [odb::dbInst_create $block $spine_master clock_spine_route_$k]
+        set output [odb::dbNet_create $block clock_spine_route_$k]
+        $output setSigType CLOCK
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        $input disconnect
+        [$inst findITerm A] connect $upstream
+        [$inst findITerm Y] connect $output
+        $input connect $output
+    }
+}
+detailed_placement
+check_placement -verbose
+puts [format "global-route balance: leaves to %.1f ps, %d leaves, %d buffers, slices %+.1f ps, %d spine buffers" \
+    $leaf_target $leaf_count $leaf_buffers $lag $spine_route]
 
 # ----------------------------------------------------------------------------
 # Reports

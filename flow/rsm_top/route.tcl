@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] .. common.tcl]
+source [file join [file dirname [info script]] .. clock_balance.tcl]
 
 set design_dir $::env(DESIGN_DIR)
 set reports    $::env(REPORTS_DIR)
@@ -48,6 +49,23 @@ set report [open $reports/6_route.rpt w]
 puts $report [timing_line "global route"]
 flush $report
 
+# Slices against the top's registers
+set slice_path [clock_tree_path $::env(SLICE_VIEWS)/rsm_slice_ss.lib]
+set slice_insertion [expr {([dict get $slice_path min] + [dict get $slice_path max]) / 2.0}]
+set slice_pins [get_pins u_slice*/core_clk]
+proc slice_lag {} {
+    set arrivals {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match SDF* [[$inst getMaster] getName]]} {
+            lappend arrivals [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+        }
+    }
+    set slices [mean_of [lmap pin $::slice_pins { get_property $pin arrival_max_rise }]]
+    return [expr {$slices + $::slice_insertion - [mean_of $arrivals]}]
+}
+puts $report [format "slices against the top's registers: %+.1f ps" [slice_lag]]
+flush $report
+
 # ----------------------------------------------------------------------------
 # Repair on global-route parasitics
 # ----------------------------------------------------------------------------
@@ -63,6 +81,7 @@ global_route -congestion_report_file $reports/6_grt_congestion_repair.rpt -verbo
 
 estimate_parasitics -global_routing
 puts $report [timing_line "global route, repaired"]
+puts $report [format "slices against the top's registers after repair: %+.1f ps" [slice_lag]]
 puts $report "global route overflow 0"
 flush $report
 write_db $design_dir/6_grt.odb
