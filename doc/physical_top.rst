@@ -303,6 +303,15 @@ that both of its ends lie beside the west pins and it changes clock net
 about once a piece. The chains are stitched again on the leaf nets once the
 clock tree is built.
 
+The scan ports keep half the cycle outside in func mode too, and a slice
+takes the other half inside, so a slice chain's ends cannot also cross up to
+550 um of the top to the west pins: the ``scan_out`` paths of slices 2 and 3
+missed by up to 328 ps (run r12). Each slice chain therefore gets a plain
+``DFFHQNx1`` beside its west pin on each side (24 in all), placed after
+global placement and clocked from the tree. It is a link of that chain, which
+it inverts once more, and joins no top chain, so the long wire becomes a
+whole-cycle path. The scan flush traces it from D to QN.
+
 ``scan_en`` reaches the 9,102 SE pins, the 83 clock gates and the four slices
 through a tree of its own, split in halves until a group has 16 loads. The
 chains and the enable tree are given below.
@@ -323,52 +332,63 @@ Top cells, area, placed        26,893, 5,037 um2 (taps excluded)
 10.1 Structure
 --------------
 
-The tree starts at the west pin ``core_clk`` and is built by the tree
-builder from ``BUFx4``, ``BUFx8`` and ``BUFx12`` (LVT), with a ``BUFx12``
-root and clock wires estimated on M5. The builder sees only the top's
-registers and clock gates. The receive macro's ``clk``, the FIFO lanes'
-``wclk`` and ``rclk`` and the slices' ``core_clk`` are taken off the clock
-net before the tree is built, because the builder would clock them on a
-macro tree of its own, far from the registers.
+The tree starts at the west pin ``core_clk``. The tree builder clocks the
+top's registers and clock gates from ``BUFx4``, ``BUFx8`` and ``BUFx12``
+(LVT), with a ``BUFx12`` root and clock wires estimated on M5. The receive
+macro's ``clk``, the FIFO lanes' ``wclk`` and ``rclk`` and the slices'
+``core_clk`` are taken off the clock net before the tree is built, because
+the builder would clock them on a macro tree of its own, far from the
+registers.
 
-The builder also clocks the 83 clock gates on a tree of their own, which
+The builder clocks the 83 clock gates on a tree of their own as well, which
 left the gated registers about 450 ps ahead of the free ones. Each gate is
 therefore moved onto the register tree, to the net whose arrival makes the
 mean of its own registers meet the free registers' mean at SS, and the
-branches that no longer feed anything are removed.
+branches that no longer feed anything are removed. The builder still leaves
+the registers spread by over 230 ps, the south band's last, so every leaf
+net whose registers come more than 10 ps ahead of the 95th percentile gets a
+chain of ``BUFx4`` ahead of its driver.
 
-Each block then gets a ``BUFx16f`` beside its clock pins, because a lane
-loads 25 fF a pin and a slice view can give its pin far more. The buffer's
-input is joined to the tree net whose arrival best meets the block's target,
-with 0.5 ps for each um of distance, and is joined again once the delay from
-that net to the pins is known. Long taps are buffered afterwards so that the
-tree above keeps its timing. The targets are given below.
+The slices are fed by a spine of their own in the south band, 5 um below
+their clock pins, which sit at the centre of each slice's south edge. It runs
+from the port to the centre of the four pins, then to the centre of each
+pair and on to each pin, with a ``BUFx12`` every 60 um or less, so both
+halves and all four ends have the same length. The slices' registers are
+clocked their insertion delay (section 10.2) after the pin. Where the top's
+registers then come later than the slices', buffers go ahead of the spine;
+where they come earlier, a chain goes between the port and the register
+tree's root.
+
+The receive macro and the FIFO lanes get a ``BUFx16f`` each beside their
+clock pins, because a lane loads 25 fF a pin. The buffer's input is joined
+to the tree net whose arrival best meets the block's target, with 0.5 ps for
+each um of distance, and is joined again once the delay from that net to the
+pins is known. The targets are given below.
 
 =====================  ======  ====================================================
 Pin                    Corner  Target arrival
 =====================  ======  ====================================================
 ``u_serdes_rx/clk``    FF      mean of its capture registers + 15 ps
 Lane clocks            FF      mean of the registers that drive the lane's inputs
-Slice ``core_clk``     SS      mean of the top's registers - slice insertion delay
 =====================  ======  ====================================================
 
 The receive macro's outputs can change 0 ps after its clock, so it is clocked
 15 ps after its capture registers. That covers their hold time and the 8 ps
 of hold uncertainty, and its inputs (0 ps hold) gain the same 15 ps of setup.
 
+After timing repair the stage routes the top globally and balances the
+leaves (to the 90th percentile) and the slices' spine again on those
+parasitics, because there the top's tree came out about 230 ps slower than
+on the placement estimate and the spine only 37 ps slower (run r13).
+
 10.2 Slice insertion delay
 --------------------------
 
 The slice's insertion delay is read from its SS timing view, as the mean of
-the minimum and maximum clock tree paths of ``core_clk``. A view written
-before the slice's tree is built has a minimum of 0 and times every arc from
-the pin, so its slices are clocked with the top's registers (insertion 0).
-The view from the placed slice is of that kind: it gives a maximum of
-3,024 ps, which is the unbuffered clock net, and a pin load of 1,020 fF. That
-load costs the slice's ``BUFx16f`` about 470 ps, so the slice pins arrive
-150 to 200 ps after the registers' mean. The figures below rest on that view
-and are estimates. A view from the routed slice gives the pin a small load
-and a real insertion delay, and the tree is then rebuilt from it.
+the minimum and maximum clock tree paths of ``core_clk``. The view of the
+routed slice (run r10) gives 268.7 to 351.5 ps, so 310.1 ps is taken. A view
+written before the slice's tree is built has a minimum of 0, and its slices
+are then clocked with the top's registers.
 
 10.3 Timing repair
 ------------------
@@ -378,50 +398,41 @@ so that the port budgets count from the registers' mean arrival.
 ``scan_en`` is left free in the flow, so that shift paths get hold repair,
 and its setup at the func period is declared false, since it changes only in
 shift mode. Setup and hold are then repaired at SS and FF together, with a
-hold margin of 6 ps, and the cells are legalized again.
+hold margin of 6 ps and the resizer's buffer cap raised to 40% of the
+instances, and the cells are legalized again.
 
 10.4 Results
 ------------
 
-The results after the tree and repair are given below (``make top-cts``).
-With the placed slice's view, hold repair stops at the resizer's buffer
-limit (RSZ-0060, 8,266 buffers), because the four slice pins arrive 150 to
-200 ps late behind their 1,020 fF. The figures are therefore from a run in
-which the slice views were the placed ones with the ``core_clk`` load set to
-2 fF, which is what a routed slice gives. They are estimates until the
-routed slice's views are in.
+The settings tried on the routed slice's view are compared in run r12. The
+figures of the tree stage of run r13, on the placement estimate after
+repair and before the balance on the global route, are given below.
 
 =================================  =============  ==============
 Figure                             SS             FF
 =================================  =============  ==============
-Setup WNS                          -55.7 ps       +135.7 ps
-Setup TNS                          -314 ps        0
-Hold WNS                           -10.7 ps       -26.5 ps
-Hold TNS                           -70 ps         -3,343 ps
+Setup WNS                          -239.5 ps      +36.9 ps
+Hold WNS                           -105.7 ps      -57.1 ps
 =================================  =============  ==============
 
 The worst setup path runs from ``eg_ready`` to the enable of the output
 clock gate ``u_egress.u_output.u_out_gate``. That gate is clocked the delay
-of its 526-register subtree (about 240 ps) ahead of the registers' mean,
-against which the 445 ps input delay counts, so the enable needs a register
-stage or a shallower gated tree. The clock figures are listed below.
+of its 526-register subtree (about 190 ps) ahead of the registers, against
+which the 445 ps input delay counts, so the enable needs a register stage or
+a shallower gated tree. Cloning the gate by groups of 64 registers spread its
+enable over the 270 um of egress pins and made that path 490 ps short (run
+r12), so the gate stays whole. The clock figures are listed below.
 
 =========================================  ===================================
 Item                                       Value
 =========================================  ===================================
-Register arrival at SS                     675.1 to 860.3 ps, mean 763.0 ps
-Skew across the hierarchy at SS            185.2 ps, against 100 ps
-Receive macro ``clk`` at SS                -7.1 ps from the mean
-FIFO lane clocks at SS                     -60.7 to +53.8 ps from the mean
-Slice ``core_clk`` pins at SS              -58.6 to +29.6 ps from the mean
-Hold buffers                               6,134
-Top cells, area (taps excluded)            35,343, 5,883 um2
-Run time, peak memory                      233 s, 1.35 GB
+Register arrival at SS (placement)         860.9 to 1,022.4 ps, mean 951.0 ps
+Slices at the global route, before         226.5 ps ahead of the registers
+Leaf buffers (tree, global route)          2,567 and 3,196
+Spine buffers (tree, global route)         1 and 10
+Hold buffers                               6,028
+Run time, peak memory                      582 s, 3.0 GB
 =========================================  ===================================
-
-The register spread comes from the tree builder. Cluster size, cluster
-diameter, buffer distance and level balancing each left it between 155 and
-263 ps.
 
 11. Routing and finish
 ======================

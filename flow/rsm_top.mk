@@ -105,14 +105,16 @@ $(TOP)/5_cts.odb: $(TOP)/.cts.stamp
 	$(TOP_STAGE_ENV) $(TIME) $(TOP_REPORTS)/5_cts.time \
 	    $(OPENROAD) -log $(TOP_REPORTS)/5_cts.log flow/rsm_top/cts.tcl
 
-# Setup at SS, in ps, below which detailed routing does not start
+# Setup at SS, in ps, below which detailed routing does not start, and hold
+# repair on the global route (1) or not (0)
 TOP_ROUTE_FLOOR := -20
+TOP_ROUTE_HOLD  := 1
 
 $(TOP)/.route.stamp: $(TOP)/5_cts.odb FORCE
-	$(call stamp,$< flow/rsm_top/route.tcl flow/clock_balance.tcl $(TOP_SDC) $(FLOW_COMMON) $(TOP_BLOCK_VIEWS),$(TOP_ROUTE_FLOOR))
+	$(call stamp,$< flow/rsm_top/route.tcl flow/clock_balance.tcl $(TOP_SDC) $(FLOW_COMMON) $(TOP_BLOCK_VIEWS),$(TOP_ROUTE_FLOOR) $(TOP_ROUTE_HOLD))
 
 $(TOP)/6_route.odb: $(TOP)/.route.stamp
-	$(TOP_STAGE_ENV) ROUTE_SETUP_FLOOR=$(TOP_ROUTE_FLOOR) $(TIME) $(TOP_REPORTS)/6_route.time \
+	$(TOP_STAGE_ENV) ROUTE_SETUP_FLOOR=$(TOP_ROUTE_FLOOR) ROUTE_HOLD_REPAIR=$(TOP_ROUTE_HOLD) $(TIME) $(TOP_REPORTS)/6_route.time \
 	    $(OPENROAD) -log $(TOP_REPORTS)/6_route.log flow/rsm_top/route.tcl
 
 $(TOP)/.finish.stamp: $(TOP)/6_route.odb FORCE

@@ -74,7 +74,12 @@ flush $report
 # routing stopped on hold buffers in the slice (GRT-0228).
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 6
+# Hold repair on these parasitics ran for over 30 minutes without a first
+# progress line on 2,825 endpoints (run r13), so ROUTE_HOLD_REPAIR = 0 can
+# leave it to the tree stage's repair, and its record says so.
+if {![info exists ::env(ROUTE_HOLD_REPAIR)] || $::env(ROUTE_HOLD_REPAIR)} {
+    repair_timing -hold -hold_margin 6
+}
 detailed_placement
 check_placement -verbose
 global_route -congestion_report_file $reports/6_grt_congestion_repair.rpt -verbose
