@@ -41,7 +41,7 @@ TOP_STAGE_ENV = QT_QPA_PLATFORM=offscreen \
                 SLICE_VIEWS=$(SLICE_ABSTRACT) \
                 SERDES_VIEWS=$(SERDES_VIEWS)
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-route top-finish \
+.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-grt top-route top-finish \
         top-bumps top-grid-drop
 
 top-synth:     $(TOP)/1_synth.v
@@ -49,6 +49,7 @@ top-floorplan: $(TOP)/2_floorplan.odb
 top-pdn:       $(TOP)/3_pdn.odb
 top-place:     $(TOP)/4_place.odb
 top-cts:       $(TOP)/5_cts.odb
+top-grt:       $(TOP)/6_grt.odb
 top-route:     $(TOP)/6_route.odb
 top-finish:    $(TOP)/6_final.gds
 top-bumps:     $(TOP)/bumps.toml
@@ -110,12 +111,19 @@ $(TOP)/5_cts.odb: $(TOP)/.cts.stamp
 TOP_ROUTE_FLOOR := -20
 TOP_ROUTE_HOLD  := 1
 
-$(TOP)/.route.stamp: $(TOP)/5_cts.odb FORCE
-	$(call stamp,$< flow/rsm_top/route.tcl flow/clock_balance.tcl $(TOP_SDC) $(FLOW_COMMON) $(TOP_BLOCK_VIEWS),$(TOP_ROUTE_FLOOR) $(TOP_ROUTE_HOLD))
+$(TOP)/.grt.stamp: $(TOP)/5_cts.odb FORCE
+	$(call stamp,$< flow/rsm_top/route.tcl flow/clock_balance.tcl $(TOP_SDC) $(FLOW_COMMON) $(TOP_BLOCK_VIEWS),$(TOP_ROUTE_HOLD))
+
+$(TOP)/6_grt.odb: $(TOP)/.grt.stamp
+	$(TOP_STAGE_ENV) ROUTE_HOLD_REPAIR=$(TOP_ROUTE_HOLD) $(TIME) $(TOP_REPORTS)/6_grt.time \
+	    $(OPENROAD) -log $(TOP_REPORTS)/6_grt.log flow/rsm_top/route.tcl
+
+$(TOP)/.route.stamp: $(TOP)/6_grt.odb FORCE
+	$(call stamp,$< flow/rsm_top/detail_route.tcl $(TOP_SDC) $(FLOW_COMMON) $(TOP_BLOCK_VIEWS),$(TOP_ROUTE_FLOOR))
 
 $(TOP)/6_route.odb: $(TOP)/.route.stamp
-	$(TOP_STAGE_ENV) ROUTE_SETUP_FLOOR=$(TOP_ROUTE_FLOOR) ROUTE_HOLD_REPAIR=$(TOP_ROUTE_HOLD) $(TIME) $(TOP_REPORTS)/6_route.time \
-	    $(OPENROAD) -log $(TOP_REPORTS)/6_route.log flow/rsm_top/route.tcl
+	$(TOP_STAGE_ENV) ROUTE_SETUP_FLOOR=$(TOP_ROUTE_FLOOR) $(TIME) $(TOP_REPORTS)/6_route.time \
+	    $(OPENROAD) -log $(TOP_REPORTS)/6_route.log flow/rsm_top/detail_route.tcl
 
 $(TOP)/.finish.stamp: $(TOP)/6_route.odb FORCE
 	$(call stamp,$< flow/rsm_top/finish.tcl $(TOP_SDC) $(FLOW_COMMON) $(TOP_BLOCK_VIEWS),)
@@ -172,3 +180,38 @@ signoff/rsm_top.bumps.toml: $(TOP)/bumps.toml
 .PHONY: top-route-probe
 top-route-probe: $(TOP)/4_place.odb
 	$(TOP_STAGE_ENV) $(OPENROAD) -log $(TOP_REPORTS)/probe.log flow/rsm_top/route_probe.tcl
+
+# ----------------------------------------------------------------------------
+# Top views and hand-off
+# ----------------------------------------------------------------------------
+
+TOP_ABSTRACT := $(TOP)/abstract
+
+.PHONY: top-abstract handoff
+
+top-abstract: $(TOP_ABSTRACT)/rsm_top.lef
+
+$(TOP_ABSTRACT)/rsm_top.lef: $(TOP)/6_final.odb $(TOP)/6_final.spef flow/rsm_top/abstract.tcl
+	@mkdir -p $(@D)
+	for corner in lef slow typical fast; do \
+	    $(TOP_STAGE_ENV) ABSTRACT_DIR=$(TOP_ABSTRACT) ABSTRACT_CORNER=$$corner \
+	        $(OPENROAD) -log $(TOP_REPORTS)/7_abstract_$$corner.log flow/rsm_top/abstract.tcl; \
+	done
+
+# What chip integration takes for each level: GDS, LEF, Liberty by corner,
+# netlist, SPEF and SDC. The top's flat netlist holds the slice's module.
+HANDOFF := $(BUILD)/handoff
+
+handoff: $(SLICE)/6_final.gds $(SLICE_ABSTRACT)/rsm_slice.lef $(TOP)/6_final.gds $(TOP_ABSTRACT)/rsm_top.lef
+	@mkdir -p $(HANDOFF)/rsm_slice $(HANDOFF)/rsm_top
+	cp $(SLICE)/6_final.gds $(HANDOFF)/rsm_slice/rsm_slice.gds
+	cp $(SLICE)/6_final.v $(HANDOFF)/rsm_slice/rsm_slice.v
+	cp $(SLICE)/6_final.spef $(HANDOFF)/rsm_slice/rsm_slice.spef
+	cp $(SLICE_ABSTRACT)/rsm_slice.lef $(SLICE_ABSTRACT)/rsm_slice_*.lib $(HANDOFF)/rsm_slice/
+	cp $(SLICE_SDC) $(HANDOFF)/rsm_slice/
+	cp $(TOP)/6_final.gds $(HANDOFF)/rsm_top/rsm_top.gds
+	cat $(TOP)/6_final.v $(SLICE)/6_final.v > $(HANDOFF)/rsm_top/rsm_top_flat.v
+	cp $(TOP)/6_final.spef $(HANDOFF)/rsm_top/rsm_top.spef
+	cp $(TOP_ABSTRACT)/rsm_top.lef $(TOP_ABSTRACT)/rsm_top_*.lib $(HANDOFF)/rsm_top/
+	cp $(TOP_SDC) $(HANDOFF)/rsm_top/
+	ls -l $(HANDOFF)/rsm_slice $(HANDOFF)/rsm_top

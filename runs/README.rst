@@ -32,6 +32,7 @@ r09    slice      edea7ba, second attempt    route      -17.0     -80.1      +14
 r10    slice      fd9168d, bank clocks       final      -9.2      -19.9      -2.3 FF   0         0     6,317.8    r10
 r11    top        fd9168d, 2:1 outline       placement  -9.0      -9.0       -7.2      0 (probe) .     5,037.4    .
 r12    top        scan stages, leaf balance  tree       -130.3    -1,561.6   -75.8 FF  .         .     6,066.6    r12
+r13    top        split route stage          grt        -358.1    -56,318    -193.2 FF 0         .     .          r13
 =====  =========  =========================  =========  ========  =========  ========  ========  ====  =========  ================================
 
 2. Function runs

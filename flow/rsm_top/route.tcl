@@ -1,5 +1,5 @@
 # ============================================================================
-# route.tcl: top global and detailed routing
+# route.tcl: top global routing and repair
 # ============================================================================
 
 source [file join [file dirname [info script]] .. common.tcl]
@@ -89,52 +89,6 @@ puts $report [timing_line "global route, repaired"]
 puts $report [format "slices against the top's registers after repair: %+.1f ps" [slice_lag]]
 puts $report "global route overflow 0"
 flush $report
-write_db $design_dir/6_grt.odb
-
-# Detailed routing takes most of the run and tends to gain setup slack, so it
-# starts only from a top within ROUTE_SETUP_FLOOR (20 ps by default) of setup
-# at SS. A first pass to GDS may set the floor lower, and its record says so.
-set floor [expr {[info exists ::env(ROUTE_SETUP_FLOOR)] ? $::env(ROUTE_SETUP_FLOOR) : -20}]
-set setup_slow [worst_slack -max -corner slow]
-puts $report [format "setup floor for detailed routing %.0f ps" $floor]
-if {$setup_slow < $floor} {
-    close $report
-    error "route.tcl: setup WNS [format %.1f $setup_slow] ps at global route, fix before routing"
-}
-
-# ----------------------------------------------------------------------------
-# Detailed routing
-# ----------------------------------------------------------------------------
-
-detailed_route \
-    -bottom_routing_layer M2 \
-    -top_routing_layer M7 \
-    -output_drc $reports/6_route_drc.rpt \
-    -drc_report_iter_step 5 \
-    -verbose 1
-
-# ----------------------------------------------------------------------------
-# Reports
-# ----------------------------------------------------------------------------
-
-set file [open $reports/6_route_drc.rpt]
-set violations [regexp -all -line {^\s*violation type:} [read $file]]
-close $file
-puts $report "detailed route violations $violations"
-
-set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
-set cell_area 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
-    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-}
-puts $report [format "top cell area %.1f um2 (taps excluded)" $cell_area]
 close $report
-puts [exec cat $reports/6_route.rpt]
-
-write_db $design_dir/6_route.odb
-stage_done route
-
-if {$violations} { error "route.tcl: $violations routing violations" }
+write_db $design_dir/6_grt.odb
+stage_done global_route
