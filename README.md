@@ -13,13 +13,14 @@ register-file macros.
 
 ![placed top](runs/pictures/rsm_top_place.png)
 
-The design is **not signed off**. Both levels are placed with scan and meet
-889 ps at placement. The slice has a clock tree and routes globally with no
-overflow, while its detailed routing has not yet reached zero violations (run
-r07). The top's clock tree and global route show the next work: skew of
-185 ps, and routing congestion around the FIFO lanes in the north band (run
-r08). No GDS exists yet and no whole `signoff run` has been made; every open
-item stands in `signoff/pending`.
+The design is **not signed off**. The slice is routed clean and streamed to
+GDS (run r10); its whole sign-off run (s02) passes DRC, LVS, the equivalence
+and RTL proofs, gate-level simulation and the clocks check, and misses setup
+by 9.2 ps, hold by 2.3 ps, the slew limit on 83 to 94 pins and its static
+drop share. The top's outline is now 2:1 and globally routes with no
+overflow, but its clock tree and the placement of its egress buffers leave
+it 358 ps short of setup and 193 ps short of hold at global route (runs r12,
+r13). Every open item stands in `signoff/pending`.
 
 ## Targets
 
@@ -30,26 +31,27 @@ Each figure names the run that measured it, from the run table in `runs/`.
 | Slice cells (synthesis, CONTEXTS 6) | 52,000 (estimate 26,000) | 34,968 | r01 |
 | `CONTEXTS` | 6 to 8, nearest 26,000 cells | 6 | r01 |
 | Top cells, own logic (synthesis) | 28,000 (estimate 14,000) | 22,785 | r06 |
-| Slice placed setup WNS at SS | no worse than -45 ps | -5.9 ps | r03 |
-| Top placed setup WNS at SS | no worse than -45 ps | +69.6 ps | r06 |
-| Egress load, four streams at full rate | at least 95% | 99% | b04 |
-| Latency, last beat to first egress word | at most 16 cycles | 14 | b04 |
+| Slice setup WNS at SS, sign-off | 0 | -9.2 ps (4 endpoints) | s02 |
+| Slice hold WNS at FF, sign-off | 0 | -2.3 ps (1 endpoint) | s02 |
+| Slice DRC and LVS | clean | clean | s02 |
+| Top setup / hold at global route | 0 | -358.1 ps SS / -193.2 ps FF | r13 |
+| Egress load, four streams at full rate | at least 95% | 99% | b04, s02 |
+| Latency, last beat to first egress word | at most 16 cycles | 14 | b04, s02 |
 | Macro to slice input register | 3 cycles | 3 (`make check-stages`) | r06 |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | 30 of 30 / 20 of 20 | b05 |
 | Line and branch coverage, both levels | 90% | 100% / 100% | b05 |
-| Slice utilization, project definition | 54% | 41.3% placed, 53.6% projected | r03 |
-| Channels between slices | at most 12 um | 10.368 um | r06 |
-| Top outline aspect | about 2:1 | 2.31:1 (630.72 x 272.70 um) | r06 |
-| Static IR, top share | 1.7% | bare-grid estimate 0.87% VDD, 1.02% VSS (macro only) | r04 |
-| Static IR, slice share | 0.3% | bare-grid estimate 1.9% (missed) | r03 |
-| Skew across the hierarchy | 100 ps | not measured flat; slice tree alone 267 ps, top tree 185 ps | r07, r08 |
-| SLVT share | at most 28% | 0% placed, both levels (`make check-slvt`) | r03, r06 |
+| Slice utilization, project definition | 54% | 55.0% routed | r10 |
+| Channels between slices | at most 12 um | 10.368 um | r11 |
+| Top outline aspect | about 2:1 | 2.00:1 (630.72 x 315.36 um) | r11 |
+| Static IR, top share | 1.7% | bare-grid estimate 0.87% VDD, 1.02% VSS (macro only, old outline) | r04 |
+| Static IR, slice share | 0.3% | 0.59% VDD, 0.48% VSS (missed) | s02 |
+| Slice power on the workload run | estimate about 125 mW | 124.6 mW | s02 |
+| Skew across the hierarchy | 100 ps | not measured flat; slice alone 123 ps at SS (extracted), top tree 121 ps on placement | r10, r12 |
+| SLVT share | at most 28% | 0%, both levels | r10, r06 |
+| Scan chains flushed | every chain | slice 3 of 3 on its final netlist; top 16 of 16 on a netlist from its tree stage (`make check-scan`) | r10, r12 |
 
-The top's placed timing uses the slice's timing view from placement, which
-gives the slice's clock port a 3 ns tree path, so paths from the slices show
-false slack there. Re-timed with that path at zero, the worst slice-to-band
-path had +13.5 ps (run r05). Figures at the SS corner with 5% derates and
-27 ps of uncertainty, ideal clocks until the clock tree.
+Figures are at the SS corner with 5% derates and 27 ps of uncertainty.
+Sign-off runs (s01, s02) are listed in `runs/README.rst`, section 3.
 
 ## RTL freeze
 
@@ -94,14 +96,18 @@ and on the slice (tested where it stands, all four copies), the slice flow
 through placement with scan, `signoff run --early` on the placed slice and on
 the top's netlist, the floorplan and scan check of the placed slice, and the
 stage count from the receive macro to the slices. `.ci/run` installs what it
-needs and calls it, in about nine minutes.
+needs and calls it. On a clean clone of commit 1b25fcf it took 6 min 20 s.
 
 ## Build
 
 | Target | Result |
 |---|---|
 | `make slice-place`, `make top-place` | databases in `build/rsm_slice/`, `build/rsm_top/` after each stage |
-| `make slice-abstract` | slice LEF and Liberty views for the top |
+| `make slice-abstract` | slice LEF and Liberty views for the top, one corner a session |
+| `make slice-finish`, `make top-finish` | final database, DEF, netlist, SPEF and GDS of each level |
+| `make handoff` | GDS, LEF, Liberty by corner, netlist, SPEF and SDC of both levels in `build/handoff/` |
+| `make checks` | the project's own checks (section 1 of the Checks document), the scan flush included |
+| `make top-route-probe` | global route of the placed top with congestion allowed |
 | `make model` | both Murphi models, each under five minutes |
 
 `build/` is meant to be a link to a folder outside the checkout. Stages are
