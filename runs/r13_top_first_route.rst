@@ -22,7 +22,8 @@ r13b    balance again in the route stage             .             .            
 r13e    tree stage balanced on a global route        -661.9        -137.4 / -140.3   setup repaired to -242.6, hold repair
                                                                                      without progress for 30 min, stopped
 r13f    no hold repair on the global route           -358.1        -133.9 / -193.2   stopped at the setup floor
-r13g    detailed route of r13f, floor -1,000 ps      see below     see below         first pass to GDS
+r13g    detailed route of r13f, floor -1,000 ps      .             .                 16,328 then 2,554 violations, not
+                                                                                     finished at this record
 ======  ===========================================  ============  ================  =========================================
 
 The figures of r13a, r13e and r13f are on global-route parasitics, r13e's
@@ -74,4 +75,9 @@ output clock gate's enable from ``eg_ready`` needs an RTL change.
 
 Run r13g was started only to reach a GDS and a whole sign-off run with every
 miss listed; its setup at the global route was far below the usual floor of
--20 ps.
+-20 ps. Its detailed route took 16 minutes for iteration 0 (16,328
+violations) and 17 for iteration 1 (2,554), at 14 threads and 26 GB, and had
+not finished when this record was written, so the top has no GDS, no
+extracted timing and no sign-off run yet. A first attempt of this stage
+stopped at once, because this OpenROAD no longer takes the layer options of
+``detailed_route`` (DRT-0509).

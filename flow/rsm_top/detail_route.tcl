@@ -42,9 +42,8 @@ if {$setup_slow < $floor} {
 # Detailed routing
 # ----------------------------------------------------------------------------
 
+# The layers come from set_routing_layers above (M2 to M7).
 detailed_route \
-    -bottom_routing_layer M2 \
-    -top_routing_layer M7 \
     -output_drc $reports/6_route_drc.rpt \
     -drc_report_iter_step 5 \
     -verbose 1
