@@ -30,7 +30,7 @@ module rsm_egress_output (
 
   logic         push;
   logic         out_free;
-  logic         load;
+  logic         pending;
   logic         skid_clk;
   logic         out_clk;
   logic         skid_next;
@@ -50,12 +50,12 @@ module rsm_egress_output (
   logic [511:0] eg_data_q;
 
   // eg_ready arrives late in the cycle, so it only reaches the output register
-  // clock gate and two valid flags. The upstream sees only the skid flag.
+  // load select and two valid flags. The upstream sees only the skid flag.
   assign word_ready = ~skid_valid_q;
   assign push       = word_valid & ~skid_valid_q;
+  assign pending    = skid_valid_q | push;
   assign out_free   = ~eg_valid_q | eg_ready;
-  assign load       = out_free & (skid_valid_q | push);
-  assign skid_next  = ~out_free & (skid_valid_q | push);
+  assign skid_next  = ~out_free & pending;
 
   // Valid flags
   // Kept apart from the data select copies below
@@ -88,11 +88,14 @@ module rsm_egress_output (
   end
 
   // Output register
+  // The clock gate opens on any pending word and eg_ready selects between
+  // load and hold at the registers. The gate's clock runs ahead of its
+  // registers, so eg_ready on its enable missed the cycle.
   // The control fields are reset so that no egress control output is unknown
   // while eg_valid is low. The data field takes any value during reset.
   rsm_clock_gate u_out_gate (
     .clk       (core_clk),
-    .enable    (load | ~rst_n),
+    .enable    (pending | ~rst_n),
     .scan_en   (scan_en),
     .gated_clk (out_clk)
   );
@@ -104,7 +107,7 @@ module rsm_egress_output (
       eg_bytes_q   <= '0;
       eg_slice_q   <= '0;
       eg_context_q <= '0;
-    end else begin
+    end else if (out_free) begin
       eg_sop_q     <= skid_valid_q ? skid_sop_q : word_sop;
       eg_eop_q     <= skid_valid_q ? skid_eop_q : word_eop;
       eg_bytes_q   <= skid_valid_q ? skid_bytes_q : word_bytes;
@@ -129,8 +132,10 @@ module rsm_egress_output (
     end
 
     always_ff @(posedge out_clk) begin
-      eg_data_q[128*quarter +: 128] <= select_q ? skid_data_q[128*quarter +: 128]
-                                                : word_data[128*quarter +: 128];
+      if (out_free) begin
+        eg_data_q[128*quarter +: 128] <= select_q ? skid_data_q[128*quarter +: 128]
+                                                  : word_data[128*quarter +: 128];
+      end
     end
   end
 
