@@ -106,10 +106,13 @@ $(TOP)/5_cts.odb: $(TOP)/.cts.stamp
 	$(TOP_STAGE_ENV) $(TIME) $(TOP_REPORTS)/5_cts.time \
 	    $(OPENROAD) -log $(TOP_REPORTS)/5_cts.log flow/rsm_top/cts.tcl
 
-# Setup at SS, in ps, below which detailed routing does not start, and hold
-# repair on the global route (1) or not (0)
-TOP_ROUTE_FLOOR := -20
-TOP_ROUTE_HOLD  := 1
+# Setup at SS, in ps, below which detailed routing does not start, hold
+# repair on the global route (1) or not (0), the detailed router's last
+# iteration, and whether its violations stop the flow (0) or not (1)
+TOP_ROUTE_FLOOR      := -20
+TOP_ROUTE_HOLD       := 1
+TOP_ROUTE_ITERATIONS := 64
+TOP_ROUTE_KEEP       := 0
 
 $(TOP)/.grt.stamp: $(TOP)/5_cts.odb FORCE
 	$(call stamp,$< flow/rsm_top/route.tcl flow/clock_balance.tcl $(TOP_SDC) $(FLOW_COMMON) $(TOP_BLOCK_VIEWS),$(TOP_ROUTE_HOLD))
@@ -119,10 +122,11 @@ $(TOP)/6_grt.odb: $(TOP)/.grt.stamp
 	    $(OPENROAD) -log $(TOP_REPORTS)/6_grt.log flow/rsm_top/route.tcl
 
 $(TOP)/.route.stamp: $(TOP)/6_grt.odb FORCE
-	$(call stamp,$< flow/rsm_top/detail_route.tcl $(TOP_SDC) $(FLOW_COMMON) $(TOP_BLOCK_VIEWS),$(TOP_ROUTE_FLOOR))
+	$(call stamp,$< flow/rsm_top/detail_route.tcl $(TOP_SDC) $(FLOW_COMMON) $(TOP_BLOCK_VIEWS),$(TOP_ROUTE_FLOOR) $(TOP_ROUTE_ITERATIONS) $(TOP_ROUTE_KEEP))
 
 $(TOP)/6_route.odb: $(TOP)/.route.stamp
-	$(TOP_STAGE_ENV) ROUTE_SETUP_FLOOR=$(TOP_ROUTE_FLOOR) $(TIME) $(TOP_REPORTS)/6_route.time \
+	$(TOP_STAGE_ENV) ROUTE_SETUP_FLOOR=$(TOP_ROUTE_FLOOR) ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) \
+	    ROUTE_KEEP_VIOLATIONS=$(TOP_ROUTE_KEEP) $(TIME) $(TOP_REPORTS)/6_route.time \
 	    $(OPENROAD) -log $(TOP_REPORTS)/6_route.log flow/rsm_top/detail_route.tcl
 
 $(TOP)/.finish.stamp: $(TOP)/6_route.odb FORCE

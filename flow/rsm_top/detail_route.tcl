@@ -42,10 +42,13 @@ if {$setup_slow < $floor} {
 # Detailed routing
 # ----------------------------------------------------------------------------
 
-# The layers come from set_routing_layers above (M2 to M7).
+# The layers come from set_routing_layers above (M2 to M7). ROUTE_ITERATIONS
+# caps the router's search and repair passes for a first pass to GDS.
+set iterations [expr {[info exists ::env(ROUTE_ITERATIONS)] ? $::env(ROUTE_ITERATIONS) : 64}]
 detailed_route \
     -output_drc $reports/6_route_drc.rpt \
-    -drc_report_iter_step 5 \
+    -drc_report_iter_step 1 \
+    -droute_end_iter $iterations \
     -verbose 1
 
 # ----------------------------------------------------------------------------
@@ -72,4 +75,8 @@ puts [exec cat $reports/6_detail_route.rpt]
 write_db $design_dir/6_route.odb
 stage_done route
 
-if {$violations} { error "detail_route.tcl: $violations routing violations" }
+# ROUTE_KEEP_VIOLATIONS = 1 lets a first pass go on to GDS with the router's
+# markers left in, for sign-off's DRC to count. Its record must list them.
+if {$violations && !([info exists ::env(ROUTE_KEEP_VIOLATIONS)] && $::env(ROUTE_KEEP_VIOLATIONS))} {
+    error "detail_route.tcl: $violations routing violations"
+}

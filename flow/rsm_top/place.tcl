@@ -37,10 +37,74 @@ set_dont_use $dont_use_cells
 set scan_flops [scan_swap]
 
 # ----------------------------------------------------------------------------
+# Egress buffer data registers
+# ----------------------------------------------------------------------------
+
+# The egress buffers of the outer slices are set in a block of rows above
+# their own slice, in the order of their bits, and held there through global
+# placement. Left free, the placer drew them to the lanes, and slices 0 and 3
+# then crossed 240 um of the band within the slice's half cycle (run r13).
+# Placement regions made the placer diverge (GPL-0305). The block is tall,
+# with registers on every fourth row, so that the 512-bit words leave it
+# sideways without crowding. A 12 um strip stalled global routing (run r14).
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set block_rows    37
+set block_spacing 4
+set block_width   [expr {round(60.0 * $dbu)}]
+set rows {}
+foreach row [$block getRows] {
+    lassign [$row getOrigin] - y
+    dict set rows $y [list [$row getOrient] [[$row getSite] getWidth]]
+}
+set held_registers {}
+set buffer_registers {}
+foreach slice {0 3} {
+    set prefix "u_egress.g_buffer\\\[$slice\\\].u_buffer.g_entry\\\["
+    set registers {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[string first $prefix $name] != 0} continue
+        if {![regexp {g_entry\\\[(\d)\\\]\.(lower|upper)_data_q\\\[(\d+)\\\]} $name -> entry half bit]} continue
+        lappend registers [list $bit $entry $half $inst]
+    }
+    if {[llength $registers] != 1024} {
+        error "place.tcl: egress buffer $slice has [llength $registers] data registers, expected 1024"
+    }
+    set registers [lsort -integer -index 0 [lsort -index 2 [lsort -integer -index 1 $registers]]]
+    set box [[$block findInst u_slice$slice] getBBox]
+    set above [lsort -integer [lmap y [dict keys $rows] {
+        if {$y <= [$box yMax]} continue
+        set y
+    }]]
+    set used {}
+    for {set row 0} {$row < $block_rows} {incr row} {
+        lappend used [lindex $above [expr {1 + $row * $block_spacing}]]
+    }
+    set x_start [expr {([$box xMin] + [$box xMax] - $block_width) / 2}]
+    set columns [expr {int(ceil([llength $registers] / double($block_rows)))}]
+    set column_pitch [expr {$block_width / double($columns)}]
+    set index 0
+    foreach entry $registers {
+        set inst [lindex $entry 3]
+        set y [lindex $used [expr {$index % $block_rows}]]
+        lassign [dict get $rows $y] orient site
+        set x [expr {round($x_start + ($index / $block_rows) * $column_pitch)}]
+        $inst setLocation [expr {$x - $x % $site}] $y
+        $inst setOrient $orient
+        $inst setPlacementStatus FIRM
+        lappend held_registers $inst
+        incr index
+    }
+    lappend buffer_registers "$slice: [llength $registers]"
+}
+
+# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 
 global_placement -timing_driven -density 0.60
+foreach inst $held_registers { $inst setPlacementStatus PLACED }
 
 # ----------------------------------------------------------------------------
 # Slice chain stages at the west pins
@@ -52,8 +116,6 @@ global_placement -timing_driven -density 0.60
 # pin, on each side, which makes the long wire a whole-cycle path. The stages
 # are no scan flops and join no top chain: they are links of their slice's
 # chain, which each invert it once more.
-set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
 set stage_master [[ord::get_db] findMaster DFFHQNx1_ASAP7_75t_$vt_primary]
 set clock_net [[$block findBTerm core_clk] getNet]
 set scan_stages 0
@@ -156,6 +218,7 @@ foreach inst [$block getInsts] {
 }
 puts $report [format "scan flops %d, chains %s, enable buffers %s, slice chain stages %d" \
     $scan_flops [join $scan_lengths " "] [join $scan_buffers " "] $scan_stages]
+puts $report [format "egress buffer data registers held above their slices, %s" [join $buffer_registers ", "]]
 puts $report [format "top cells %d, area %.1f um2 (taps excluded)" $cells $cell_area]
 close $report
 
