@@ -271,15 +271,18 @@ Egress registers to ``eg_*``         +352.8
 Receive buffers to FIFO and output   -544.2      2,495 endpoints, all in ``u_egress``
 ===================================  ==========  =====================================================
 
-Every failing endpoint is in the egress band. The worst path starts at
-``u_egress.g_buffer[0].u_buffer.read_select_q``, passes the arbiter
-(``u_arbiter``) and the bypass selection, and ends at
-``u_egress.u_output.eg_data_q[245]``, with 26 cells and 1,391 ps of
-arrival. The FIFO lane inputs (``u_fifo.g_lane[*]``, -510 ps), the control
-rows (``u_fifo.g_row``, -381 ps) and the skid registers follow. The receive
-buffers stand near their slices, up to 300 um from the lanes, so the word
-selection needs a register stage of its own in the RTL, ahead of the FIFO
-and the output register.
+Left free, the placer draws all four receive buffers to the lanes, since
+each buffer sends a 512-bit word there and takes a 256-bit beat from its
+slice. Slices 0 and 3 then cross 240 um of the band inside the slice's half
+of the cycle (run r13). Placement regions make the placer diverge
+(GPL-0305), so the placement script sets the 1,024 data registers of each
+outer slice's buffer in a block 60 um wide and 40 um tall above the slice's
+``out_data`` pins, on every fourth row in the order of their bits, and holds
+them through global placement. A flat strip of 12 um stalled global routing,
+because every word must leave it sideways. The buffers of slices 1 and 2 are
+left free, as they sit beside the lanes. The placed figures of run r14b
+are -142.8 ps of setup at SS and -35.9 ps of hold at FF, with a global route
+of the placed top free of overflow.
 
 9. Scan
 =======
@@ -404,35 +407,33 @@ instances, and the cells are legalized again.
 10.4 Results
 ------------
 
-The settings tried on the routed slice's view are compared in run r12. The
-figures of the tree stage of run r13, on the placement estimate after
-repair and before the balance on the global route, are given below.
+The settings tried on the routed slice's view are compared in run r12, and
+the tree on the egress blocks in run r14. The figures of the tree stage of
+run r14d, on the placement estimate after repair, and those of its global
+route before and after repair, are given below.
 
 =================================  =============  ==============
 Figure                             SS             FF
 =================================  =============  ==============
-Setup WNS                          -239.5 ps      +36.9 ps
-Hold WNS                           -105.7 ps      -57.1 ps
+Setup WNS, tree stage              -496.7 ps      +16.4 ps
+Hold WNS, tree stage               -123.7 ps      -81.4 ps
+Setup WNS, global route            -508.0 ps      -27.7 ps
+Hold WNS, global route             -121.1 ps      -157.9 ps
+Setup WNS, after repair            -638.9 ps      -191.8 ps
+Hold WNS, after repair             -109.4 ps      -130.2 ps
 =================================  =============  ==============
 
-The worst setup path runs from ``eg_ready`` to the enable of the output
-clock gate ``u_egress.u_output.u_out_gate``. That gate is clocked the delay
-of its 526-register subtree (about 190 ps) ahead of the registers, against
-which the 445 ps input delay counts, so the enable needs a register stage or
-a shallower gated tree. Cloning the gate by groups of 64 registers spread its
-enable over the 270 um of egress pins and made that path 490 ps short (run
-r12), so the gate stays whole. The clock figures are listed below.
-
-=========================================  ===================================
-Item                                       Value
-=========================================  ===================================
-Register arrival at SS (placement)         860.9 to 1,022.4 ps, mean 951.0 ps
-Slices at the global route, before         226.5 ps ahead of the registers
-Leaf buffers (tree, global route)          2,567 and 3,196
-Spine buffers (tree, global route)         1 and 10
-Hold buffers                               6,028
-Run time, peak memory                      582 s, 3.0 GB
-=========================================  ===================================
+The tree does not hold on the global route. The builder puts the register
+tree's root at the registers' centroid, between the bands in the channel
+between slices 1 and 2, and its lines from the west pin and between the
+bands cross the slices, where the top has only M7, which is vertical. The
+global route detours round them, and one stage of the root line took 182 ps
+at FF against 98 ps estimated at SS. Balance and repair on the estimate are
+then undone on the route. Separate band trees fed by trunks that follow the
+channels were tried, as was holding each entry's clock gates and fields in
+its block (run r14). The north band's tree comes out 370 to 430 ps deeper
+than the south band's, so it sets the top's insertion delay of about
+1,000 ps at SS, whose 5% derates cost hold on every path.
 
 11. Routing and finish
 ======================
@@ -440,8 +441,10 @@ Run time, peak memory                      582 s, 3.0 GB
 Signals are routed on M2 to M7 and clock nets on M4 to M7. Over a slice the
 top has M7 alone, and M8 and M9 carry only the supply mesh. Global routing
 reduces every layer's capacity by 25% and stops with an error on any
-overflow that remains, so detailed routing never starts on one. Setup and
-hold are repaired again on the global-route parasitics, the cells are
+overflow that remains, so detailed routing never starts on one. Setup is
+repaired again on the global-route parasitics, and hold too unless
+``TOP_ROUTE_HOLD`` is 0, since that repair made no progress in 30 minutes
+in run r13. The cells are
 legalized, and the top is routed globally again from scratch. Detailed
 routing starts only when setup at SS is within 20 ps, and the stage fails on
 any violation that the router leaves.
@@ -454,24 +457,7 @@ receive macro is a black box and the kit's ``fakeregfile_64x64`` has no
 layout, so their cells stay empty. Until the slice has been streamed, its
 cell stays empty as well, and the stream log names every empty cell.
 
-Routing has not been reached. A global route of the database above that
-allows congestion (clock rules removed) leaves a total overflow of 39,566 at
-12.6% average use, almost all of it horizontal, as given below. Of the
-overflow markers, 96% lie between x 240 and 400 um and y 220 and 272 um,
-around the FIFO lanes, where the slices' output buses, the egress buffers,
-the lanes and the output registers meet and the lanes obstruct M1 to M4.
-The placed top without the tree gives 34,201, 98% of it in the same place,
-so the congestion comes from the floorplan and not from the tree or the
-hold buffers. The flow stops there, as intended, until the north band is
-widened or its wiring is reduced.
-
-=====  ==========  ==========  ==========
-Layer  Capacity    Demand      Overflow
-=====  ==========  ==========  ==========
-M2     1,756,350   345,379     10,838
-M3     2,231,937   253,479     807
-M4     1,710,893   336,826     20,856
-M5     1,666,458   100,326     479
-M6     1,097,703   159,688     6,548
-M7     1,087,536   6,029       38
-=====  ==========  ==========  ==========
+``TOP_ROUTE_FLOOR``, ``TOP_ROUTE_ITERATIONS`` and ``TOP_ROUTE_KEEP`` lower the
+setup floor, cap the router's iterations and let its markers through to the
+finish. Run r14e uses all three, only to reach a GDS and a whole sign-off
+run of the top, and its record lists what the router left.

@@ -33,6 +33,8 @@ r10    slice      fd9168d, bank clocks       final      -9.2      -19.9      -2.
 r11    top        fd9168d, 2:1 outline       placement  -9.0      -9.0       -7.2      0 (probe) .     5,037.4    .
 r12    top        scan stages, leaf balance  tree       -130.3    -1,561.6   -75.8 FF  .         .     6,066.6    r12
 r13    top        split route stage          grt        -358.1    -56,318    -193.2 FF 0         .     .          r13
+r14b   top        1aec39a, egress blocks     placement  -142.8    -49,578    -35.9 FF  0 (probe) .     5,319.0    r14
+r14d   top        same                       grt        -638.9    -146,942   -130.2 FF 0         .     7,040.0    r14
 =====  =========  =========================  =========  ========  =========  ========  ========  ====  =========  ================================
 
 2. Function runs
@@ -50,6 +52,8 @@ b03    6c37ce2, clean checkout    ``.ci/run`` (5 min 16 s)                      
 b04    0e9eae2                    ``signoff run signoff/rsm_top.toml --only           99          14          30/30, 19/20
                                   lock,design,bench,mutants``
 b05    eb36ab7                    same                                                99          14          30/30, 20/20
+b06    1aec39a, eg_ready select   ``signoff run signoff/rsm_top.toml --only           99          14          30/30, 20/20
+                                  lock,design,bench,mutants,coverage``
 =====  =========================  ==================================================  ==========  ==========  ==============
 
 Run b01's mutant analysis first left two control survivors (a configuration

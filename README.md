@@ -55,11 +55,15 @@ Sign-off runs (s01, s02) are listed in `runs/README.rst`, section 3.
 
 ## RTL freeze
 
-The RTL is frozen at commit 0e9eae2 (the last change to `rtl/`): the bench
-passes all twelve runs, every drawn mutant is caught (30 of 30 and 20 of 20,
-run b05), and line and branch coverage are 100% at both levels (444 lines
-and 146 branches at the top). A later RTL change needs a reason from a
-report, a review or a failing test, and goes into the run table.
+The RTL is frozen at commit 1aec39a. The bench passes all twelve runs, every
+drawn mutant is caught (30 of 30 and 20 of 20, run b06), and line and branch
+coverage are 100% at both levels (445 lines and 149 branches at the top).
+That commit is the one change since the first freeze at 0e9eae2: `eg_ready`
+now selects load or hold at the egress output registers instead of enabling
+their clock gate, because the gate's clock runs about 190 ps ahead of its
+526 registers and that enable missed setup by up to 243 ps (runs r12 and
+r13). A later RTL change needs a reason from a report, a review or a failing
+test, and goes into the run table.
 
 ## Layout of the repository
 
