@@ -139,12 +139,12 @@ $(TOP)/6_final.odb: $(TOP)/.finish.stamp
 $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef: $(TOP)/6_final.odb
 
 # GDS from the final DEF, the kit's cell layouts and the slice's own GDS. The
-# receive macro is a black box and the kit's FIFO lane has no layout, so their
-# cells stay empty. Until the slice is streamed, its cell stays empty too and
-# the log says so.
+# receive macro is a black box and the kit's FIFO lane and the slice's banks
+# have no layout, so their cells stay empty. Until the slice is streamed, its
+# cell stays empty too and the log says so.
 TOP_GDS_LEFS := $(filter %.lef,$(KIT_LEFS)) $(PLATFORM)/lef/fakeregfile_64x64.lef \
                 $(SERDES_VIEWS)/serdes_rx.lef $(SLICE_ABSTRACT)/rsm_slice.lef
-TOP_GDS_EMPTY = fakeregfile_64x64|serdes_rx$(if $(wildcard $(SLICE)/6_final.gds),,|rsm_slice)
+TOP_GDS_EMPTY = fakeregfile_64x64|serdes_rx|fakeram_256x128$(if $(wildcard $(SLICE)/6_final.gds),,|rsm_slice)
 
 $(TOP)/klayout.lyt: $(PLATFORM)/KLayout/asap7.lyt $(TOP_GDS_LEFS)
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \

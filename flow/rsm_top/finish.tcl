@@ -29,8 +29,12 @@ set dbu   [$block getDbUnitsPerMicron]
 # ----------------------------------------------------------------------------
 
 # Plain fillers only: decap cells placed after routing can break spacing to
-# the wires above them.
-set fillers [lmap name {FILLER FILLERxp5} { format %s_ASAP7_75t_%s $name $vt_primary }]
+# the wires above them. Each Vt flavour needs its own, next to its implant,
+# since repair also places RVT cells.
+set fillers {}
+foreach vt $vt_flavors {
+    foreach name {FILLER FILLERxp5} { lappend fillers ${name}_ASAP7_75t_[string index $vt 0] }
+}
 filler_placement $fillers
 global_connect
 check_placement -verbose
