@@ -278,3 +278,4 @@ pictures:
 	@mkdir -p runs/pictures
 	$(PICTURE) $(SLICE)/4_place.odb runs/pictures/rsm_slice_place.png 0.5
 	$(PICTURE) $(TOP)/4_place.odb runs/pictures/rsm_top_place.png 1.0
+	$(PICTURE) $(TOP)/6_final.odb runs/pictures/rsm_top_route.png 1.0
