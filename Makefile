@@ -152,9 +152,7 @@ $(SLICE)/6_route.odb: $(SLICE)/.route.stamp
 	$(SLICE_STAGE_ENV) $(TIME) $(SLICE_REPORTS)/6_route.time \
 	    $(OPENROAD) -log $(SLICE_REPORTS)/6_route.log flow/rsm_slice/route.tcl
 
-# Repair on extracted parasitics, with an incremental route. Not yet in the
-# chain to the final database: its detailed route stopped on a broken net
-# (run r10), so finish still reads the routed database.
+# Repair on extracted parasitics, and a new detailed route on the old guides
 $(SLICE)/.eco.stamp: $(SLICE)/6_route.odb FORCE
 	$(call stamp,$< flow/rsm_slice/eco.tcl $(SLICE_SDC) $(FLOW_COMMON) $(BANK_VIEWS),)
 
@@ -162,11 +160,11 @@ $(SLICE)/6_eco.odb: $(SLICE)/.eco.stamp
 	$(SLICE_STAGE_ENV) $(TIME) $(SLICE_REPORTS)/6_eco.time \
 	    $(OPENROAD) -log $(SLICE_REPORTS)/6_eco.log flow/rsm_slice/eco.tcl
 
-$(SLICE)/.finish.stamp: $(SLICE)/6_route.odb FORCE
+$(SLICE)/.finish.stamp: $(SLICE)/6_eco.odb FORCE
 	$(call stamp,$< flow/rsm_slice/finish.tcl $(SLICE_SDC) $(FLOW_COMMON) $(BANK_VIEWS),)
 
 $(SLICE)/6_final.odb: $(SLICE)/.finish.stamp
-	$(SLICE_STAGE_ENV) $(TIME) $(SLICE_REPORTS)/6_finish.time \
+	$(SLICE_STAGE_ENV) FINISH_SOURCE=6_eco.odb $(TIME) $(SLICE_REPORTS)/6_finish.time \
 	    $(OPENROAD) -log $(SLICE_REPORTS)/6_finish.log flow/rsm_slice/finish.tcl
 
 $(SLICE)/6_final.def $(SLICE)/6_final.v $(SLICE)/6_final.spef: $(SLICE)/6_final.odb

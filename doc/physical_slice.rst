@@ -482,11 +482,41 @@ the hierarchy allows. On global-route parasitics every gated branch lay
 within 30 ps, so the spread comes with extraction. The earliest registers
 are the third line buffer's, the latest the merge's held words.
 
-A repair stage on the extracted parasitics (``flow/rsm_slice/eco.tcl``) adds
-a buffer at every input port that meets logic directly, repairs slew, setup
-and hold, and reroutes the nets whose cells changed. Its first run stopped in
-detailed routing on a broken net, so it is not yet in the chain to the final
-database.
+The repair stage on the extracted parasitics (``flow/rsm_slice/eco.tcl``)
+stands between routing and the finish. It adds a buffer (``insert_buffer``)
+at every input port that meets logic directly, then repairs slew with a 20%
+margin, setup with a 10 ps margin and hold with a 15 ps margin. The edited
+nets are timed on placement estimates and every other net on its extracted
+parasitics. Unchanged cells are locked while the new ones are legalized.
+This router assigns tracks to every guide whether or not the net still has
+its wires, so keeping the untouched wires made it lay a second route over
+them and crash. The stage therefore destroys every signal wire, keeps the
+guides, gives the changed nets new guides by incremental global routing, and
+routes the whole slice again in detail. Placement estimates came out short
+on some rerouted nets, so a second setup repair on the new extraction may
+only swap Vt flavours, which changes no wire. The stage fails if that repair
+adds, moves or resizes a cell.
+
+Its first run on the slice of run r10, in a scratch folder with the same
+script and database (run r15), is compared below with the r10 figures
+(OpenSTA on the final netlist and SPEF, one corner a session).
+
+=====================================  ======================  ======================
+Figure                                 r10                     r15
+=====================================  ======================  ======================
+Setup WNS, SS                          -9.2 ps (4 endpoints)   +5.0 ps
+Hold WNS, FF                           -2.3 ps                 +9.6 ps
+Pins over 320 ps slew, SS / TT / FF    94 / 83 / 83            0 / 0 / 0
+Inputs without a port buffer           2                       0
+Routing violations                     0                       0
+Cells, utilization                     49,469, 55.0%           50,025, 55.4%
+Repair stage time, peak memory         .                       71 min, 18.2 GB
+=====================================  ======================  ======================
+
+The 94 slow pins hung on one ``BUFx6f`` that drove 114 loads through about
+30 fF of wire, which is why SS and FF read nearly the same. The slice of
+run r15 has not yet been run through sign-off, and the top of run r14 uses
+the views of run r10.
 
 14. Run times
 =============

@@ -35,6 +35,8 @@ r12    top        scan stages, leaf balance  tree       -130.3    -1,561.6   -75
 r13    top        split route stage          grt        -358.1    -56,318    -193.2 FF 0         .     .          r13
 r14b   top        1aec39a, egress blocks     placement  -142.8    -49,578    -35.9 FF  0 (probe) .     5,319.0    r14
 r14d   top        same                       grt        -638.9    -146,942   -130.2 FF 0         .     7,040.0    r14
+r14e   top        b0aa31a, floor -1,000      final      -296.5    -114,378   -133.1 FF 0         0     7,265.5    r14
+r15    slice      repair on extraction       final      +5.0      0          +9.6 FF   0         0     .          r15
 =====  =========  =========================  =========  ========  =========  ========  ========  ====  =========  ================================
 
 2. Function runs
@@ -87,11 +89,11 @@ the placed top (``make top-route-probe``) then leaves no overflow, against
 placement view, since the routed one did not exist yet.
 
 After run r10 a repair stage on extracted parasitics (``make slice-eco``)
-was tried on the routed slice. It inserted buffers on two bare input ports
-and rerouted 1,275 nets, but its incremental detailed route stopped with a
-broken net (``checkConnectivity break, net cfg_enable[5]``) and a crash, so
-the final slice is still the one routed in run r10, and the stage is not yet
-part of the chain to the final database.
+was tried on the routed slice. Its incremental detailed route stopped with a
+broken net (``checkConnectivity break, net cfg_enable[5]``). Run r15 is the
+reworked stage, run in a scratch folder on a copy of r10's database; it is
+now in the chain to the final database, but the slice's files of run r10
+are still the ones that the top and the sign-off runs read.
 
 3. Sign-off runs
 ================

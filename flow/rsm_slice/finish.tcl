@@ -7,7 +7,9 @@ source [file join [file dirname [info script]] .. common.tcl]
 set design_dir $::env(DESIGN_DIR)
 set reports    $::env(REPORTS_DIR)
 
-load_stage $design_dir/6_route.odb {slow fast}
+# Source database, 6_route.odb unless FINISH_SOURCE names another
+set source_db [expr {[info exists ::env(FINISH_SOURCE)] ? $::env(FINISH_SOURCE) : "6_route.odb"}]
+load_stage $design_dir/$source_db {slow fast}
 set ::clock_tree_built 1
 read_flow_sdc $::env(SDC_FILE)
 
