@@ -54,6 +54,24 @@ if {[llength $unrouted]} {
 }
 
 # ----------------------------------------------------------------------------
+# Net names
+# ----------------------------------------------------------------------------
+
+# The tree and scan scripts name each new net after its driver. A SPEF node
+# such as clock_leaf_12_0:4 then reads as a pin of that instance, and the
+# reader left 6,744 nets without parasitics (run r14). Such nets are renamed
+# with a _net suffix.
+set renamed 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] eq "NULL"} continue
+    if {[$block findNet ${name}_net] ne "NULL"} { error "finish.tcl: net ${name}_net exists already" }
+    $net rename ${name}_net
+    incr renamed
+}
+puts "nets renamed apart from their drivers: $renamed"
+
+# ----------------------------------------------------------------------------
 # Final database
 # ----------------------------------------------------------------------------
 
