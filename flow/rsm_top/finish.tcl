@@ -59,17 +59,21 @@ if {[llength $unrouted]} {
 
 # The tree and scan scripts name each new net after its driver. A SPEF node
 # such as clock_leaf_12_0:4 then reads as a pin of that instance, and the
-# reader left 6,744 nets without parasitics (run r14). Such nets are renamed
-# with a _net suffix.
+# reader left 6,744 nets without parasitics (run r14). A scan stage takes
+# its output port onto a new net, and the old net keeps the port's name,
+# which the Verilog netlist then reads as the port itself, with two drivers.
+# Both kinds are renamed with a _net suffix.
 set renamed 0
 foreach net [$block getNets] {
     set name [$net getName]
-    if {[$block findInst $name] eq "NULL"} continue
-    if {[$block findNet ${name}_net] ne "NULL"} { error "finish.tcl: net ${name}_net exists already" }
-    $net rename ${name}_net
+    set port [$block findBTerm $name]
+    if {[$block findInst $name] eq "NULL" && ($port eq "NULL" || [$port getNet] eq $net)} continue
+    set new_name [string map {[ _ ] _} $name]_net
+    if {[$block findNet $new_name] ne "NULL"} { error "finish.tcl: net $new_name exists already" }
+    $net rename $new_name
     incr renamed
 }
-puts "nets renamed apart from their drivers: $renamed"
+puts "nets renamed apart from their drivers and ports: $renamed"
 
 # ----------------------------------------------------------------------------
 # Final database
