@@ -42,7 +42,11 @@ set status [catch {
     # Constraints
     # ------------------------------------------------------------------------
 
+    # With wires, the clocks are propagated before the SDC is read, so that
+    # its port delays count from the registers' mean arrival, as at sign-off.
+    # Read first, the ports were timed from the clock source (run r14).
     set ::env(SIGNOFF_MODE) $mode
+    if {$parasitics eq "spef"} { set ::clock_tree_built 1 }
     read_sdc $root/constraints/rsm_top.sdc
 
     # The banks have a typical view only and take 10% at every corner, as
