@@ -35,7 +35,7 @@ r12    top        scan stages, leaf balance  tree       -130.3    -1,561.6   -75
 r13    top        split route stage          grt        -358.1    -56,318    -193.2 FF 0         .     .          r13
 r14b   top        1aec39a, egress blocks     placement  -142.8    -49,578    -35.9 FF  0 (probe) .     5,319.0    r14
 r14d   top        same                       grt        -638.9    -146,942   -130.2 FF 0         .     7,040.0    r14
-r14e   top        b0aa31a, floor -1,000      final      -296.5    -114,378   -133.1 FF 0         0     7,265.5    r14
+r14e   top        8ac0611, floor -1,000      final      -484.6    -123,198   -82.0 FF  0         0     7,265.5    r14
 r15    slice      repair on extraction       final      +5.0      0          +9.6 FF   0         0     .          r15
 =====  =========  =========================  =========  ========  =========  ========  ========  ====  =========  ================================
 
@@ -106,6 +106,7 @@ Run    Level      Database                 Verdict    Failed checks
 =====  =========  =======================  =========  ==============================================
 s01    rsm_slice  r10 final, 3438759       FAIL       structure, ir, slack, electrical (23 passed)
 s02    rsm_slice  r10 final, allow entries FAIL       ir, slack, electrical (24 passed)
+s03    rsm_top    r14 final, 132712d      .          running at this commit
 =====  =========  =======================  =========  ==============================================
 
 Run s01 found the slot flags of contexts 6 and 7 constant and their enable

@@ -119,14 +119,54 @@ A third try held those fields and the four clock gates in the block as well
 (placed -131.4 ps). Its tree stage delayed 6,977 leaves and was stopped
 before the end, to free memory for the detailed route of r14e.
 
-4. Detailed route
-=================
+4. Detailed route and finish
+============================
 
 Run r14e routes r14d's database in detail with the setup floor lowered to
 -1,000 ps and a cap of eight iterations (``TOP_ROUTE_FLOOR=-1000
 TOP_ROUTE_ITERATIONS=8 TOP_ROUTE_KEEP=1``), only to reach a GDS and a whole
-sign-off run of the top. Iteration 0 left 19,623 violations and iteration 1
-left 2,894, at about 24 minutes an iteration on 9 threads and 24 GB.
+sign-off run of the top. The router reached 0 violations in its last
+iteration, in 96 minutes on 9 threads with a peak of 25.2 GB::
+
+    iteration   0       1      2     3   4   5   6   7
+    violations  19,623  2,894  2,217 89  5   4   4   0
+
+The finish then met three faults, each mended in the finish stage:
+
+- Filler placement stopped with ``DPL-0050 No fillers found for RVTN``,
+  since repair had placed RVT cells. Fillers of both flavours are placed.
+- The GDS merge stopped on the slice's banks, which have no layout. They are
+  allowed to stay empty, as in the slice's own GDS.
+- Flat timing left 6,744 nets without parasitics (131,477 reader warnings).
+  The tree and scan scripts name each new net after its driver, and a SPEF
+  node such as ``clock_leaf_579_1:8`` then reads as a pin of that instance.
+  The chain-stage registers also left the old net of each slice chain's
+  ``scan_out`` port with the port's name, which the Verilog netlist read as
+  the port itself, with two drivers. The finish renames 6,976 such nets.
+
+Flat timing itself read the port budgets from the clock source, because it
+propagated the clocks after reading the SDC, and the worst paths were ports
+at -920 and -943 ps. With the clocks propagated first, as at sign-off, the
+figures below follow (SS; the top's own figures with the slices' views).
+
+======================================  ==================  ==================
+Figure                                  Top, own            Flat, five SPEFs
+======================================  ==================  ==================
+Setup WNS / TNS                         -484.6 / -123,198   -462.6 / -165,612
+Hold WNS / TNS                          -112.6 / -20,933    -120.8 / -25,268
+Hold WNS at FF                          -82.0               .
+Unannotated nets                        0                   0
+======================================  ==================  ==================
+
+Before the nets were renamed, the top's own extracted figures read
+-296.5 ps setup at SS and -133.1 ps hold at FF, which were wrong. The top
+has 47,914 cells (7,265.5 um2, LVT 22,239, RVT 25,675, no SLVT).
+
+The whole sign-off run of this top is run s03 (section 3 of the run
+table). Its equivalence and RTL proofs find the twelve slice scan inputs
+that the chain-stage registers feed, which neither the synthesised netlist
+nor the RTL has, and its crossings check finds the slot flags of contexts 6
+and 7 that each slice ties low.
 
 5. Next
 =======

@@ -27,6 +27,12 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "chains are stitched by location at placement, so the RTL ties scan_out low and leaves scan_in unread"
 
+# Crossings
+[[crossing]]
+scheme = "static"
+from   = ["u_slice*.st_slot_free[12]", "u_slice*.st_slot_free[13]", "u_slice*.st_slot_free[14]", "u_slice*.st_slot_free[15]"]
+reason = "with CONTEXTS = 6 each slice ties the slot flags of contexts 6 and 7 low (Interface, section 4.4), so its view has no arc for them"
+
 # Macros
 [[macro]]
 name  = "serdes_rx"

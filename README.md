@@ -17,10 +17,12 @@ The design is **not signed off**. The slice is routed clean and streamed to
 GDS (run r10); its whole sign-off run (s02) passes DRC, LVS, the equivalence
 and RTL proofs, gate-level simulation and the clocks check, and misses setup
 by 9.2 ps, hold by 2.3 ps, the slew limit on 83 to 94 pins and its static
-drop share. The top's outline is now 2:1 and globally routes with no
-overflow, but its clock tree and the placement of its egress buffers leave
-it 358 ps short of setup and 193 ps short of hold at global route (runs r12,
-r13). Every open item stands in `signoff/pending`.
+drop share. A repair stage on its extracted parasitics meets setup, hold and
+slew in the flow's own timing (run r15) and is not yet signed off. The top
+is routed with no violation and streamed to GDS with the slices' layouts
+(run r14), but its clock tree does not hold on the global route, and the
+extracted top is 485 ps short of setup at SS and 113 ps short of hold. Every
+open item stands in `signoff/pending`.
 
 ## Targets
 
@@ -31,15 +33,17 @@ Each figure names the run that measured it, from the run table in `runs/`.
 | Slice cells (synthesis, CONTEXTS 6) | 52,000 (estimate 26,000) | 34,968 | r01 |
 | `CONTEXTS` | 6 to 8, nearest 26,000 cells | 6 | r01 |
 | Top cells, own logic (synthesis) | 28,000 (estimate 14,000) | 22,785 | r06 |
-| Slice setup WNS at SS, sign-off | 0 | -9.2 ps (4 endpoints) | s02 |
-| Slice hold WNS at FF, sign-off | 0 | -2.3 ps (1 endpoint) | s02 |
+| Slice setup WNS at SS, sign-off | 0 | -9.2 ps (4 endpoints); +5.0 ps in the flow after repair | s02, r15 |
+| Slice hold WNS at FF, sign-off | 0 | -2.3 ps (1 endpoint); +9.6 ps in the flow after repair | s02, r15 |
 | Slice DRC and LVS | clean | clean | s02 |
-| Top setup / hold at global route | 0 | -358.1 ps SS / -193.2 ps FF | r13 |
+| Top setup / hold, extracted | 0 | -484.6 ps SS / -112.6 ps SS, -82.0 ps FF | r14 |
+| Flat timing, both levels, SS | 0 | -462.6 ps setup, -120.8 ps hold | r14 |
+| Top DRC (router) | clean | 0 violations after 8 iterations | r14 |
 | Egress load, four streams at full rate | at least 95% | 99% | b04, s02 |
 | Latency, last beat to first egress word | at most 16 cycles | 14 | b04, s02 |
 | Macro to slice input register | 3 cycles | 3 (`make check-stages`) | r06 |
-| Mutants caught (all / control) | 26 of 30 / 14 of 20 | 30 of 30 / 20 of 20 | b05 |
-| Line and branch coverage, both levels | 90% | 100% / 100% | b05 |
+| Mutants caught (all / control) | 26 of 30 / 14 of 20 | 30 of 30 / 20 of 20 | b06 |
+| Line and branch coverage, both levels | 90% | 100% / 100% | b06 |
 | Slice utilization, project definition | 54% | 55.0% routed | r10 |
 | Channels between slices | at most 12 um | 10.368 um | r11 |
 | Top outline aspect | about 2:1 | 2.00:1 (630.72 x 315.36 um) | r11 |
@@ -47,7 +51,7 @@ Each figure names the run that measured it, from the run table in `runs/`.
 | Static IR, slice share | 0.3% | 0.59% VDD, 0.48% VSS (missed) | s02 |
 | Slice power on the workload run | estimate about 125 mW | 124.6 mW | s02 |
 | Skew across the hierarchy | 100 ps | not measured flat; slice alone 123 ps at SS (extracted), top tree 121 ps on placement | r10, r12 |
-| SLVT share | at most 28% | 0%, both levels | r10, r06 |
+| SLVT share | at most 28% | 0%, both levels | r10, r14 |
 | Scan chains flushed | every chain | slice 3 of 3 on its final netlist; top 16 of 16 on a netlist from its tree stage (`make check-scan`) | r10, r12 |
 
 Figures are at the SS corner with 5% derates and 27 ps of uncertainty.
