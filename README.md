@@ -37,7 +37,7 @@ Each figure names the run that measured it, from the run table in `runs/`.
 | Slice hold WNS at FF, sign-off | 0 | -2.3 ps (1 endpoint); +9.6 ps in the flow after repair | s02, r15 |
 | Slice DRC and LVS | clean | clean | s02 |
 | Top setup / hold, extracted | 0 | -484.6 ps SS / -112.6 ps SS, -82.0 ps FF | r14 |
-| Flat timing, both levels, SS | 0 | -462.6 ps setup, -120.8 ps hold | r14 |
+| Flat timing, both levels | 0 | SS -462.6 ps setup, -120.8 ps hold; FF -4.4 ps setup, -82.0 ps hold | r14 |
 | Top DRC (router) | clean | 0 violations after 8 iterations | r14 |
 | Egress load, four streams at full rate | at least 95% | 99% | b04, s02 |
 | Latency, last beat to first egress word | at most 16 cycles | 14 | b04, s02 |
@@ -50,9 +50,9 @@ Each figure names the run that measured it, from the run table in `runs/`.
 | Static IR, top share | 1.7% | bare-grid estimate 0.87% VDD, 1.02% VSS (macro only, old outline) | r04 |
 | Static IR, slice share | 0.3% | 0.59% VDD, 0.48% VSS (missed) | s02 |
 | Slice power on the workload run | estimate about 125 mW | 124.6 mW | s02 |
-| Skew across the hierarchy | 100 ps | not measured flat; slice alone 123 ps at SS (extracted), top tree 121 ps on placement | r10, r12 |
+| Skew across the hierarchy | 100 ps | 403.3 ps SS, 260.8 ps FF, flat (`make check-skew`) | r14 |
 | SLVT share | at most 28% | 0%, both levels | r10, r14 |
-| Scan chains flushed | every chain | slice 3 of 3 on its final netlist; top 16 of 16 on a netlist from its tree stage (`make check-scan`) | r10, r12 |
+| Scan chains flushed | every chain | 16 of 16 through the final netlists of both levels, 39,530 flops (`make check-scan-top`) | r14 |
 
 Figures are at the SS corner with 5% derates and 27 ps of uncertainty.
 Sign-off runs (s01, s02) are listed in `runs/README.rst`, section 3.
@@ -104,7 +104,7 @@ and on the slice (tested where it stands, all four copies), the slice flow
 through placement with scan, `signoff run --early` on the placed slice and on
 the top's netlist, the floorplan and scan check of the placed slice, and the
 stage count from the receive macro to the slices. `.ci/run` installs what it
-needs and calls it. On a clean clone of commit 1b25fcf it took 6 min 20 s.
+needs and calls it. On a clean clone of commit 75c7ecb it took 7 min 27 s.
 
 ## Build
 
