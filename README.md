@@ -11,7 +11,7 @@ flags to the macro for fabric flow control, and merges the slices onto a
 512-bit valid/ready egress port through a 64-entry FIFO of eight two-port
 register-file macros.
 
-![placed top](runs/pictures/rsm_top_place.png)
+![routed top, run r14](runs/pictures/rsm_top_route.png)
 
 The design is **not signed off**. The slice is routed clean and streamed to
 GDS (run r10); its whole sign-off run (s02) passes DRC, LVS, the equivalence
