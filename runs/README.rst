@@ -17,27 +17,27 @@ for information, since no hold repair has been run. Area is the standard-cell
 area in um2 with taps. The last column names the record, kept under that
 run's number, for the runs that decided something.
 
-=====  =========  =========================  =========  ========  =========  ========  ========  ====  =========  ================================
-Run    Level      RTL and scripts            Stage      WNS       TNS        Hold WNS  Overflow  DRC   Area       Record
-=====  =========  =========================  =========  ========  =========  ========  ========  ====  =========  ================================
-r01    slice      0b28c34, CONTEXTS 6 to 8   synthesis  .         .          .         .         .     4,649      r01
-r02    slice      0b28c34, CONTEXTS 8        placement  +27.6     0          -12.3     .         .     4,854.5    r01
-r03    slice      2b3acd8, CONTEXTS 6        placement  -5.9      -21.8      -12.3     .         .     4,743.8    r01
-r04    top        0b28c34, CONTEXTS 8 views  placement  -544.2    -755,045   -19.3     .         .     4,308.7    r04
-r05    top        0e9eae2, CONTEXTS 6 views  placement  +63.2     0          -18.2     .         .     4,143.2    r04
-r06    top        macro grid fix             placement  +69.6     0          -19.0     .         .     4,141.1    .
-r07    slice      d3f7fdf, scan, tree        route      -15.6     -48.0      +14.8     0         44    6,316.2    r07
-r08    top        scan and tree              tree       -55.7     -314       -10.7     39,566    .     5,883      r08
-r09    slice      edea7ba, second attempt    route      -17.0     -80.1      +14.6     0         4     .          .
-r10    slice      fd9168d, bank clocks       final      -9.2      -19.9      -2.3 FF   0         0     6,317.8    r10
-r11    top        fd9168d, 2:1 outline       placement  -9.0      -9.0       -7.2      0 (probe) .     5,037.4    .
-r12    top        scan stages, leaf balance  tree       -130.3    -1,561.6   -75.8 FF  .         .     6,066.6    r12
-r13    top        split route stage          grt        -358.1    -56,318    -193.2 FF 0         .     .          r13
-r14b   top        1aec39a, egress blocks     placement  -142.8    -49,578    -35.9 FF  0 (probe) .     5,319.0    r14
-r14d   top        same                       grt        -638.9    -146,942   -130.2 FF 0         .     7,040.0    r14
-r14e   top        8ac0611, floor -1,000      final      -484.6    -123,198   -82.0 FF  0         0     7,265.5    r14
-r15    slice      repair on extraction       final      +5.0      0          +9.6 FF   0         0     .          r15
-=====  =========  =========================  =========  ========  =========  ========  ========  ====  =========  ================================
+=====  =========  =========================  =========  ========  =========  =========  =========  ====  =========  ================================
+Run    Level      RTL and scripts            Stage      WNS       TNS        Hold WNS   Overflow   DRC   Area       Record
+=====  =========  =========================  =========  ========  =========  =========  =========  ====  =========  ================================
+r01    slice      0b28c34, CONTEXTS 6 to 8   synthesis  .         .          .          .          .     4,649      r01
+r02    slice      0b28c34, CONTEXTS 8        placement  +27.6     0          -12.3      .          .     4,854.5    r01
+r03    slice      2b3acd8, CONTEXTS 6        placement  -5.9      -21.8      -12.3      .          .     4,743.8    r01
+r04    top        0b28c34, CONTEXTS 8 views  placement  -544.2    -755,045   -19.3      .          .     4,308.7    r04
+r05    top        0e9eae2, CONTEXTS 6 views  placement  +63.2     0          -18.2      .          .     4,143.2    r04
+r06    top        macro grid fix             placement  +69.6     0          -19.0      .          .     4,141.1    .
+r07    slice      d3f7fdf, scan, tree        route      -15.6     -48.0      +14.8      0          44    6,316.2    r07
+r08    top        scan and tree              tree       -55.7     -314       -10.7      39,566     .     5,883      r08
+r09    slice      edea7ba, second attempt    route      -17.0     -80.1      +14.6      0          4     .          .
+r10    slice      fd9168d, bank clocks       final      -9.2      -19.9      -2.3 FF    0          0     6,317.8    r10
+r11    top        fd9168d, 2:1 outline       placement  -9.0      -9.0       -7.2       0 (probe)  .     5,037.4    .
+r12    top        scan stages, leaf balance  tree       -130.3    -1,561.6   -75.8 FF   .          .     6,066.6    r12
+r13    top        split route stage          grt        -358.1    -56,318    -193.2 FF  0          .     .          r13
+r14b   top        1aec39a, egress blocks     placement  -142.8    -49,578    -35.9 FF   0 (probe)  .     5,319.0    r14
+r14d   top        same                       grt        -638.9    -146,942   -130.2 FF  0          .     7,040.0    r14
+r14e   top        8ac0611, floor -1,000      final      -484.6    -123,198   -82.0 FF   0          0     7,265.5    r14
+r15    slice      repair on extraction       final      +5.0      0          +9.6 FF    0          0     .          r15
+=====  =========  =========================  =========  ========  =========  =========  =========  ====  =========  ================================
 
 2. Function runs
 ================
@@ -101,13 +101,25 @@ are still the ones that the top and the sign-off runs read.
 Each whole ``signoff run`` is listed below with the database it judged. Its
 main figures are recorded in ``runs/signoff.csv`` by ``--record``.
 
-=====  =========  =======================  =========  ==============================================
-Run    Level      Database                 Verdict    Failed checks
-=====  =========  =======================  =========  ==============================================
-s01    rsm_slice  r10 final, 3438759       FAIL       structure, ir, slack, electrical (23 passed)
-s02    rsm_slice  r10 final, allow entries FAIL       ir, slack, electrical (24 passed)
-s03    rsm_top    r14 final, 132712d      .          running at this commit
-=====  =========  =======================  =========  ==============================================
+=====  =========  ========================  =========  ==============================================
+Run    Level      Database                  Verdict    Failed checks
+=====  =========  ========================  =========  ==============================================
+s01    rsm_slice  r10 final, 3438759        FAIL       structure, ir, slack, electrical (23 passed)
+s02    rsm_slice  r10 final, allow entries  FAIL       ir, slack, electrical (24 passed)
+s03    rsm_top    r14 final, 132712d        FAIL       equiv, rtl, crossings, ir, drc, slack, clocks,
+                                                       electrical, levels (21 passed)
+=====  =========  ========================  =========  ==============================================
+
+Run s03 is the first whole run of the top, on the routed top of run r14
+with the slices of run r10, in 85 minutes. LVS, gate-level simulation, the
+routing, grid, power and SDC checks pass, and so do bench, coverage and
+mutants. Its misses stand in ``signoff/pending`` with their figures: setup
+at SS by 484.6 ps, hold by 112.6 ps at SS and 82.0 ps at FF, 363 pins over
+the slew limit, 13 ports without a buffer, clock slew at TT on 4 pins, 42
+V7 markers by the receive macro's halo, a static drop of 2.32% on VDD, the
+slice scan inputs behind the chain-stage registers in both proofs, the tied
+slot flags as crossings, and the slice's failing run under ``levels``. Power
+on the workload run is 778.2 mW.
 
 Run s01 found the slot flags of contexts 6 and 7 constant and their enable
 bits unread, as the Interface, section 4.4, requires for CONTEXTS of 6.

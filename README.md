@@ -38,7 +38,8 @@ Each figure names the run that measured it, from the run table in `runs/`.
 | Slice DRC and LVS | clean | clean | s02 |
 | Top setup / hold, extracted | 0 | -484.6 ps SS / -112.6 ps SS, -82.0 ps FF | r14 |
 | Flat timing, both levels | 0 | SS -462.6 ps setup, -120.8 ps hold; FF -4.4 ps setup, -82.0 ps hold | r14 |
-| Top DRC (router) | clean | 0 violations after 8 iterations | r14 |
+| Top DRC | clean | router 0 violations; sign-off 42 V7.AUX.1 markers by the receive macro's halo | r14, s03 |
+| Top LVS | clean | clean | s03 |
 | Egress load, four streams at full rate | at least 95% | 99% | b04, s02 |
 | Latency, last beat to first egress word | at most 16 cycles | 14 | b04, s02 |
 | Macro to slice input register | 3 cycles | 3 (`make check-stages`) | r06 |
@@ -47,15 +48,16 @@ Each figure names the run that measured it, from the run table in `runs/`.
 | Slice utilization, project definition | 54% | 55.0% routed | r10 |
 | Channels between slices | at most 12 um | 10.368 um | r11 |
 | Top outline aspect | about 2:1 | 2.00:1 (630.72 x 315.36 um) | r11 |
-| Static IR, top share | 1.7% | bare-grid estimate 0.87% VDD, 1.02% VSS (macro only, old outline) | r04 |
+| Static IR, top share | 1.7% | 2.32% VDD, 1.88% VSS, worst at the FIFO lanes (missed) | s03 |
 | Static IR, slice share | 0.3% | 0.59% VDD, 0.48% VSS (missed) | s02 |
 | Slice power on the workload run | estimate about 125 mW | 124.6 mW | s02 |
+| Top power on the workload run, slices included | . | 778.2 mW | s03 |
 | Skew across the hierarchy | 100 ps | 403.3 ps SS, 260.8 ps FF, flat (`make check-skew`) | r14 |
 | SLVT share | at most 28% | 0%, both levels | r10, r14 |
 | Scan chains flushed | every chain | 16 of 16 through the final netlists of both levels, 39,530 flops (`make check-scan-top`) | r14 |
 
 Figures are at the SS corner with 5% derates and 27 ps of uncertainty.
-Sign-off runs (s01, s02) are listed in `runs/README.rst`, section 3.
+Sign-off runs (s01 to s03) are listed in `runs/README.rst`, section 3.
 
 ## RTL freeze
 
