@@ -108,6 +108,7 @@ s01    rsm_slice  r10 final, 3438759        FAIL       structure, ir, slack, ele
 s02    rsm_slice  r10 final, allow entries  FAIL       ir, slack, electrical (24 passed)
 s03    rsm_top    r14 final, 132712d        FAIL       equiv, rtl, crossings, ir, drc, slack, clocks,
                                                        electrical, levels (21 passed)
+s04    rsm_slice  r10 final, d6cf5e7        OPEN       ir, slack, electrical, all pending (24 passed)
 =====  =========  ========================  =========  ==============================================
 
 Run s03 is the first whole run of the top, on the routed top of run r14
@@ -120,6 +121,11 @@ V7 markers by the receive macro's halo, a static drop of 2.32% on VDD, the
 slice scan inputs behind the chain-stage registers in both proofs, the tied
 slot flags as crossings, and the slice's failing run under ``levels``. Power
 on the workload run is 778.2 mW.
+
+Run s04 repeats the slice's whole run after the RTL change of commit
+1aec39a, which its bench reads, on the same slice of run r10. Its verdict is
+open: every check that fails stands in ``signoff/pending``. With it, the
+top's ``levels`` check still fails, since the slice is not signed off.
 
 Run s01 found the slot flags of contexts 6 and 7 constant and their enable
 bits unread, as the Interface, section 4.4, requires for CONTEXTS of 6.

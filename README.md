@@ -57,7 +57,7 @@ Each figure names the run that measured it, from the run table in `runs/`.
 | Scan chains flushed | every chain | 16 of 16 through the final netlists of both levels, 39,530 flops (`make check-scan-top`) | r14 |
 
 Figures are at the SS corner with 5% derates and 27 ps of uncertainty.
-Sign-off runs (s01 to s03) are listed in `runs/README.rst`, section 3.
+Sign-off runs (s01 to s04) are listed in `runs/README.rst`, section 3.
 
 ## RTL freeze
 
