@@ -43,11 +43,13 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 # Scan enable by mode
 # ----------------------------------------------------------------------------
 
-# scan_en is held low in func and high in shift. The implementation flow sets
-# scan_enable_free to leave it unconstrained, so that shift paths also get
-# hold repair.
-if {![info exists ::scan_enable_free] || !$::scan_enable_free} {
-    set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+# scan_en changes only in shift mode, so func holds it low. In shift mode it
+# is timed as data from its pin to every SE and clock-gate TE pin, so that it
+# settles between the last shift edge and the capture edge. The flow sets
+# scan_enable_free to leave it free in func too, so that hold repair also
+# sees the shift paths.
+if {$mode eq "func" && (![info exists ::scan_enable_free] || !$::scan_enable_free)} {
+    set_case_analysis 0 [get_ports scan_en]
 }
 
 # ----------------------------------------------------------------------------

@@ -182,3 +182,60 @@ proc clock_tree_path {file} {
     }
     return $path
 }
+
+# ----------------------------------------------------------------------------
+# Stray registers
+# ----------------------------------------------------------------------------
+
+# The tree builder hangs a few registers on the output of an inner tree
+# buffer, where they come 30 to 40 ps ahead of the leaves below it (slice,
+# run r16). Each such register is moved to the nearest leaf net below that
+# buffer, so that it has the leaves' depth. A leaf net drives registers only.
+# The result is the number of registers moved.
+
+proc clock_leaf_nets {net} {
+    set leaves {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        set inner 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![string match BUF* [[$inst getMaster] getName]]} continue
+            set output [[$inst findITerm Y] getNet]
+            if {$output eq "NULL"} continue
+            lappend pending $output
+            set inner 1
+        }
+        if {!$inner} { lappend leaves $net }
+    }
+    return $leaves
+}
+
+proc rehang_stray_registers {} {
+    set block [ord::get_db_block]
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+        set clock_pin [$inst findITerm CLK]
+        set net [$clock_pin getNet]
+        if {$net eq "NULL"} continue
+        set leaves [clock_leaf_nets $net]
+        if {[llength $leaves] == 1 && [lindex $leaves 0] eq $net} continue
+
+        lassign [$inst getLocation] x y
+        set best ""
+        foreach leaf $leaves {
+            if {$leaf eq $net} continue
+            lassign [[[$leaf getFirstOutput] getInst] getLocation] leaf_x leaf_y
+            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $leaf] }
+        }
+        if {$best eq ""} continue
+        $clock_pin disconnect
+        $clock_pin connect [lindex $best 1]
+        incr moved
+    }
+    return $moved
+}

@@ -5,7 +5,7 @@ kit  = "asap7"
 cells = 52000                      # twice the 26,000-cell estimate of one slice
 
 [limits]
-ir_drop_pct = 0.3                  # the slice's share of the 2% per rail; the top keeps 1.7%
+ir_drop_pct = 0.5                  # the slice's share of the 2% per rail; the top keeps 1.5%
 
 [routing]
 top_layer        = "M6"
@@ -26,3 +26,8 @@ name           = "core_clk"
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# outline at RTL freeze: 54% utilization of the slice's rows, by the specification's definition
+[[goal]]
+figure = "die_area_um2"
+max    = 25200

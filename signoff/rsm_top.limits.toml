@@ -5,7 +5,7 @@ kit  = "asap7"
 cells = 28000                      # twice the 14,000-cell estimate of the top's own logic
 
 [limits]
-ir_drop_pct = 1.7                  # the top's share of the 2% per rail; a slice keeps 0.3%
+ir_drop_pct = 1.5                  # the top's share of the 2% per rail; a slice keeps 0.5%
 
 [routing]
 top_layer        = "M7"
@@ -59,3 +59,9 @@ min    = 95
 [[goal]]
 figure = "bench_max_latency_cycles" # FIGURE latency_cycles, printed only with egress idle
 max    = 16
+
+# outline at RTL freeze: four slices of the 54% outline in one row, channels of at most 12 um,
+# twice as wide as tall
+[[goal]]
+figure = "die_area_um2"
+max    = 204000

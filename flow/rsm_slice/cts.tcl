@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] .. common.tcl]
 source [file join [file dirname [info script]] .. scan_stitch.tcl]
+source [file join [file dirname [info script]] .. clock_balance.tcl]
 
 set design_dir $::env(DESIGN_DIR)
 set reports    $::env(REPORTS_DIR)
@@ -40,6 +41,23 @@ clock_tree_synthesis \
     -root_buf [lindex $tree_buffers end] \
     -sink_clustering_enable \
     -repair_clock_nets
+
+# ----------------------------------------------------------------------------
+# Leaf balance
+# ----------------------------------------------------------------------------
+
+# The tree builder left the registers' arrivals 75 ps apart at SS on the
+# placement estimate (run r16): the free tree and two line buffers' gated
+# trees came 20 to 30 ps ahead of the held words, the banks' data registers
+# and the banks. Stray registers on inner buffers are moved down to a leaf,
+# and each leaf more than 8 ps ahead of the 90th percentile gets BUFx4
+# delays ahead of its buffer. Late leaves stay, so the insertion delay keeps
+# its maximum.
+estimate_parasitics -placement
+puts "stray registers moved to leaves: [rehang_stray_registers]"
+estimate_parasitics -placement
+lassign [balance_leaves slice_leaf BUFx4_ASAP7_75t_$vt_primary 20.0 8.0 90] leaf_target leaf_count leaf_buffers
+puts [format "leaf balance: target %.1f ps, %d leaves, %d buffers" $leaf_target $leaf_count $leaf_buffers]
 
 # ----------------------------------------------------------------------------
 # Propagated clocks
