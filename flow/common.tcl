@@ -61,6 +61,11 @@ set supply_top     M6
 set slice_utilization   0.54
 set slice_util_margin   0.02
 set slice_bank_halo     2.0
+
+# Core M5 strap pairs of the slice grid: pitch and the offset of the first
+# pair's centre. The pins on M5 keep clear of them.
+set slice_strap_pitch  2.7
+set slice_strap_offset 0.3
 set slice_stack_orients {MY MY R0 R0}
 
 # Cell area that the flow adds after synthesis: SDFHx1 for DFFHQNx1 at scan

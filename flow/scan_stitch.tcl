@@ -6,12 +6,13 @@
 # Flop swap
 # ----------------------------------------------------------------------------
 
-# Replaces every DFFHQN by the SDFH of its own drive and Vt flavour. The
+# Replaces every DFFHQN by the SDFH of its own drive and Vt flavour, except
+# instances whose names match a pattern of the list given. The
 # masters differ in their pins, so each instance is rebuilt under its old name
 # on its old nets. SE and SI stay open until scan_enable_tree and scan_stitch
 # join them after placement, which keeps the placer's own buffering off the
 # enable. Returns the count.
-proc scan_swap {} {
+proc scan_swap {{plain {}}} {
     set block [ord::get_db_block]
     set db    [ord::get_db]
 
@@ -19,6 +20,11 @@ proc scan_swap {} {
     foreach inst [$block getInsts] {
         set old_master [$inst getMaster]
         if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$old_master getName] -> drive flavour]} continue
+        set keep 0
+        foreach pattern $plain {
+            if {[string match $pattern [$inst getName]]} { set keep 1 }
+        }
+        if {$keep} continue
         set master [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour]
         if {$master eq "NULL"} { error "scan_swap: no SDFHx${drive}_ASAP7_75t_$flavour" }
 

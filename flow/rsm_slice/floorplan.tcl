@@ -176,12 +176,12 @@ set last_track  [expr {int(floor(($centre_x1 - $halo - 0.012) / $track))}]
 
 # Tracks beside the grid's M5 strap pairs are left free. The straps end
 # 0.055 um inside the die edge, so a pin under one has no way out on M5, and
-# such pins kept the detailed router at 50 violations. A pair covers 0.24 to
-# 0.552 um of every 5.4 um (the grid's offset of 0.3 um is to the first
-# strap's centre), and a pin keeps 0.072 um from it.
-set strap_pitch  5.4
-set strap_start  0.24
-set strap_end    0.552
+# such pins kept the detailed router at 50 violations. A pair of 0.12 um
+# straps 0.072 um apart covers 0.06 um before to 0.252 um after the offset
+# of each pitch, and a pin keeps 0.072 um from it.
+set strap_pitch  $slice_strap_pitch
+set strap_start  [expr {$slice_strap_offset - 0.06}]
+set strap_end    [expr {$slice_strap_offset + 0.252}]
 set strap_margin 0.072
 set free_tracks {}
 for {set index $first_track} {$index <= $last_track} {incr index} {

@@ -32,7 +32,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 # M5 every 2.7 um: at 5.4 um the routed slice dropped 0.59% on VDD and 0.48%
 # on VSS, nearly all of it in the rails and via stacks between M5 straps
 # next to the banks (run r16).
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 \
+    -pitch $slice_strap_pitch -offset $slice_strap_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 add_pdn_connect -grid core -layers {M1 M2}
