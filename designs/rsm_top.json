@@ -17,6 +17,7 @@
     "rtl/rsm_rx.sv",
     "rtl/rsm_config.sv",
     "rtl/rsm_status.sv",
+    "rtl/rsm_scan_stage.sv",
     "rtl/rsm_egress_buffer.sv",
     "rtl/rsm_egress_arbiter.sv",
     "rtl/rsm_egress_fifo.sv",

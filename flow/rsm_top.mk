@@ -12,6 +12,7 @@ TOP_RTL := rtl/rsm_pkg.sv \
            rtl/rsm_rx.sv \
            rtl/rsm_config.sv \
            rtl/rsm_status.sv \
+           rtl/rsm_scan_stage.sv \
            rtl/rsm_fifo_lane.sv \
            rtl/rsm_egress_buffer.sv \
            rtl/rsm_egress_arbiter.sv \

@@ -52,6 +52,9 @@ module rsm_top (
   logic [3:0][2:0]   out_context;
   logic [3:0][255:0] out_data;
 
+  logic [11:0]       slice_scan_in;
+  logic [11:0]       slice_scan_out;
+
   // --------------------------------------------------------------------------
   // Reset tree
   // --------------------------------------------------------------------------
@@ -229,8 +232,8 @@ module rsm_top (
     .core_clk     (core_clk),
     .rst_n        (slice_rst_n[0]),
     .scan_en      (scan_en),
-    .scan_in      (scan_in[2:0]),
-    .scan_out     (scan_out[2:0]),
+    .scan_in      (slice_scan_in[2:0]),
+    .scan_out     (slice_scan_out[2:0]),
     .in_valid     (in_valid[0]),
     .in_sop       (in_sop[0]),
     .in_data      (in_data[0]),
@@ -250,8 +253,8 @@ module rsm_top (
     .core_clk     (core_clk),
     .rst_n        (slice_rst_n[1]),
     .scan_en      (scan_en),
-    .scan_in      (scan_in[5:3]),
-    .scan_out     (scan_out[5:3]),
+    .scan_in      (slice_scan_in[5:3]),
+    .scan_out     (slice_scan_out[5:3]),
     .in_valid     (in_valid[1]),
     .in_sop       (in_sop[1]),
     .in_data      (in_data[1]),
@@ -271,8 +274,8 @@ module rsm_top (
     .core_clk     (core_clk),
     .rst_n        (slice_rst_n[2]),
     .scan_en      (scan_en),
-    .scan_in      (scan_in[8:6]),
-    .scan_out     (scan_out[8:6]),
+    .scan_in      (slice_scan_in[8:6]),
+    .scan_out     (slice_scan_out[8:6]),
     .in_valid     (in_valid[2]),
     .in_sop       (in_sop[2]),
     .in_data      (in_data[2]),
@@ -292,8 +295,8 @@ module rsm_top (
     .core_clk     (core_clk),
     .rst_n        (slice_rst_n[3]),
     .scan_en      (scan_en),
-    .scan_in      (scan_in[11:9]),
-    .scan_out     (scan_out[11:9]),
+    .scan_in      (slice_scan_in[11:9]),
+    .scan_out     (slice_scan_out[11:9]),
     .in_valid     (in_valid[3]),
     .in_sop       (in_sop[3]),
     .in_data      (in_data[3]),
@@ -307,6 +310,18 @@ module rsm_top (
     .out_sop      (out_sop[3]),
     .out_eop      (out_eop[3]),
     .out_context  (out_context[3])
+  );
+
+  // --------------------------------------------------------------------------
+  // Slice chain stages
+  // --------------------------------------------------------------------------
+
+  rsm_scan_stage u_scan_stage (
+    .core_clk  (core_clk),
+    .pin_in    (scan_in[11:0]),
+    .slice_in  (slice_scan_in),
+    .slice_out (slice_scan_out),
+    .pin_out   (scan_out[11:0])
   );
 
   // The top's own chains are stitched at scan insertion.

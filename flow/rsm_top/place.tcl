@@ -34,7 +34,8 @@ set_dont_use $dont_use_cells
 
 # Flops become scan flops ahead of placement, so that the placer sees their
 # full width. Chains and the enable tree follow once the flops have a place.
-set scan_flops [scan_swap]
+# The slice chains' stage registers are links of those chains and stay plain.
+set scan_flops [scan_swap {u_scan_stage.*}]
 
 # ----------------------------------------------------------------------------
 # Egress buffer data registers
@@ -97,7 +98,54 @@ foreach slice {0 3} {
         incr index
     }
     lappend buffer_registers "$slice: [llength $registers]"
+
+    # Gates with their registers
+    # Each clock gate of the buffer is held at the centre of the data
+    # registers that it gates, with the rest of its registers (the entry's
+    # bytes, start, end and context), so that its local tree stays inside
+    # the block. Left free, the gates and fields went to the arbiter and a
+    # gated tree spanned 240 um (run r14).
+    foreach gate [$block getInsts] {
+        if {![string match ICG* [[$gate getMaster] getName]]} continue
+        if {[string first "u_egress.g_buffer\\\[$slice\\\]" [$gate getName]] != 0} continue
+        set held {}
+        set free {}
+        foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+            set inst [$iterm getInst]
+            if {$inst eq $gate} continue
+            if {[$inst getPlacementStatus] eq "FIRM"} { lappend held $inst } else { lappend free $inst }
+        }
+        if {![llength $held]} { error "place.tcl: gate [$gate getName] has no held register" }
+        set x [expr {round([tcl::mathop::+ {*}[lmap inst $held { lindex [$inst getLocation] 0 }]] / double([llength $held]))}]
+        set y [expr {round([tcl::mathop::+ {*}[lmap inst $held { lindex [$inst getLocation] 1 }]] / double([llength $held]))}]
+        foreach inst [concat [list $gate] $free] {
+            $inst setLocation $x $y
+            $inst setPlacementStatus FIRM
+            lappend held_registers $inst
+        }
+        lappend buffer_registers "gate [$gate getName] with [llength $free] more"
+    }
 }
+
+# ----------------------------------------------------------------------------
+# Slice chain stages
+# ----------------------------------------------------------------------------
+
+# The scan ports keep half the cycle outside in func mode too, and a slice
+# takes the other half inside, so a slice chain's ends cannot also cross up
+# to 550 um of the top. Each end's stage register is held beside its west pin.
+set scan_stages 0
+foreach inst [$block getInsts] {
+    if {![regexp {^u_scan_stage\.(in|out)_q\\?\[(\d+)\\?\]} [$inst getName] -> side chain]} continue
+    set port [$block findBTerm "scan_${side}\[$chain\]"]
+    if {$port eq "NULL"} { error "place.tcl: no port scan_${side}\[$chain\]" }
+    set box [$port getBBox]
+    $inst setLocation [expr {[$box xMax] + round(3.0 * $dbu)}] [$box yMin]
+    $inst setPlacementStatus FIRM
+    lappend held_registers $inst
+    incr scan_stages
+}
+if {$scan_stages != 24} { error "place.tcl: found $scan_stages slice chain stage registers, expected 24" }
 
 # ----------------------------------------------------------------------------
 # Global placement
@@ -107,42 +155,35 @@ global_placement -timing_driven -density 0.60
 foreach inst $held_registers { $inst setPlacementStatus PLACED }
 
 # ----------------------------------------------------------------------------
-# Slice chain stages at the west pins
+# Port buffers
 # ----------------------------------------------------------------------------
 
-# The scan ports keep half the cycle outside in func mode too, and a slice
-# takes the other half inside, so its chain ends cannot also cross up to
-# 550 um of the top. Each slice chain gets a plain register beside its west
-# pin, on each side, which makes the long wire a whole-cycle path. The stages
-# are no scan flops and join no top chain: they are links of their slice's
-# chain, which each invert it once more.
-set stage_master [[ord::get_db] findMaster DFFHQNx1_ASAP7_75t_$vt_primary]
-set clock_net [[$block findBTerm core_clk] getNet]
-set scan_stages 0
-for {set chain 0} {$chain < 12} {incr chain} {
-    foreach side {in out} {
-        set port [$block findBTerm "scan_${side}\[$chain\]"]
-        if {$port eq "NULL"} { error "place.tcl: no port scan_${side}\[$chain\]" }
-        set port_net [$port getNet]
-        set box [$port getBBox]
-        set stage [odb::dbInst_create $block $stage_master scan_${side}_stage_$chain]
-        $stage setLocation [expr {[$box xMax] + round(3.0 * $dbu)}] [$box yMin]
-        $stage setPlacementStatus PLACED
-        set stage_net [odb::dbNet_create $block scan_${side}_stage_$chain]
-        [$stage findITerm CLK] connect $clock_net
-        [$stage findITerm QN] connect $stage_net
-        if {$side eq "in"} {
-            foreach load [$port_net getITerms] {
-                $load disconnect
-                $load connect $stage_net
-            }
-            [$stage findITerm D] connect $port_net
-        } else {
-            [$stage findITerm D] connect $port_net
-            $port connect $stage_net
-        }
-        incr scan_stages
+# Input ports whose net reaches anything but a buffer get one beside the pin,
+# kept through repair. The scan enable and the top's chain inputs are left to
+# the scan steps, which rebuild those nets. The buffer and its net must not
+# share a name, or the SPEF reader takes the buffer's pins for nodes of the
+# net.
+set core  [$block getCoreArea]
+set inset $dbu
+set port_buffers {}
+foreach port [$block getBTerms] {
+    if {[$port getIoType] ne "INPUT" || [$port getName] in {core_clk scan_en}} continue
+    set bare 0
+    foreach iterm [[$port getNet] getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SI"} { set bare -1; break }
+        if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
     }
+    if {$bare != 1} continue
+    set box [$port getBBox]
+    set x [expr {min(max([$box xCenter], [$core xMin] + $inset), [$core xMax] - $inset)}]
+    set y [expr {min(max([$box yCenter], [$core yMin] + $inset), [$core yMax] - $inset)}]
+    insert_buffer -buffer_cell [lindex $buffer_cell 0] -net [$port getName] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name port_buffer -net_name port_buffered
+    lappend port_buffers [$port getName]
+}
+foreach inst [$block getInsts] {
+    if {[string match port_buffer* [$inst getName]]} { $inst setDoNotTouch 1 }
 }
 
 # ----------------------------------------------------------------------------
@@ -218,6 +259,7 @@ foreach inst [$block getInsts] {
 }
 puts $report [format "scan flops %d, chains %s, enable buffers %s, slice chain stages %d" \
     $scan_flops [join $scan_lengths " "] [join $scan_buffers " "] $scan_stages]
+puts $report "port buffers: [join $port_buffers {, }]"
 puts $report [format "egress buffer data registers held above their slices, %s" [join $buffer_registers ", "]]
 puts $report [format "top cells %d, area %.1f um2 (taps excluded)" $cells $cell_area]
 close $report
