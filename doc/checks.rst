@@ -24,12 +24,14 @@ The checks are listed in the table below.
 Target                   Script                               Reads                     Limit                        Source of the limit
 =======================  ===================================  ========================  ===========================  ==================================
 ``check-fourstate``      ``scripts/fourstate.tcl``            RTL, models               no unknown control output    specification, Interface section 8
+``check-scan-stages``    ``tests/scan_stage_tb.sv``           RTL, models               one cycle at each chain end  Interface section 10
 ``check-stages``         ``scripts/check_stages.tcl``         both ``1_synth.v``        2 top registers, then slice  Interface section 6, edges 1 to 3
 ``check-top-floorplan``  ``scripts/check_top_floorplan.tcl``  top ``4_place.odb``       see section 4                specification, Datasheet section 6
 ``check-slvt``           ``scripts/check_slvt.tcl``           both ``4_place.odb``      28% of cells                 specification
 ``check-flat-timing``    ``scripts/flat_timing.tcl``          both ``6_final.v``, SPEF  slack 0 at SS and FF         specification (flat closure)
 ``check-skew``           ``scripts/check_skew.tcl``           both ``6_final.v``, SPEF  100 ps at SS and FF          Datasheet section 4.1
 ``check-scan``           ``scripts/scan_trace.py``, bench     both ``6_final.v``        every chain flushed          specification (full scan)
+``check-ir-sum``         see section 9                        both levels' ``ir``       2% per rail                  specification, Datasheet section 7
 =======================  ===================================  ========================  ===========================  ==================================
 
 2. Four-state reset run
@@ -113,7 +115,7 @@ Pins                                ``eg_*`` on the north edge, clock, reset    
 ==================================  ===========================================  ==========================================
 
 The slices set the die's width, so the aspect is allowed 20% either side of
-2:1. The Physical Top document, section 1, derives the present 2.3:1 from
+2:1. The Physical Top document, section 1, derives the present 2:1 from
 the slice outline. The macro's pins and M7 stripes fall on their tracks only
 with its origin on the 0.192 um grid, and its centre can then be up to half
 that step from the die's.
@@ -164,8 +166,8 @@ high, in Icarus for the slice (``check-scan-slice``) and in Verilator for the
 top with its four slices (``check-scan-top``). ``scripts/scan_trace.py``
 first follows each chain from ``scan_in[k]`` through SI, QN, buffers and
 inverters to ``scan_out[k]``, through ``u_slice(k/3)`` for k below 12, and
-through the plain register that the top puts beside each west scan pin of a
-slice chain (D to QN). It
+through the stage registers of ``u_scan_stage`` at both ends of a slice
+chain (D to QN). It
 fails on a break, a fork, a loop or a scan flop on no chain, and gives each
 chain's length and polarity to ``tests/scan_flush_tb.sv``. The testbench
 drives a seeded pseudo-random sequence, 256 bits longer than the longest
@@ -189,8 +191,33 @@ or left open (slice chain 1, top chain 13). With one SE pin tied low, the
 trace passes and the flush fails (slice chain 2 with all 257 bits unknown, top
 chain 14 with 281 of 538 bits wrong).
 
-9. Results
-==========
+In the RTL a slice leaves ``scan_in`` unread and ties ``scan_out`` low, so no
+port of the top shows a fault in the stage registers of ``u_scan_stage``.
+``make check-scan-stages`` therefore runs ``tests/scan_stage_tb.sv`` on the
+RTL in Icarus, elaborated in Yosys as in section 2, with no flow stage read.
+At every falling edge the testbench drives random values on ``scan_in`` and
+forces random values on the ``scan_out`` port of each slice. A quarter cycle
+later it compares each slice's ``scan_in`` with its three top pins, and
+``scan_out[11:0]`` with the slice outputs, as they were before the last
+rising edge. A stage that is bypassed, stuck or crossed to another chain
+therefore fails. The run holds ``scan_en`` low for 208 edges, 8 of them in
+reset, and high for 200, and it fails when either level has no comparison.
+Note that the testbench reads and forces ports inside the DUT, which the
+sign-off bench must not do. The check sees the RTL only, and the stitched
+chains through these registers are covered by the flush above.
+
+9. Static drop across the hierarchy
+===================================
+
+The drops of the two levels add, so ``make check-ir-sum`` adds them for each
+rail. For each slice instance it takes the top's drop at that slice's supply
+feed from the top's sign-off ``ir`` results and adds the slice's own worst
+drop from the slice's sign-off ``ir`` results. The check passes when every
+sum is within 2% of the supply on both rails. The shares of the Datasheet, section 7, are held by
+each level's own sign-off ``ir`` check, not by this one.
+
+10. Results
+===========
 
 The results on the current design are listed below. The databases are those
 of the build folder, made from commit 636fa5e with the egress and slice work
@@ -200,6 +227,7 @@ then in progress, so the figures move with each rebuild.
 Check                    Read                                        Result  Figures
 =======================  ==========================================  ======  ================================================
 ``check-fourstate``      RTL of the working tree                     pass    180 edges, no unknown control output
+``check-scan-stages``    RTL of commit 7e99eac, seed 1               pass    814 comparisons, no mismatch
 ``check-stages``         both ``1_synth.v``                          pass    2 top registers on all 4 x 266 ports
 ``check-top-floorplan``  top ``4_place.odb``                         fail    macro origin 0.114 um off the 0.192 um grid
 ``check-slvt``           both ``4_place.odb``                        pass    0 of 37,564 (top), 0 of 39,186 (slice)
@@ -226,6 +254,8 @@ Each check was run once on a bad input and failed, as listed below.
 Check                    Bad input
 =======================  ==========================================================================
 ``check-fourstate``      RTL copy with the reset of ``rsm_status`` removed (``fc_slot_free`` unknown)
+``check-scan-stages``    RTL copies with ``in_q`` loaded with zero, either stage bypassed, or
+                         slices 0 and 1 swapping their ``scan_in`` or their ``scan_out`` bits
 ``check-stages``         top netlist with ``repeat_data_q[5]`` of ``u_rx0`` fed from the macro pin
 ``check-top-floorplan``  database with ``u_slice3`` moved 3 um east and the macro 20 um east
 ``check-slvt``           slice database with 12,000 cells swapped to SLVT (30.8%)

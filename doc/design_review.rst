@@ -30,7 +30,7 @@ R2     critical  One slice at one cell every three cycles with one line    Two l
 R3     critical  ``out_ready`` registered twice lets three beats land      ``out_ready`` is a top register computed a cycle ahead       Bench ``backpressure``, ``workload``
                  after ready falls, with room for one                      from a two-word buffer, used as the slice output enable
 R4     critical  150 mW in 160 x 40 um under four bumps a rail drops       Pad-wide sources, dense M8/M9 over the south band and        Bare-grid drop run, then the top's
-                 about 10% at the macro                                    the macro, vias at every M7 stripe, 1.7% / 0.3% split        sign-off ``ir``
+                 about 10% at the macro                                    the macro, vias at every M7 stripe, 1.5% / 0.5% split        sign-off ``ir``
 R5     major     Booking a slot by identity fails when two slots free      The fabric counts free flags less starts sent within L       Model ``slot_credit``; bench
                  a few cycles apart; a correct start is dropped            (L = 9 cycles, Interface section 6)                           ``flowcontrol``
 R6     major     A one-cycle reset pulse resets the bands and the slices   Three reset stages to every block; one sampled low cycle     Bench ``reset``
@@ -69,4 +69,39 @@ S3     major     A start cell that shows a gap had no defined outcome,     Every
                  context out                                               packet normally (Interface section 4.2)
 S4     major     Disabling a context left its open packet in place, so a   Clearing an enable bit drops the open packet and frees its   Bench ``config``; model ``slot_credit``
                  middle cell after re-enabling could join two packets      slot; after re-enabling, cells are dropped until a start
+=====  ========  ========================================================  ==========================================================  ==========================================
+
+3. Review of the changes after the first full pass
+==================================================
+
+The changes that followed the first full pass were read again in the same
+way. They cover the top's clock distribution, the split of the static drop
+between the two levels and the scan chain stage registers, which are the 24
+flip-flops of ``rsm_scan_stage`` (instance ``u_scan_stage`` in ``rsm_top``).
+The four cases below held for the changed plan as written, and each fix is
+now part of it.
+
+=====  ========  ========================================================  ==========================================================  ==========================================
+Id     Severity  Failing case                                              Fix or reason for none                                      Test or run
+=====  ========  ========================================================  ==========================================================  ==========================================
+A1     critical  With all taps arriving together, a slice register clocks  The slices get a spine of their own from point C, and a     ``make check-skew`` at SS and FF, with the
+                 at its tap plus the slice's insertion delay, so every     delay line ahead of the top spines makes the top taps lag   macro's ``clk`` and the lane clocks; the
+                 top tree must be padded to a slice's depth, and the       by the slice's insertion delay less a local tree's depth.   ``fc_slot_free`` paths at SS in the top's
+                 receive macro's ``clk`` and the lane clocks on bare taps  The macro's ``clk`` and the lane clocks hang on leaf-level  sign-off ``slack``
+                 lead their registers by that delay: about 200 ps of skew  buffers of the stage 1 and FIFO control trees (Physical
+                 at the macro, and ``fc_slot_free`` is left about 84 ps    Top, section 10.1)
+                 to reach it
+A2     major     Under a split of 1.5% and 0.5% the routed slice fails     The split stays, since a slice cannot add layers or change  Sign-off ``ir`` of both levels;
+                 VDD with 0.59% (run s04), and the top's worst point       its feed. The slice's core M5 straps go to 2.7 um (0.22%    ``make check-ir-sum``
+                 (2.32%) lies at the FIFO lanes, where no slice drop adds  estimated, run r16), the lanes' supply connection is read
+                                                                           first, and a script adds both levels' drops per rail
+A3     major     ``scan_en`` reaches every SE and clock-gate TE pin of     Held low by case analysis in func only, since it changes    Shift mode of both levels' sign-off
+                 the four slices, up to 540 um from the west pins, with    only in shift mode. In shift it is timed as data at 10 ns   ``slack`` at SS and FF
+                 417.5 ps left after the 50% budget and the uncertainty,   from its pin to every SE and TE pin (both levels' SDC,
+                 farther than the chain ends that needed stage registers   section Scan enable by mode)
+A4     minor     In RTL a slice leaves ``scan_in`` unread and ties         A project testbench checks that each slice's ``scan_in``    ``make check-scan-stages``, which fails
+                 ``scan_out`` low, so a mutant of a stage register         follows its top pin one cycle later and each top            on five mutants of the stages and of
+                 changes no port                                           ``scan_out`` follows its slice one cycle later. It reaches  their connections
+                                                                           inside the top, which the sign-off bench may not do. The
+                                                                           scan flush covers the stages at gate level
 =====  ========  ========================================================  ==========================================================  ==========================================

@@ -38,7 +38,7 @@ Port               Dir    Width  Function
 ``rst_n``          in     1      Synchronous reset, active low
 ``scan_en``        in     1      Scan shift enable, also the clock gates' test enable
 ``scan_in``        in     16     Scan chain inputs
-``scan_out``       out    16     Scan chain outputs (low until scan insertion)
+``scan_out``       out    16     Scan chain outputs
 ``eg_valid``       out    1      Egress word valid
 ``eg_ready``       in     1      Egress word accepted by the traffic manager
 ``eg_data``        out    512    Egress word, byte i in bits 8i+7 to 8i
@@ -377,3 +377,32 @@ Configuration and traffic on one stream     Section 5: in stream order
 Configuration cell with a bad beat 1 or 2   Not applied, not forwarded
 ``eg_ready`` low with ``eg_valid`` high     The word and every egress output hold
 ==========================================  ==============================================================
+
+10. Scan
+========
+
+Scan is used in ``shift`` mode at 100 MHz. ``scan_en`` may change only in
+that mode and is held low in ``func`` mode. Chain ``3k + j``, for ``j`` from
+0 to 2, is chain ``j`` of slice ``k``, and chains 12 to 15 are the top's own.
+
+A slice chain is registered once at each end in the top. ``scan_in[3k + j]``
+reaches the slice's ``scan_in[j]`` one cycle later through a stage register,
+and the slice's ``scan_out[j]`` leaves on ``scan_out[3k + j]`` one cycle
+after the end of the slice chain. Seen from the pins, each slice chain is
+therefore two registers longer than inside the slice. The stage registers
+are listed in the table below.
+
+======================  ====  ===========================================  ===========================================
+Register                Bits  Loaded from                                  Drives
+======================  ====  ===========================================  ===========================================
+``u_scan_stage.in_q``   12    ``scan_in[11:0]``                            ``scan_in[j]`` of slice ``k`` from bit
+                                                                           ``3k + j``
+``u_scan_stage.out_q``  12    ``scan_out[j]`` of slice ``k`` into bit      ``scan_out[11:0]``
+                              ``3k + j``
+======================  ====  ===========================================  ===========================================
+
+The stage registers have no reset and load at every edge, whatever the value
+of ``scan_en``. They are not scan flops and belong to no chain of the top. In
+the RTL a slice leaves its ``scan_in`` unread and ties its ``scan_out`` low,
+so ``scan_out[11:0]`` is low after the first edge. The top's own
+``scan_out[15:12]`` is tied low until its chains are stitched.

@@ -10,7 +10,7 @@ Egress Cell Reassembly Engine: Physical Slice
 1. Outline
 ==========
 
-The hardened partition ``rsm_slice`` is a rectangle of 149.04 by 168.48 um,
+The hardened partition ``rsm_slice`` is a rectangle of 147.312 by 168.48 um,
 placed four times at the top. Its eight packet buffer banks
 (``fakeram_256x128``, 16.72 by 84 um, every signal pin on the left edge in
 M4) stand in four stacks of two, and the standard cells fill two outer
@@ -44,7 +44,7 @@ the stack edges in um.
              |  0   |       |  2   |                      |  4   |       |  6   |
              |  MY >|       |  MY >|                      |< R0  |       |< R0  |
     y=0      +------+-------+------+-- in_*, cfg_*, st_* -+------+-------+------+
-             0    16.72   26.51  43.23                  105.79 122.51  132.30 149.04
+             0    16.72   26.51  43.23                  104.06 120.78  130.57 147.31
 
 The marks ``>`` and ``<`` show the side that carries the bank's pins. The
 bank-side logic of stacks A and D (request registers and read capture) stands
@@ -80,24 +80,24 @@ adds the area that later stages will bring:
 The floorplan script computes the figures in the table below from the
 netlist at every run.
 
-================================  ==========  ============================================
-Figure                            Value       Derivation
-================================  ==========  ============================================
-Synthesized cell area             4,768 um2   netlist, banks excluded
-Flip-flops                        7,897       all ``DFFHQNx1``
-Scan growth                       576 um2     7,897 x 0.0729
-Bank hold buffers                 402 um2     8 x 138 x 5 x 0.0729
-Tree, hold and timing repair      477 um2     10% of 4,768
-Final cell area                   6,223 um2   sum of the above
-Rows needed                       11,764 um2  6,223 / (0.54 - 0.011)
-Outer stack, final cell area      512 um2     banks 0 and 1 (or 6 and 7), same rule
-Outer channel                     9.77 um     512 / 0.529 / 167.94 + 2 x 2 halo
-Centre column                     62.53 um    remaining rows / 167.94 + 2 x 2 halo
-Stack positions                   see 1       widths above, each edge on the site grid
-Die                               149.04 um   4 x 16.72 + 2 x 9.77 + 62.53, on the site grid
-Free area                         11,779 um2  core less banks and halos
-Predicted utilization             53.9%       (6,223 + 127) / 11,779
-================================  ==========  ============================================
+================================  ===========  ============================================
+Figure                            Value        Derivation
+================================  ===========  ============================================
+Synthesized cell area             4,649 um2    netlist, banks excluded
+Flip-flops                        7,601        all ``DFFHQNx1``
+Scan growth                       554 um2      7,601 x 0.0729
+Bank hold buffers                 402 um2      8 x 138 x 5 x 0.0729
+Tree, hold and timing repair      465 um2      10% of 4,649
+Final cell area                   6,071 um2    sum of the above
+Rows needed                       11,476 um2   6,071 / (0.54 - 0.011)
+Outer stack, final cell area      512 um2      banks 0 and 1 (or 6 and 7), same rule
+Outer channel                     9.77 um      512 / 0.529 / 167.94 + 2 x 2 halo
+Centre column                     60.80 um     remaining rows / 167.94 + 2 x 2 halo
+Stack positions                   see 1        widths above, each edge on the site grid
+Die                               147.312 um   4 x 16.72 + 2 x 9.77 + 60.80, on the site grid
+Free area                         11,489 um2   core less banks and halos
+Predicted utilization             53.9%        (6,071 + 127) / 11,489
+================================  ===========  ============================================
 
 The logic beside a bank is found by name: its request registers
 (``u_bank.g_bank[k]``) and its 128 bits of each line buffer (bits 128k to
@@ -105,10 +105,11 @@ The logic beside a bank is found by name: its request registers
 the core height. The floorplan stops with an error if the predicted
 utilization is more than 2 points from 54%.
 
-The plan's outline of 126 by 176 um held 5,700 um2 of cells. The first
-synthesis gives more (mostly the third line buffer of the read-out), so the
-slice is 23 um wider and 7.5 um lower than planned, and four slices with
-10 um channels need a die about 636 um wide.
+The table holds the figures of the six-context netlist. The plan's outline of 126 by 176 um held 5,700 um2 of cells. The
+first synthesis gave more (mostly the third line buffer of the read-out), so
+the slice is 21.3 um wider and 7.5 um lower than planned. Its outline of
+24,819 um2 is within the slice's area goal (Datasheet, section 6), and the
+top's die is derived from it (Physical Top, section 1).
 
 4. Pins
 =======
@@ -130,8 +131,9 @@ north   ``out_valid``, ``out_ready``, ``out_sop``, ``out_eop``,       269    4 o
 
 The pitch is given in M5 tracks of 0.048 um, and is 13 to 15 tracks across a
 strap pair. A track is free when the pin keeps 0.072 um from the M5 strap
-pairs of the grid (section 5), which cover 0.24 to 0.552 um of every
-5.4 um. The straps end 0.055 um inside the die edge, so a pin under one has no way out on M5.
+pairs of the grid, which cover 0.24 to 0.552 um of every M5 pitch of
+section 5. The straps end 0.055 um inside the die edge, so a pin under one
+has no way out on M5.
 The first routed slice, with its pins at a fixed pitch of 0.192 um, kept
 50 such violations in detailed routing.
 
@@ -149,7 +151,7 @@ Layer  Direction   Width (um)  Spacing   Pitch     Extent
 =====  ==========  ==========  ========  ========  ========================================
 M1     rails       0.018       .         0.54      every row, on the cells' rails
 M2     rails       0.018       .         0.54      every row, over M1
-M5     vertical    0.12        0.072     5.4       whole slice
+M5     vertical    0.12        0.072     2.7       whole slice
 M5     vertical    0.12        0.072     1.08      over each bank
 M6     horizontal  0.288       0.096     5.4       whole slice, the slice's supply pins
 =====  ==========  ==========  ========  ========  ========================================
@@ -160,23 +162,37 @@ the M6 straps with M7 straps of its own. The vias of the slice's grid (M4 to
 M5, M5 to M6) are the generated ones: the cut pitch that the deck needs is
 set at the top, on the M6 to M7 connection.
 
-The drop was estimated on the bare grid, with each bank drawing 10 mW at
-0.63 V and the supply fed over the whole M6 layer, as sign-off feeds a block.
-No standard cell is placed at that stage, so the cells' own current is left
-out. The results are listed below against the slice's share of 0.3%.
+The drop was first estimated on the bare grid, with each bank drawing 10 mW
+at 0.63 V and the supply fed over the whole M6 layer, as sign-off feeds a
+block. No standard cell is placed at that stage, so the cells' own current
+is left out. The results, all with core M5 straps every 5.4 um, are listed
+below.
 
 ============================================  ========  ========
 Bank straps                                   VDD drop  VSS drop
 ============================================  ========  ========
-Core M5 straps only, 5.4 um                   5.41%     5.21%
+None, core M5 straps only                     5.41%     5.21%
 Bank M5 straps every 1.08 um (as built)       1.89%     1.91%
 Bank M5 straps every 0.54 um (trial)          1.26%     1.27%
 ============================================  ========  ========
 
-Even the densest trial is four times over the share. The drop tool reports
-one voltage for each bank, so it is not known how it spreads a bank's
-current over the M4 bars, and the estimate may be pessimistic. The figure
-that counts is sign-off's ir check on the routed slice.
+The drop tool reports one voltage for each bank, so it is not known how it
+spreads a bank's current over the M4 bars, and the bare-grid estimate lies
+far above the routed slice's drop.
+
+On the routed slice with core M5 straps every 5.4 um, sign-off measured a
+drop over the slice's share of the Datasheet, section 7. Nearly all of it
+lies in the rails and via stacks between the core M5 straps beside the
+banks, so the core M5 pitch is halved to 2.7 um. The table below compares
+the two pitches on the same routed database. The sign-off figure at 2.7 um
+will come from the slice's next sign-off run.
+
+=============  ========  ========  ==============================================
+Core M5 pitch  VDD drop  VSS drop  Source
+=============  ========  ========  ==============================================
+5.4 um         0.59%     0.48%     sign-off ``ir``, run s04
+2.7 um         0.22%     0.21%     estimate on the same database, run r16
+=============  ========  ========  ==============================================
 
 6. Port budgets
 ===============
@@ -207,8 +223,10 @@ Ports                                           Outside      Inside       Share
 Inputs are driven by ``BUFx2_ASAP7_75t_R`` and outputs load 5 fF. Minimum
 delays are 0 ps. The scan ports take 50%, as at the top's own pins. The timing views are written without the driving cell.
 
-``scan_en`` is held by case analysis at 0 in func and at 1 in shift. The
-implementation flow leaves it free, so that placement and later repair see
+``scan_en`` changes only in shift mode, so it is held low by case analysis in
+func mode. In shift mode it is timed as data at the 10 ns period from its
+pin to every SE pin and every clock gate's test enable. The implementation
+flow leaves it free in func mode too, so that placement and later repair see
 the shift paths (hold repair between scan flops) as well as the functional
 ones, at the functional period.
 
@@ -353,7 +371,24 @@ are taken off the clock net before the tree is built, since the tree builder
 would put them on a macro tree of their own, clocked well ahead of the
 registers around them.
 
-Once the tree stands, each bank gets a ``BUFx8`` of its own beside its clock
+The slice must hold the spread of its register clock arrivals to 40 ps
+(Datasheet, section 4.1), which the tree builder alone does not. Once the
+tree stands, every register that the builder hung on the output of an inner
+tree buffer is moved to the nearest leaf net below that buffer, so that it
+has the leaves' depth. Each leaf net whose registers arrive more than 8 ps
+ahead of the 90th percentile of all register arrivals at SS then gets
+``BUFx4`` delays ahead of its buffer, one for each 20 ps. Late leaves are
+left as they are, so the insertion delay keeps its maximum. The effect on
+placement parasitics is given below (run r16).
+
+=============================================  ==========  ==========
+Figure                                         Before      After
+=============================================  ==========  ==========
+Register clock arrival spread, SS              75 ps       36 ps
+Leaf delay buffers                             0           549
+=============================================  ==========  ==========
+
+Once the leaves are balanced, each bank gets a ``BUFx8`` of its own beside its clock
 pin, fed from the net of the register tree whose arrival at SS, plus the
 delay from that net to the bank's pin, best matches the mean arrival of the
 registers that drive the bank's inputs. Each um between the net's driver and
@@ -477,10 +512,13 @@ Cells, LVT / RVT / SLVT                16,230 / 33,239 / 0
 Utilization                            55.0%
 =====================================  =========================
 
-The latency spread at SS (123 ps on the rising edge) is over the 100 ps that
-the hierarchy allows. On global-route parasitics every gated branch lay
-within 30 ps, so the spread comes with extraction. The earliest registers
-are the third line buffer's, the latest the merge's held words.
+The latency spread at SS (123 ps on the rising edge) is over the slice's
+40 ps, and over the 100 ps that the whole hierarchy allows. On global-route
+parasitics every gated branch lay within 30 ps, so the spread comes with
+extraction. The earliest registers are the third line buffer's, the latest
+the merge's held words. This slice was built without the leaf balance of
+section 11, and the routed spread with it will come from the slice's next
+routed run.
 
 The repair stage on the extracted parasitics (``flow/rsm_slice/eco.tcl``)
 stands between routing and the finish. It adds a buffer (``insert_buffer``)

@@ -31,6 +31,10 @@ North band               630.720 / 2 - 65.07 - 168.48, on the row      81.81
 Die height               65.07 + 168.48 + 81.81                        315.360
 =======================  ============================================  ==========
 
+The outline is 198,904 um2, within the top's area goal (Datasheet, section
+6). Because it is derived from the slice outline, every change of the slice
+outline changes the die as well.
+
 The north band must hold the lanes with the egress registers and wires
 (39.15 um) and the top's own cells at 40% across both bands, which asks for
 less. It is made tall enough for a 2:1 outline instead. A band of 39.15 um,
@@ -208,8 +212,8 @@ Total                             470
 =====  ===========  =========  =========  =================================
 Rail   Worst drop   Share      Limit      Where
 =====  ===========  =========  =========  =================================
-VDD    6.08 mV      0.87%      1.7%       ``u_serdes_rx``
-VSS    7.13 mV      1.02%      1.7%       ``u_serdes_rx``
+VDD    6.08 mV      0.87%      1.5%       ``u_serdes_rx``
+VSS    7.13 mV      1.02%      1.5%       ``u_serdes_rx``
 =====  ===========  =========  =========  =================================
 
 The FIFO lanes (4 mW each) are left out. This solver reads a
@@ -288,14 +292,14 @@ of the placed top free of overflow.
 =======
 
 The top's own 9,102 flops form four chains on ``scan_in[15:12]`` and
-``scan_out[15:12]``. The slices' chains pass through the top unchanged, so
-``scan_in[3k+2:3k]`` enters slice ``k`` and leaves it on
-``scan_out[3k+2:3k]``. The clock gates take ``scan_en`` as their test enable
-in the RTL.
+``scan_out[15:12]``. Chains 0 to 11 are the slices' own, so
+``scan_in[3k+2:3k]`` enters slice ``k`` and ``scan_out[3k+2:3k]`` leaves it,
+each through the stage registers of ``u_scan_stage``. The clock gates take
+``scan_en`` as their test enable in the RTL.
 
-Every ``DFFHQNx1`` is replaced by ``SDFHx1`` of the same flavour before
-global placement, so that the placer sees the scan flop's width (0.27 um
-wider, 664 um2 in all). Once the flops are placed they are ordered in one
+Every ``DFFHQNx1`` outside ``u_scan_stage`` is replaced by ``SDFHx1`` of the
+same flavour before global placement, so that the placer sees the scan flop's
+width (0.27 um wider, 664 um2 in all). Once the flops are placed they are ordered in one
 path from the west pins, clock net by clock net, and stitched from SI to QN.
 The scan ports keep their half-cycle budget in func mode, which a chain end
 300 um from the pins misses by 120 to 150 ps. Each chain therefore runs the
@@ -308,12 +312,11 @@ clock tree is built.
 
 The scan ports keep half the cycle outside in func mode too, and a slice
 takes the other half inside, so a slice chain's ends cannot also cross up to
-550 um of the top to the west pins: the ``scan_out`` paths of slices 2 and 3
-missed by up to 328 ps (run r12). Each slice chain therefore gets a plain
-``DFFHQNx1`` beside its west pin on each side (24 in all), placed after
-global placement and clocked from the tree. It is a link of that chain, which
-it inverts once more, and joins no top chain, so the long wire becomes a
-whole-cycle path. The scan flush traces it from D to QN.
+550 um of the top to the west pins. The 24 stage registers of
+``u_scan_stage`` (Top, section 2.5) therefore stand beside the west pins and
+are clocked from the tree. They stay plain flip-flops through scan insertion
+and join no top chain, so the long wire to each slice becomes a whole-cycle
+path. The scan flush traces each of them from D to QN.
 
 ``scan_en`` reaches the 9,102 SE pins, the 83 clock gates and the four slices
 through a tree of its own, split in halves until a group has 16 loads. The
@@ -329,44 +332,74 @@ Setup WNS at SS, placed        -9.0 ps (one egress path, +69.6 ps without scan)
 Top cells, area, placed        26,893, 5,037 um2 (taps excluded)
 =============================  ==================================================
 
-10. Clock tree
-==============
+10. Clock distribution
+======================
 
 10.1 Structure
 --------------
 
-The tree starts at the west pin ``core_clk``. The tree builder clocks the
-top's registers and clock gates from ``BUFx4``, ``BUFx8`` and ``BUFx12``
-(LVT), with a ``BUFx12`` root and clock wires estimated on M5. The receive
-macro's ``clk``, the FIFO lanes' ``wclk`` and ``rclk`` and the slices'
-``core_clk`` are taken off the clock net before the tree is built, because
-the builder would clock them on a macro tree of its own, far from the
-registers.
+The top's clock is built from fixed buffers placed by script, and the tree
+builder runs only below them. No clock wire of the top crosses a slice,
+because the top has only vertical M7 there and global routing would detour
+the wire round it. The parts of the distribution are listed in the table
+below, from the west pin on.
 
-The builder clocks the 83 clock gates on a tree of their own as well, which
-left the gated registers about 450 ps ahead of the free ones. Each gate is
-therefore moved onto the register tree, to the net whose arrival makes the
-mean of its own registers meet the free registers' mean at SS, and the
-branches that no longer feed anything are removed. The builder still leaves
-the registers spread by over 230 ps, the south band's last, so every leaf
-net whose registers come more than 10 ps ahead of the 95th percentile gets a
-chain of ``BUFx4`` ahead of its driver.
+================  ============================================================  =========================================
+Part              Route                                                         Buffers
+================  ============================================================  =========================================
+Trunk             ``core_clk`` on the west edge of the south band, east above   repeaters at most 60 um apart
+                  the receive macro's halo to the die's vertical centre line
+                  (point C)
+Riser             C north up the channel between slices 1 and 2 to the north    repeaters in the channel's rows
+                  band (point N), on vertical layers
+Slice spine       C east and west along the south band, symmetric about the     one tap beside each slice's ``core_clk``
+                  centre line
+Delay line        at C, ahead of both top spines                                sets the lag of the top taps
+South top spine   delay line, then east and west along the south band, folded   one tap for each region of sinks
+                  to match the riser in cells and wire
+North top spine   delay line, riser, then east and west along the north band    one tap for each region of sinks
+================  ============================================================  =========================================
 
-The slices are fed by a spine of their own in the south band, 5 um below
-their clock pins, which sit at the centre of each slice's south edge. It runs
-from the port to the centre of the four pins, then to the centre of each
-pair and on to each pin, with a ``BUFx12`` every 60 um or less, so both
-halves and all four ends have the same length. The slices' registers are
-clocked their insertion delay (section 10.2) after the pin. Where the top's
-registers then come later than the slices', buffers go ahead of the spine;
-where they come earlier, a chain goes between the port and the register
-tree's root.
+Each region of sinks has its own tap, at the centre of its sinks, and its own
+local tree. The configuration, status, reset and scan stage registers join
+the nearest region of their band. The regions are listed in the table below.
 
-The receive macro and the FIFO lanes get a ``BUFx16f`` each beside their
-clock pins, because a lane loads 25 fF a pin. The buffer's input is joined
-to the tree net whose arrival best meets the block's target, with 0.5 ps for
-each um of distance, and is joined again once the delay from that net to the
-pins is known. The targets are given below.
+======  ==============================================================================
+Band    Regions
+======  ==============================================================================
+South   stage 2 beside each slice, each half of the stage 1 strip
+North   the egress buffer of each slice, the arbiter and FIFO control, the output
+        registers
+======  ==============================================================================
+
+The delay line makes the top taps lag the slice taps by the slice's insertion
+delay (section 10.2) less the depth of a local tree. The registers of a slice
+and those of the top are then clocked together, and every local tree keeps
+its natural depth, so no buffer chain is added at a leaf to hold early
+registers back. The south top spine matches the riser, so that every top tap
+arrives within about 15 ps of the others at SS and at FF. Where a region's
+registers still come early, a short trim of delay buffers ahead of its tap
+makes up the difference. The top's insertion delay is then the slice's
+insertion delay plus the trunk and the slice spine.
+
+The trunk, riser and spine wires take a non-default rule of double width and
+spacing on M5 to M7. They are routed or guided before signal routing, so that
+global routing cannot detour them, and the tree's arrivals on the global
+route must lie within about 20 ps of the placement estimate on which the delay
+line and the taps were set.
+
+Below each tap the tree builder clocks that tap's sinks only, to one leaf
+target, from ``BUFx4``, ``BUFx8`` and ``BUFx12`` (LVT), with clock wires
+estimated on M5. A clock gate stands in the cluster of registers that it
+gates, and is cloned where its registers span two taps, so that its enable
+has nearly a whole cycle.
+
+The receive macro's ``clk`` is driven from a leaf-level buffer of the stage 1
+tree, and the ``wclk`` and ``rclk`` pins of each lane pair from a leaf-level
+buffer of the FIFO control tree, so that each arrives with the registers that
+it exchanges data with. These pins are taken off the clock net before the
+tree builder runs, since it would clock them on a macro tree of its own. The
+targets are given below.
 
 =====================  ======  ====================================================
 Pin                    Corner  Target arrival
@@ -377,12 +410,15 @@ Lane clocks            FF      mean of the registers that drive the lane's input
 
 The receive macro's outputs can change 0 ps after its clock, so it is clocked
 15 ps after its capture registers. That covers their hold time and the 8 ps
-of hold uncertainty, and its inputs (0 ps hold) gain the same 15 ps of setup.
+of hold uncertainty. The offset is taken from the 311 ps that the macro
+leaves to stage 1, and its inputs (0 ps hold) gain the same 15 ps of setup.
 
-After timing repair the stage routes the top globally and balances the
-leaves (to the 90th percentile) and the slices' spine again on those
-parasitics, because there the top's tree came out about 230 ps slower than
-on the placement estimate and the spine only 37 ps slower (run r13).
+The slices' clock pins sit at the centre of each slice's south edge. The
+slice spine runs 5 um below them, from C to the centre of each pair and on to
+each pin, so that every slice pin is fed from its own tap with a wire of the
+same length. Each slice holds its own register spread to the limit of the
+Datasheet, section 4.1, by the leaf balance of the Physical Slice document,
+section 11.
 
 10.2 Slice insertion delay
 --------------------------
@@ -400,40 +436,28 @@ Once the tree stands, ``::clock_tree_built`` is set and the SDC is read again,
 so that the port budgets count from the registers' mean arrival.
 ``scan_en`` is left free in the flow, so that shift paths get hold repair,
 and its setup at the func period is declared false, since it changes only in
-shift mode. Setup and hold are then repaired at SS and FF together, with a
-hold margin of 6 ps and the resizer's buffer cap raised to 40% of the
-instances, and the cells are legalized again.
+shift mode. Sign-off instead holds it low in func mode and times it as data
+in shift mode (Datasheet, section 4.3). Setup and hold are then repaired at
+SS and FF together, with a hold margin of 6 ps and the resizer's buffer cap
+raised to 40% of the instances, and the cells are legalized again.
 
-10.4 Results
-------------
+10.4 Checks
+-----------
 
-The settings tried on the routed slice's view are compared in run r12, and
-the tree on the egress blocks in run r14. The figures of the tree stage of
-run r14d, on the placement estimate after repair, and those of its global
-route before and after repair, are given below.
+The figures that the distribution must meet are listed below with what will
+measure each. No run of this distribution is recorded yet.
 
-=================================  =============  ==============
-Figure                             SS             FF
-=================================  =============  ==============
-Setup WNS, tree stage              -496.7 ps      +16.4 ps
-Hold WNS, tree stage               -123.7 ps      -81.4 ps
-Setup WNS, global route            -508.0 ps      -27.7 ps
-Hold WNS, global route             -121.1 ps      -157.9 ps
-Setup WNS, after repair            -638.9 ps      -191.8 ps
-Hold WNS, after repair             -109.4 ps      -130.2 ps
-=================================  =============  ==============
-
-The tree does not hold on the global route. The builder puts the register
-tree's root at the registers' centroid, between the bands in the channel
-between slices 1 and 2, and its lines from the west pin and between the
-bands cross the slices, where the top has only M7, which is vertical. The
-global route detours round them, and one stage of the root line took 182 ps
-at FF against 98 ps estimated at SS. Balance and repair on the estimate are
-then undone on the route. Separate band trees fed by trunks that follow the
-channels were tried, as was holding each entry's clock gates and fields in
-its block (run r14). The north band's tree comes out 370 to 430 ps deeper
-than the south band's, so it sets the top's insertion delay of about
-1,000 ps at SS, whose 5% derates cost hold on every path.
+===========================================  ===========================  ========================================
+Figure                                       Limit                        Measured by
+===========================================  ===========================  ========================================
+Spread of the top taps' arrivals             about 15 ps at SS and at FF  the top's tree stage
+Tree arrivals on the global route against    about 20 ps                  the top's route stage
+the placement estimate
+Register spread of a slice                   Datasheet, section 4.1       the slice's tree stage and final timing
+Skew across the hierarchy, with the macro's  Datasheet, section 4.1       ``make check-skew`` at SS and FF
+``clk`` and the lane clocks
+``fc_slot_free`` paths to the macro          setup slack of 0 at SS       the top's sign-off ``slack``
+===========================================  ===========================  ========================================
 
 11. Routing and finish
 ======================

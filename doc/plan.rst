@@ -38,8 +38,8 @@ parameter override.
 
 What is seen at the ports and registers is given in the Interface document.
 The slice pipeline is described in the Slice document and the top's units in
-the Top document. The physical design of each level is in the Slice Physical
-Design and Top Physical Design documents.
+the Top document. The physical design of each level is in the Physical Slice
+and Physical Top documents.
 
 2. Data flow
 ============
@@ -87,15 +87,26 @@ model fed by the testbench.
 4.1 Clock
 ---------
 
-There is one clock domain. The top's tree enters at the west pin and reaches
-the receive macro's ``clk``, the top's registers and FIFO lanes, and each
-slice's ``core_clk`` port, balanced against each slice's insertion delay from
-its timing view. The bank and FIFO macros' clock pins are taken off the tree
-builder's macro tree and hung on the register tree afterwards, so that they
-are not clocked far ahead of the registers that feed them. Skew across the
-hierarchy, the macro clock pin included, must stay within 100 ps. Clock gates
-are ``ICGx1_ASAP7_75t_R`` behind ``rsm_clock_gate``, with the test enable on
-``scan_en``.
+There is one clock domain. The top's clock is a distribution of fixed
+buffers placed by script, and no clock wire of the top crosses a slice. A
+trunk runs from the west pin along the south band to the die's vertical
+centre line, and a riser climbs the channel between slices 1 and 2 to the
+north band. From the centre line a slice spine feeds one tap beside each
+slice's clock pin. Behind a delay line, top spines in both bands end in taps,
+one for each region of top sinks, and the tree builder makes a local tree
+below each tap. The delay line makes the top taps late by the slice's
+insertion delay less the depth of a local tree, so that the registers of
+both levels are clocked together. A clock gate stands among the registers
+that it gates. The receive macro's ``clk`` and the FIFO lanes' clocks are
+driven from leaf-level buffers of the trees that clock their registers. The
+Physical Top document, section 10, gives the construction.
+
+Skew across the hierarchy must stay within 100 ps at SS and at FF, with the
+clock pins of the receive macro, the banks and the FIFO lanes included. Each
+slice holds the spread of its own register clock arrivals to 40 ps, so that
+the slice spread, the top spread and the offset between them fit in the
+100 ps. Clock gates are ``ICGx1_ASAP7_75t_R`` behind ``rsm_clock_gate``, with
+the test enable on ``scan_en``.
 
 4.2 Reset
 ---------
@@ -112,9 +123,23 @@ section 8.
 The modes are ``func`` (889 ps) and ``shift`` (scan shift at 100 MHz). Full
 scan uses 16 chains: three in each slice (slice ``k`` takes chains ``3k`` to
 ``3k+2``) and four in the top's own logic. The scan ports stand in the RTL at
-both levels with their outputs tied low until the chains are stitched. ASAP7's
-scan flop ``SDFHx1`` has only an inverted output, so every chain inverts, and
-it has no asynchronous reset, which suits the synchronous reset.
+both levels, and the chains' own outputs are tied low until the chains are
+stitched. ASAP7's scan flop ``SDFHx1`` has only an inverted output, so every
+chain inverts, and it has no asynchronous reset, which suits the synchronous
+reset.
+
+The scan ports keep half the period outside in func mode, and a slice takes
+the other half inside, so a slice chain's ends cannot also cross the top to
+the west pins. Each slice chain therefore has a plain register at each end
+beside the west pins, written in the RTL as ``rsm_scan_stage`` (instance
+``u_scan_stage``) so that the equivalence check sees it. These 24 registers
+have no reset, are not scan flops and join no chain of the top. The
+Interface, section 10, gives their timing at the pins.
+
+``scan_en`` changes only in shift mode, so it is held low by case analysis in
+func mode. In shift mode it is timed as data at the 10 ns period from its pin
+to every SE pin and every clock gate's test enable, so that it settles
+between the last shift edge and the capture edge.
 
 5. Timing budgets
 =================
@@ -155,16 +180,25 @@ of the halo, with the configuration and status logic beside the macro. The
 four slices stand in one row above it, west to east, with channels of at most
 12 um. The north band holds the gearboxes, the arbiter, the eight FIFO lanes
 as four facing pairs at the centre, and the egress registers under the egress
-pins. Clock, reset and scan pins are on the west edge. The outline is about
-twice as wide as tall: the slices came out wider than planned, so the die is
-630.72 by 272.70 um, 2.31 to 1. The figures are derived in the Top Physical
-Design document.
+pins. Clock, reset and scan pins are on the west edge. The die is twice as
+wide as tall, and its width follows from the slice outline. The figures are
+derived in the Physical Top document.
+
+The area goals of both levels were set from their outlines at RTL freeze,
+as listed in the table below.
+
+=============  ===================  ==========  ================
+Level          Outline (um)         Area (um2)  Goal (um2)
+=============  ===================  ==========  ================
+``rsm_slice``  147.312 x 168.480    24,819      at most 25,200
+``rsm_top``    630.720 x 315.360    198,904     at most 204,000
+=============  ===================  ==========  ================
 
 Inside a slice the eight banks stand in four stacks of two, oriented MY, MY,
 R0 and R0 from west to east, so that the pins of the outer stacks face their
 channels and those of the inner stacks face the centre column, which holds the
 write path in its south half and the read-out in its north half. The figures
-are derived in the Slice Physical Design document. Utilization, by the
+are derived in the Physical Slice document. Utilization, by the
 project's definition, is standard-cell area (taps, tree and repair buffers
 included, fill and decap excluded) over the core area less macros and their
 halos, at 54% for each slice.
@@ -174,11 +208,18 @@ halos, at 54% for each slice.
 
 The power budget is about 650 mW: 320 mW in the banks (10 mW each), 32 mW in
 the FIFO lanes (4 mW each), 150 mW in the receive macro and about 150 mW of
-logic. The static drop limit of 2% per rail is shared as 1.7% for the top and
-0.3% for each slice, because the drops of the two levels add. The supply
-enters through bumps on a 40 um grid for each rail, VDD and VSS offset by half
-a pitch. The top's grid is M9 vertical and M8 horizontal over the whole die,
-much denser over the south band and close to solid over the macro, with vias
-at every crossing of the macro's M7 stripes. M7 vertical straps over each
-slice reach the slice's M6 straps. Each slice has M2 rails and M5 and M6
-straps, the M5 straps crossing the banks' M4 supply pins.
+logic.
+
+The static drop limit of 2% per rail is shared as 1.5% for the top and 0.5%
+for each slice, because the drops of the two levels add. The top takes the
+larger share, since it can add bumps and straps and has M8 and M9 close to
+solid, while a slice can neither add layers nor change its feed. Per rail,
+the top's drop at each slice's feed plus that slice's own worst drop must
+also stay within 2%.
+
+The supply enters through bumps on a 40 um grid for each rail, VDD and VSS
+offset by half a pitch. The top's grid is M9 vertical and M8 horizontal over
+the whole die, much denser over the south band and close to solid over the
+macro, with vias at every crossing of the macro's M7 stripes. M7 vertical
+straps over each slice reach the slice's M6 straps. Each slice has M2 rails
+and M5 and M6 straps, the M5 straps crossing the banks' M4 supply pins.

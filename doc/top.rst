@@ -25,6 +25,7 @@ Module                      Instances                             Function
 ``rsm_rx``                  ``u_rx0`` to ``u_rx3``                Capture and repeater registers of one stream
 ``rsm_config``              ``u_config0`` to ``u_config3``        Configuration decode and ENABLE register
 ``rsm_status``              ``u_status``                          Slot flags to ``fc_slot_free``
+``rsm_scan_stage``          ``u_scan_stage``                      Stage registers at the ends of slice chains
 ``rsm_egress``              ``u_egress``                          Egress band
 ``rsm_egress_buffer``       ``u_egress/g_buffer[k].u_buffer``     Two-word receive buffer of slice ``k``
 ``rsm_egress_arbiter``      ``u_egress/u_arbiter``                Round-robin arbiter, selected word register
@@ -125,6 +126,27 @@ t + 3    every control register takes its reset value
 The seven block registers are logically equal, as are the three band
 registers. They carry a keep attribute, so that synthesis does not merge them
 and each can stand beside its own block.
+
+2.5 Scan chain stages
+---------------------
+
+``u_scan_stage`` registers the twelve slice chains at both ends beside the
+west pins, as listed in the table below, because a chain end cannot cross the
+top to its slice within the scan ports' half period. Its registers are plain
+flip-flops without reset, not scan flops, and stand in no chain of the top.
+
+=========  =====  ==========================================  ==========================================
+Register   Bits   Input                                       Output
+=========  =====  ==========================================  ==========================================
+``in_q``   12     top pins ``scan_in[11:0]``                  slice ``scan_in``, 3 bits to each slice
+``out_q``  12     slice ``scan_out``, 3 bits from each slice  top pins ``scan_out[11:0]``
+=========  =====  ==========================================  ==========================================
+
+Each slice's ``scan_in`` therefore follows its top pin one cycle later, and
+each top ``scan_out`` follows its slice one cycle later. The top's
+testbench checks both in every run, because the slices leave ``scan_in``
+unread and tie ``scan_out`` low in the RTL, so no port would show a fault in
+these registers.
 
 3. Egress band
 ==============
@@ -283,17 +305,18 @@ Receive band               2,129
 Configuration              76
 Status                     128
 Reset tree                 11
+Scan chain stages          24
 Egress receive buffers     4,224
 Arbiter and selected word  533
 FIFO control               943
 Output and skid            1,058
-Total                      9,102
+Total                      9,126
 =========================  ===========
 
 Synthesis to the ASAP7 library at the slow corner, with the slices, the macro
-and the lanes as black boxes, gives 22,790 cells of 3,909 um2, of which 9,102
-are flip-flops and 83 are clock gates. Placement with electrical repair brings
-this to 25,186 cells.
+and the lanes as black boxes, gave 22,790 cells of 3,909 um2 before the scan
+chain stages were written into the RTL, of which 9,102 were flip-flops and 83
+clock gates. Placement with electrical repair brought this to 25,186 cells.
 
 6. Interpretations
 ==================

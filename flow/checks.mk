@@ -8,10 +8,11 @@ CHECKS := $(BUILD)/checks
 STA    := sta -no_splash -exit -threads $(THREADS)
 TCLSH  := tclsh
 
-.PHONY: checks check-fourstate check-stages check-top-floorplan check-slvt \
-        check-flat-timing check-skew
+.PHONY: checks check-fourstate check-scan-stages check-stages check-top-floorplan \
+        check-slvt check-flat-timing check-skew
 
-checks: check-fourstate check-stages check-top-floorplan check-slvt check-flat-timing check-skew check-scan
+checks: check-fourstate check-scan-stages check-stages check-top-floorplan check-slvt \
+        check-flat-timing check-skew check-scan
 
 # ----------------------------------------------------------------------------
 # Four-state reset run
@@ -23,6 +24,37 @@ check-fourstate:
 	@mkdir -p $(CHECKS)
 	$(TCLSH) scripts/fourstate.tcl -libdir $(LIB_DIR) -cells $(FOURSTATE_CELLS) \
 	    -out $(CHECKS)/fourstate | tee $(CHECKS)/fourstate.log
+
+# ----------------------------------------------------------------------------
+# Slice scan chain stages, RTL
+# ----------------------------------------------------------------------------
+
+# A mutant is run by naming its copies in SCAN_STAGES_RTL, so rtl/ is never
+# edited. The RTL is elaborated in Yosys for Icarus as in the four-state run,
+# which keeps the instance names that the testbench reads.
+SCAN_STAGES         := $(CHECKS)/scan_stages
+SCAN_STAGES_RTL     := $(TOP_RTL) $(filter-out $(TOP_RTL),$(SLICE_RTL))
+SCAN_STAGES_MODELS  := models/fakeram_256x128.sv models/fakeregfile_64x64.sv
+SCAN_STAGES_LIBS    := $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib views/serdes_rx_ss.lib
+SCAN_STAGES_BENCH   := tests/fourstate_pkg.sv models/serdes_rx.sv tests/scan_stage_tb.sv
+SCAN_STAGES_SEED    := 1
+SCAN_STAGES_LIMIT   := 60
+
+SCAN_STAGES_ELABORATE = $(foreach lib,$(SCAN_STAGES_LIBS),read_liberty -lib $(lib);) \
+                        read_slang --keep-hierarchy --top rsm_top $(SCAN_STAGES_RTL) $(SCAN_STAGES_MODELS); \
+                        hierarchy -check -top rsm_top; proc; bwmuxmap; opt_clean; \
+                        write_verilog -noattr $(SCAN_STAGES)/rsm_top_rtl.v
+
+check-scan-stages:
+	@mkdir -p $(SCAN_STAGES)
+	@rm -f $(SCAN_STAGES)/rsm_top_rtl.v $(SCAN_STAGES)/scan_stage_tb.vvp $(SCAN_STAGES)/run.log
+	$(YOSYS) -q -l $(SCAN_STAGES)/elaborate.log -p '$(SCAN_STAGES_ELABORATE)'
+	$(IVERILOG) -g2012 -s scan_stage_tb -o $(SCAN_STAGES)/scan_stage_tb.vvp \
+	    $(SCAN_STAGES)/rsm_top_rtl.v $(SCAN_STAGES_BENCH) -l $(FOURSTATE_CELLS) \
+	    > $(SCAN_STAGES)/compile.log 2>&1 || { tail $(SCAN_STAGES)/compile.log; exit 1; }
+	timeout $(SCAN_STAGES_LIMIT) $(VVP) -n $(SCAN_STAGES)/scan_stage_tb.vvp \
+	    +seed=$(SCAN_STAGES_SEED) | tee $(SCAN_STAGES)/run.log
+	grep -qx 'scan_stage: PASS' $(SCAN_STAGES)/run.log
 
 # ----------------------------------------------------------------------------
 # Register stages, macro to slice

@@ -48,8 +48,8 @@ Each figure names the run that measured it, from the run table in `runs/`.
 | Slice utilization, project definition | 54% | 55.0% routed | r10 |
 | Channels between slices | at most 12 um | 10.368 um | r11 |
 | Top outline aspect | about 2:1 | 2.00:1 (630.72 x 315.36 um) | r11 |
-| Static IR, top share | 1.7% | 2.32% VDD, 1.88% VSS, worst at the FIFO lanes (missed) | s03 |
-| Static IR, slice share | 0.3% | 0.59% VDD, 0.48% VSS (missed) | s02 |
+| Static IR, top share | 1.5% | 2.32% VDD, 1.88% VSS, worst at the FIFO lanes (missed) | s03 |
+| Static IR, slice share | 0.5% | 0.59% VDD, 0.48% VSS (missed) | s04 |
 | Slice power on the workload run | estimate about 125 mW | 124.6 mW | s02 |
 | Top power on the workload run, slices included | . | 778.2 mW | s03 |
 | Skew across the hierarchy | 100 ps | 403.3 ps SS, 260.8 ps FF, flat (`make check-skew`) | r14 |
