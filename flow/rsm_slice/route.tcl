@@ -66,6 +66,21 @@ global_route -congestion_report_file $reports/6_grt_congestion_repair.rpt -verbo
 
 estimate_parasitics -global_routing
 puts $report [timing_line "global route, repaired"]
+
+# Setup again on the new routes, with sizes and Vt only
+# A route from scratch after the hold buffers and their legalization moved
+# the rotate window's paths from +0.2 to -37.3 ps (run r16). Sizing keeps the
+# cells in their rows, so the next route differs little.
+foreach round {1 2 3} {
+    if {[worst_slack -max -corner slow] >= 0} break
+    repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -setup_margin 5
+    detailed_placement
+    check_placement -verbose
+    global_route -congestion_report_file $reports/6_grt_congestion_resize.rpt -verbose
+    estimate_parasitics -global_routing
+    puts $report [timing_line "global route, resized $round"]
+    flush $report
+}
 lassign [gated_arrivals *u_icg] branches free
 dict for {name arrivals} $branches {
     puts $report [format "  %-50s mean arrival %6.1f ps" $name [mean_of $arrivals]]
