@@ -143,10 +143,11 @@ Register   Bits   Input                                       Output
 =========  =====  ==========================================  ==========================================
 
 Each slice's ``scan_in`` therefore follows its top pin one cycle later, and
-each top ``scan_out`` follows its slice one cycle later. The top's
-testbench checks both in every run, because the slices leave ``scan_in``
-unread and tie ``scan_out`` low in the RTL, so no port would show a fault in
-these registers.
+each top ``scan_out`` follows its slice one cycle later. The slices leave
+``scan_in`` unread and tie ``scan_out`` low in the RTL, so no port shows a
+fault in these registers, and the top's testbench cannot see one. A project
+testbench that reads the slices' scan ports inside the top checks both
+(``make check-scan-stages``).
 
 3. Egress band
 ==============
