@@ -56,6 +56,8 @@ b04    0e9eae2                    ``signoff run signoff/rsm_top.toml --only     
 b05    eb36ab7                    same                                                99          14          30/30, 20/20
 b06    1aec39a, eg_ready select   ``signoff run signoff/rsm_top.toml --only           99          14          30/30, 20/20
                                   lock,design,bench,mutants,coverage``
+b07    7e99eac, chain stages      same, as two runs (``lock,design,bench`` and        99          14          30/30, 20/20
+                                  ``mutants,coverage``)
 =====  =========================  ==================================================  ==========  ==========  ==============
 
 Run b01's mutant analysis first left two control survivors (a configuration
@@ -65,6 +67,12 @@ answered with directed cases in the bench, and run b02 catches all 30 and all
 round-robin pointer stuck at "granted", which only changes fairness. The
 back-pressure run now checks that any four consecutive words come from four
 slices while every slice is backlogged, and run b05 catches all 50.
+
+Run b07 is the first on the RTL with the slice chain stages in
+``rsm_scan_stage``. Bench, mutants and coverage pass as before (line
+coverage 448 of 448). The bench cannot see the stage registers, since the
+slices leave their scan ports unused in the RTL, so ``make
+check-scan-stages`` checks them (see the Checks document, section 8).
 
 Run r06 differs from r05 only in the floorplan: the receive macro's origin is
 put on its own 0.192 um pin grid, and the slices and lanes on the M4 and M5
