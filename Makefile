@@ -237,6 +237,7 @@ ref-cases:
 include flow/rsm_top.mk
 include flow/checks.mk
 include flow/scan.mk
+include flow/release.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -262,3 +262,77 @@ Check                    Bad input
 ``check-flat-timing``    missing final netlist; run without parasitics; SPEF with partial networks
 ``check-skew``           missing final netlist; netlists with no clock tree
 =======================  ==========================================================================
+
+11. Release run
+===============
+
+``make signoff`` rebuilds both levels from the RTL to GDS and their views,
+runs the whole sign-off of each level with ``--record``, and runs every check
+of section 1. Each step runs in a make of its own and writes its log, exit
+status and times to ``build/release/``. Its recipe never fails, so every
+sign-off run and check is made after a failure. A flow step whose inputs
+failed is not started, because its make would rebuild them, and it is listed
+as not run. At the end the target prints the ``SIGNOFF`` line of each level
+and ``PASS`` or ``FAIL`` for each other step, and exits non-zero if a step
+failed. An ``OPEN`` verdict does not fail the run. With
+``RELEASE_SIGNOFF_FLAGS="--record --release"`` an open item fails it.
+
+The steps are listed in the table below. Threads and jobs are make variables
+(``RELEASE_FLOW_THREADS``, ``RELEASE_ROUTE_THREADS``,
+``RELEASE_CHECK_THREADS``, ``RELEASE_SLICE_JOBS``, ``RELEASE_TOP_JOBS``), set
+for 15 cores and 48 GB, and at most two steps run at once.
+
+=====================  ======================================  =======  =====================================
+Step                   Runs                                    Threads  Starts after
+=====================  ======================================  =======  =====================================
+``slice-flow``         ``slice-finish``                        8        .
+``slice-abstract``     ``slice-abstract``                      8        ``slice-flow``
+``rsm_slice-signoff``  ``signoff run signoff/rsm_slice.toml``  6 jobs   ``slice-flow``
+``top-flow``           ``top-grt``, ``top-bumps``              8        ``slice-abstract``
+``top-route``          ``top-route``                           9        ``top-flow``, ``rsm_slice-signoff``
+``top-finish``         ``top-finish``                          8        ``top-route``
+``rsm_top-signoff``    ``signoff run signoff/rsm_top.toml``    10 jobs  ``top-finish``, ``rsm_slice-signoff``
+``top-abstract``       ``top-abstract``                        4        ``top-finish``
+``check-*``            section 1, one at a time                4        ``top-abstract``
+``check-ir-sum``       section 9                               4        ``check-scan``, ``rsm_top-signoff``
+=====================  ======================================  =======  =====================================
+
+The top's synthesis reads the slice's abstract and its GDS the slice's, and
+make lists the slice's GDS when it reads the makefiles, so the top is built
+by a make started after the slice is streamed. The top's detailed route took
+96 min at 9 threads with a peak of 25.2 GB (run r14), and no peak of the
+slice's sign-off run is recorded, so the route waits for that run to keep the
+machine under 44 GB (``RELEASE_ROUTE_WAITS=1``). The wait costs time only
+when that run outlasts the top's stages up to global routing. The memory in
+use on the machine is sampled every 30 s, and its peak goes into the record
+with the steps that were running, so that the wait can be dropped once a
+release shows room.
+
+The record files are listed in the table below.
+
+==================  ==================================================================
+File                Content
+==================  ==================================================================
+``STEP.log``        Output of the step, with the commands of its make
+``STEP.status``     Exit status, start and end in seconds since the epoch
+``times.txt``       Wall time of every step, every flow stage (from the ``.time``
+                    files of both levels), every sign-off check and the whole run,
+                    with the peak memory in use
+``verdicts.txt``    Verdict of each step and of the run
+``memory.txt``      Memory in use on the machine, MiB, every 30 s
+==================  ==================================================================
+
+No release run has been made yet. The stages seen so far on its critical
+path add up to 4 h 56 min: the slice's route (44 min, run r10) and repair
+(71 min, run r15), the top's detailed route (96 min, run r14) and the top's
+sign-off run (85 min, run s03). With synthesis, placement, tree, finish and
+views of both levels on top, the run does not fit in 5 h at these stage
+times, because each of these stages waits for the one before it.
+
+With another ``BUILD`` folder the flow steps and checks run there, and both
+sign-off steps fail as not run, because the sign-off configurations name
+``build/`` in their files. ``make -n signoff`` runs the makes of the steps
+with ``-n``, so their logs show every command, and it writes the records of
+that dry run. The summary was run on a made-up release folder with a failed
+finish, a step not run, a failed sign-off run, a step without a record and a
+missing check target, and it listed each as failed and exited with 1.

@@ -291,8 +291,8 @@ it.
 
 A word moves when ``eg_valid`` and ``eg_ready`` are both high at an edge. Once
 ``eg_valid`` is high it stays high, and every other egress output holds its
-value, until the word moves. While ``eg_valid`` is low the other egress
-outputs have no defined value.
+value, until the word moves or a reset acts (section 8). While ``eg_valid`` is
+low the other egress outputs have no defined value.
 
 Word ``m`` of a packet holds packet bytes ``64m`` to ``64m+63`` in byte order,
 so it is beats ``2m`` and ``2m+1`` of the slice's output. ``eg_bytes`` gives the
@@ -350,6 +350,12 @@ used at edge ``t' + 3``. ``fc_slot_free`` shows the free slots of enabled
 contexts from edge ``t' + 5`` on (after the slice, status and output
 registers).
 
+The word that the egress port shows at edge ``t + 3`` was loaded before the
+reset acted. It moves if ``eg_ready`` is high at that edge and is withdrawn
+otherwise. Every packet held in the design at edge ``t + 3`` is lost, whether
+it was open, complete or partly sent, and no word after the reset belongs to
+it. The first word after the reset therefore has ``eg_sop`` high.
+
 There is one clock domain, so no reset of one domain alone exists. ``scan_en``
 high makes every flip-flop part of a shift register and leaves the function
 undefined until the next reset.
@@ -357,26 +363,78 @@ undefined until the next reset.
 9. Where requests meet
 ======================
 
-The outcome wherever two requests meet on one address or resource is given
-in the table below.
+Wherever two requests can meet on one address or resource, the outcome is
+given in the table below, or the table states that the order is free. Rows
+inside the slice are included where they fix what the ports show.
 
-==========================================  ==============================================================
-Case                                        Outcome
-==========================================  ==============================================================
-Two cells of one context, back to back      The second reads the state committed by the first (no bypass)
-Cell of a context during its disable        Section 5: cells before the configuration cell use the old mask
-Write and read on one bank in one cycle     The write wins; the read takes a later free cycle
-Two complete slots of one context           They leave in completion order
-Completion against the read scheduler       A slot completed at an edge is eligible one edge later
-Slot freed and a start for its context      A start that sees the slot free at its commit edge takes it
-Four slices at the arbiter                  Round robin among slices with a whole word; order otherwise free
-FIFO empty and a new word                   Bypass to the output register when it is free or moving
-FIFO full                                   The arbiter takes no word; slices hold on ``out_ready``
-FIFO write and read in one cycle            Both happen; occupancy is unchanged
-Configuration and traffic on one stream     Section 5: in stream order
-Configuration cell with a bad beat 1 or 2   Not applied, not forwarded
-``eg_ready`` low with ``eg_valid`` high     The word and every egress output hold
-==========================================  ==============================================================
+====  ========================================  ==============================================================
+No.   Requests                                  Outcome
+====  ========================================  ==============================================================
+1     A bank write and a line read in one       The write takes the bank. The read-out asks for no line in a
+      cycle                                     cycle whose bank requests carry a write, and asks again in the
+                                                next cycle, since the writes of a slice are at least three
+                                                cycles apart. Data and order at the ports do not change.
+2     The last write of a packet and the        The packet is queued for read-out at the edge that registers
+      first read of its slot                    its last bank write, and its first line reaches the banks one
+                                                edge after that write, so no old line is read.
+3     Two cells of one context, three cycles    The second cell is judged on the sequence, open packet, slot,
+      apart                                     pointer and held partial word that the first cell left.
+4     A start cell with no free slot            This needs both slots of the context to hold complete packets
+                                                not yet read out, with no packet open. The cell is dropped and
+                                                no packet opens. It still sets the expected sequence (section
+                                                4.2, step 1), no flag changes, and the later cells of its
+                                                packet are dropped by step 5. A start sent under the rule of
+                                                section 6 always finds a slot.
+5     A start cell on a context with an open    The open packet is dropped and its slot counts as free for the
+      packet                                    start, which takes the lower-numbered free slot. That can be
+                                                the slot that it has just released.
+6     A slot freed by the read-out and a start  The freed slot counts as free from the next edge only. The
+      cell of its context in one cycle          start takes the other slot when that one is free and is
+                                                dropped otherwise (row 4). A start sent under the rule of
+                                                section 6 always finds the other slot free.
+7     A configuration cell and the cells of     The new value applies between cells in stream order (section
+      its stream                                5), whatever their contexts. A configuration cell between the
+                                                cells of a packet changes no sequence state and, unless it
+                                                clears the packet's context, leaves the packet open.
+8     ENABLE bit ``c`` cleared while a packet   The open packet is dropped, its slot is freed, and no word of
+      is open on ``c``                          it leaves. Packets of ``c`` whose end cell came before the
+                                                configuration cell still leave, in order. The flags of ``c``
+                                                stay low until ``c`` is enabled again.
+9     Two configuration cells on one stream     They apply in stream order, so the later value holds.
+10    A configuration cell with a bad beat 1    ENABLE keeps its value and no beat of the cell is forwarded.
+      or 2, or cut short                        A beat with ``sop`` high that cuts the cell starts a new cell.
+                                                A configuration cell with a bad beat 0 is a data cell, which
+                                                the slice discards.
+11    Whole words of two or more slices at the  One word a cycle is taken, from the first slice with a whole
+      arbiter in one cycle                      word after the slice taken last, in the order 0, 1, 2, 3, 0.
+                                                The others hold their words. While every slice holds a whole
+                                                word, any four consecutive words taken come from four slices.
+                                                The order is otherwise free.
+12    A whole word at the arbiter and a full    No word is taken while the FIFO's entries and the words taken
+      FIFO                                      but not yet written add up to 64. The slices then hold their
+                                                beats on ``out_ready``, and no stream is held.
+13    A FIFO write and a FIFO read in one       Both take place, at different entries, and the count does not
+      cycle                                     change. An entry is read only after the edge that wrote it.
+14    A word from the arbiter while the FIFO    The word bypasses the FIFO when the skid register is empty and
+      is empty                                  is written into the FIFO otherwise. The order of words is the
+                                                same either way.
+15    ``eg_ready`` low while ``eg_valid`` is    The word and every egress output hold until the word moves
+      high, within a packet or between          (section 7.1). Later words wait in the skid register, the FIFO
+      packets                                   and the slices, no word is lost and the order is kept. Cells
+                                                are still accepted. The flags fall as complete packets fill
+                                                the slots and rise as the slices read them out.
+16    ``rst_n`` sampled low at edge ``t``       The word on the port moves at edge ``t + 3`` if ``eg_ready``
+      while packets are read out                is high there and is withdrawn otherwise. The rest of that
+                                                packet and every other packet in the design are lost, and no
+                                                later word belongs to them (section 8).
+17    Stream beats around the end of a reset    A beat that the macro launches at edge ``t' + 2`` or later is
+                                                accepted, and an earlier one is ignored. The later beats of a
+                                                cell whose beat 0 was ignored are stray beats (section 3.1).
+18    ``eg_ready`` or a stream beat while a     Ignored (section 8).
+      reset acts
+19    Two complete packets of one slice         They leave in completion order, whatever their contexts
+                                                (section 4.3).
+====  ========================================  ==============================================================
 
 10. Scan
 ========

@@ -187,12 +187,12 @@ top-route-probe: $(TOP)/4_place.odb
 	$(TOP_STAGE_ENV) $(OPENROAD) -log $(TOP_REPORTS)/probe.log flow/rsm_top/route_probe.tcl
 
 # ----------------------------------------------------------------------------
-# Top views and hand-off
+# Top views
 # ----------------------------------------------------------------------------
 
 TOP_ABSTRACT := $(TOP)/abstract
 
-.PHONY: top-abstract handoff
+.PHONY: top-abstract
 
 top-abstract: $(TOP_ABSTRACT)/rsm_top.lef
 
@@ -202,21 +202,3 @@ $(TOP_ABSTRACT)/rsm_top.lef: $(TOP)/6_final.odb $(TOP)/6_final.spef flow/rsm_top
 	    $(TOP_STAGE_ENV) ABSTRACT_DIR=$(TOP_ABSTRACT) ABSTRACT_CORNER=$$corner \
 	        $(OPENROAD) -log $(TOP_REPORTS)/7_abstract_$$corner.log flow/rsm_top/abstract.tcl; \
 	done
-
-# What chip integration takes for each level: GDS, LEF, Liberty by corner,
-# netlist, SPEF and SDC. The top's flat netlist holds the slice's module.
-HANDOFF := $(BUILD)/handoff
-
-handoff: $(SLICE)/6_final.gds $(SLICE_ABSTRACT)/rsm_slice.lef $(TOP)/6_final.gds $(TOP_ABSTRACT)/rsm_top.lef
-	@mkdir -p $(HANDOFF)/rsm_slice $(HANDOFF)/rsm_top
-	cp $(SLICE)/6_final.gds $(HANDOFF)/rsm_slice/rsm_slice.gds
-	cp $(SLICE)/6_final.v $(HANDOFF)/rsm_slice/rsm_slice.v
-	cp $(SLICE)/6_final.spef $(HANDOFF)/rsm_slice/rsm_slice.spef
-	cp $(SLICE_ABSTRACT)/rsm_slice.lef $(SLICE_ABSTRACT)/rsm_slice_*.lib $(HANDOFF)/rsm_slice/
-	cp $(SLICE_SDC) $(HANDOFF)/rsm_slice/
-	cp $(TOP)/6_final.gds $(HANDOFF)/rsm_top/rsm_top.gds
-	cat $(TOP)/6_final.v $(SLICE)/6_final.v > $(HANDOFF)/rsm_top/rsm_top_flat.v
-	cp $(TOP)/6_final.spef $(HANDOFF)/rsm_top/rsm_top.spef
-	cp $(TOP_ABSTRACT)/rsm_top.lef $(TOP_ABSTRACT)/rsm_top_*.lib $(HANDOFF)/rsm_top/
-	cp $(TOP_SDC) $(HANDOFF)/rsm_top/
-	ls -l $(HANDOFF)/rsm_slice $(HANDOFF)/rsm_top

@@ -1,0 +1,417 @@
+..
+   ===========================================================================
+   integration.rst: what chip integration needs from rsm_top
+   ===========================================================================
+
+==============================================
+Egress Cell Reassembly Engine: Integration
+==============================================
+
+1. Design
+=========
+
+``rsm_top`` is handed to chip integration as one hard block of 630.720 by
+315.360 um in ASAP7. It holds the receive macro ``u_serdes_rx``, the four
+reassembly slices, the eight FIFO lanes and all the wiring between them. The
+chip connects one clock (``core_clk``), one synchronous reset (``rst_n``), the
+33 scan ports, the 527 egress outputs and ``eg_ready`` towards the traffic
+manager, and the supply bumps. The macro's streams and slot flags stay inside
+the block.
+
+The block never holds a stream, so the fabric that feeds the receive macro
+must keep the start rule of the Interface, section 6, with its loop of 9
+cycles. The macro's views hold only its clock, stream, flag and supply pins
+(Macro Views, section 1.1), so the block offers no pin for the macro's line
+side. Its connection lies outside these views.
+
+The design is not signed off, and its open items stand in
+``signoff/pending``. Each figure below names the layout or sign-off run that
+gave it, from the run table. The release run is the rebuild and sign-off of
+both levels from which the hand-off will be made (``make signoff``, then
+``make handoff``). Figures that it will replace are marked in their tables and
+listed again in section 10.
+
+2. Views
+========
+
+``make handoff`` copies the views of both levels from their final databases
+into ``build/handoff/``. They are listed in the table below. The run table
+records no hand-off yet.
+
+========================  ===================================================================
+File                      Content
+========================  ===================================================================
+``rsm_top.gds``           Top layout with the slices' layouts merged
+``rsm_top.lef``           Abstract, pins and obstructions (section 7.1)
+``rsm_top_*.lib``         Timing views of the extracted top at SS, TT and FF, with the
+                          input drivers of the SDC in their arcs
+``rsm_top_flat.v``        Final netlists of the top and of the slice module
+``rsm_top.spef``          Parasitics of the top, the slices excluded
+``rsm_top.sdc``           Constraints, modes ``func`` and ``shift``
+``rsm_slice/``            GDS, LEF, Liberty by corner, netlist, SPEF and SDC of the slice
+========================  ===================================================================
+
+The receive macro, the packet buffer banks (``fakeram_256x128``) and the FIFO
+lanes (``fakeregfile_64x64``) have no layout in this project. Their cells in
+the GDS are empty, and their layouts must be merged at the chip.
+
+The SDC takes its port reference from the sign-off installation's
+``sdc.tcl`` (the mean clock arrival of section 4). A chip session without
+that file must set the port delays of section 6 against the block's
+insertion delay itself. The mode is chosen by ``SIGNOFF_MODE`` and is
+``func`` when it is not set.
+
+3. Outline and pins
+===================
+
+The outline and the fixed macros that touch its edges are given in the table
+below, with coordinates in um from the lower left corner.
+
+=====================  ==============================================================
+Item                   Value
+=====================  ==============================================================
+Outline                630.720 x 315.360 um, 198,904 um2, a rectangle
+Rows                   1.08 um inside every edge
+Receive macro          235.392, 0 to 395.392, 40, R0, on the south edge at its centre
+Slices                 four of 147.312 x 168.480 um, lower edge at y = 65.07
+=====================  ==============================================================
+
+Pins stand on two edges only, as listed below. The north pins are placed in
+the order given, west to east. The west pins take the positions that the pin
+placer chooses within their span, so their positions come from the release
+run's LEF.
+
+======  =====  ==========================  =====  ======================================================
+Edge    Layer  Span (um)                   Pins   Ports
+======  =====  ==========================  =====  ======================================================
+north   M5     x 187.64 to 443.08          528    ``eg_data[0]`` to ``eg_data[511]``, ``eg_bytes``,
+                                                  ``eg_sop``, ``eg_eop``, ``eg_valid``, ``eg_slice``,
+                                                  ``eg_context``, ``eg_ready``, 0.48 um apart
+west    M4     y 5 to 60.07                35     ``core_clk``, ``rst_n``, ``scan_en``, ``scan_in[15:0]``,
+                                                  ``scan_out[15:0]``
+south   .      .                           0      none
+east    .      .                           0      none
+======  =====  ==========================  =====  ======================================================
+
+4. Clock
+========
+
+``core_clk`` enters on the west edge and drives only buffers and inverters of
+the block's own tree, which also clocks the slices, the FIFO lanes and the
+receive macro's ``clk``. The block has no clock output. The clock figures are
+listed in the table below.
+
+==================================  ==========================================  =====================
+Item                                Value                                       Source
+==================================  ==========================================  =====================
+Period, ``func``                    889 ps (1.125 GHz) at SS                    SDC
+Period, ``shift``                   10 ns (100 MHz)                             SDC
+Uncertainty                         27 ps setup, 8 ps hold                      SDC
+Derate                              5% on cells and nets, 10% on the FIFO       SDC
+                                    lanes' arcs
+Driver assumed at the pin           ``BUFx2_ASAP7_75t_R``                       SDC
+Insertion delay at SS and FF        to be filled from the release run           .
+Register clock arrivals at SS       883 to 1,338 ps on placement parasitics     run r14 (r14d tree)
+Skew across the hierarchy           403.3 ps at SS, 260.8 ps at FF, against     run r14,
+                                    100 ps                                      ``make check-skew``
+Slice insertion delay in its view   310.1 ps at SS (268.7 to 351.5 ps)          run r10
+Pin capacitance of ``core_clk``     to be filled from the release run           .
+==================================  ==========================================  =====================
+
+Every port budget of section 6 counts from the mean clock arrival at the
+block's registers, not from the pin. A chip register on one of those paths
+must therefore see its clock edge when the block's registers see theirs on
+average, which is the clock at the pin delayed by the insertion delay. The
+Physical Top document, section 10, describes the tree that will replace the
+one of run r14, and no run of it is recorded yet.
+
+5. Reset
+========
+
+``rst_n`` is synchronous and active low. A register beside the west pin
+samples it, and it reaches every register of the block through exactly three
+stages, so one sampled low cycle resets the whole block. It is timed as data
+with the budget of section 6, so the chip must drive it from a register on
+``core_clk``. The block has one clock domain and no asynchronous reset. The
+receive macro has no reset pin in its views.
+
+The edges are listed in the table below, with ``t`` the edge that samples
+``rst_n`` low and ``t'`` the first edge that samples it high again.
+
+====================  ==================================================================
+Edge                  Block
+====================  ==================================================================
+``t``                 The pin register samples ``rst_n`` low
+up to ``t+2``         Normal operation
+``t+3``               Every control register takes its reset value. The word then on
+                      the egress port moves only if ``eg_ready`` is high
+``t+3`` to ``t'+2``   ``eg_valid`` and ``fc_slot_free`` are low, and stream beats and
+                      ``eg_ready`` are ignored
+``t'``                The pin register samples ``rst_n`` high
+``t'+2``              The macro launches the first beat that will be accepted
+``t'+3``              First edge of normal operation, at which that beat is captured
+                      and ``eg_ready`` is first used
+``t'+5``              ``fc_slot_free`` shows the free slots of enabled contexts
+====================  ==================================================================
+
+Every packet in the block at edge ``t+3`` is lost, including one that was
+partly sent, and no later word completes it. The traffic manager must
+therefore discard the partial packets of every slice and context when it
+resets the block. The packet buffer and FIFO contents are not reset, but
+every pointer is. After ``scan_en`` has been high, the function is undefined
+until the next reset. The full rules are in the Interface, sections 8 and 9.
+
+6. Port budgets
+===============
+
+6.1 Top ports
+-------------
+
+The budgets of the top's ports are given in the table below. An output delay
+is the part of the cycle that the chip takes after the pin, and an input delay
+the part that it takes before the pin. Both count from the mean clock arrival
+at the block's registers (section 4). A minimum of 0 ps means that hold is
+checked with no delay on the chip's side of the pin. The block's part is the
+rest of the 889 ps cycle. The egress outputs are ``eg_valid``, ``eg_sop``,
+``eg_eop``, ``eg_data``, ``eg_bytes``, ``eg_slice`` and ``eg_context``.
+
+=======================  ====  ================  ================  ============
+Ports                    Dir   ``func`` (ps)     ``shift`` (ps)    Block's part
+=======================  ====  ================  ================  ============
+``eg_*`` outputs         out   355 max, 0 min    5,000 max, 0 min  534 ps
+``eg_ready``             in    445 max, 0 min    5,000 max, 0 min  444 ps
+``rst_n``, ``scan_in``   in    444.5 max, 0 min  5,000 max, 0 min  444.5 ps
+``scan_en``              in    held low          5,000 max, 0 min  .
+``scan_out``             out   444.5 max, 0 min  5,000 max, 0 min  444.5 ps
+=======================  ====  ================  ================  ============
+
+Inputs are driven by ``BUFx2_ASAP7_75t_R`` and every output drives 5 fF.
+``scan_en`` changes only in ``shift`` mode, so the ``func`` mode holds it low.
+In ``shift`` mode it is timed as data from its pin to every scan enable and
+every clock gate's test enable. The egress registers stand at the north pins,
+and ``eg_ready`` drives only registers of the output stage.
+
+6.2 Slice ports
+---------------
+
+Each slice is a hardened partition of 147.312 by 168.480 um, with its pins on
+M5 at the south and north edges of its centre column (Physical Slice, section
+4). Its budgets, which are part of the hand-off, are given in the table
+below. They count from the mean clock arrival at the slice's registers, and
+the outside part belongs to the top register beside the slice edge.
+
+========================================================  ========  ========  ==========
+Ports                                                     Outside   Inside    ``shift``
+========================================================  ========  ========  ==========
+``in_*``, ``cfg_enable``, ``rst_n``, ``out_ready`` (in)   356 ps    533 ps    5,000 ps
+``out_*``, ``st_slot_free`` (out)                         356 ps    533 ps    5,000 ps
+``scan_en``, ``scan_in``, ``scan_out``                    445 ps    444 ps    5,000 ps
+========================================================  ========  ========  ==========
+
+Minimum delays are 0 ps, inputs are driven by ``BUFx2_ASAP7_75t_R`` and
+outputs drive 5 fF. The slice's timing views are written without the driver.
+The banks' arcs take a derate of 10%, since their view is typical only.
+
+6.3 Receive macro pins
+----------------------
+
+The receive macro launches its stream outputs at most 578 ps and at least
+0 ps after the rising edge at its ``clk``, and it needs ``fc_slot_free``
+578 ps before that edge, with 0 ps of hold (its Liberty files). That leaves
+311 ps in each direction to the registers beside the macro. These figures
+come from the project's own views of the macro and must be checked against
+the views of the macro as delivered.
+
+7. Supply
+=========
+
+7.1 Layers
+----------
+
+The block uses every metal layer of the kit, as listed in the table below. Its
+abstract is written with each layer that holds a shape obstructed over the
+whole block (``write_abstract_lef -bloat_occupied_layers``), so it leaves no
+metal layer free for the chip's wiring. The chip reaches the block only
+through its pins and through bumps on its M9 straps, and V9 and the pad layer
+above are left to the chip.
+
+=====  =========================================  ==================================================
+Layer  Signals                                    Supply
+=====  =========================================  ==================================================
+M1     none                                       rails of the top's rows, slices' own rails
+M2     top signals                                rails of the top's rows
+M3     top signals                                none
+M4     top signals and clock, west pins           supply pins of the lanes and the banks
+M5     top signals and clock, north pins          0.12 um straps every 5.4 um (2.16 um over lanes)
+M6     top signals and clock                      0.288 um straps every 5.4 um, slices' supply pins
+M7     top signals and clock, the only top        0.544 um straps every 10.8 um, every 5.4 um over
+       layer over a slice                         slices, receive macro's stripes
+M8     none                                       2.0 um horizontal straps every 6.0 um, whole die
+M9     none                                       2.0 um vertical straps every 6.0 um, whole die
+=====  =========================================  ==================================================
+
+A slice uses M1 to M6 inside its outline, and the receive macro obstructs
+M1 to M7 over its own.
+
+7.2 Bumps
+---------
+
+Each rail takes bumps of 16 um square on a lattice of 40 um. The VSS lattice
+has a column on the die's vertical centre line (x = 315.36 um), and the VDD
+lattice is offset by half a pitch in both directions. Every pad lies whole
+inside the die and covers at least one whole M9 strap of its own net. The
+lattices are given in the table below.
+
+=====  ================================  =============  =====  ==============
+Rail   Pad centres (um)                  Columns, rows  Pads   Source points
+=====  ================================  =============  =====  ==============
+VDD    x = 15.36 + 40i, y = 10 + 40j     16, 8          128    2,331
+VSS    x = 35.36 + 40i, y = 30 + 40j     15, 7          105    1,960
+=====  ================================  =============  =====  ==============
+
+The sign-off drop analysis takes a source every 2 um along each whole M9
+strap under a pad. ``make top-bumps`` writes these points from the grid
+(``flow/rsm_top/bumps.tcl``), and the committed list
+``signoff/rsm_top.bumps.toml`` comes from the grid of run r14. The chip's
+bumps must land on these lattices, since the drop of section 7.3 was found
+with them.
+
+7.3 Static drop and power
+-------------------------
+
+The static drop limit of 2% per rail is shared between the levels, because
+their drops add. The shares and the latest figures are given in the table
+below.
+
+=====================  ======  =================  =================  =====================
+Level                  Share   VDD                VSS                Run
+=====================  ======  =================  =================  =====================
+Top                    1.5%    2.32%              1.88%              run s03 (r14)
+Slice                  0.5%    0.59%              0.48%              run s04 (r10)
+Sum at a slice feed    2%      to be filled from  to be filled from  ``make check-ir-sum``
+                               the release run    the release run
+=====================  ======  =================  =================  =====================
+
+The top's share includes the receive macro's supply pins. The sum at a slice
+feed is the top's drop at that slice's supply feed plus the slice's own worst
+drop, for each rail and each slice.
+
+Both levels miss their shares. The top's worst drop lies at the FIFO lanes
+(``u_egress.u_fifo.g_lane[5]`` and ``[6]``). The slice's core M5 straps have
+since been halved in pitch to 2.7 um, which is not yet signed off (Physical
+Slice, section 5).
+
+The power on the testbench's workload run is 778.2 mW for the whole block,
+slices included (run s03), and 124.6 mW for one slice (run s02). It rests on
+the specification's assumed powers of the macros, which are 150 mW for the
+receive macro, 10 mW for each of the 32 banks and 4 mW for each of the eight
+lanes.
+
+8. Receive macro keep-outs
+==========================
+
+The receive macro stands inside the block at its south edge, and its
+keep-outs are listed in the table below.
+
+==========================  ======================================  ===============================================
+Keep-out                    Extent (um)                             Rule
+==========================  ======================================  ===============================================
+Halo                        225.392, 0 to 405.392, 50               10 um on the west, east and north sides, hard
+                                                                    placement blockage, rows removed
+Row cut                     1 um around every macro                 rows end 1 um from every macro
+Signal routing              the whole macro on M1 to M7             the macro's own obstructions, open only over
+                                                                    its pin groups on M4 and M5 and between its
+                                                                    M7 stripes
+Supply                      the whole macro on M8 and M9            top straps, V7 arrays at every crossing of M8
+                                                                    with a stripe (350 VDD, 300 VSS)
+==========================  ======================================  ===============================================
+
+The block holds the specification's halo on three sides only, since the macro
+touches its south edge. The chip must keep the fourth side, a strip 10 um deep
+south of the block from x 225.392 to 405.392 um, free of cells. The floorplan
+stops if the macro's abstract lacks an obstruction on any of M1 to M7.
+
+The whole sign-off run of the top found 42 markers of V7.AUX.1 in the grid's
+M7 to M8 vias at x 402.5 um, y 50.1 um, by the north-east corner of the halo
+(run s03). Their cause is not yet read.
+
+9. Scan
+=======
+
+Scan shifts in ``shift`` mode at 100 MHz with ``scan_en`` high, which also
+opens every clock gate through its test enable. ``scan_en`` is low in
+``func`` mode. Shift and capture are both timed at 10 ns, and the budgets of
+section 6.1 apply. Every scan flop is an ``SDFH`` flop, whose only output is
+inverted, so every link of a chain inverts.
+
+The 16 chains are listed in the table below, with ``k`` the slice number 0 to
+3. Chains 0 to 11 pass through a plain register of ``u_scan_stage`` beside
+the west pins at each end, so each is two cycles longer at the pins than
+inside its slice. These 24 registers have no reset, are no scan flops and
+load at every edge, the capture edge included. An ATPG model must treat them
+as one pipeline stage at each end of those chains.
+
+=========  ======================  ===================  ======  =============  ======
+Chain      Ports                   Content              Flops   Shift cycles   Run
+=========  ======================  ===================  ======  =============  ======
+``3k``     ``scan_in[3k]``,        chain 0 of slice k   2,533   2,535          r10
+           ``scan_out[3k]``
+``3k+1``   ``scan_in[3k+1]``,      chain 1 of slice k   2,534   2,536          r10
+           ``scan_out[3k+1]``
+``3k+2``   ``scan_in[3k+2]``,      chain 2 of slice k   2,534   2,536          r10
+           ``scan_out[3k+2]``
+12         ``scan_in[12]``,        top                  2,318   2,318          r08
+           ``scan_out[12]``
+13         ``scan_in[13]``,        top                  2,273   2,273          r08
+           ``scan_out[13]``
+14         ``scan_in[14]``,        top                  2,253   2,253          r08
+           ``scan_out[14]``
+15         ``scan_in[15]``,        top                  2,258   2,258          r08
+           ``scan_out[15]``
+=========  ======================  ===================  ======  =============  ======
+
+The top's chains are stitched again after every tree, so their lengths
+change from run to run, and the figures above were counted after the tree of
+run r08. The flush of run r14 passed all 16 chains, with 39,530 flops and
+stage registers in all (``make check-scan-top``). The length and polarity of
+each chain will be given from the scan trace of the release run.
+
+10. Estimates and figures awaiting the release run
+==================================================
+
+The figures below are estimates, or come from layout runs that are not
+final. The release run replaces them.
+
+=========================================  ==========================================  =====  =====================
+Figure                                     Latest value                                Run    Status
+=========================================  ==========================================  =====  =====================
+Insertion delay of ``core_clk``            register arrivals 883 to 1,338 ps at SS     r14    awaiting the release
+                                           on placement parasitics                            run
+Skew across the hierarchy                  403.3 ps at SS, 260.8 ps at FF              r14    awaiting the release
+                                                                                              run
+Slice insertion delay                      310.1 ps at SS                              r10    awaiting the release
+                                                                                              run
+Pin capacitance of ``core_clk``            none                                        .      awaiting the release
+                                                                                              run
+Arcs of every port in the Liberty views    none                                        .      awaiting the release
+                                                                                              run
+Positions of the west pins                 free within y 5 to 60.07 um                 .      awaiting the release
+                                                                                              run
+Lengths of chains 12 to 15                 2,318, 2,273, 2,253 and 2,258 flops         r08    awaiting the release
+                                                                                              run
+Lengths of chains 0 to 11                  2,533, 2,534 and 2,534 flops a slice        r10    awaiting the release
+                                                                                              run
+Polarity of every chain                    none                                        .      awaiting the release
+                                                                                              run
+Static drop of the top                     2.32% VDD, 1.88% VSS                        s03    awaiting the release
+                                                                                              run
+Static drop of a slice                     0.59% VDD, 0.48% VSS                        s04    awaiting the release
+                                                                                              run
+Drop sum at each slice feed                none                                        .      awaiting the release
+                                                                                              run
+Power of the block, workload run           778.2 mW                                    s03    estimate, from the
+                                                                                              assumed macro powers
+Receive macro timing                       578 ps, 311 ps left to the registers        .      estimate, from the
+                                                                                              project's own views
+Bank and FIFO lane arcs                    typical view at every corner, 10% derate    .      estimate
+=========================================  ==========================================  =====  =====================
