@@ -2,7 +2,7 @@
 # picture.py: small PNG of a placed or routed database
 # ============================================================================
 
-# Run as: openroad -python -exit scripts/picture.py DATABASE PNG UM_PER_PIXEL
+# Run as: openroad -python -exit scripts/picture.py DATABASE PNG UM_PER_PIXEL [clock]
 import struct
 import sys
 import zlib
@@ -10,6 +10,7 @@ import zlib
 import odb
 
 database, picture, scale = sys.argv[1], sys.argv[2], float(sys.argv[3])
+clock = len(sys.argv) > 4 and sys.argv[4] == "clock"
 
 db = odb.dbDatabase.create()
 odb.read_db(db, database)
@@ -79,6 +80,44 @@ for box in macros:
         for x in range(x0, x1 + 1):
             edge = x in (x0, x1) or y in (y0, y1)
             pixels[y][x] = outline if edge else macro
+
+# Clock distribution
+# Each net of the top's distribution (trunk, slice spine, delay line, riser,
+# spines and taps) is drawn as straight lines from its driver to its loads.
+def line(x0, y0, x1, y1, tint):
+    steps = max(abs(x1 - x0), abs(y1 - y0), 1)
+    for k in range(steps + 1):
+        x = x0 + (x1 - x0) * k // steps
+        y = y0 + (y1 - y0) * k // steps
+        if 0 <= x < width and 0 <= y < height:
+            pixels[y][x] = tint
+
+
+def centre(box):
+    return (int(((box.xMin() + box.xMax()) / 2 - die.xMin()) / unit / scale),
+            int(((box.yMin() + box.yMax()) / 2 - die.yMin()) / unit / scale))
+
+
+distribution = ("clock_trunk", "clock_slice", "clock_delay", "clock_riser", "clock_south",
+                "clock_north", "clock_band", "clock_tap", "clock_trim", "clock_driver")
+if clock:
+    for net in block.getNets():
+        driver = net.getFirstOutput()
+        if driver is None or not driver.getInst().getName().startswith(distribution):
+            continue
+        x0, y0 = centre(driver.getInst().getBBox())
+        for iterm in net.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            block_pin = iterm.getInst().getMaster().isBlock()
+            x1, y1 = centre(iterm.getBBox() if block_pin else iterm.getInst().getBBox())
+            tap = iterm.getInst().getName().startswith("clock_tap")
+            line(x0, y0, x1, y0, (255, 255, 255))
+            line(x1, y0, x1, y1, (255, 255, 255))
+            if tap:
+                for dx in (-1, 0, 1):
+                    for dy in (-1, 0, 1):
+                        line(x1 + dx, y1 + dy, x1 + dx, y1 + dy, (255, 60, 60))
 
 # PNG, north up
 raw = b"".join(b"\x00" + bytes(v for p in pixels[y] for v in p) for y in reversed(range(height)))

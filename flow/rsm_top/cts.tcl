@@ -1,5 +1,5 @@
 # ============================================================================
-# cts.tcl: top clock tree, block clocks and timing repair
+# cts.tcl: top clock distribution, local trees and repair
 # ============================================================================
 
 source [file join [file dirname [info script]] .. common.tcl]
@@ -28,72 +28,334 @@ set dbu   [$block getDbUnitsPerMicron]
 # Slice insertion delay
 # ----------------------------------------------------------------------------
 
-# The slice is balanced on the mean of its view's clock tree paths at SS. A
-# view written before the slice's tree is built has a minimum of 0 and times
-# every arc from the pin, so its slices are clocked with the top's registers
-# (clock_tree_path is in clock_balance.tcl).
-set slice_path [clock_tree_path $::env(SLICE_VIEWS)/rsm_slice_ss.lib]
-if {[dict get $slice_path min] == 0} {
-    set slice_insertion 0.0
-} else {
-    set slice_insertion [expr {([dict get $slice_path min] + [dict get $slice_path max]) / 2.0}]
+# Mean of the view's clock tree paths, from the SS view for max arrivals
+# and the FF view for min arrivals (clock_tree_path is in clock_balance.tcl).
+# A view written before the slice's tree has a minimum of 0, and its slices
+# are then clocked with the top's registers.
+set slice_insertion {}
+foreach {side view} {max ss min ff} {
+    set slice_path [clock_tree_path $::env(SLICE_VIEWS)/rsm_slice_$view.lib]
+    if {[dict get $slice_path min] == 0} {
+        dict set slice_insertion $side 0.0
+    } else {
+        dict set slice_insertion $side [expr {([dict get $slice_path min] + [dict get $slice_path max]) / 2.0}]
+    }
+    puts [format "slice view %s clock tree path %.1f to %.1f ps, insertion taken %.1f ps" $view \
+        [dict get $slice_path min] [dict get $slice_path max] [dict get $slice_insertion $side]]
 }
-puts [format "slice view clock tree path %.1f to %.1f ps, insertion taken %.1f ps" \
-    [dict get $slice_path min] [dict get $slice_path max] $slice_insertion]
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+proc um {value} { expr {$value / double($::dbu)} }
+
+proc centre {box} {
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc mean {values} {
+    expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+set serdes [$block findInst u_serdes_rx]
+set slices {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "rsm_slice"} { lappend slices [list [[$inst getBBox] xMin] $inst] }
+}
+set slices [lmap entry [lsort -integer -index 0 $slices] { lindex $entry 1 }]
+if {[llength $slices] != 4} { error "cts.tcl: expected 4 slices, found [llength $slices]" }
+
+# The receive macro's halo, as the floorplan sets it
+set serdes_halo 10.0
+set halo_top    [expr {[um [[$serdes getBBox] yMax]] + $serdes_halo}]
+set south_edge  [um [[[lindex $slices 0] getBBox] yMin]]
+set north_edge  [um [[[lindex $slices 0] getBBox] yMax]]
+set centre_x    [expr {([um [[[lindex $slices 1] getBBox] xMax]] + [um [[[lindex $slices 2] getBBox] xMin]]) / 2.0}]
+
+# Lines of the distribution: the trunk and the slice spine 5 um below the
+# slices, the top's south spine 3 um above the halo, the north spine 4 um
+# above the slices, and the riser in the centre channel.
+set slice_line [expr {$south_edge - 5.0}]
+set south_line [expr {$halo_top + 3.0}]
+set north_line [expr {$north_edge + 4.0}]
+puts [format "clock lines: slice spine y %.1f, south spine y %.1f, north spine y %.1f, riser x %.1f um" \
+    $slice_line $south_line $north_line $centre_x]
 
 # ----------------------------------------------------------------------------
 # Block clock pins
 # ----------------------------------------------------------------------------
 
-# The tree builder would put the macros and slices on a macro tree of their
-# own, clocked well apart from the registers. Their clock pins are taken off
-# the clock net here and joined to the register tree once it is built.
+# The macros and slices come off the clock net here. The slices hang on the
+# slice spine, the receive macro and the lanes on the local trees.
+set root [[$block findBTerm core_clk] getNet]
 set block_clocks {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isBlock]} continue
     foreach pin [dict get {serdes_rx clk fakeregfile_64x64 {wclk rclk} rsm_slice core_clk} [$master getName]] {
         set iterm [$inst findITerm $pin]
-        lappend block_clocks [list $iterm [$iterm getNet]]
+        lappend block_clocks $iterm
         $iterm disconnect
     }
 }
 
 # ----------------------------------------------------------------------------
-# Clock tree
+# Top regions
 # ----------------------------------------------------------------------------
 
-set tree_buffers [lmap drive {4 8 12} { format BUFx%d_ASAP7_75t_%s $drive $vt_primary }]
+# Each register and clock gate on the clock net joins a region: the stage 1
+# strip's two halves, stage 2 beside each slice, the slice chains' stages at
+# the west pins, each slice's egress buffer, the arbiter, the FIFO control
+# and the output registers. The rest (configuration, status, reset) joins
+# the nearest region of its band.
+proc region_of {name x} {
+    set name [string map {\\ ""} $name]
+    if {[regexp {^u_rx\d\.capture_} $name]} {
+        return [expr {$x < $::centre_x ? "stage1_west" : "stage1_east"}]
+    }
+    if {[regexp {^u_rx(\d)\.repeat_} $name -> slice]} { return stage2_$slice }
+    if {[regexp {^u_egress\.g_buffer\[(\d)\]} $name -> slice]} { return buffer_$slice }
+    if {[regexp {^u_egress\.u_arbiter} $name]} { return arbiter }
+    if {[regexp {^u_egress\.u_fifo} $name]} { return fifo }
+    if {[regexp {^u_scan_stage\.} $name]} { return scan_stages }
+    if {[regexp {^u_egress\.u_output} $name]} { return output }
+    return ""
+}
 
+set regions {}
+set others {}
+foreach iterm [$root getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal]} continue
+    lassign [centre [$inst getBBox]] x y
+    set region [region_of [$inst getName] [um $x]]
+    if {$region eq ""} {
+        lappend others [list $iterm [um $x] [um $y]]
+    } else {
+        dict lappend regions $region [list $iterm [um $x] [um $y]]
+    }
+}
+foreach region {stage1_west stage1_east stage2_0 stage2_1 stage2_2 stage2_3 scan_stages buffer_0 buffer_1 buffer_2 buffer_3 arbiter fifo output} {
+    if {![dict exists $regions $region]} { error "cts.tcl: region $region has no sink" }
+}
+
+proc region_centre {sinks} {
+    list [mean [lmap sink $sinks { lindex $sink 1 }]] [mean [lmap sink $sinks { lindex $sink 2 }]]
+}
+
+proc band_of {y} {
+    expr {$y < $::south_edge ? "south" : ($y > $::north_edge ? "north" : "middle")}
+}
+
+foreach sink $others {
+    lassign $sink iterm x y
+    set best ""
+    dict for {region sinks} $regions {
+        if {$region eq "scan_stages"} continue
+        lassign [region_centre $sinks] region_x region_y
+        if {[band_of $y] ne "middle" && [band_of $y] ne [band_of $region_y]} continue
+        set distance [expr {abs($region_x - $x) + abs($region_y - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $region] }
+    }
+    dict lappend regions [lindex $best 1] $sink
+}
+
+# ----------------------------------------------------------------------------
+# Buffers and lines
+# ----------------------------------------------------------------------------
+
+set line_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_$vt_primary]
+set line_step   55.0
+set distribution_nets {}
+
+proc clock_buffer {name input x y {master ""}} {
+    if {$master eq ""} { set master $::line_master }
+    set inst [odb::dbInst_create $::block $master $name]
+    if {$inst eq "NULL"} { error "cts.tcl: $name exists" }
+    $inst setLocation [expr {round($x * $::dbu - [$master getWidth] / 2)}] [expr {round($y * $::dbu)}]
+    $inst setPlacementStatus PLACED
+    set output [odb::dbNet_create $::block $name]
+    $output setSigType CLOCK
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $output
+    lappend ::distribution_nets $output
+    return $output
+}
+
+# Repeaters from (x1, y1) to (x2, y2) on a straight line, at most line_step
+# apart, the last at the end. Returns {x y net} for the input of the line
+# and each repeater, so that taps can join the segment that passes them.
+proc clock_line {prefix input x1 y1 x2 y2} {
+    set length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+    set count  [expr {max(1, int(ceil($length / $::line_step)))}]
+    set nodes  [list [list $x1 $y1 $input]]
+    set net $input
+    for {set k 1} {$k <= $count} {incr k} {
+        set x [expr {$x1 + ($x2 - $x1) * $k / double($count)}]
+        set y [expr {$y1 + ($y2 - $y1) * $k / double($count)}]
+        set net [clock_buffer ${prefix}_$k $net $x $y]
+        lappend nodes [list $x $y $net]
+    }
+    return $nodes
+}
+
+proc line_end {nodes} { lindex $nodes end 2 }
+
+# The node of a horizontal line whose segment passes x
+proc line_net_at {nodes x} {
+    set best [lindex $nodes 0 2]
+    set direction [expr {[lindex $nodes end 0] >= [lindex $nodes 0 0] ? 1 : -1}]
+    foreach node $nodes {
+        if {($x - [lindex $node 0]) * $direction >= 0} { set best [lindex $node 2] }
+    }
+    return $best
+}
+
+# ----------------------------------------------------------------------------
+# Trunk and slice spine
+# ----------------------------------------------------------------------------
+
+# From the west pin east along the south band to point C on the centre line.
+lassign [centre [[lindex [$root getBTerms] 0] getBBox]] port_x port_y
+set trunk_x [expr {[um $port_x] + 5.0}]
+set trunk_start [clock_buffer clock_trunk_0 $root $trunk_x [um $port_y]]
+set trunk [line_end [clock_line clock_trunk $trunk_start $trunk_x $slice_line $centre_x $slice_line]]
+
+# The slice spine leaves C with no delay: C to the midpoint of each pair of
+# slice pins, then to each pin, so that all four paths have the same length.
+# Its last buffer is the slice's tap, 5 um below the pin.
+set slice_pins {}
+foreach iterm $block_clocks {
+    if {[[[$iterm getInst] getMaster] getName] ne "rsm_slice"} continue
+    lassign [centre [$iterm getBBox]] x y
+    lappend slice_pins [list [um $x] $iterm]
+}
+set slice_pins [lsort -real -index 0 $slice_pins]
+set slice_taps {}
+foreach {side pair} [list west [lrange $slice_pins 0 1] east [lrange $slice_pins 2 3]] {
+    set half_x [mean [lmap entry $pair { lindex $entry 0 }]]
+    set half [line_end [clock_line clock_slice_$side $trunk $centre_x $slice_line $half_x $slice_line]]
+    foreach entry $pair {
+        lassign $entry x iterm
+        set slice [[$iterm getInst] getName]
+        set tap [line_end [clock_line clock_slice_$slice $half $half_x $slice_line $x $slice_line]]
+        $iterm connect $tap
+        lappend slice_taps $slice/core_clk
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Delay line, riser and top spines
+# ----------------------------------------------------------------------------
+
+# The top's spines leave C through a delay line, so that the top's taps lag
+# the slice taps by the slice's insertion delay less a local tree's depth.
+# It is sized once the local trees stand (below) and starts with one buffer.
+set top_root [clock_buffer clock_delay_0 $trunk $centre_x [expr {$slice_line - 1.2}]]
+
+# Riser up the centre channel to point N, then the north spine east and west.
+# The south spine runs east and west from C at the same height as the
+# stage 1 strip.
+set riser [clock_line clock_riser $top_root $centre_x $south_line $centre_x $north_line]
+set north_top [line_end $riser]
+set south_top [clock_buffer clock_south_root $top_root $centre_x $south_line]
+
+# A tap stands at the centre of its sinks, or above the receive macro's halo
+# where that centre falls inside it.
+set halo_box [list [expr {[um [[$serdes getBBox] xMin]] - $serdes_halo}] [expr {[um [[$serdes getBBox] xMax]] + $serdes_halo}]]
+set taps {}
+dict for {region sinks} $regions {
+    lassign [region_centre $sinks] x y
+    if {$x > [lindex $halo_box 0] && $x < [lindex $halo_box 1] && $y < $halo_top} { set y [expr {$halo_top + 1.0}] }
+    dict set taps $region [list $x $y [expr {$y > $north_edge ? "north" : "south"}]]
+}
+
+foreach band {south north} {
+    set band_root [expr {$band eq "north" ? $north_top : $south_top}]
+    set line_y    [expr {$band eq "north" ? $north_line : $south_line}]
+    foreach side {west east} {
+        set reach {}
+        dict for {region tap} $taps {
+            lassign $tap x y tap_band
+            if {$tap_band ne $band} continue
+            if {($side eq "west") != ($x < $centre_x)} continue
+            lappend reach $x
+        }
+        if {![llength $reach]} continue
+        set far [expr {$side eq "west" ? [tcl::mathfunc::min {*}$reach] : [tcl::mathfunc::max {*}$reach]}]
+        set nodes [clock_line clock_${band}_$side $band_root $centre_x $line_y $far $line_y]
+        dict for {region tap} $taps {
+            lassign $tap x y tap_band
+            if {$tap_band ne $band || ($side eq "west") != ($x < $centre_x)} continue
+            dict set taps $region [list $x $y $tap_band [line_net_at $nodes $x]]
+        }
+    }
+}
+
+# One tap buffer a region, at the centre of its sinks
+set tap_nets {}
+dict for {region tap} $taps {
+    lassign $tap x y band spine_net
+    set tap_net [clock_buffer clock_tap_$region $spine_net $x $y]
+    foreach sink [dict get $regions $region] {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $tap_net
+    }
+    dict set tap_nets $region $tap_net
+}
+
+# ----------------------------------------------------------------------------
+# Non-default rule
+# ----------------------------------------------------------------------------
+
+# Trunk, riser, spines and taps at double width and spacing
+create_ndr -name clock_distribution -spacing {*2} -width {*2}
+foreach net $distribution_nets {
+    assign_ndr -ndr clock_distribution -net [$net getName]
+}
+
+# ----------------------------------------------------------------------------
+# Local trees
+# ----------------------------------------------------------------------------
+
+# The tree builder runs below each tap on that tap's sinks only. Each tap
+# output is made a clock of its own for the run, so that the builder treats
+# the gated branches below it as in a stock tree, balanced against the free
+# registers; the distribution above stays as built.
+delete_clock [all_clocks]
+dict for {region net} $tap_nets {
+    create_clock -name tap_$region -period 889 [get_pins clock_tap_$region/Y]
+}
+
+set tree_buffers [lmap drive {4 8 12} { format BUFx%d_ASAP7_75t_%s $drive $vt_primary }]
 clock_tree_synthesis \
     -buf_list $tree_buffers \
     -root_buf [lindex $tree_buffers end] \
     -sink_clustering_enable \
     -repair_clock_nets
 
-# ----------------------------------------------------------------------------
-# Propagated clocks
-# ----------------------------------------------------------------------------
-
-# The SDC is read again once the tree stands, so that the port delays count
-# from the registers' mean clock arrival.
+delete_clock [all_clocks]
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_flow_sdc $::env(SDC_FILE)
 
-# scan_en changes only in shift mode, at 100 MHz, and is held low in func.
-# The flow leaves it free for hold repair of the shift paths, but its setup
-# at the functional period is no real path: the clock gates sit ahead of the
-# registers in the tree and would need the enable well inside the cycle.
+# scan_en changes only in shift mode. The flow leaves it free for hold repair
+# of the shift paths, but its setup at the functional period is no real path.
 set_false_path -setup -from [get_ports scan_en]
 
 # ----------------------------------------------------------------------------
-# Clock gates and blocks onto the register tree
+# Tree measures
 # ----------------------------------------------------------------------------
 
-# Nets of the ungated tree, from the clock port through its buffers, and
-# short of the blocks' own drivers
-proc tree_nets {net} {
+proc clock_arrival {pin side} {
+    get_property [get_pins $pin] arrival_${side}_rise
+}
+
+# Nets of a local tree, from its tap through the tree's buffers, and
+# through its clock gates unless told to stop there
+proc local_nets {net {gated 1}} {
     set nets {}
     set pending [list $net]
     while {[llength $pending]} {
@@ -102,13 +364,169 @@ proc tree_nets {net} {
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
-            if {![string match BUF* [[$inst getMaster] getName]]} continue
-            if {[string match clock_driver_* [$inst getName]] || [string match clock_spine_* [$inst getName]]} continue
-            set output [[$inst findITerm Y] getNet]
+            set master [[$inst getMaster] getName]
+            if {[string match BUF* $master]} {
+                set output [[$inst findITerm Y] getNet]
+            } elseif {$gated && [string match ICG* $master]} {
+                set output [[$inst findITerm GCLK] getNet]
+            } else {
+                continue
+            }
             if {$output ne "NULL"} { lappend pending $output }
         }
     }
     return $nets
+}
+
+# Register clock pins of a local tree, with their arrival
+proc local_registers {net side} {
+    set arrivals {}
+    foreach tree_net [local_nets $net] {
+        foreach iterm [$tree_net getITerms] {
+            set inst [$iterm getInst]
+            if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+            lappend arrivals [clock_arrival [$inst getName]/CLK $side]
+        }
+    }
+    return $arrivals
+}
+
+proc slice_registers {side} {
+    mean [lmap pin $::slice_taps { expr {[clock_arrival $pin $side] + [dict get $::slice_insertion $side]} }]
+}
+
+# ----------------------------------------------------------------------------
+# Delay line and tap trims
+# ----------------------------------------------------------------------------
+
+# Each region's register mean at SS must meet the slices' registers (the
+# slice pin plus the view's insertion). The common part goes into the delay
+# line at C, the rest into trims ahead of each tap buffer. Where the top's
+# registers come late instead, the slice spine gets the delay. Two passes:
+# the first takes 27 ps a buffer, the second what the first measured.
+# The output registers take eg_ready with half the cycle and drive the
+# egress ports with 60% of it, so they lag the others by 20 ps, well inside
+# the 44 ps that a port register may stand from the mean.
+set region_lag {output 20.0}
+
+set trim_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_$vt_primary]
+set step 27.0
+set delay_count 1
+set slice_delay 0
+set trim_index 0
+set trims {}
+dict for {region net} $tap_nets { dict set trims $region 0 }
+set band_delay {south 0 north 0}
+
+proc add_delay {iterm prefix count} {
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
+    for {set k 0} {$k < $count} {incr k} {
+        set upstream [$iterm getNet]
+        set name ${prefix}_$::trim_index
+        incr ::trim_index
+        set delay [odb::dbInst_create $::block $::trim_master $name]
+        set output [odb::dbNet_create $::block $name]
+        $output setSigType CLOCK
+        $delay setLocation [expr {$x - ($k + 1) * [$::trim_master getWidth]}] $y
+        $delay setPlacementStatus PLACED
+        $iterm disconnect
+        [$delay findITerm A] connect $upstream
+        [$delay findITerm Y] connect $output
+        $iterm connect $output
+    }
+}
+
+foreach pass {first second third} {
+    estimate_parasitics -placement
+    set target [slice_registers max]
+    set deficits {}
+    dict for {region net} $tap_nets {
+        set lag [expr {[dict exists $region_lag $region] ? [dict get $region_lag $region] : 0.0}]
+        dict set deficits $region [expr {$target + $lag - [mean [local_registers $net max]]}]
+    }
+    set common [tcl::mathfunc::min {*}[dict values $deficits]]
+    puts [format "%s pass: slice registers %.1f ps at SS, %.1f ps a delay buffer, region deficits %s" \
+        $pass $target $step [join [lmap {region value} $deficits { format "%s %+.1f" $region $value }] ", "]]
+
+    # Delay line, or the slice spine's delay where the top comes late
+    set shift 0.0
+    set count [expr {int(round(abs($common) / $step))}]
+    if {$count && $common > 0} {
+        add_delay [[$block findInst clock_delay_0] findITerm A] clock_delay_line $count
+        incr delay_count $count
+        set shift [expr {-$count * $step}]
+    } elseif {$count} {
+        foreach side {west east} {
+            add_delay [[$block findInst clock_slice_${side}_1] findITerm A] clock_slice_delay $count
+        }
+        incr slice_delay $count
+        set shift [expr {$count * $step}]
+    }
+
+    # Band delays: the south spine's root and the riser's foot each take
+    # what all taps of their band still lack
+    foreach band {south north} start {clock_south_root clock_riser_1} {
+        set rests [lmap {region deficit} $deficits {
+            if {[lindex [dict get $taps $region] 2] ne $band} continue
+            expr {$deficit + $shift}
+        }]
+        set count [expr {int(round(max(0.0, [tcl::mathfunc::min {*}$rests]) / $step))}]
+        if {!$count} continue
+        add_delay [[$block findInst $start] findITerm A] clock_band_delay $count
+        dict incr band_delay $band $count
+        foreach {region deficit} $deficits {
+            if {[lindex [dict get $taps $region] 2] eq $band} {
+                dict set deficits $region [expr {$deficit - $count * $step}]
+            }
+        }
+    }
+
+    # Trims ahead of the taps that remain early
+    dict for {region deficit} $deficits {
+        set rest [expr {$deficit + $shift}]
+        set count [expr {$rest > $step / 2 ? int(round($rest / $step)) : 0}]
+        if {!$count} continue
+        add_delay [[$block findInst clock_tap_$region] findITerm A] clock_trim $count
+        dict incr trims $region $count
+    }
+
+    # Measured delay of the buffers added, for the next pass
+    estimate_parasitics -placement
+    set steps {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^clock_(trim|delay_line|band_delay|slice_delay)_} [$inst getName]]} continue
+        lappend steps [expr {[clock_arrival [$inst getName]/Y max] - [clock_arrival [$inst getName]/A max]}]
+    }
+    if {[llength $steps]} { set step [mean $steps] }
+}
+
+# ----------------------------------------------------------------------------
+# Receive macro and FIFO lanes
+# ----------------------------------------------------------------------------
+
+# Each macro gets a BUFx16f beside its clock pins, hung on the local tree of
+# the registers it talks to at the net whose arrival suits it: the receive
+# macro on a stage 1 tree, 15 ps after its capture registers at FF (this
+# covers their hold and the 8 ps of uncertainty), and each pair of lanes on
+# the FIFO control tree with the registers that drive the lanes' inputs.
+proc hang_clock_pin {iterm location nets target side} {
+    lassign $location x y
+    set best ""
+    foreach net $nets {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set inst [$driver getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        set arrival [clock_arrival [$inst getName]/Y $side]
+        lassign [centre [$inst getBBox]] driver_x driver_y
+        set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($::dbu)}]
+        set cost [expr {abs($arrival - $target) + 0.5 * $distance}]
+        if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $net $arrival $distance] }
+    }
+    lassign $best - net arrival distance
+    $iterm connect $net
+    return [list $net $arrival $distance]
 }
 
 # Registers within three cells of a macro pin, upstream for inputs and
@@ -152,332 +570,65 @@ proc near_registers {macro direction} {
     return [dict keys $registers]
 }
 
-proc centre {box} {
-    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
-proc mean {values} {
-    expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
-}
-
-proc clock_arrival {pin side} {
-    get_property [get_pins $pin] arrival_${side}_rise
-}
-
-# Buffered nets of the tree with their arrivals at SS and FF and the place of
-# their driver. The port's own net is left out, since it runs from the west
-# edge.
-proc tree_taps {root} {
-    set taps {}
-    foreach net [tree_nets $root] {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} continue
-        set name [[$driver getInst] getName]
-        lappend taps [list $net [clock_arrival $name/Y max] [clock_arrival $name/Y min] \
-            {*}[centre [[$driver getInst] getBBox]]]
-    }
-    return $taps
-}
-
-# Joins a clock pin to the tap whose arrival (min: FF, max: SS) best matches
-# the target, with 0.5 ps for each um from the tap's driver to the location
-# given.
-proc hang_clock_pin {iterm location taps target side} {
-    lassign $location x y
-    set best ""
-    foreach tap $taps {
-        lassign $tap net slow fast driver_x driver_y
-        set arrival [expr {$side eq "max" ? $slow : $fast}]
-        set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($::dbu)}]
-        set cost [expr {abs($arrival - $target) + 0.5 * $distance}]
-        if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $net $arrival $distance] }
-    }
-    lassign $best - net arrival distance
-    $iterm connect $net
-    return [list $net $arrival $distance]
-}
-
-# Register clock pins below a net, through the tree's buffers
-proc tree_registers {net} {
-    set names {}
-    foreach tree_net [tree_nets $net] {
-        foreach iterm [$tree_net getITerms] {
-            if {[string match SDF* [[[$iterm getInst] getMaster] getName]]} {
-                lappend names [[$iterm getInst] getName]
-            }
-        }
-    }
-    return $names
-}
-
-# Removes tree buffers that drive nothing, until none is left
-proc remove_idle_branches {root} {
-    while 1 {
-        set idle {}
-        foreach net [tree_nets $root] {
-            set driver [$net getFirstOutput]
-            if {$driver eq "NULL" || [llength [$net getITerms]] > 1} continue
-            lappend idle [[$driver getInst] getName]
-        }
-        if {![llength $idle]} break
-        estimate_parasitics -placement
-        remove_buffers {*}$idle
-    }
-    estimate_parasitics -placement
-}
-
-set root [[$block findBTerm core_clk] getNet]
-set registers [lmap inst [$block getInsts] {
-    if {![string match SDF* [[$inst getMaster] getName]]} continue
-    $inst getName
-}]
-
-# Clock gates
-# The tree builder clocks the gates on a tree of their own, well ahead of the
-# free registers. Each gate is moved onto the tree net where its own
-# registers then meet the free registers' mean arrival at SS.
-set free_mean [mean [lmap name [tree_registers $root] { clock_arrival $name/CLK max }]]
-set taps [tree_taps $root]
-set gate_moves {}
-foreach gate [$block getInsts] {
-    if {![string match ICG* [[$gate getMaster] getName]]} continue
-    set clock [$gate findITerm CLK]
-    set gated [tree_registers [[$gate findITerm GCLK] getNet]]
-    if {![llength $gated]} continue
-    set below [expr {[mean [lmap name $gated { clock_arrival $name/CLK max }]] - [clock_arrival [$gate getName]/CLK max]}]
-    $clock disconnect
-    lassign [hang_clock_pin $clock [centre [$clock getBBox]] $taps [expr {$free_mean - $below}] max] net arrival distance
-    lappend gate_moves [format "%-60s below %6.1f ps, net %-32s %6.1f ps, %5.1f um" \
-        [$gate getName] $below [$net getName] $arrival $distance]
-}
-remove_idle_branches $root
-repair_clock_nets
-estimate_parasitics -placement
-
-# Leaves
-# The tree builder left the registers' arrivals spread over 237 ps at SS
-# (run r12), with the south band's registers last. Early leaves are delayed
-# to the 95th percentile of all arrivals.
-lassign [balance_leaves clock_leaf BUFx4_ASAP7_75t_$vt_primary 20.0 10.0 95] leaf_target leaf_count leaf_buffers
-estimate_parasitics -placement
-puts [format "leaf balance: target %.1f ps, %d leaves, %d buffers" $leaf_target $leaf_count $leaf_buffers]
-
-# ----------------------------------------------------------------------------
-# Slice clock spine
-# ----------------------------------------------------------------------------
-
-# The slices' clock pins sit at the centre of their south edges. They are fed
-# by a spine of their own along the south band: from the port to the centre
-# of the four pins, then to the centre of each pair and on to each pin, with
-# a buffer every 60 um or less. Both halves and all four ends have the same
-# length, so the slices are clocked together.
-set spine_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_$vt_primary]
-set spine_step 60.0
-set spine_index 0
-
-proc spine_buffer {input x y} {
-    set name clock_spine_$::spine_index
-    incr ::spine_index
-    set inst [odb::dbInst_create $::block $::spine_master $name]
-    $inst setLocation [expr {round($x * $::dbu - [$::spine_master getWidth] / 2)}] [expr {round($y * $::dbu)}]
-    $inst setPlacementStatus PLACED
-    set output [odb::dbNet_create $::block $name]
-    $output setSigType CLOCK
-    [$inst findITerm A] connect $input
-    [$inst findITerm Y] connect $output
-    return $output
-}
-
-# Buffers from x1 to x2 at height y, the last one at x2; returns its net
-proc spine_line {input x1 x2 y} {
-    set count [expr {max(1, int(ceil(abs($x2 - $x1) / $::spine_step)))}]
-    set net $input
-    for {set k 1} {$k <= $count} {incr k} {
-        set net [spine_buffer $net [expr {$x1 + ($x2 - $x1) * $k / double($count)}] $y]
-    }
-    return $net
-}
-
-set slice_pins {}
-foreach entry $block_clocks {
-    set iterm [lindex $entry 0]
-    if {[[[$iterm getInst] getMaster] getName] ne "rsm_slice"} continue
-    lassign [centre [$iterm getBBox]] x y
-    lappend slice_pins [list [expr {$x / double($dbu)}] $iterm]
-}
-set slice_pins [lsort -real -index 0 $slice_pins]
-if {[llength $slice_pins] != 4} { error "cts.tcl: expected 4 slice clock pins, found [llength $slice_pins]" }
-lassign [centre [[lindex $slice_pins 0 1] getBBox]] - pin_y
-set spine_y [expr {$pin_y / double($dbu) - 5.0}]
-set xs [lmap entry $slice_pins {lindex $entry 0}]
-set centre_x [mean $xs]
-set west_x   [mean [lrange $xs 0 1]]
-set east_x   [mean [lrange $xs 2 3]]
-
-lassign [centre [[lindex [$root getBTerms] 0] getBBox]] port_x port_y
-set port_x [expr {$port_x / double($dbu)}]
-set trunk [spine_buffer $root [expr {$port_x + 5.0}] $spine_y]
-set trunk [spine_line $trunk [expr {$port_x + 5.0}] $centre_x $spine_y]
-set spine_ends {}
-foreach {half_x pair} [list $west_x [lrange $slice_pins 0 1] $east_x [lrange $slice_pins 2 3]] {
-    set half [spine_line $trunk $centre_x $half_x $spine_y]
-    foreach entry $pair {
-        lassign $entry x iterm
-        set end [spine_line $half $half_x $x $spine_y]
-        $iterm connect $end
-        lappend spine_ends [[$iterm getInst] getName]/core_clk
-    }
-}
-estimate_parasitics -placement
-set spine_arrivals [lmap pin $spine_ends { clock_arrival $pin max }]
-puts [format "slice spine: %d buffers, slice pins at %s ps at SS" $spine_index \
-    [join [lmap value $spine_arrivals {format %.1f $value}] ", "]]
-
-# ----------------------------------------------------------------------------
-# Register tree delay
-# ----------------------------------------------------------------------------
-
-# The slices' registers are clocked their insertion delay after the slice
-# pin. The top's own tree is shorter, so a chain of buffers goes between the
-# port and the root of the register tree until the top's registers meet the
-# slices' registers at SS.
-set register_mean [mean [lmap name $registers { clock_arrival $name/CLK max }]]
-set lag [expr {[mean $spine_arrivals] + $slice_insertion - $register_mean}]
-set root_loads {}
-foreach iterm [$root getITerms] {
-    if {[[$iterm getInst] getName] ne "clock_spine_0"} { lappend root_loads $iterm }
-}
-set chain_count [expr {$lag > 13.5 ? int(round($lag / 27.0)) : 0}]
-# The slices' spine gets the delay instead where the top's registers come
-# late.
-if {$lag < -13.5} {
-    set spine_start [[$block findInst clock_spine_0] findITerm A]
-    set count [expr {int(round(-$lag / 27.0))}]
-    lassign [[$spine_start getInst] getLocation] x y
-    for {set k 0} {$k < $count} {incr k} {
-        set upstream [$spine_start getNet]
-        set inst [odb::dbInst_create $block $spine_master clock_spine_delay_$k]
-        set output [odb::dbNet_create $block clock_spine_delay_$k]
-        $output setSigType CLOCK
-        $inst setLocation $x $y
-        $inst setPlacementStatus PLACED
-        $spine_start disconnect
-        [$inst findITerm A] connect $upstream
-        [$inst findITerm Y] connect $output
-        $spine_start connect $output
-    }
-    estimate_parasitics -placement
-    puts [format "slice spine delay: %d buffers for %.1f ps, slice pins now %.1f ps" $count [expr {-$lag}] \
-        [mean [lmap pin $spine_ends { clock_arrival $pin max }]]]
-}
-# The chain is built in two steps: the first assumes 27 ps a buffer, the
-# second adds what the measured delay a buffer calls for.
-lassign [centre [[[lindex $root_loads 0] getInst] getBBox]] chain_x chain_y
-set chain_end $root
-set chain_built 0
-foreach step {first second} {
-    for {set k 0} {$k < $chain_count} {incr k} {
-        set inst [odb::dbInst_create $block $spine_master clock_delay_$chain_built]
-        $inst setLocation [expr {$chain_x + $chain_built * round(1.0 * $dbu)}] $chain_y
-        $inst setPlacementStatus PLACED
-        set output [odb::dbNet_create $block clock_delay_$chain_built]
-        $output setSigType CLOCK
-        [$inst findITerm A] connect $chain_end
-        [$inst findITerm Y] connect $output
-        set chain_end $output
-        incr chain_built
-    }
-    foreach iterm $root_loads {
-        $iterm disconnect
-        $iterm connect $chain_end
-    }
-    estimate_parasitics -placement
-    set register_mean [mean [lmap name $registers { clock_arrival $name/CLK max }]]
-    set remaining [expr {[mean [lmap pin $spine_ends { clock_arrival $pin max }]] + $slice_insertion - $register_mean}]
-    set per_buffer [expr {$chain_built ? ($lag - $remaining) / $chain_built : 27.0}]
-    if {$per_buffer < 5.0} { error "cts.tcl: the register tree delay gains [format %.1f $per_buffer] ps a buffer" }
-    set chain_count [expr {$remaining > $per_buffer / 2 ? int(round($remaining / $per_buffer)) : 0}]
-}
-puts [format "register tree delay: %.1f ps needed, %d buffers, register mean now %.1f ps, slice pins %.1f ps" \
-    $lag $chain_built $register_mean [mean [lmap pin $spine_ends { clock_arrival $pin max }]]]
-
-# ----------------------------------------------------------------------------
-# Receive macro and FIFO lanes
-# ----------------------------------------------------------------------------
-
-# Each block gets a BUFx16f of its own beside its clock pins, since the FIFO
-# lanes load 25 fF a pin.
 set driver_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_$vt_primary]
+set serdes_lag 15.0
 set drivers {}
-foreach entry $block_clocks {
-    set iterm [lindex $entry 0]
+foreach iterm $block_clocks {
     set inst [$iterm getInst]
-    if {[[$inst getMaster] getName] eq "rsm_slice"} continue
-    set name clock_driver_[string map {. _ \\ "" [ _ ] _} [$inst getName]]
-    set driver [$block findInst $name]
-    if {$driver eq "NULL"} {
+    set master [[$inst getMaster] getName]
+    if {$master eq "rsm_slice"} continue
+    lassign [centre [$iterm getBBox]] x y
+    if {$master eq "serdes_rx"} {
+        set name clock_driver_serdes
+        set registers [near_registers $inst out]
+        set offset $serdes_lag
+        set nets [concat [local_nets [dict get $tap_nets stage1_west] 0] [local_nets [dict get $tap_nets stage1_east] 0]]
+        set place [list $x [expr {$y + round(($serdes_halo + 1.0) * $dbu)}]]
+    } else {
+        # Lanes stand in facing pairs, one driver for both lanes' clocks
+        if {![regexp {g_lane\\?\[(\d+)\\?\]} [$inst getName] -> lane]} { error "cts.tcl: no lane index in [$inst getName]" }
+        set name clock_driver_lanes_[expr {$lane / 2}]
+        set registers [near_registers $inst in]
+        set offset 0.0
+        set nets [local_nets [dict get $tap_nets fifo] 0]
+        set place [list $x [expr {[[$inst getBBox] yMax] + round(1.2 * $dbu)}]]
+    }
+    if {![llength $registers]} { error "cts.tcl: no register talks to [$inst getName]" }
+    set target [expr {[mean [lmap register $registers { clock_arrival $register/CLK min }]] + $offset}]
+    if {![dict exists $drivers $name]} {
         set driver [odb::dbInst_create $block $driver_master $name]
-        lassign [centre [$iterm getBBox]] x y
-        set box [$inst getBBox]
-        set row [expr {round(0.27 * $dbu)}]
-        set y [expr {$y > ([$box yMin] + [$box yMax]) / 2 ? [$box yMax] + 4 * $row : [$box yMin] - 5 * $row}]
-        $driver setLocation [expr {$x - [$driver_master getWidth] / 2}] $y
+        lassign $place driver_x driver_y
+        $driver setLocation [expr {$driver_x - [$driver_master getWidth] / 2}] $driver_y
         $driver setPlacementStatus PLACED
         set output [odb::dbNet_create $block $name]
         $output setSigType CLOCK
         [$driver findITerm Y] connect $output
-        dict set drivers $name [list $driver $iterm]
+        dict set drivers $name [list $target $nets $place [list $iterm]]
+    } else {
+        dict set drivers $name [lreplace [dict get $drivers $name] 3 3 [concat [lindex [dict get $drivers $name] 3] [list $iterm]]]
     }
-    $iterm connect [[$driver findITerm Y] getNet]
+    $iterm connect [$block findNet $name]
 }
 
-# Targets for each block's clock pins
-# The receive macro's outputs can change at its own clock edge, so it is
-# clocked 15 ps after its capture registers at FF, which covers their hold
-# time and the 8 ps of uncertainty. Its inputs have 0 ps of hold and gain the
-# same 15 ps of setup. A FIFO lane is clocked with the registers that drive
-# its inputs at FF, which keeps its hold buffers few.
-set serdes_lag 15.0
-set targets {}
-dict for {name entry} $drivers {
-    lassign $entry driver iterm
-    set inst [$iterm getInst]
-    switch -- [[$inst getMaster] getName] {
-        serdes_rx {
-            set capture [near_registers $inst out]
-            if {![llength $capture]} { error "cts.tcl: no register captures [$inst getName]" }
-            set target [expr {[mean [lmap register $capture { clock_arrival $register/CLK min }]] + $serdes_lag}]
-            dict set targets $name [list $target min]
-        }
-        fakeregfile_64x64 {
-            set launch [near_registers $inst in]
-            if {![llength $launch]} { error "cts.tcl: no register drives [$inst getName]" }
-            dict set targets $name [list [mean [lmap register $launch { clock_arrival $register/CLK min }]] min]
-        }
-    }
-}
-
-# Each driver is hung twice: first at its pins' target, then again earlier
-# by the delay from its tap to the pins. Long taps are buffered after that,
-# so that the tree above keeps its timing.
+# Hung twice: at the target, then earlier by the measured delay from the
+# chosen net to the pins.
+set hung {}
 foreach pass {first second} {
     set hung {}
-    set taps [tree_taps $root]
     dict for {name entry} $drivers {
-        lassign $entry driver iterm
-        lassign [dict get $targets $name] target side
-        set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-        set input [$driver findITerm A]
+        lassign $entry target nets place pins
+        set input [[$block findInst $name] findITerm A]
         set delay 0.0
         if {$pass eq "second"} {
-            set tap [[$input getNet] getFirstOutput]
-            set delay [expr {[clock_arrival $pin $side] - [clock_arrival [[$tap getInst] getName]/Y $side]}]
+            set pin [lindex $pins 0]
+            set pin_name [[$pin getInst] getName]/[[$pin getMTerm] getName]
+            set upstream [[[$input getNet] getFirstOutput] getInst]
+            set delay [expr {[clock_arrival $pin_name min] - [clock_arrival [$upstream getName]/Y min]}]
             $input disconnect
         }
-        set location [centre [$iterm getBBox]]
-        lassign [hang_clock_pin $input $location $taps [expr {$target - $delay}] $side] net arrival distance
-        lappend hung [format "%-48s %-32s %s target %6.1f ps, tap to pin %5.1f ps, net %6.1f ps, %5.1f um" \
-            $pin [$net getName] [dict get {min FF max SS} $side] $target $delay $arrival $distance]
+        lassign [hang_clock_pin $input $place $nets [expr {$target - $delay}] min] net arrival distance
+        lappend hung [format "%-28s %-40s FF target %6.1f ps, net %6.1f ps, net to pin %5.1f ps, %5.1f um" \
+            $name [$net getName] $target $arrival $delay $distance]
     }
     estimate_parasitics -placement
 }
@@ -501,69 +652,26 @@ estimate_parasitics -placement
 # Timing repair
 # ----------------------------------------------------------------------------
 
+# Nets between a port and its buffer stay as they are. Hold repair would
+# put its buffer ahead of the port buffer and stops there (RSZ-3009).
+foreach inst [$block getInsts] {
+    if {[string match port_buffer* [$inst getName]]} { [[$inst findITerm A] getNet] setDoNotTouch 1 }
+}
+
+set cells_before [llength [$block getInsts]]
 foreach corner {slow fast} {
     puts [format "before repair %-6s setup WNS %8.1f ps  hold WNS %8.1f ps" $corner \
         [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
 }
 
 repair_timing -setup
+set cells_setup [llength [$block getInsts]]
 repair_timing -hold -hold_margin 6 -max_buffer_percent 40
+set cells_hold [llength [$block getInsts]]
 
 detailed_placement
 optimize_mirroring
 check_placement -verbose
-
-# ----------------------------------------------------------------------------
-# Balance on global-route parasitics
-# ----------------------------------------------------------------------------
-
-# On global-route parasitics the top's tree came out 230 ps slower than on the
-# placement estimate, and the slices' spine only 37 ps slower (run r13), so
-# the leaves and the spine are balanced again on a global route here. The
-# route stage repairs on its own global route after that.
-set_global_routing_layer_adjustment M2-M7 0.25
-global_route -allow_congestion
-estimate_parasitics -global_routing
-
-proc slice_lag {} {
-    set registers [lmap inst [[ord::get_db_block] getInsts] {
-        if {![string match SDF* [[$inst getMaster] getName]]} continue
-        $inst getName
-    }]
-    set register_mean [mean [lmap name $registers { clock_arrival $name/CLK max }]]
-    return [expr {[mean [lmap pin $::spine_ends { clock_arrival $pin max }]] + $::slice_insertion - $register_mean}]
-}
-puts [format "global route: slices against the top's registers %+.1f ps" [slice_lag]]
-
-lassign [balance_leaves clock_leaf_route BUFx4_ASAP7_75t_$vt_primary 22.0 15.0 90] leaf_target leaf_count leaf_buffers
-estimate_parasitics -placement
-global_route -allow_congestion
-estimate_parasitics -global_routing
-set lag [slice_lag]
-
-# Only an early spine is corrected: a chain goes ahead of its first buffer.
-set spine_route 0
-if {$lag < -15.0} {
-    set input [[$block findInst clock_spine_0] findITerm A]
-    lassign [[$input getInst] getLocation] x y
-    set spine_route [expr {int(round(-$lag / 30.0))}]
-    for {set k 0} {$k < $spine_route} {incr k} {
-        set upstream [$input getNet]
-        set inst [odb::dbInst_create $block $spine_master clock_spine_route_$k]
-        set output [odb::dbNet_create $block clock_spine_route_$k]
-        $output setSigType CLOCK
-        $inst setLocation $x $y
-        $inst setPlacementStatus PLACED
-        $input disconnect
-        [$inst findITerm A] connect $upstream
-        [$inst findITerm Y] connect $output
-        $input connect $output
-    }
-}
-detailed_placement
-check_placement -verbose
-puts [format "global-route balance: leaves to %.1f ps, %d leaves, %d buffers, slices %+.1f ps, %d spine buffers" \
-    $leaf_target $leaf_count $leaf_buffers $lag $spine_route]
 
 # ----------------------------------------------------------------------------
 # Reports
@@ -571,35 +679,40 @@ puts [format "global-route balance: leaves to %.1f ps, %d leaves, %d buffers, sl
 
 estimate_parasitics -placement
 
+proc tree_report {file label} {
+    set top_low  1e9
+    set top_high -1e9
+    foreach side {max min} corner {SS FF} {
+        puts $file [format "%s, %s: slice registers %.1f ps (slice pins %s ps)" $label $corner \
+            [slice_registers $side] [join [lmap pin $::slice_taps { format %.1f [clock_arrival $pin $side] }] " "]]
+        dict for {region net} $::tap_nets {
+            set arrivals [local_registers $net $side]
+            set tap [clock_arrival clock_tap_$region/Y $side]
+            puts $file [format "  %-12s tap %6.1f ps, %5d registers %6.1f to %6.1f ps, mean %6.1f ps, spread %5.1f ps" \
+                $region $tap [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+                [mean $arrivals] [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]
+        }
+        foreach iterm $::block_clocks {
+            set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+            puts $file [format "  %-48s %6.1f ps" $pin [clock_arrival $pin $side]]
+        }
+    }
+}
+
 set report [open $reports/5_cts.rpt w]
 foreach corner {slow fast} {
     puts $report [format "%-6s setup WNS %8.1f ps  TNS %10.1f ps  hold WNS %8.1f ps  TNS %10.1f ps" $corner \
         [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
         [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
 }
-
-# Clock arrivals across the hierarchy at SS, slices at their pin plus the
-# insertion delay taken from the view
-set register_arrivals [lmap name $registers { clock_arrival $name/CLK max }]
-set register_mean [mean $register_arrivals]
-set low  [tcl::mathfunc::min {*}$register_arrivals]
-set high [tcl::mathfunc::max {*}$register_arrivals]
-puts $report [format "registers %d, SS arrival %.1f to %.1f ps, mean %.1f ps" \
-    [llength $registers] $low $high $register_mean]
-foreach entry $block_clocks {
-    set iterm [lindex $entry 0]
-    set inst [$iterm getInst]
-    set pin [$inst getName]/[[$iterm getMTerm] getName]
-    set arrival [clock_arrival $pin max]
-    if {[[$inst getMaster] getName] eq "rsm_slice"} {
-        set arrival [expr {$arrival + $slice_insertion}]
-    }
-    set low  [expr {min($low, $arrival)}]
-    set high [expr {max($high, $arrival)}]
-    puts $report [format "%-48s SS %6.1f ps, %+6.1f ps from the mean" $pin $arrival [expr {$arrival - $register_mean}]]
-}
-puts $report [format "hierarchy skew at SS %.1f ps (%.1f to %.1f ps)" [expr {$high - $low}] $low $high]
-
+puts $report [format "delay line %d buffers, slice spine delay %d buffers a side, %.1f ps a delay buffer" \
+    $delay_count $slice_delay $step]
+puts $report "band delays: south [dict get $band_delay south], north [dict get $band_delay north] buffers"
+puts $report "tap trims: [join [lmap {region count} $trims { format %s:%d $region $count }] { }]"
+puts $report [join $hung \n]
+tree_report $report "placement parasitics"
+puts $report [format "cells: %d before repair, %d after setup repair, %d after hold repair" \
+    $cells_before $cells_setup $cells_hold]
 set cell_area 0.0
 set cells 0
 foreach inst [$block getInsts] {
@@ -610,12 +723,14 @@ foreach inst [$block getInsts] {
 }
 puts $report [format "scan chains %s" [join $scan_lengths " "]]
 puts $report [format "top cells %d, area %.1f um2 (taps excluded)" $cells $cell_area]
-close $report
+flush $report
 
-set file [open $reports/5_cts_block_clocks.rpt w]
-puts $file [join $hung \n]
-puts $file [join $gate_moves \n]
-close $file
+# The same on a global route, to see that the tree holds on real wires
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -allow_congestion
+estimate_parasitics -global_routing
+tree_report $report "global route"
+close $report
 
 report_clock_skew -setup > $reports/5_cts_skew.rpt
 report_clock_latency > $reports/5_cts_latency.rpt
@@ -623,7 +738,7 @@ report_checks -corner slow -path_delay max -group_path_count 20 -format full_clo
     -fields {fanout cap slew} -digits 1 > $reports/5_cts_setup.rpt
 report_checks -corner fast -path_delay min -group_path_count 10 -format full_clock_expanded \
     -digits 1 > $reports/5_cts_hold.rpt
-puts [exec cat $reports/5_cts_block_clocks.rpt $reports/5_cts.rpt]
+puts [exec cat $reports/5_cts.rpt]
 
 write_db $design_dir/5_cts.odb
 stage_done cts

@@ -268,6 +268,14 @@ set egress_pins [lsort -command [list apply {{a b} {
 }}] $egress_pins]
 set egress_names [lmap bterm $egress_pins {$bterm getName}]
 
+# eg_ready selects load or hold at every egress output register, so it
+# enters in the middle of the data pins. At the east end its tree crossed the
+# whole 260 um row and missed setup by 160 ps at global route (run r17).
+set egress_names [lsearch -all -inline -not -exact $egress_names eg_ready]
+set middle [lsearch -exact [lmap name $egress_names { string map {\\ ""} $name }] {eg_data[256]}]
+if {$middle < 0} { error "floorplan: no port eg_data\[256\]" }
+set egress_names [linsert $egress_names $middle eg_ready]
+
 set west_names {}
 foreach bterm [$block getBTerms] {
     if {[regexp {^(core_clk|rst_n|scan_en|scan_in|scan_out)} [$bterm getName]]} {
