@@ -161,7 +161,7 @@ $(SLICE)/6_eco.odb: $(SLICE)/.eco.stamp
 	    $(OPENROAD) -log $(SLICE_REPORTS)/6_eco.log flow/rsm_slice/eco.tcl
 
 $(SLICE)/.finish.stamp: $(SLICE)/6_eco.odb FORCE
-	$(call stamp,$< flow/rsm_slice/finish.tcl $(SLICE_SDC) $(FLOW_COMMON) $(BANK_VIEWS),)
+	$(call stamp,$< flow/rsm_slice/finish.tcl flow/net_names.tcl $(SLICE_SDC) $(FLOW_COMMON) $(BANK_VIEWS),)
 
 $(SLICE)/6_final.odb: $(SLICE)/.finish.stamp
 	$(SLICE_STAGE_ENV) FINISH_SOURCE=6_eco.odb $(TIME) $(SLICE_REPORTS)/6_finish.time \

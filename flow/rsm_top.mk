@@ -131,7 +131,7 @@ $(TOP)/6_route.odb: $(TOP)/.route.stamp
 	    $(OPENROAD) -log $(TOP_REPORTS)/6_route.log flow/rsm_top/detail_route.tcl
 
 $(TOP)/.finish.stamp: $(TOP)/6_route.odb FORCE
-	$(call stamp,$< flow/rsm_top/finish.tcl $(TOP_SDC) $(FLOW_COMMON) $(TOP_BLOCK_VIEWS),)
+	$(call stamp,$< flow/rsm_top/finish.tcl flow/net_names.tcl $(TOP_SDC) $(FLOW_COMMON) $(TOP_BLOCK_VIEWS),)
 
 $(TOP)/6_final.odb: $(TOP)/.finish.stamp
 	$(TOP_STAGE_ENV) $(TIME) $(TOP_REPORTS)/6_finish.time \

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] .. common.tcl]
+source [file join [file dirname [info script]] .. net_names.tcl]
 
 set design_dir $::env(DESIGN_DIR)
 set reports    $::env(REPORTS_DIR)
@@ -45,6 +46,12 @@ foreach net [$block getNets] {
 if {[llength $unrouted]} {
     error "finish.tcl: [llength $unrouted] nets without wires, first [lrange $unrouted 0 9]"
 }
+
+# ----------------------------------------------------------------------------
+# Net names
+# ----------------------------------------------------------------------------
+
+puts "nets renamed apart from their drivers and ports: [rename_nets_apart]"
 
 # ----------------------------------------------------------------------------
 # Final database and views

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] .. common.tcl]
+source [file join [file dirname [info script]] .. net_names.tcl]
 
 set design_dir $::env(DESIGN_DIR)
 set reports    $::env(REPORTS_DIR)
@@ -57,23 +58,7 @@ if {[llength $unrouted]} {
 # Net names
 # ----------------------------------------------------------------------------
 
-# The tree and scan scripts name each new net after its driver. A SPEF node
-# such as clock_leaf_12_0:4 then reads as a pin of that instance, and the
-# reader left 6,744 nets without parasitics (run r14). A scan stage takes
-# its output port onto a new net, and the old net keeps the port's name,
-# which the Verilog netlist then reads as the port itself, with two drivers.
-# Both kinds are renamed with a _net suffix.
-set renamed 0
-foreach net [$block getNets] {
-    set name [$net getName]
-    set port [$block findBTerm $name]
-    if {[$block findInst $name] eq "NULL" && ($port eq "NULL" || [$port getNet] eq $net)} continue
-    set new_name [string map {[ _ ] _} $name]_net
-    if {[$block findNet $new_name] ne "NULL"} { error "finish.tcl: net $new_name exists already" }
-    $net rename $new_name
-    incr renamed
-}
-puts "nets renamed apart from their drivers and ports: $renamed"
+puts "nets renamed apart from their drivers and ports: [rename_nets_apart]"
 
 # ----------------------------------------------------------------------------
 # Final database
