@@ -37,6 +37,10 @@ r14b   top        1aec39a, egress blocks     placement  -142.8    -49,578    -35
 r14d   top        same                       grt        -638.9    -146,942   -130.2 FF  0          .     7,040.0    r14
 r14e   top        8ac0611, floor -1,000      final      -484.6    -123,198   -82.0 FF   0          0     7,265.5    r14
 r15    slice      repair on extraction       final      +5.0      0          +9.6 FF    0          0     .          r15
+r16a   slice      a6d5799, straps, leaves    grt        -37.3     -724.4     -14.3 FF   0          .     .          r16
+r16    slice      bb740db, resize on route   final      +5.9      0          +9.9 FF    0          0     6,518.8    r16
+r17    top        distribution from C        grt        -193.4    -66,690.9  -37.3 FF   0          .     .          r17
+r17b   top        eg_ready mid-row           grt        -146.7    -37,166.8  -87.5 FF   0          .     .          r17
 =====  =========  =========================  =========  ========  =========  =========  =========  ====  =========  ================================
 
 2. Function runs
