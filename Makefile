@@ -252,7 +252,7 @@ CI           := $(BUILD)/ci
 
 ci: ci-function ci-flow
 
-ci-function: check-views ref-cases check-fourstate
+ci-function: check-views ref-cases check-fourstate check-scan-stages
 	$(SIGNOFF) signoff/rsm_top.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(CI)/rsm_top
 	$(SIGNOFF) signoff/rsm_slice.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(CI)/rsm_slice
 

@@ -104,7 +104,7 @@ make -j2 ci
 ```
 
 It runs the views check, the reference-model cases, the four-state
-simulation, `signoff run --only lock,design,bench,mutants,coverage` on the top
+simulation, the chain stage check on RTL, `signoff run --only lock,design,bench,mutants,coverage` on the top
 and on the slice (tested where it stands, all four copies), the slice flow
 through placement with scan, `signoff run --early` on the placed slice and on
 the top's netlist, the floorplan and scan check of the placed slice, and the
@@ -118,7 +118,8 @@ needs and calls it. On a clean clone of commit 75c7ecb it took 7 min 27 s.
 | `make slice-place`, `make top-place` | databases in `build/rsm_slice/`, `build/rsm_top/` after each stage |
 | `make slice-abstract` | slice LEF and Liberty views for the top, one corner a session |
 | `make slice-finish`, `make top-finish` | final database, DEF, netlist, SPEF and GDS of each level |
-| `make handoff` | GDS, LEF, Liberty by corner, netlist, SPEF and SDC of both levels in `build/handoff/` |
+| `make handoff` | hand-off views of both levels from the final databases in `build/handoff/`: merged GDS, flattened and own netlists, LEF, Liberty at SS, TT and FF, SPEF, SDC by mode with resolved port delays, slice port budgets, receive macro views, and a generated README that marks the estimates |
+| `make signoff` | the release run: both levels from synthesis to GDS, `signoff run` on each level and every project check, each run to its end, verdicts and times in `build/release/` |
 | `make checks` | the project's own checks (section 1 of the Checks document), the scan flush included |
 | `make top-route-probe` | global route of the placed top with congestion allowed |
 | `make model` | both Murphi models, each under five minutes |
