@@ -121,6 +121,11 @@ s02    rsm_slice  r10 final, allow entries  FAIL       ir, slack, electrical (24
 s03    rsm_top    r14 final, 132712d        FAIL       equiv, rtl, crossings, ir, drc, slack, clocks,
                                                        electrical, levels (21 passed)
 s04    rsm_slice  r10 final, d6cf5e7        OPEN       ir, slack, electrical, all pending (24 passed)
+s05    rsm_slice  r16 final, bb740db        FAIL       gatesim, equiv, rtl, structure, crossings, power,
+                                                       parasitics (net names), slack and electrical
+                                                       (stale pending rows), ir (18 passed)
+s06    rsm_slice  r16 final, caeeb8a        FAIL       ir (stale pending row only, 27 passed)
+s07    rsm_slice  r16 final, 79bb8bb        PASS       none (28 passed)
 =====  =========  ========================  =========  ==============================================
 
 Run s03 is the first whole run of the top, on the routed top of run r14
@@ -138,6 +143,18 @@ Run s04 repeats the slice's whole run after the RTL change of commit
 1aec39a, which its bench reads, on the same slice of run r10. Its verdict is
 open: every check that fails stands in ``signoff/pending``. With it, the
 top's ``levels`` check still fails, since the slice is not signed off.
+
+Run s05 is the first whole run of the slice of run r16. The leaf balance
+of its tree stage had named 442 buffers and their output nets alike, so
+the Verilog netlist declared each name twice and every check that reads it
+through Yosys stopped (gate-level simulation, equivalence, RTL, structure,
+crossings and power), and the SPEF reader took those nets' nodes for
+buffer pins and left them without parasitics. Setup, hold and slew passed,
+which made their pending rows fail as stale. The slice's finish stage now
+renames such nets as the top's did, and run s06 on the refinished database
+passes 27 checks, with a static drop of 0.22% on VDD and 0.21% on VSS
+(1.54 and 1.46 mV). Its one miss is the stale ir row, which was then
+removed for run s07.
 
 Run s01 found the slot flags of contexts 6 and 7 constant and their enable
 bits unread, as the Interface, section 4.4, requires for CONTEXTS of 6.

@@ -1,18 +1,18 @@
 name,figure,value
 rsm_slice,bench_egress_load_pct,99
 rsm_slice,bench_latency_cycles,14
-rsm_slice,cell_area_um2,6190.83
+rsm_slice,cell_area_um2,6391.74
 rsm_slice,core_area_um2,24739.6
 rsm_slice,die_area_um2,24819.1
 rsm_slice,excepted_endpoints,0
 rsm_slice,exceptions,1
-rsm_slice,hold_slack_ns,-0.002338
+rsm_slice,hold_slack_ns,0.009912
 rsm_slice,period_ns,0.889
-rsm_slice,power_mw,124.602
-rsm_slice,setup_slack_ns,-0.009154
+rsm_slice,power_mw,125.7
+rsm_slice,setup_slack_ns,0.006457
 rsm_slice,synth_cells,34968
-rsm_slice,timed_endpoints,33216
-rsm_slice,wire_length_um,404111
+rsm_slice,timed_endpoints,40836
+rsm_slice,wire_length_um,414361
 rsm_top,bench_egress_load_pct,99
 rsm_top,bench_latency_cycles,14
 rsm_top,cell_area_um2,7265.55

@@ -13,16 +13,18 @@ register-file macros.
 
 ![routed top, run r14](runs/pictures/rsm_top_route.png)
 
-The design is **not signed off**. The slice is routed clean and streamed to
-GDS (run r10); its whole sign-off run (s02) passes DRC, LVS, the equivalence
-and RTL proofs, gate-level simulation and the clocks check, and misses setup
-by 9.2 ps, hold by 2.3 ps, the slew limit on 83 to 94 pins and its static
-drop share. A repair stage on its extracted parasitics meets setup, hold and
-slew in the flow's own timing (run r15) and is not yet signed off. The top
-is routed with no violation and streamed to GDS with the slices' layouts
-(run r14), but its clock tree does not hold on the global route, and the
-extracted top is 485 ps short of setup at SS and 113 ps short of hold. Every
-open item stands in `signoff/pending`.
+The design is **not signed off**. The slice is: its whole sign-off run s07
+gives SIGNOFF PASS on the slice of run r16 (commit 79bb8bb), routed clean and
+streamed to GDS, with +6.5 ps of setup at SS, +9.9 ps of hold at FF and a
+static drop of 0.22% against its 0.5% share. The top is not. Its clock tree
+now follows the planned distribution from point C, and every register
+lands within 50 ps of its placement estimate on the global route (run r17),
+but the top built on the signed-off slice misses setup by 258.5 ps at SS
+on its global route before repair (run r18), chiefly in the egress
+arbiter's data select and the output registers' `eg_ready` select, so it
+was not routed in detail. The top's last routed database and whole sign-off
+run are those of runs r14 and s03. Every open item stands in
+`signoff/pending`.
 
 ## Targets
 
@@ -33,9 +35,9 @@ Each figure names the run that measured it, from the run table in `runs/`.
 | Slice cells (synthesis, CONTEXTS 6) | 52,000 (estimate 26,000) | 34,968 | r01 |
 | `CONTEXTS` | 6 to 8, nearest 26,000 cells | 6 | r01 |
 | Top cells, own logic (synthesis) | 28,000 (estimate 14,000) | 22,785 | r06 |
-| Slice setup WNS at SS, sign-off | 0 | -9.2 ps (4 endpoints); +5.0 ps in the flow after repair | s02, r15 |
-| Slice hold WNS at FF, sign-off | 0 | -2.3 ps (1 endpoint); +9.6 ps in the flow after repair | s02, r15 |
-| Slice DRC and LVS | clean | clean | s02 |
+| Slice setup WNS at SS, sign-off | 0 | +6.5 ps | s06 |
+| Slice hold WNS at FF, sign-off | 0 | +9.9 ps | s06 |
+| Slice DRC and LVS | clean | clean | s06 |
 | Top setup / hold, extracted | 0 | -484.6 ps SS / -112.6 ps SS, -82.0 ps FF | r14 |
 | Flat timing, both levels | 0 | SS -462.6 ps setup, -120.8 ps hold; FF -4.4 ps setup, -82.0 ps hold | r14 |
 | Top DRC | clean | router 0 violations; sign-off 42 V7.AUX.1 markers by the receive macro's halo | r14, s03 |
@@ -45,12 +47,12 @@ Each figure names the run that measured it, from the run table in `runs/`.
 | Macro to slice input register | 3 cycles | 3 (`make check-stages`) | r06 |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | 30 of 30 / 20 of 20 | b06 |
 | Line and branch coverage, both levels | 90% | 100% / 100% | b06 |
-| Slice utilization, project definition | 54% | 55.0% routed | r10 |
+| Slice utilization, project definition | 54% | 56.7% routed, after 2,800 hold buffers (missed) | r16 |
 | Channels between slices | at most 12 um | 10.368 um | r11 |
 | Top outline aspect | about 2:1 | 2.00:1 (630.72 x 315.36 um) | r11 |
 | Static IR, top share | 1.5% | 2.32% VDD, 1.88% VSS, worst at the FIFO lanes (missed) | s03 |
-| Static IR, slice share | 0.5% | 0.59% VDD, 0.48% VSS (missed) | s04 |
-| Slice power on the workload run | estimate about 125 mW | 124.6 mW | s02 |
+| Static IR, slice share | 0.5% | 0.22% VDD, 0.21% VSS | s06 |
+| Slice power on the workload run | estimate about 125 mW | 125.7 mW | s06 |
 | Top power on the workload run, slices included | . | 778.2 mW | s03 |
 | Skew across the hierarchy | 100 ps | 403.3 ps SS, 260.8 ps FF, flat (`make check-skew`) | r14 |
 | SLVT share | at most 28% | 0%, both levels | r10, r14 |
@@ -109,7 +111,7 @@ and on the slice (tested where it stands, all four copies), the slice flow
 through placement with scan, `signoff run --early` on the placed slice and on
 the top's netlist, the floorplan and scan check of the placed slice, and the
 stage count from the receive macro to the slices. `.ci/run` installs what it
-needs and calls it. On a clean clone of commit 75c7ecb it took 7 min 27 s.
+needs and calls it. On a clean clone of commit 79bb8bb it took 6 min 22 s.
 
 ## Build
 
