@@ -34,32 +34,43 @@ listed again in section 10.
 2. Views
 ========
 
-``make handoff`` copies the views of both levels from their final databases
-into ``build/handoff/``. They are listed in the table below. The run table
-records no hand-off yet.
+``make handoff`` collects the views of both levels from the final databases
+that the sign-off runs and the flat timing read, into ``build/handoff/``.
+It never starts the flow, and it fails on a missing view or on a view older
+than the database it came from. Its files are listed in the table below,
+and its generated ``README.rst`` marks each one that is an estimate. The
+run table records no hand-off yet.
 
-========================  ===================================================================
-File                      Content
-========================  ===================================================================
-``rsm_top.gds``           Top layout with the slices' layouts merged
-``rsm_top.lef``           Abstract, pins and obstructions (section 7.1)
-``rsm_top_*.lib``         Timing views of the extracted top at SS, TT and FF, with the
-                          input drivers of the SDC in their arcs
-``rsm_top_flat.v``        Final netlists of the top and of the slice module
-``rsm_top.spef``          Parasitics of the top, the slices excluded
-``rsm_top.sdc``           Constraints, modes ``func`` and ``shift``
-``rsm_slice/``            GDS, LEF, Liberty by corner, netlist, SPEF and SDC of the slice
-========================  ===================================================================
+==============================  =============================================================
+File                            Content
+==============================  =============================================================
+``rsm_top/rsm_top.gds``         Top layout with the slices' layouts merged
+``rsm_top/rsm_top.v``           Final netlist of the top, slices as instances
+``rsm_top/rsm_top_flat.v``      The same with each slice expanded (cells named
+                                ``u_sliceK/NAME``)
+``rsm_top/rsm_top.lef``         Abstract with pins, obstructions and supply pins
+``rsm_top/rsm_top_*.lib``       Timing views at SS, TT and FF from the extracted top
+``rsm_top/rsm_top.spef``        Parasitics of the top, the slices excluded
+``rsm_top/rsm_top_func.sdc``    Constraints of mode ``func`` (and ``_shift``), every port
+                                delay resolved against its reference register
+``rsm_slice/``                  The same views of the slice, and
+                                ``rsm_slice_budgets.csv``, each slice port's budget with
+                                the top register at its other end and the flat slack met
+``serdes_rx/``                  The receive macro's LEF, its Liberty at SS, TT and FF, and
+                                the behavioural model, written from the requirements and
+                                not from silicon
+==============================  =============================================================
 
-The receive macro, the packet buffer banks (``fakeram_256x128``) and the FIFO
-lanes (``fakeregfile_64x64``) have no layout in this project. Their cells in
-the GDS are empty, and their layouts must be merged at the chip.
+The kit has one set of extraction rules, so each level has one SPEF, which
+serves all three corners. The receive macro, the packet buffer banks
+(``fakeram_256x128``) and the FIFO lanes (``fakeregfile_64x64``) have no
+layout in this project. Their cells in the GDS are empty, and their layouts
+must be merged at the chip.
 
-The SDC takes its port reference from the sign-off installation's
-``sdc.tcl`` (the mean clock arrival of section 4). A chip session without
-that file must set the port delays of section 6 against the block's
-insertion delay itself. The mode is chosen by ``SIGNOFF_MODE`` and is
-``func`` when it is not set.
+The committed SDC files take their port reference from the sign-off
+installation's ``sdc.tcl`` (the mean clock arrival of section 4). The
+hand-off's SDC files by mode have those delays resolved to numbers, so a
+chip session needs no such file.
 
 3. Outline and pins
 ===================
@@ -111,10 +122,10 @@ Derate                              5% on cells and nets, 10% on the FIFO       
                                     lanes' arcs
 Driver assumed at the pin           ``BUFx2_ASAP7_75t_R``                       SDC
 Insertion delay at SS and FF        to be filled from the release run           .
-Register clock arrivals at SS       883 to 1,338 ps on placement parasitics     run r14 (r14d tree)
+Register clock arrivals at SS       845 to 945 ps on the global route           run r17 (estimate)
 Skew across the hierarchy           403.3 ps at SS, 260.8 ps at FF, against     run r14,
                                     100 ps                                      ``make check-skew``
-Slice insertion delay in its view   310.1 ps at SS (268.7 to 351.5 ps)          run r10
+Slice insertion delay in its view   340.6 ps at SS (307.9 to 373.3 ps)          run r16
 Pin capacitance of ``core_clk``     to be filled from the release run           .
 ==================================  ==========================================  =====================
 
@@ -122,8 +133,9 @@ Every port budget of section 6 counts from the mean clock arrival at the
 block's registers, not from the pin. A chip register on one of those paths
 must therefore see its clock edge when the block's registers see theirs on
 average, which is the clock at the pin delayed by the insertion delay. The
-Physical Top document, section 10, describes the tree that will replace the
-one of run r14, and no run of it is recorded yet.
+Physical Top document, section 10, describes the tree. Run r17 built it on
+the slice's views from its tree stage and took it to the global route, so
+its figures are estimates until a routed top exists.
 
 5. Reset
 ========
@@ -287,7 +299,7 @@ below.
 Level                  Share   VDD                VSS                Run
 =====================  ======  =================  =================  =====================
 Top                    1.5%    2.32%              1.88%              run s03 (r14)
-Slice                  0.5%    0.59%              0.48%              run s04 (r10)
+Slice                  0.5%    0.22%              0.21%              run s06 (r16)
 Sum at a slice feed    2%      to be filled from  to be filled from  ``make check-ir-sum``
                                the release run    the release run
 =====================  ======  =================  =================  =====================
@@ -296,13 +308,12 @@ The top's share includes the receive macro's supply pins. The sum at a slice
 feed is the top's drop at that slice's supply feed plus the slice's own worst
 drop, for each rail and each slice.
 
-Both levels miss their shares. The top's worst drop lies at the FIFO lanes
-(``u_egress.u_fifo.g_lane[5]`` and ``[6]``). The slice's core M5 straps have
-since been halved in pitch to 2.7 um, which is not yet signed off (Physical
-Slice, section 5).
+The slice meets its share with core M5 straps every 2.7 um (Physical
+Slice, section 5). The top misses its share, with its worst drop at the FIFO
+lanes (``u_egress.u_fifo.g_lane[5]`` and ``[6]``).
 
 The power on the testbench's workload run is 778.2 mW for the whole block,
-slices included (run s03), and 124.6 mW for one slice (run s02). It rests on
+slices included (run s03), and 125.7 mW for one slice (run s06). It rests on
 the specification's assumed powers of the macros, which are 150 mW for the
 receive macro, 10 mW for each of the 32 banks and 4 mW for each of the eight
 lanes.
@@ -385,12 +396,11 @@ final. The release run replaces them.
 =========================================  ==========================================  =====  =====================
 Figure                                     Latest value                                Run    Status
 =========================================  ==========================================  =====  =====================
-Insertion delay of ``core_clk``            register arrivals 883 to 1,338 ps at SS     r14    awaiting the release
-                                           on placement parasitics                            run
+Insertion delay of ``core_clk``            register arrivals 845 to 945 ps at SS on    r17    awaiting the release
+                                           the global route                                   run
 Skew across the hierarchy                  403.3 ps at SS, 260.8 ps at FF              r14    awaiting the release
                                                                                               run
-Slice insertion delay                      310.1 ps at SS                              r10    awaiting the release
-                                                                                              run
+Slice insertion delay                      340.6 ps at SS                              r16    signed off (s07)
 Pin capacitance of ``core_clk``            none                                        .      awaiting the release
                                                                                               run
 Arcs of every port in the Liberty views    none                                        .      awaiting the release
@@ -405,8 +415,7 @@ Polarity of every chain                    none                                 
                                                                                               run
 Static drop of the top                     2.32% VDD, 1.88% VSS                        s03    awaiting the release
                                                                                               run
-Static drop of a slice                     0.59% VDD, 0.48% VSS                        s04    awaiting the release
-                                                                                              run
+Static drop of a slice                     0.22% VDD, 0.21% VSS                        s06    signed off (s07)
 Drop sum at each slice feed                none                                        .      awaiting the release
                                                                                               run
 Power of the block, workload run           778.2 mW                                    s03    estimate, from the
