@@ -31,7 +31,7 @@ Target                   Script                               Reads             
 ``check-flat-timing``    ``scripts/flat_timing.tcl``          both ``6_final.v``, SPEF  slack 0 at SS and FF         specification (flat closure)
 ``check-skew``           ``scripts/check_skew.tcl``           both ``6_final.v``, SPEF  100 ps at SS and FF          Datasheet section 4.1
 ``check-scan``           ``scripts/scan_trace.py``, bench     both ``6_final.v``        every chain flushed          specification (full scan)
-``check-ir-sum``         see section 9                        both levels' ``ir``       2% per rail                  specification, Datasheet section 7
+``check-ir-sum``         ``scripts/check_ir_sum.py``          both levels' ``ir``       2% per rail                  specification, Datasheet section 7
 =======================  ===================================  ========================  ===========================  ==================================
 
 2. Four-state reset run
@@ -210,11 +210,41 @@ chains through these registers are covered by the flush above.
 ===================================
 
 The drops of the two levels add, so ``make check-ir-sum`` adds them for each
-rail. For each slice instance it takes the top's drop at that slice's supply
-feed from the top's sign-off ``ir`` results and adds the slice's own worst
-drop from the slice's sign-off ``ir`` results. The check passes when every
-sum is within 2% of the supply on both rails. The shares of the Datasheet, section 7, are held by
+rail. ``check_ir_sum.py`` reads the output folders of a whole sign-off run of
+each level, ``build/signoff/rsm_top`` and ``build/signoff/rsm_slice`` as
+``signoff run ... --out`` leaves them (make variables ``IR_SUM_TOP`` and
+``IR_SUM_SLICE``). Its inputs are listed below.
+
+==================  ===========================================  ==========================================
+Figure              File                                         Read as
+==================  ===========================================  ==========================================
+Top's drop at a     top ``ir/VDD.voltage.csv`` and               the solver's voltage of the slice instance
+slice's feed        ``ir/VSS.voltage.csv``                       against 0.7 V or 0 V
+Slice's worst drop  slice ``report.json``, ``ir`` items          the share in % of each item
+                    ``drop/VDD`` and ``drop/VSS``
+==================  ===========================================  ==========================================
+
+The check passes when each sum, for every slice instance and both rails, is
+within 2% of the supply. The shares of the Datasheet, section 7, are held by
 each level's own sign-off ``ir`` check, not by this one.
+
+The supply is the typical corner's 0.7 V, at which sign-off solves the drop
+(``IR_SUM_SUPPLY``). The script checks it and the pairing of the top's files
+by computing the drop at the worst point that the top's ``report.json`` names
+from the voltage file, and it fails unless both agree to the report's three
+digits. A missing folder, file, item or slice row, a voltage or an item text
+that it cannot read, fails the check.
+
+Note that the solver writes one row for each instance and net, so the top's
+figure for a slice is a single value for its whole feed. The file does not
+say whether that value is the worst node of the feed.
+
+The check has not yet run on a whole sign-off run of both levels. It was run
+on folders laid out as sign-off leaves them, made from the grid experiment of
+the Physical Top document, section 6.4, with the slice's run s04 figures
+(0.59% and 0.48%). The top's drop at the slices was 1.15 to 1.20% on VDD and
+0.96 to 1.10% on VSS, and every sum passed, the largest 1.79% (VDD,
+``u_slice1``).
 
 10. Results
 ===========
@@ -233,6 +263,7 @@ Check                    Read                                        Result  Fig
 ``check-slvt``           both ``4_place.odb``                        pass    0 of 37,564 (top), 0 of 39,186 (slice)
 ``check-flat-timing``    ``6_final`` netlists and SPEF               fail    not built yet
 ``check-skew``           ``6_final`` netlists and SPEF               fail    not built yet
+``check-ir-sum``         sign-off ``ir`` of both levels              fail    no whole run of both levels in the build folder
 =======================  ==========================================  ======  ================================================
 
 The top floorplan meets its other items: channels of 10.044 um, an outline of
@@ -261,6 +292,9 @@ Check                    Bad input
 ``check-slvt``           slice database with 12,000 cells swapped to SLVT (30.8%)
 ``check-flat-timing``    missing final netlist; run without parasitics; SPEF with partial networks
 ``check-skew``           missing final netlist; netlists with no clock tree
+``check-ir-sum``         slice's VDD drop raised to 1.2% (four sums of 2.35 to 2.40%); missing
+                         folder; supply of 0.75 V; unreadable voltage; item text without its %;
+                         slice run with no ``ir`` check; top voltage file with no slice rows
 =======================  ==========================================================================
 
 11. Release run

@@ -148,10 +148,11 @@ Layer       Dir     Width um   Pitch um   Where
 ==========  ======  =========  =========  ==========================================
 M1, M2      H       0.018      0.54       rails of the top's rows
 M5          V       0.12       5.4        top's rows
-M5          V       0.12       2.16       over the FIFO lanes, onto their M4 pins
+M5          V       0.12       1.08       over the FIFO lanes, onto their M4 pins
 M6          H       0.288      5.4        top's rows
 M7          V       0.544      10.8       top's rows and bands
 M7          V       0.544      5.4        over each slice, a pair centred on its centre column
+M7          V       0.544      2.7        over the FIFO lanes
 M8          H       2.0        6.0        whole die (67% of the layer)
 M9          V       2.0        6.0        whole die (67% of the layer)
 ==========  ======  =========  =========  ==========================================
@@ -160,6 +161,19 @@ Vias join every crossing of adjacent layers of one net, the slices' M6 pins
 to M7, the lanes' M4 pins to M5, and every crossing of the receive macro's
 M7 stripes with M8 (350 VDD and 300 VSS arrays). Above M6 the cut pitch is
 set to the deck's via spacing: 0.078 um on V6 and V7, 0.114 um on V8.
+
+A lane is 8.36 um wide, less than the core's M7 pitch, so the lanes' grid
+has M7 straps of its own, three of each net over every lane, with vias down
+to the core's M6 and up to M8. Without them a lane's current ran sideways on
+M6 to the nearest core strap, and lanes 4 and 6 had no VDD strap above them
+(section 6.4). Over the lanes the straps take about a third of the M5 tracks
+and half of the M7 tracks. The top has not been routed with them yet.
+
+The core M7 straps stop at the north edge of the receive macro grid's halo.
+That edge is set 9 um above the macro, in the middle of the M8 strap at
+y = 48.08 to 50.08 um. With a 10 um halo the cut straps began 20 nm below
+that strap's upper edge, and pdngen still placed a row of 32 nm V7 cuts in
+the overlap.
 
 M8 and M9 allow 2 um at most and need 1 um between wide straps, so 2 um at
 6 um is as close to solid as they go. The plan had this density over the
@@ -184,13 +198,14 @@ Both                                            11.6        9.6
 Each rail has bumps on a 40 um lattice, VSS on the die's vertical centre line
 (x = 318.168 + 40i, y = 30 + 40j) and VDD half a pitch away in both
 directions (x = 298.168 + 40i, y = 10 + 40j). Every pad is 16 um square and
-lies whole inside the die, which gives 112 VDD and 90 VSS bumps. A pad is a
+lies whole inside the die, which gives 128 VDD and 105 VSS bumps. A pad is a
 source on each whole M9 strap of its net beneath it, at points 2 um apart
 along the strap. ``flow/rsm_top/bumps.tcl`` reads the grid and writes these
 points as the ``[power]`` lines ``sources.VDD`` and ``sources.VSS`` of the
 sign-off configuration (``make top-bumps``, file ``bumps.toml`` in the top's
-build folder, 2,035 and 1,680 points). It stops if a pad covers no whole
-strap of its net.
+build folder, 2,331 and 1,960 points). It stops if a pad covers no whole
+strap of its net. A pad at y = 310 would reach beyond the die, so the last
+VSS row lies at y = 270 um, 45 um from the north edge.
 
 6.3 Bare-grid drop
 ------------------
@@ -222,6 +237,90 @@ The FIFO lanes (4 mW each) are left out. This solver reads a
 The lanes' pins are therefore disconnected in the estimate. The logic of the
 top and of the slices is not loaded either, so the figure rests on the
 macros alone and on the slice abstract's pins.
+
+6.4 Grid experiment on a placed database
+----------------------------------------
+
+The whole sign-off run s03 found two faults in the grid: 42 markers of
+V7.AUX.1 by the receive macro's halo, and a static drop of 2.32% on VDD and
+1.88% on VSS at FIFO lanes 5 and 6. Both were reproduced and fixed in a grid
+experiment on a placed database, which is not a sign-off run. The top was
+synthesized and placed from commit 7e99eac in a build folder of its own,
+against slice views taken from the slice's placed database. The grid was
+then stripped from the placed database and built again by
+``flow/rsm_top/pdn.tcl`` before and after the change, so that both grids
+carry the same cells. ``make top-pdn`` with the change was run as well.
+
+The databases were streamed by ``def2stream.py`` as for the final GDS,
+clipped, and checked with the kit's KLayout deck. V6.M7.AUX.2 and
+V7.M8.AUX.2 mark every via array under a wide strap and are not counted by
+sign-off. The results are given in the table below.
+
+=========================================================  ===========  ===========
+Region and rule                                            Before       After
+=========================================================  ===========  ===========
+Receive macro and halo, x 215 to 416, y 0 to 70 um,        42           0
+M6 and up, V7.AUX.1
+FIFO lanes, x 230 to 400, y 255 to 295 um, M4 and up,      0            0
+any rule that sign-off counts
+Whole die, grid database, M6 and up, any rule that         42           0
+sign-off counts
+=========================================================  ===========  ===========
+
+The 42 markers form one row at y = 50.08 um, seven cuts on each of six VSS
+M7 straps, with the run's example point (402.5, 50.1) among them. The
+halo's edge at y = 50 um cut those straps, which then began at y = 50.06 um,
+inside the VSS M8 strap that ends at 50.08 um. The same count was found on
+the grid database and on the placed one.
+
+The drop was computed as the sign-off ``ir`` check sets it up: one
+``analyze_power_grid`` session for each net, the resistances that sign-off
+takes for ASAP7 (M8 and M9 0.401 ohm a square, V7 8.2 ohm a cut), the
+receive macro at 150 mW, each slice at 124.6 mW (its run s04), each lane at
+4 mW, and the rest of the top's 778.2 mW (run s03), 97.8 mW, spread over the
+top's cells by area. A strap-wide square on each point of
+``signoff/rsm_top.bumps.toml`` is the source. The workload's distribution of
+the top's power was not available, so the figures of the top's cells are
+estimates. The vias of one lane before and after the change are listed
+below (lane 6, VDD).
+
+==================================  ===================  ===================
+Item                                Before               After
+==================================  ===================  ===================
+M5 straps over the lane             4                    8
+V4 arrays (cuts), M4 pins to M5     72 (144)             126 (252)
+V5 arrays (cuts), M5 to M6          20 (40)              40 (80)
+M7 straps over the lane             0                    3
+V6 arrays (cuts), M6 to M7          0                    15 (420)
+==================================  ===================  ===================
+
+Each lane had at most one M7 strap of each net above it, and lanes 4 and 6
+none of VDD, so their current ran on M6 to the core straps beside them. The
+solver draws a lane's current from the middle of each M4 pin bar. With the
+lanes at 0 W they read 0.09 to 0.16% on VDD and 0.09 to 0.23% on VSS, so
+about 0.8 of the 1% they read at 4 mW lay in their own connection.
+Sign-off adds the 4 mW of the limits file to a lane's Liberty power, so the
+lanes of run s03 drew more. The experiment was therefore repeated at 8 mW a
+lane, at which lane 6 gave the worst VDD drop of the die, as in run s03. The
+results are given in the table below.
+
+======================================  ==========  ==========  ==========  ==========
+Worst drop, % of 0.7 V                  VDD before  VDD after   VSS before  VSS after
+======================================  ==========  ==========  ==========  ==========
+FIFO lane, 4 mW each                    1.02        0.62        0.93        0.68
+FIFO lane, 8 mW each                    1.90        1.08        1.62        1.14
+``u_serdes_rx``                         1.03        1.03        1.21        1.21
+Slice                                   1.20        1.20        1.10        1.10
+Top cell in the north band, 4 mW lanes  1.52        1.49        1.78        1.80
+Top cell in the north band, 8 mW lanes  1.70        1.63        1.97        1.96
+======================================  ==========  ==========  ==========  ==========
+
+With the lanes mended, the top's worst drop lies in the cells of the north
+band, which the lane grid does not reach. On VSS it lies in the top rows
+between lanes 5 and 6, about 43 um north of the last VSS bump row, and on VDD
+in the rows between lane pairs 1 and 2. Under the area-spread load both miss
+the top's 1.5% share, and they are not changed here. The figures of the
+routed top must come from its next sign-off run.
 
 7. Port budgets
 ===============

@@ -9,10 +9,10 @@ STA    := sta -no_splash -exit -threads $(THREADS)
 TCLSH  := tclsh
 
 .PHONY: checks check-fourstate check-scan-stages check-stages check-top-floorplan \
-        check-slvt check-flat-timing check-skew
+        check-slvt check-flat-timing check-skew check-ir-sum
 
 checks: check-fourstate check-scan-stages check-stages check-top-floorplan check-slvt \
-        check-flat-timing check-skew check-scan
+        check-flat-timing check-skew check-scan check-ir-sum
 
 # ----------------------------------------------------------------------------
 # Four-state reset run
@@ -120,3 +120,18 @@ check-skew-%: FORCE
 	@mkdir -p $(CHECKS)
 	$(FLAT_ENV) FLAT_REPORT=$(CHECKS)/check_skew_$*.rpt \
 	    $(STA) scripts/check_skew.tcl | tee $(CHECKS)/check_skew_$*.log
+
+# ----------------------------------------------------------------------------
+# Static drop of both levels per rail
+# ----------------------------------------------------------------------------
+
+# Output folders of whole sign-off runs, and VDD at the typical corner, at
+# which sign-off solves the drop
+IR_SUM_TOP    := $(BUILD)/signoff/rsm_top
+IR_SUM_SLICE  := $(BUILD)/signoff/rsm_slice
+IR_SUM_SUPPLY := 0.7
+
+check-ir-sum:
+	@mkdir -p $(CHECKS)
+	$(PYTHON) scripts/check_ir_sum.py --top $(IR_SUM_TOP) --slice $(IR_SUM_SLICE) \
+	    --supply $(IR_SUM_SUPPLY) | tee $(CHECKS)/check_ir_sum.log

@@ -82,14 +82,25 @@ add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid slices -layers {M7 M8} -cut_pitch {0.078 0.078}
 
 # FIFO lanes: M5 straps of their own across the M4 pin rails, since a core
-# strap can land on a lane's edge and take no via
+# strap can land on a lane's edge and take no via. A lane is narrower than
+# the core's M7 pitch, so without M7 straps of its own its current ran
+# sideways on M6 to the next core strap, and some lanes had none of a net.
 define_pdn_grid -macro -name lanes -cells fakeregfile_64x64 -voltage_domains CORE -halo {1 1 1 1}
-add_pdn_stripe -grid lanes -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.6
+add_pdn_stripe -grid lanes -layer M5 -width 0.12  -spacing 0.072 -pitch 1.08 -offset 0.6
+add_pdn_stripe -grid lanes -layer M7 -width 0.544 -spacing 0.806 -pitch 2.7  -offset 0.3
 add_pdn_connect -grid lanes -layers {M4 M5}
 add_pdn_connect -grid lanes -layers {M5 M6}
+add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid lanes -layers {M7 M8} -cut_pitch {0.078 0.078}
 
-# Receive macro: a via at every crossing of its M7 stripes with M8
-define_pdn_grid -macro -name serdes -cells serdes_rx -voltage_domains CORE -halo {10 0 10 10}
+# Receive macro: a via at every crossing of its M7 stripes with M8. The core
+# M7 straps stop at the north edge of this grid's halo, so that edge is set in
+# the middle of an M8 strap (9 um above the macro). At 10 um the cut straps
+# overlapped the M8 strap beneath their ends by 20 nm, and pdngen still put a
+# row of 32 nm V7 cuts there, partly outside M8 (V7.AUX.1).
+set serdes_top   [expr {[[[$block findInst u_serdes_rx] getBBox] yMax] / double($dbu)}]
+set serdes_north [expr {$m8_offset + 1.0 + 3.0 * floor(($serdes_top + 10.0 - $m8_offset - 1.0) / 3.0) - $serdes_top}]
+define_pdn_grid -macro -name serdes -cells serdes_rx -voltage_domains CORE -halo [list 10 0 10 $serdes_north]
 add_pdn_connect -grid serdes -layers {M7 M8} -cut_pitch {0.078 0.078}
 
 # ----------------------------------------------------------------------------
