@@ -184,14 +184,15 @@ On the routed slice with core M5 straps every 5.4 um, sign-off measured a
 drop over the slice's share of the Datasheet, section 7. Nearly all of it
 lies in the rails and via stacks between the core M5 straps beside the
 banks, so the core M5 pitch is halved to 2.7 um. The table below compares
-the two pitches on the same routed database. The sign-off figure at 2.7 um
-will come from the slice's next sign-off run.
+the two pitches on the same routed database, and the sign-off figure of the
+slice routed with 2.7 um straps.
 
 =============  ========  ========  ==============================================
 Core M5 pitch  VDD drop  VSS drop  Source
 =============  ========  ========  ==============================================
 5.4 um         0.59%     0.48%     sign-off ``ir``, run s04
 2.7 um         0.22%     0.21%     estimate on the same database, run r16
+2.7 um         0.22%     0.21%     sign-off ``ir`` of the slice of run r16, run s06
 =============  ========  ========  ==============================================
 
 6. Port budgets
@@ -495,30 +496,28 @@ and merges the LVT and RVT cell layouts. The platform ships no layout for
 ``fakeram_256x128``, so its cell stays empty and sign-off treats the bank as
 a black box.
 
-The figures of the final slice of run r10, from its extracted parasitics in
-the flow's own timing, are given below. The sign-off figures are in the
-run table.
+The figures of the final slice of run r16, from its extracted parasitics in
+the flow's own timing, are given below. Its whole sign-off run s07 gives
+SIGNOFF PASS, with +6.5 ps of setup at SS in the sign-off's own timing.
 
 =====================================  =========================
 Figure                                 Value
 =====================================  =========================
-Setup WNS / TNS, SS                    -9.2 ps / -19.9 ps
-Setup WNS, FF                          +231.4 ps
-Hold WNS, SS                           +11.3 ps
-Hold WNS / TNS, FF                     -2.3 ps / -2.3 ps
-Clock latency, SS (registers)          318 to 441 ps
-Clock latency, FF (registers)          181 to 251 ps
-Cells, LVT / RVT / SLVT                16,230 / 33,239 / 0
-Utilization                            55.0%
+Setup WNS / TNS, SS                    +5.9 ps / 0
+Setup WNS, FF                          +244.7 ps
+Hold WNS, SS                           +37.5 ps
+Hold WNS, FF                           +9.9 ps
+Register clock arrivals, SS            404.8 to 464.2 ps
+Register clock arrivals, FF            192.9 to 233.5 ps
+Cells, LVT / RVT / SLVT                16,939 / 35,014 / 0
+Utilization                            56.7%
 =====================================  =========================
 
-The latency spread at SS (123 ps on the rising edge) is over the slice's
-40 ps, and over the 100 ps that the whole hierarchy allows. On global-route
-parasitics every gated branch lay within 30 ps, so the spread comes with
-extraction. The earliest registers are the third line buffer's, the latest
-the merge's held words. This slice was built without the leaf balance of
-section 11, and the routed spread with it will come from the slice's next
-routed run.
+The spread of the register clock arrivals at SS is 59 ps (41 ps between 1%
+and 99% of the registers), against 123 ps in run r10 before the leaf
+balance, and is still over the slice's 40 ps. The utilization is above the
+54% target, since about 2,800 hold buffers of the route and repair stages
+come after placement.
 
 The repair stage on the extracted parasitics (``flow/rsm_slice/eco.tcl``)
 stands between routing and the finish. It adds a buffer (``insert_buffer``)
