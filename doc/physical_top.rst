@@ -522,9 +522,10 @@ section 11.
 10.2 Slice insertion delay
 --------------------------
 
-The slice's insertion delay is read from its SS timing view, as the mean of
-the minimum and maximum clock tree paths of ``core_clk``. The view of the
-routed slice (run r10) gives 268.7 to 351.5 ps, so 310.1 ps is taken. A view
+The slice's insertion delay is read from its timing views, as the mean of
+the minimum and maximum clock tree paths of ``core_clk``, from the SS view
+for the slow corner and the FF view for the fast one. The SS view of the
+signed-off slice (run r16) gives 307.9 to 373.3 ps, so 340.6 ps is taken. A view
 written before the slice's tree is built has a minimum of 0, and its slices
 are then clocked with the top's registers.
 
@@ -544,7 +545,7 @@ raised to 40% of the instances, and the cells are legalized again.
 -----------
 
 The figures that the distribution must meet are listed below with what will
-measure each. No run of this distribution is recorded yet.
+measure each.
 
 ===========================================  ===========================  ========================================
 Figure                                       Limit                        Measured by
@@ -557,6 +558,23 @@ Skew across the hierarchy, with the macro's  Datasheet, section 4.1       ``make
 ``clk`` and the lane clocks
 ``fc_slot_free`` paths to the macro          setup slack of 0 at SS       the top's sign-off ``slack``
 ===========================================  ===========================  ========================================
+
+The distribution was built in runs r17, r17b and r18 and taken to the
+global route, not yet routed in detail. The figures measured so far are
+given below (ps at SS).
+
+===========================================  =============================  ======
+Figure                                       Measured                       Run
+===========================================  =============================  ======
+Region means against the slices' registers   -15 to +17 on placement        r18
+                                             parasitics
+Tree arrivals on the global route against    region means +31 to +60, the   r18
+the placement estimate                       arbiter's +125; latest leaves
+                                             of the arbiter and of egress
+                                             buffer 1 +151 and +180
+Register spread of a slice                   59 (41 between 1% and 99%)     r16
+Hold buffers of the tree stage               2,787 (7,791 in run r14)       r18
+===========================================  =============================  ======
 
 11. Routing and finish
 ======================
