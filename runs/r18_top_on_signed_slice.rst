@@ -12,8 +12,12 @@ r18: Top on the Signed-Off Slice to Route
 
 ``make top-grt top-bumps THREADS=8`` from synthesis at commit 6545927, in a
 checkout of its own, with the slice of run r16 (signed off by run s07) and
-its views from the final database and SPEF. The top's grid is still the one
-of run r14, since the grid changes of commit 4bcc1c2 came later.
+its views from the final database and SPEF. Those views were written
+before the slice's finish renamed its leaf nets (run s05), so the SPEF they
+came from lacked parasitics on 442 leaf nets of the slice's tree; run s07
+signed off the refinished slice, whose views differ by those nets. The
+top's grid is still the one of run r14, since the grid changes of commit
+4bcc1c2 came later.
 
 2. Tree stage
 =============
