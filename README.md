@@ -39,6 +39,8 @@ Each figure names the run that measured it, from the run table in `runs/`.
 | Slice hold WNS at FF, sign-off | 0 | +9.9 ps | s06 |
 | Slice DRC and LVS | clean | clean | s06 |
 | Top setup / hold, extracted | 0 | -484.6 ps SS / -112.6 ps SS, -82.0 ps FF | r14 |
+| Top setup / hold, global route before repair, on the signed-off slice | 0 | -258.5 ps SS / -116.8 ps FF | r18 |
+| Top clock regions against the slices' registers | planned distribution | -15 to +17 ps at SS on placement parasitics; +31 to +60 ps more on the global route, the arbiter's tree +125 ps | r18 |
 | Flat timing, both levels | 0 | SS -462.6 ps setup, -120.8 ps hold; FF -4.4 ps setup, -82.0 ps hold | r14 |
 | Top DRC | clean | router 0 violations; sign-off 42 V7.AUX.1 markers by the receive macro's halo | r14, s03 |
 | Top LVS | clean | clean | s03 |
