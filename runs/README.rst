@@ -43,6 +43,7 @@ r17    top        distribution from C        grt        -193.4    -66,690.9  -37
 r17b   top        eg_ready mid-row           grt        -146.7    -37,166.8  -87.5 FF   0          .     .          r17
 r17c   top        repair_design gain 4       placement  .         .          .          .          .     .          r18
 r18    top        6545927, signed-off slice  grt        -258.5    -84,242.6  -116.8 FF  0          .     .          r18
+r19    top        54afde4, gate copies       grt        (-228.5)  (-33,240)  (-46.5)    0          .     .          r18
 =====  =========  =========================  =========  ========  =========  =========  =========  ====  =========  ================================
 
 2. Function runs
@@ -85,9 +86,10 @@ put on its own 0.192 um pin grid, and the slices and lanes on the M4 and M5
 track grids, which widens the channels from 10.044 to 10.368 um and leaves the
 die 630.720 by 272.70 um. The top floorplan check passes on it.
 
-The global-route figures of runs r17b and r18 are those before the route
-stage's repair, whose hold repair on global-route parasitics did not finish
-within the session, and that of r17 is after it. Run r17c tried
+The global-route figures of runs r17b, r18 and r19 are those before the
+route stage's repair, and that of r17 is after it. Run r19's figures are in
+parentheses because 52 of its registers had lost their clock, and its change
+was withdrawn (record r18, section 5). Run r17c tried
 ``repair_design -buffer_gain 4.0`` at placement on r17b's grid and stopped
 at once with ``EST-0104 inconsistent parasitics state``.
 

@@ -98,3 +98,31 @@ are the causes that the next runs must remove:
   chains of weak buffers by placement repair (``repair_design -buffer_gain``
   stopped with ``EST-0104 inconsistent parasitics state`` in a trial, run
   r17c).
+
+5. Run r19, clock gate copies
+=============================
+
+Run r19 (commit 54afde4, the grid of commit 4bcc1c2 and the refinished
+slice views of run s07) copied every clock gate with more than 64
+registers at placement, one copy for each group of 64 at the group's
+centre, so that no gate heads a deep subtree. Nineteen gates were copied:
+the sixteen entry gates of the egress buffers (five copies each), and the
+arbiter's and the output's gates (nine each).
+
+================================  ==============  ==============
+Figure                            r18             r19
+================================  ==============  ==============
+Placement, ideal clocks, setup    -203.3          -87.6
+Tree stage after repair, SS/FF    -13.9 / -0.3    -3.0 / +3.4
+Global route, setup SS, TNS       -258.5,         -228.5,
+                                  -84,242.6       -33,239.7
+Global route, hold SS / FF        -107.7 / -116.8 -37.5 / -46.5
+================================  ==============  ==============
+
+Its figures are not valid, and the change was withdrawn (commit dd1f6d3).
+One copy of egress buffer 0's first lower gate left the tree stage with no
+clock on its ``CLK`` pin, although placement had joined it to
+``core_clk``, so its 52 registers were unclocked and their paths untimed.
+The route stage reported ``slices against the top's registers: +inf ps``,
+which gave it away. Which step of the tree stage dropped the pin is not yet
+known, and the run was stopped before its repair.
