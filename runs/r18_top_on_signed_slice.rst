@@ -109,15 +109,15 @@ centre, so that no gate heads a deep subtree. Nineteen gates were copied:
 the sixteen entry gates of the egress buffers (five copies each), and the
 arbiter's and the output's gates (nine each).
 
-================================  ==============  ==============
-Figure                            r18             r19
-================================  ==============  ==============
-Placement, ideal clocks, setup    -203.3          -87.6
-Tree stage after repair, SS/FF    -13.9 / -0.3    -3.0 / +3.4
-Global route, setup SS, TNS       -258.5,         -228.5,
-                                  -84,242.6       -33,239.7
-Global route, hold SS / FF        -107.7 / -116.8 -37.5 / -46.5
-================================  ==============  ==============
+================================  =================  =================
+Figure                            r18                r19
+================================  =================  =================
+Placement, ideal clocks, setup    -203.3             -87.6
+Tree stage after repair, SS/FF    -13.9 / -0.3       -3.0 / +3.4
+Global route, setup SS, TNS       -258.5,            -228.5,
+                                  -84,242.6          -33,239.7
+Global route, hold SS / FF        -107.7 / -116.8    -37.5 / -46.5
+================================  =================  =================
 
 Its figures are not valid, and the change was withdrawn (commit dd1f6d3).
 One copy of egress buffer 0's first lower gate left the tree stage with no
