@@ -3,9 +3,9 @@
    r17_top_clock_distribution.rst: top clock distribution from point C
    ===========================================================================
 
-=======================================
+========================================
 r17: Top Clock Distribution from Point C
-=======================================
+========================================
 
 1. Runs
 =======
