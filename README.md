@@ -24,7 +24,8 @@ on its global route before repair (run r18), chiefly in the egress
 arbiter's data select and the output registers' `eg_ready` select, so it
 was not routed in detail. The top's last routed database and whole sign-off
 run are those of runs r14 and s03. Every open item stands in
-`signoff/pending`.
+`signoff/pending`. No release run (`make signoff`) has been made yet, so
+there is no release 1.0; it waits for a top that routes.
 
 ## Targets
 
