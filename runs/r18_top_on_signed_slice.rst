@@ -83,9 +83,9 @@ gates. Hold at FF fails mostly at the arbiter's data registers (512 at up to
 The route stage's repair on these parasitics then took setup at SS from
 -168.5 ps (after its electrical repair) to -40.4 ps on 589 endpoints (TNS
 -15,855.8 ps), in the resizer's own estimate before the next global route.
-Its hold repair then showed no progress line for over an hour on 1,500
-endpoints at FF, as in run r13, and the run was stopped there, so no
-repaired global route exists.
+Its hold repair, starting from -116.8 ps, then showed no progress line for
+over an hour, as in run r13, and the run was stopped there, so no repaired
+global route exists.
 
 4. Findings and next steps
 ==========================
