@@ -107,23 +107,27 @@ $(TOP)/5_cts.odb: $(TOP)/.cts.stamp
 	$(TOP_STAGE_ENV) $(TIME) $(TOP_REPORTS)/5_cts.time \
 	    $(OPENROAD) -log $(TOP_REPORTS)/5_cts.log flow/rsm_top/cts.tcl
 
-# Setup at SS, in ps, below which detailed routing does not start, hold
-# repair on the global route (1) or not (0), the detailed router's last
-# iteration, and whether its violations stop the flow (0) or not (1)
+# Setup at SS, in ps, below which detailed routing does not start, the
+# detailed router's last iteration, and whether its violations stop the flow
+# (0) or not (1)
 TOP_ROUTE_FLOOR      := -20
-TOP_ROUTE_HOLD       := 1
 TOP_ROUTE_ITERATIONS := 64
 TOP_ROUTE_KEEP       := 0
+TOP_ROUTE_SCRIPTS    := flow/rsm_top/route_settings.tcl flow/clock_balance.tcl
 
+# Global route and setup repair, then hold repair in a session of its own
+# that reads the global route's parasitics as SPEF
 $(TOP)/.grt.stamp: $(TOP)/5_cts.odb FORCE
-	$(call stamp,$< flow/rsm_top/route.tcl flow/clock_balance.tcl $(TOP_SDC) $(FLOW_COMMON) $(TOP_BLOCK_VIEWS),$(TOP_ROUTE_HOLD))
+	$(call stamp,$< flow/rsm_top/route.tcl flow/rsm_top/route_hold.tcl $(TOP_ROUTE_SCRIPTS) $(TOP_SDC) $(FLOW_COMMON) $(TOP_BLOCK_VIEWS),)
 
 $(TOP)/6_grt.odb: $(TOP)/.grt.stamp
-	$(TOP_STAGE_ENV) ROUTE_HOLD_REPAIR=$(TOP_ROUTE_HOLD) $(TIME) $(TOP_REPORTS)/6_grt.time \
+	$(TOP_STAGE_ENV) $(TIME) $(TOP_REPORTS)/6_grt.time \
 	    $(OPENROAD) -log $(TOP_REPORTS)/6_grt.log flow/rsm_top/route.tcl
+	$(TOP_STAGE_ENV) $(TIME) $(TOP_REPORTS)/6_grt_hold.time \
+	    $(OPENROAD) -log $(TOP_REPORTS)/6_grt_hold.log flow/rsm_top/route_hold.tcl
 
 $(TOP)/.route.stamp: $(TOP)/6_grt.odb FORCE
-	$(call stamp,$< flow/rsm_top/detail_route.tcl $(TOP_SDC) $(FLOW_COMMON) $(TOP_BLOCK_VIEWS),$(TOP_ROUTE_FLOOR) $(TOP_ROUTE_ITERATIONS) $(TOP_ROUTE_KEEP))
+	$(call stamp,$< flow/rsm_top/detail_route.tcl $(TOP_ROUTE_SCRIPTS) $(TOP_SDC) $(FLOW_COMMON) $(TOP_BLOCK_VIEWS),$(TOP_ROUTE_FLOOR) $(TOP_ROUTE_ITERATIONS) $(TOP_ROUTE_KEEP))
 
 $(TOP)/6_route.odb: $(TOP)/.route.stamp
 	$(TOP_STAGE_ENV) ROUTE_SETUP_FLOOR=$(TOP_ROUTE_FLOOR) ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) \

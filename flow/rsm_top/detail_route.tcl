@@ -2,31 +2,14 @@
 # detail_route.tcl: top detailed routing
 # ============================================================================
 
-source [file join [file dirname [info script]] .. common.tcl]
+source [file join [file dirname [info script]] route_settings.tcl]
 
-set design_dir $::env(DESIGN_DIR)
-set reports    $::env(REPORTS_DIR)
-
-read_kit {slow fast}
-foreach {corner view} {slow ss fast ff} {
-    read_liberty -corner $corner $::env(SERDES_VIEWS)/serdes_rx_$view.lib
-    read_liberty -corner $corner $::env(SLICE_VIEWS)/rsm_slice_$view.lib
-    read_liberty -corner $corner $lib_dir/fakeregfile_64x64.lib
-}
-read_db $design_dir/6_grt.odb
-set_flow_rc
-set_routing_layers -signal M2-M7 -clock M4-M7
-set ::clock_tree_built 1
-read_flow_sdc $::env(SDC_FILE)
-
-# Shift-mode enable, no setup path at the functional period (see cts.tcl)
-set_false_path -setup -from [get_ports scan_en]
+load_top $design_dir/6_grt.odb
 
 # Detailed routing takes most of the run and tends to gain setup slack, so it
 # starts only from a top within ROUTE_SETUP_FLOOR (20 ps by default) of setup
 # at SS on the global route. A first pass to GDS may set the floor lower, and
 # its record says so.
-set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_report_file $reports/6_grt_congestion_detail.rpt
 estimate_parasitics -global_routing
 set floor [expr {[info exists ::env(ROUTE_SETUP_FLOOR)] ? $::env(ROUTE_SETUP_FLOOR) : -20}]

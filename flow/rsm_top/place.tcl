@@ -155,6 +155,60 @@ global_placement -timing_driven -density 0.60
 foreach inst $held_registers { $inst setPlacementStatus PLACED }
 
 # ----------------------------------------------------------------------------
+# Clock gate clones
+# ----------------------------------------------------------------------------
+
+# A gate that drives hundreds of registers heads a deep subtree and takes its
+# clock some 250 ps ahead of them, which its enable loses: the output's gates
+# missed their gating check by 258.5 ps at global route (run r18). Such a
+# gate is cloned for each further group of 64 registers, in x order, and each
+# copy stands at its group's centre. Pins other than GCLK share the gate's nets.
+set clone_size 64
+set gate_clones {}
+foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set output [[$gate findITerm GCLK] getNet]
+    if {$output eq "NULL"} continue
+    set sinks {}
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] eq $gate} continue
+        lassign [[$iterm getInst] getLocation] x y
+        lappend sinks [list $x $y $iterm]
+    }
+    set groups [expr {int(ceil([llength $sinks] / double($clone_size)))}]
+    if {$groups < 2} continue
+    set sinks [lsort -integer -index 0 $sinks]
+    set size  [expr {int(ceil([llength $sinks] / double($groups)))}]
+    for {set k 0} {$k < $groups} {incr k} {
+        set group [lrange $sinks [expr {$k * $size}] [expr {($k + 1) * $size - 1}]]
+        if {![llength $group]} continue
+        set x [expr {round([tcl::mathop::+ {*}[lmap sink $group { lindex $sink 0 }]] / double([llength $group]))}]
+        set y [expr {round([tcl::mathop::+ {*}[lmap sink $group { lindex $sink 1 }]] / double([llength $group]))}]
+        if {$k == 0} {
+            $gate setLocation $x $y
+            continue
+        }
+        set name  [$gate getName]_clone_$k
+        set clone [odb::dbInst_create $block [$gate getMaster] $name]
+        set net   [odb::dbNet_create $block ${name}_gclk]
+        $net setSigType CLOCK
+        foreach iterm [$gate getITerms] {
+            set pin [[$iterm getMTerm] getName]
+            if {$pin eq "GCLK" || [$iterm getNet] eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
+            [$clone findITerm $pin] connect [$iterm getNet]
+        }
+        [$clone findITerm GCLK] connect $net
+        foreach sink $group {
+            [lindex $sink 2] disconnect
+            [lindex $sink 2] connect $net
+        }
+        $clone setLocation $x $y
+        $clone setPlacementStatus PLACED
+    }
+    lappend gate_clones "[$gate getName] $groups"
+}
+
+# ----------------------------------------------------------------------------
 # Port buffers
 # ----------------------------------------------------------------------------
 
@@ -260,6 +314,7 @@ foreach inst [$block getInsts] {
 puts $report [format "scan flops %d, chains %s, enable buffers %s, slice chain stages %d" \
     $scan_flops [join $scan_lengths " "] [join $scan_buffers " "] $scan_stages]
 puts $report "port buffers: [join $port_buffers {, }]"
+puts $report "clock gates cloned: [join $gate_clones {, }]"
 puts $report [format "egress buffer data registers held above their slices, %s" [join $buffer_registers ", "]]
 puts $report [format "top cells %d, area %.1f um2 (taps excluded)" $cells $cell_area]
 close $report
