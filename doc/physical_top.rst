@@ -482,16 +482,27 @@ makes up the difference. The top's insertion delay is then the slice's
 insertion delay plus the trunk and the slice spine.
 
 The trunk, riser and spine wires take a non-default rule of double width and
-spacing on M5 to M7. They are routed or guided before signal routing, so that
-global routing cannot detour them, and the tree's arrivals on the global
-route must lie within about 20 ps of the placement estimate on which the delay
-line and the taps were set.
+spacing on M5 to M7. The plan routes or guides them before signal routing,
+so that global routing cannot detour them; the flow does not, since the
+global router has no order of its own for clock nets, and a route of the
+clock nets alone followed by an incremental route of the rest crashed
+(signal 11, record of run r20). The detours are kept off by the global
+route's capacity reduction instead (section 11). The tree's arrivals on the
+global route must lie within about 20 ps of the placement estimate on which
+the delay line and the taps were set: in run r20's probe the mean difference
+was 32 ps and the largest 72 ps, which is not yet within that.
 
 Below each tap the tree builder clocks that tap's sinks only, to one leaf
 target, from ``BUFx4``, ``BUFx8`` and ``BUFx12`` (LVT), with clock wires
 estimated on M5. A clock gate stands in the cluster of registers that it
-gates, and is cloned where its registers span two taps, so that its enable
-has nearly a whole cycle.
+gates. A gate of more than 64 registers is copied at placement, one copy for
+each further group of 64 in x order, each at its group's centre, so that no
+gate heads a deep subtree that takes its clock far ahead of its enable (the
+output gates missed their gating check by 258.5 ps in run r18). In run r19
+the tree builder left one of 70 copies with no net on its clock pin; the
+tree stage hangs such a copy on its original's clock net, the same level of
+the same tree, and stops on any other register or gate left without a
+clock.
 
 The receive macro's ``clk`` is driven from a leaf-level buffer of the stage 1
 tree, and the ``wclk`` and ``rclk`` pins of each lane pair from a leaf-level
@@ -581,14 +592,21 @@ Hold buffers of the tree stage               2,787 (7,791 in run r14)       r18
 
 Signals are routed on M2 to M7 and clock nets on M4 to M7. Over a slice the
 top has M7 alone, and M8 and M9 carry only the supply mesh. Global routing
-reduces every layer's capacity by 25% and stops with an error on any
-overflow that remains, so detailed routing never starts on one. Setup is
-repaired again on the global-route parasitics, and hold too unless
-``TOP_ROUTE_HOLD`` is 0, since that repair made no progress in 30 minutes
-in run r13. The cells are
-legalized, and the top is routed globally again from scratch. Detailed
-routing starts only when setup at SS is within 20 ps, and the stage fails on
-any violation that the router leaves.
+reduces every layer's capacity by 10% and stops with an error on any
+overflow that remains, so detailed routing never starts on one. At 25%, the
+reduction of runs r13 to r18, the strip between the slices and the FIFO
+lanes filled its horizontal tracks and the router took clock nets of the
+arbiter and of egress buffer 1 some 50 um round the lanes, which put their
+leaves up to 154 ps later than the tree stage had estimated; at 10% the
+largest difference was 72 ps, with no clock net routed round (record of
+run r20). Setup is repaired on the global-route parasitics in the same
+session, which then writes them as SPEF. Hold is repaired in a session of
+its own that reads that SPEF: in the first session the resizer routes
+again every net it touches, and its hold repair made no progress in an
+hour (runs r13 and r18), while from the SPEF it took under a minute. The
+cells are legalized, and the top is routed globally again from scratch.
+Detailed routing starts only when setup at SS is within 20 ps, and the
+stage fails on any violation that the router leaves.
 
 The finish places plain fillers (``FILLER`` and ``FILLERxp5``), joins every
 supply pin, writes the final database, DEF and netlist, and extracts the

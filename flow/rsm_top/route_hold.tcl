@@ -6,9 +6,11 @@ source [file join [file dirname [info script]] route_settings.tcl]
 
 load_top $design_dir/6_grt_setup.odb
 
-# The parasitics of the global route after setup repair (route.tcl). The
-# resizer has no estimate of its own in this session, so the nets of the
-# buffers it adds have no wire until the global route below.
+# The parasitics of the global route after setup repair (route.tcl).
+# Placement estimates come first, as in the slice's ECO stage, so that the
+# resizer estimates the nets that it adds or edits, which the SPEF does not
+# cover.
+estimate_parasitics -placement
 foreach corner {slow fast} {
     read_spef -corner $corner $design_dir/6_grt_setup_$corner.spef
 }
