@@ -9,11 +9,14 @@ load_top $design_dir/6_grt.odb
 # Detailed routing takes most of the run and tends to gain setup slack, so it
 # starts only from a top within ROUTE_SETUP_FLOOR (20 ps by default) of setup
 # at SS on the global route. A first pass to GDS may set the floor lower, and
-# its record says so.
-global_route -congestion_report_file $reports/6_grt_congestion_detail.rpt
-estimate_parasitics -global_routing
+# its record says so. The route stage's guides are stored with the database
+# and its setup figure beside it: a global route from scratch here would
+# differ from the one that the route stage repaired.
 set floor [expr {[info exists ::env(ROUTE_SETUP_FLOOR)] ? $::env(ROUTE_SETUP_FLOOR) : -20}]
-set setup_slow [worst_slack -max -corner slow]
+set file [open $design_dir/6_grt_setup_wns.txt]
+set setup_slow [string trim [read $file]]
+close $file
+if {![string is double -strict $setup_slow]} { error "detail_route.tcl: no setup figure in 6_grt_setup_wns.txt" }
 set report [open $reports/6_detail_route.rpt w]
 puts $report [format "setup WNS at SS on the global route %.1f ps, floor for detailed routing %.0f ps" $setup_slow $floor]
 if {$setup_slow < $floor} {

@@ -6,6 +6,13 @@ source [file join [file dirname [info script]] route_settings.tcl]
 
 load_top $design_dir/5_cts.odb
 
+# The tree scripts name each new net after its driver, and the SPEF that
+# this stage writes then leaves such nets unannotated when it is read again
+# (over a thousand pins not found in run r20): the nets are renamed apart
+# first, as the finish does.
+source [file join [file dirname [info script]] .. net_names.tcl]
+puts "nets renamed apart from their drivers and ports: [rename_nets_apart]"
+
 # ----------------------------------------------------------------------------
 # Global routing
 # ----------------------------------------------------------------------------

@@ -29,9 +29,46 @@ check_placement -verbose
 # buffers in the slice (GRT-0228).
 global_route -congestion_report_file $reports/6_grt_congestion_repair.rpt -verbose
 estimate_parasitics -global_routing
+puts $report [timing_line "global route, hold repaired"]
+flush $report
+
+# The new route takes some nets round the busy strip below the lanes again:
+# setup went from -17.0 to -85.7 ps at SS in run r20, on six arbiter data
+# registers behind a long select net. Setup is repaired once more on this
+# route, whose untouched nets stay as they are: the resizer routes the nets
+# that it edits incrementally, and so does the global router for those that
+# legalization moves. Cells that kept their
+# place and master are locked, so that only new and resized cells move.
+set before {}
+foreach inst [[ord::get_db_block] getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+repair_timing -setup -setup_margin 5 -skip_buffer_removal
+global_route -start_incremental
+set locked {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $reports/6_grt_congestion_incremental.rpt
+
+estimate_parasitics -global_routing
 puts $report [timing_line "global route, repaired"]
 puts $report [format "slices against the top's registers after repair: %+.1f ps" [slice_lag]]
 puts $report "global route overflow 0"
 close $report
+
+# The detailed routing stage follows this route's guides, stored with the
+# database, and starts from this figure
+set file [open $design_dir/6_grt_setup_wns.txt w]
+puts $file [format %.1f [worst_slack -max -corner slow]]
+close $file
 write_db $design_dir/6_grt.odb
 stage_done global_route
