@@ -604,9 +604,15 @@ session, which then writes them as SPEF. Hold is repaired in a session of
 its own that reads that SPEF: in the first session the resizer routes
 again every net it touches, and its hold repair made no progress in an
 hour (runs r13 and r18), while from the SPEF it took under a minute. The
-cells are legalized, and the top is routed globally again from scratch.
-Detailed routing starts only when setup at SS is within 20 ps, and the
-stage fails on any violation that the router leaves.
+cells are legalized, and the top is routed globally again from scratch. That
+route takes some nets round the strip below the lanes again (setup -17.0 to
+-85.7 ps in run r20a), so setup is repaired once more on it, with the cells
+that kept their place locked and only the touched nets routed again. The
+nets are renamed apart from their drivers before the first global route, so
+that the SPEF annotates every net when it is read. Detailed routing follows
+the guides stored with the route stage's database, starts only when that
+stage's setup at SS is within 20 ps, and fails on any violation that the
+router leaves.
 
 The finish places plain fillers (``FILLER`` and ``FILLERxp5``), joins every
 supply pin, writes the final database, DEF and netlist, and extracts the

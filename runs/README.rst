@@ -44,6 +44,8 @@ r17b   top        eg_ready mid-row           grt        -146.7    -37,166.8  -87
 r17c   top        repair_design gain 4       placement  .         .          .          .          .     .          r18
 r18    top        6545927, signed-off slice  grt        -258.5    -84,242.6  -116.8 FF  0          .     .          r18
 r19    top        54afde4, gate copies       grt        (-228.5)  (-33,240)  (-46.5)    0          .     .          r18
+r20a   top        3a6efc5, capacity 0.10     grt        -85.7     -1,435.4   -19.7 FF   0          .     .          r20
+r20b   top        c91a5fc, setup on last GR  grt        -8.6      -91.2      -22.3 FF   0          .     .          r20
 =====  =========  =========================  =========  ========  =========  =========  =========  ====  =========  ================================
 
 2. Function runs
@@ -87,7 +89,7 @@ track grids, which widens the channels from 10.044 to 10.368 um and leaves the
 die 630.720 by 272.70 um. The top floorplan check passes on it.
 
 The global-route figures of runs r17b, r18 and r19 are those before the
-route stage's repair, and that of r17 is after it. Run r19's figures are in
+route stage's repair, and those of r17, r20a and r20b are after it. Run r19's figures are in
 parentheses because 52 of its registers had lost their clock, and its change
 was withdrawn (record r18, section 5). Run r17c tried
 ``repair_design -buffer_gain 4.0`` at placement on r17b's grid and stopped
