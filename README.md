@@ -17,15 +17,19 @@ The design is **not signed off**. The slice is: its whole sign-off run s07
 gives SIGNOFF PASS on the slice of run r16 (commit 79bb8bb), routed clean and
 streamed to GDS, with +6.5 ps of setup at SS, +9.9 ps of hold at FF and a
 static drop of 0.22% against its 0.5% share. The top is not. Its clock tree
-now follows the planned distribution from point C, and every register
-lands within 50 ps of its placement estimate on the global route (run r17),
-but the top built on the signed-off slice misses setup by 258.5 ps at SS
-on its global route before repair (run r18), chiefly in the egress
-arbiter's data select and the output registers' `eg_ready` select, so it
-was not routed in detail. The top's last routed database and whole sign-off
-run are those of runs r14 and s03. Every open item stands in
-`signoff/pending`. No release run (`make signoff`) has been made yet, so
-there is no release 1.0; it waits for a top that routes.
+follows the planned distribution from point C. On the signed-off slice,
+with the global route's capacity reduction lowered to 10% so that no clock
+net is routed round the FIFO lanes, hold repaired from the global route's
+SPEF and setup repaired once more on the last global route, the top reaches
+-8.6 ps of setup at SS and -22.3 ps of hold at FF on its global route (run
+r20b, commit c91a5fc, against -258.5 ps and -116.8 ps before repair in run
+r18). Its detailed routing was still removing violations when this was
+written (398 after seven passes), so the top has no new routed database,
+sign-off run or flat skew yet, and has no ECO stage on the routed database.
+The top's last routed database and whole sign-off run are those of runs r14
+and s03. Every open item stands in `signoff/pending`. No release run
+(`make signoff`) has been made yet, so there is no release 1.0; it waits for
+a top that routes.
 
 ## Targets
 
@@ -41,7 +45,9 @@ Each figure names the run that measured it, from the run table in `runs/`.
 | Slice DRC and LVS | clean | clean | s06 |
 | Top setup / hold, extracted | 0 | -484.6 ps SS / -112.6 ps SS, -82.0 ps FF | r14 |
 | Top setup / hold, global route before repair, on the signed-off slice | 0 | -258.5 ps SS / -116.8 ps FF | r18 |
+| Top setup / hold, global route after repair, on the signed-off slice | 0 | -8.6 ps SS / -22.3 ps FF | r20b |
 | Top clock regions against the slices' registers | planned distribution | -15 to +17 ps at SS on placement parasitics; +31 to +60 ps more on the global route, the arbiter's tree +125 ps | r18 |
+| Top clock arrivals on the global route against the tree-stage estimate | about 20 ps | mean +32.2 ps, largest +71.6 ps, on r18's tree stage at 10% capacity reduction (missed) | r20 |
 | Flat timing, both levels | 0 | SS -462.6 ps setup, -120.8 ps hold; FF -4.4 ps setup, -82.0 ps hold | r14 |
 | Top DRC | clean | router 0 violations; sign-off 42 V7.AUX.1 markers by the receive macro's halo | r14, s03 |
 | Top LVS | clean | clean | s03 |
