@@ -120,7 +120,9 @@ and on the slice (tested where it stands, all four copies), the slice flow
 through placement with scan, `signoff run --early` on the placed slice and on
 the top's netlist, the floorplan and scan check of the placed slice, and the
 stage count from the receive macro to the slices. `.ci/run` installs what it
-needs and calls it. On a clean clone of commit 79bb8bb it took 6 min 22 s.
+needs and calls it. On a clean clone of commit 9868152 it passed in 8 min 28 s,
+beside a detailed route of the top on 14 threads (6 min 22 s alone, commit
+79bb8bb).
 
 ## Build
 
