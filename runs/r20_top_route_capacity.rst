@@ -154,4 +154,43 @@ Slices against the top's registers       -15.9
 =======================================  ====================================
 
 Setup at -8.6 was within the floor, and detailed routing started on the
-stored guides.
+stored guides at 14 threads (peak 21.9 GB). Its violation counts after
+each pass were 24,505, 5,512, 4,669, 1,335, 838, 576 and 398, the first
+pass taking 23 minutes and the later ones about 7 to 20. Section 8 gives
+the count at the last read.
+
+7. Findings and next steps
+==========================
+
+- The 10% reduction removed the detours that spread the north band's
+  clock trees, but the arrivals on the global route still lie 32 ps (mean)
+  and up to 72 ps after the estimate, against the plan's 20 ps: the tree
+  stage's balance is made on placement parasitics.
+- Hold repair no longer stalls. The route from scratch that follows it
+  loses setup in the strip below the lanes (-17.0 to -60.2 in r20b, -85.7
+  in r20a), which the last repair on that route takes back to -8.6.
+- Hold at FF is -22.3 on the last global route (75.4 ps TNS): the top needs
+  its ECO stage on the routed, extracted database, as the slice has, before
+  a sign-off run.
+- The detailed router converges slowly on this route: 179 violations after
+  ten passes, two thirds of them in the strip below the lanes (section 8),
+  against 0 after five passes for the slice.
+
+8. Detailed route at the end of the session
+===========================================
+
+At the last read (tenth pass, about 3 h 40 min into the stage) the router
+had 179 violations left, after 278, 265 and 213 in the passes before: 72
+``Rect Only`` (M4, M5), 52 metal spacing, 25 shorts, 21 end-of-line
+keep-outs and 7 cut spacing (V3). Of the 179 markers, 118 lie in one 40 by
+20 um tile at x 280 to 320 um, y 240 to 260 um, the strip below the FIFO
+lanes where the clock nets had been routed round at 25%; the rest are
+scattered, most along the south band. The stage was still running when
+the session's work was committed, so the top has no routed database from
+this run, and no finish or sign-off run.
+
+The lower reduction lets the global router fill that strip, which the
+detailed router then cannot clear. The strip's load is the cause of both
+faults, so the next run relieves it at placement (the arbiter and FIFO
+control at up to 60% density there, while most of the north band is empty)
+rather than by the reduction alone.

@@ -24,7 +24,9 @@ SPEF and setup repaired once more on the last global route, the top reaches
 -8.6 ps of setup at SS and -22.3 ps of hold at FF on its global route (run
 r20b, commit c91a5fc, against -258.5 ps and -116.8 ps before repair in run
 r18). Its detailed routing was still removing violations when this was
-written (398 after seven passes), so the top has no new routed database,
+written (179 after ten passes, two thirds of them in the busy strip below
+the FIFO lanes that the lower reduction lets the global router fill), so
+the top has no new routed database,
 sign-off run or flat skew yet, and has no ECO stage on the routed database.
 The top's last routed database and whole sign-off run are those of runs r14
 and s03. Every open item stands in `signoff/pending`. No release run
