@@ -382,10 +382,23 @@ of the cycle (run r13). Placement regions make the placer diverge
 outer slice's buffer in a block 60 um wide and 40 um tall above the slice's
 ``out_data`` pins, on every fourth row in the order of their bits, and holds
 them through global placement. A flat strip of 12 um stalled global routing,
-because every word must leave it sideways. The buffers of slices 1 and 2 are
-left free, as they sit beside the lanes. The placed figures of run r14b
+because every word must leave it sideways. The placed figures of run r14b
 are -142.8 ps of setup at SS and -35.9 ps of hold at FF, with a global route
 of the placed top free of overflow.
+
+Until run r20 the buffers of slices 1 and 2 were left free, as they sit
+beside the lanes. The placer then drew their 2,048 data registers into the
+strip between the slices and the lanes, with the arbiter and the lanes'
+write side, at up to 51% cell density at placement in one 20 um tile, and
+the detailed router left 118 of its 179 violations in that strip (record of
+run r20). Since run r21 they are held in blocks as well, centred on their
+own slice. Under the lanes there is room for 24 register rows (at a 1 um
+margin below the lanes), so these two blocks are 92.5 um wide, which keeps
+the outer blocks' register pitch of about 2.1 um. In the placement probe of
+run r21 (the slice's views taken from its placement), the densest 20 um
+tile of the north band falls from 51% to 40%, the two tiles at the strip's
+centre (x 280 to 320 um) from 51% and 44% to 23% or less, and setup at
+placement from -111.1 to -47.2 ps at SS.
 
 9. Scan
 =======
@@ -607,12 +620,26 @@ hour (runs r13 and r18), while from the SPEF it took under a minute. The
 cells are legalized, and the top is routed globally again from scratch. That
 route takes some nets round the strip below the lanes again (setup -17.0 to
 -85.7 ps in run r20a), so setup is repaired once more on it, with the cells
-that kept their place locked and only the touched nets routed again. The
-nets are renamed apart from their drivers before the first global route, so
-that the SPEF annotates every net when it is read. Detailed routing follows
-the guides stored with the route stage's database, starts only when that
-stage's setup at SS is within 20 ps, and fails on any violation that the
-router leaves.
+that kept their place locked and only the touched nets routed again. Hold
+is then repaired once more the same way: run r20b had no repair after the
+new route and left -22.3 ps at FF, and in run r21's probe on the slice's
+placement views this last pass took hold at FF from -33.4 to -11.9 ps with
+160 cells, in seconds, since few paths are left to it. The nets are renamed apart from their
+drivers before the first global route, so that the SPEF annotates every net
+when it is read. Detailed routing follows the guides stored with the route
+stage's database, starts only when that stage's setup at SS is within
+20 ps, and fails on any violation that the router leaves.
+
+The repair stage on the routed top (``make top-eco``) extracts the
+parasitics, repairs setup at SS with the resizer's threshold-voltage swaps
+alone, and repairs hold at FF by swapping LVT cells on each failing path to
+RVT, nearest the endpoint first, undoing any swap that leaves less than
+5 ps of setup through the cell. The two views of a cell differ only in
+their implant layers, so every wire stands as routed, and the top is not
+routed again: the slice's repair stage routes its whole die again on the
+old guides, which the top's detailed route time (hours, record of run r20)
+does not allow. The stage stops on any other change to a cell and writes
+its swaps into the routed database, which the finish reads.
 
 The finish places plain fillers (``FILLER`` and ``FILLERxp5``), joins every
 supply pin, writes the final database, DEF and netlist, and extracts the

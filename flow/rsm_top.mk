@@ -42,7 +42,7 @@ TOP_STAGE_ENV = QT_QPA_PLATFORM=offscreen \
                 SLICE_VIEWS=$(SLICE_ABSTRACT) \
                 SERDES_VIEWS=$(SERDES_VIEWS)
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-grt top-route top-finish \
+.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-grt top-route top-eco top-finish \
         top-bumps top-grid-drop
 
 top-synth:     $(TOP)/1_synth.v
@@ -52,6 +52,7 @@ top-place:     $(TOP)/4_place.odb
 top-cts:       $(TOP)/5_cts.odb
 top-grt:       $(TOP)/6_grt.odb
 top-route:     $(TOP)/6_route.odb
+top-eco:       $(TOP)/6_eco.odb
 top-finish:    $(TOP)/6_final.gds
 top-bumps:     $(TOP)/bumps.toml
 top-grid-drop: $(TOP_REPORTS)/grid_drop.rpt
@@ -134,7 +135,16 @@ $(TOP)/6_route.odb: $(TOP)/.route.stamp
 	    ROUTE_KEEP_VIOLATIONS=$(TOP_ROUTE_KEEP) $(TIME) $(TOP_REPORTS)/6_route.time \
 	    $(OPENROAD) -log $(TOP_REPORTS)/6_route.log flow/rsm_top/detail_route.tcl
 
-$(TOP)/.finish.stamp: $(TOP)/6_route.odb FORCE
+# Repair on extracted parasitics by threshold-voltage swaps, with every wire
+# kept as routed
+$(TOP)/.eco.stamp: $(TOP)/6_route.odb FORCE
+	$(call stamp,$< flow/rsm_top/eco.tcl $(TOP_ROUTE_SCRIPTS) $(TOP_SDC) $(FLOW_COMMON) $(TOP_BLOCK_VIEWS),)
+
+$(TOP)/6_eco.odb: $(TOP)/.eco.stamp
+	$(TOP_STAGE_ENV) $(TIME) $(TOP_REPORTS)/6_eco.time \
+	    $(OPENROAD) -log $(TOP_REPORTS)/6_eco.log flow/rsm_top/eco.tcl
+
+$(TOP)/.finish.stamp: $(TOP)/6_eco.odb FORCE
 	$(call stamp,$< flow/rsm_top/finish.tcl flow/net_names.tcl $(TOP_SDC) $(FLOW_COMMON) $(TOP_BLOCK_VIEWS),)
 
 $(TOP)/6_final.odb: $(TOP)/.finish.stamp

@@ -41,18 +41,29 @@ set scan_flops [scan_swap {u_scan_stage.*}]
 # Egress buffer data registers
 # ----------------------------------------------------------------------------
 
-# The egress buffers of the outer slices are set in a block of rows above
-# their own slice, in the order of their bits, and held there through global
-# placement. Left free, the placer drew them to the lanes, and slices 0 and 3
-# then crossed 240 um of the band within the slice's half cycle (run r13).
-# Placement regions made the placer diverge (GPL-0305). The block is tall,
+# Each egress buffer is set in a block of rows above its own slice, in the
+# order of its bits, and held there through global placement. Left free,
+# the placer drew the outer slices' buffers to the lanes, and slices 0 and 3
+# then crossed 240 um of the band within the slice's half cycle (run r13);
+# it drew the inner slices' buffers into the strip below the lanes, where
+# their 2,048 registers, the arbiter and the lanes' write side reached 60%
+# density and the detailed router left 118 of its 179 violations (run r20).
+# Placement regions made the placer diverge (GPL-0305). A block is tall,
 # with registers on every fourth row, so that the 512-bit words leave it
 # sideways without crowding. A 12 um strip stalled global routing (run r14).
+# Under the lanes the block has fewer rows, and is widened to keep the
+# outer blocks' register pitch.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set block_rows    37
 set block_spacing 4
 set block_width   [expr {round(60.0 * $dbu)}]
+set lane_margin   [expr {round(1.0 * $dbu)}]
+set row_height    [[[lindex [$block getRows] 0] getSite] getHeight]
+set lanes [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeregfile_64x64"} continue
+    $inst getBBox
+}]
 set rows {}
 foreach row [$block getRows] {
     lassign [$row getOrigin] - y
@@ -60,7 +71,7 @@ foreach row [$block getRows] {
 }
 set held_registers {}
 set buffer_registers {}
-foreach slice {0 3} {
+foreach slice {0 1 2 3} {
     set prefix "u_egress.g_buffer\\\[$slice\\\].u_buffer.g_entry\\\["
     set registers {}
     foreach inst [$block getInsts] {
@@ -78,26 +89,50 @@ foreach slice {0 3} {
         if {$y <= [$box yMax]} continue
         set y
     }]]
+    # Rows below the lowest lane over the block's span; the block keeps its
+    # area as it loses rows
+    set rows_here $block_rows
+    set width     $block_width
+    while 1 {
+        set x_start [expr {([$box xMin] + [$box xMax] - $width) / 2}]
+        set ceiling [[$block getDieArea] yMax]
+        foreach lane $lanes {
+            if {[$lane xMax] <= $x_start || [$lane xMin] >= $x_start + $width || [$lane yMin] <= [$box yMax]} continue
+            set ceiling [expr {min($ceiling, [$lane yMin] - $lane_margin)}]
+        }
+        set free [llength [lmap y $above {
+            if {$y + $row_height > $ceiling} continue
+            set y
+        }]]
+        set fit [expr {min($block_rows, ($free - 1) / $block_spacing)}]
+        if {$fit == $rows_here} break
+        if {$fit < $rows_here} {
+            set rows_here $fit
+            set width [expr {round($block_width * double($block_rows) / $rows_here)}]
+        } else {
+            error "place.tcl: egress buffer $slice block found more rows on a wider span"
+        }
+    }
     set used {}
-    for {set row 0} {$row < $block_rows} {incr row} {
+    for {set row 0} {$row < $rows_here} {incr row} {
         lappend used [lindex $above [expr {1 + $row * $block_spacing}]]
     }
-    set x_start [expr {([$box xMin] + [$box xMax] - $block_width) / 2}]
-    set columns [expr {int(ceil([llength $registers] / double($block_rows)))}]
-    set column_pitch [expr {$block_width / double($columns)}]
+    set columns [expr {int(ceil([llength $registers] / double($rows_here)))}]
+    set column_pitch [expr {$width / double($columns)}]
     set index 0
     foreach entry $registers {
         set inst [lindex $entry 3]
-        set y [lindex $used [expr {$index % $block_rows}]]
+        set y [lindex $used [expr {$index % $rows_here}]]
         lassign [dict get $rows $y] orient site
-        set x [expr {round($x_start + ($index / $block_rows) * $column_pitch)}]
+        set x [expr {round($x_start + ($index / $rows_here) * $column_pitch)}]
         $inst setLocation [expr {$x - $x % $site}] $y
         $inst setOrient $orient
         $inst setPlacementStatus FIRM
         lappend held_registers $inst
         incr index
     }
-    lappend buffer_registers "$slice: [llength $registers]"
+    lappend buffer_registers [format "%d: %d in %d rows over %.1f um" $slice [llength $registers] \
+        $rows_here [expr {double($width) / $dbu}]]
 
     # Gates with their registers
     # Each clock gate of the buffer is held at the centre of the data

@@ -34,32 +34,44 @@ flush $report
 
 # The new route takes some nets round the busy strip below the lanes again:
 # setup went from -17.0 to -85.7 ps at SS in run r20, on six arbiter data
-# registers behind a long select net. Setup is repaired once more on this
-# route, whose untouched nets stay as they are: the resizer routes the nets
-# that it edits incrementally, and so does the global router for those that
-# legalization moves. Cells that kept their
+# registers behind a long select net, and hold at FF from -6.8 to -22.3 ps
+# in run r20b, which had no repair after this route. Setup and then hold are
+# repaired once more on this route, whose untouched nets stay as they are:
+# the resizer routes the nets that it edits incrementally, and so does the
+# global router for those that legalization moves. Cells that kept their
 # place and master are locked, so that only new and resized cells move.
-set before {}
-foreach inst [[ord::get_db_block] getInsts] {
-    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
-repair_timing -setup -setup_margin 5 -skip_buffer_removal
-global_route -start_incremental
-set locked {}
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+# Hold repair here touches only the few paths left, unlike the first pass
+# above, which had thousands (run r18 stalled on 952 endpoints).
+proc repair_on_route {args} {
+    set before {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
     }
+    repair_timing {*}$args
+    global_route -start_incremental
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    check_placement -verbose
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    return [expr {[llength [[ord::get_db_block] getInsts]] - [dict size $before]}]
 }
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement -verbose
-global_route -end_incremental -congestion_report_file $reports/6_grt_congestion_incremental.rpt
+set added [repair_on_route -setup -setup_margin 5 -skip_buffer_removal]
+puts $report [timing_line "global route, setup repaired again ($added cells added)"]
+flush $report
+set added [repair_on_route -hold -hold_margin 6]
+puts $report [timing_line "global route, hold repaired again ($added cells added)"]
+flush $report
 
-estimate_parasitics -global_routing
 puts $report [timing_line "global route, repaired"]
 puts $report [format "slices against the top's registers after repair: %+.1f ps" [slice_lag]]
 puts $report "global route overflow 0"
