@@ -40,6 +40,7 @@ foreach corner {slow fast} {
 }
 
 set report [open $reports/6_eco.rpt w]
+puts $report "port budgets from [read_top_sdc]"
 puts $report [timing_line "extracted"]
 flush $report
 

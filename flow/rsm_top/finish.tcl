@@ -80,6 +80,12 @@ foreach corner {slow fast} {
     read_spef -corner $corner $design_dir/6_final.spef
 }
 
+# The port budgets count from the register nearest the mean clock arrival
+# when the SDC is read, so it is read again on the extracted parasitics, as
+# sign-off reads it (route_settings.tcl gives the reason).
+read_flow_sdc $::env(SDC_FILE)
+set_false_path -setup -from [get_ports scan_en]
+
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------

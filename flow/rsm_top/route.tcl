@@ -23,6 +23,7 @@ global_route -congestion_report_file $reports/6_grt_congestion.rpt -verbose
 
 estimate_parasitics -global_routing
 set report [open $reports/6_route.rpt w]
+puts $report "port budgets from [read_top_sdc]"
 puts $report [timing_line "global route"]
 puts $report [format "slices against the top's registers: %+.1f ps" [slice_lag]]
 flush $report

@@ -15,6 +15,7 @@ foreach corner {slow fast} {
     read_spef -corner $corner $design_dir/6_grt_setup_$corner.spef
 }
 set report [open $reports/6_route.rpt a]
+puts $report "port budgets from [read_top_sdc]"
 puts $report [timing_line "global route parasitics read again"]
 flush $report
 
@@ -29,6 +30,7 @@ check_placement -verbose
 # buffers in the slice (GRT-0228).
 global_route -congestion_report_file $reports/6_grt_congestion_repair.rpt -verbose
 estimate_parasitics -global_routing
+puts $report "port budgets from [read_top_sdc]"
 puts $report [timing_line "global route, hold repaired"]
 flush $report
 

@@ -33,10 +33,24 @@ proc load_top {database} {
     set_flow_rc
     set_top_route_layers
     set ::clock_tree_built 1
+    read_top_sdc
+    set_dont_use $::dont_use_cells
+}
+
+# The SDC counts the port budgets from the register whose clock arrival is
+# nearest the mean when it is read, as sign-off does on its parasitics. Read
+# on a database without parasitics, it took a register that arrived 78 ps
+# after the mean on the global route, and the 512 output registers behind
+# eg_ready failed by up to 49 ps against that reference (run r21). The SDC
+# is therefore read again whenever new parasitics are in place.
+proc read_top_sdc {} {
+    array unset ::clock_arrival::chosen
     read_flow_sdc $::env(SDC_FILE)
     # Shift-mode enable, no setup path at the functional period (see cts.tcl)
     set_false_path -setup -from [get_ports scan_en]
-    set_dont_use $::dont_use_cells
+    set names [array names ::clock_arrival::chosen]
+    if {[llength $names] != 1} { error "read_top_sdc: expected one port reference register, found [llength $names]" }
+    return [lindex [split [lindex $names 0] ,] 1]
 }
 
 proc timing_line {label} {
