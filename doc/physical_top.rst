@@ -630,6 +630,16 @@ when it is read. Detailed routing follows the guides stored with the route
 stage's database, starts only when that stage's setup at SS is within
 20 ps, and fails on any violation that the router leaves.
 
+The port budgets count from the register whose clock arrival lies nearest
+the mean when the SDC is read, and sign-off reads the SDC on its extracted
+parasitics. The route stages read it on loading their database, before any
+parasitics, until run r21: the register then taken (``u_config0.enable_q[7]``)
+arrived 78 ps after the mean at SS on the global route, and the 512 output
+registers behind ``eg_ready`` failed setup against it by up to 49 ps. The
+route stages, the repair stage and the finish now read the SDC again once
+the parasitics of their route or extraction are in place, and their report
+names the reference register.
+
 The repair stage on the routed top (``make top-eco``) extracts the
 parasitics, repairs setup at SS with the resizer's threshold-voltage swaps
 alone, and repairs hold at FF by swapping LVT cells on each failing path to

@@ -46,6 +46,9 @@ r18    top        6545927, signed-off slice  grt        -258.5    -84,242.6  -11
 r19    top        54afde4, gate copies       grt        (-228.5)  (-33,240)  (-46.5)    0          .     .          r18
 r20a   top        3a6efc5, capacity 0.10     grt        -85.7     -1,435.4   -19.7 FF   0          .     .          r20
 r20b   top        c91a5fc, setup on last GR  grt        -8.6      -91.2      -22.3 FF   0          .     .          r20
+r21p   top        3edcaca, placement views   grt        (-22.1)   (-1,641)   (-11.9)    0          .     .          r21
+r21    top        3edcaca, buffer blocks     grt        -44.3     -6,510.5   +5.9 FF    0          .     .          r21
+r21b   top        11c8d45, SDC read again    grt        -24.5     -28.5      +4.4 FF    0          .     .          r21
 =====  =========  =========================  =========  ========  =========  =========  =========  ====  =========  ================================
 
 2. Function runs
@@ -89,7 +92,10 @@ track grids, which widens the channels from 10.044 to 10.368 um and leaves the
 die 630.720 by 272.70 um. The top floorplan check passes on it.
 
 The global-route figures of runs r17b, r18 and r19 are those before the
-route stage's repair, and those of r17, r20a and r20b are after it. Run r19's figures are in
+route stage's repair, and those of r17, r20a, r20b and r21 are after it.
+Run r21p's figures are in parentheses because it took the slice's views
+from the slice's placement, whose timing is not real; it served only to
+compare placements and repair steps. Run r19's figures are in
 parentheses because 52 of its registers had lost their clock, and its change
 was withdrawn (record r18, section 5). Run r17c tried
 ``repair_design -buffer_gain 4.0`` at placement on r17b's grid and stopped
@@ -138,6 +144,8 @@ s05    rsm_slice  r16 final, bb740db        FAIL       gatesim, equiv, rtl, stru
                                                        (stale pending rows), ir (18 passed)
 s06    rsm_slice  r16 final, caeeb8a        FAIL       ir (stale pending row only, 27 passed)
 s07    rsm_slice  r16 final, 79bb8bb        PASS       none (28 passed)
+s08    rsm_slice  r21 slice, a381073        PASS       none (28 passed); slice rebuilt from a clean
+                                                       checkout, figures equal to s07's
 =====  =========  ========================  =========  ==============================================
 
 Run s03 is the first whole run of the top, on the routed top of run r14

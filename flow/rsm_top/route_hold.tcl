@@ -79,6 +79,14 @@ puts $report [format "slices against the top's registers after repair: %+.1f ps"
 puts $report "global route overflow 0"
 close $report
 
+# Worst endpoints and paths on this route, which a later session cannot
+# time again without routing from scratch
+report_checks -corner slow -path_delay max -group_path_count 50 -endpoint_path_count 1 -format end \
+    > $reports/6_grt_setup_ends.rpt
+report_checks -corner slow -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 1 \
+    > $reports/6_grt_setup_paths.rpt
+report_checks -corner fast -path_delay min -group_path_count 3 -digits 1 > $reports/6_grt_hold_paths.rpt
+
 # The detailed routing stage follows this route's guides, stored with the
 # database, and starts from this figure
 set file [open $design_dir/6_grt_setup_wns.txt w]

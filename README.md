@@ -16,22 +16,25 @@ register-file macros.
 The design is **not signed off**. The slice is: its whole sign-off run s07
 gives SIGNOFF PASS on the slice of run r16 (commit 79bb8bb), routed clean and
 streamed to GDS, with +6.5 ps of setup at SS, +9.9 ps of hold at FF and a
-static drop of 0.22% against its 0.5% share. The top is not. Its clock tree
-follows the planned distribution from point C. On the signed-off slice,
-with the global route's capacity reduction lowered to 10% so that no clock
-net is routed round the FIFO lanes, hold repaired from the global route's
-SPEF and setup repaired once more on the last global route, the top reaches
--8.6 ps of setup at SS and -22.3 ps of hold at FF on its global route (run
-r20b, commit c91a5fc, against -258.5 ps and -116.8 ps before repair in run
-r18). Its detailed routing was still removing violations when this was
-written (179 after ten passes, two thirds of them in the busy strip below
-the FIFO lanes that the lower reduction lets the global router fill), so
-the top has no new routed database,
-sign-off run or flat skew yet, and has no ECO stage on the routed database.
-The top's last routed database and whole sign-off run are those of runs r14
-and s03. Every open item stands in `signoff/pending`. No release run
-(`make signoff`) has been made yet, so there is no release 1.0; it waits for
-a top that routes.
+static drop of 0.22% against its 0.5% share; rebuilt from a clean checkout of
+commit a381073 on a new machine (run r21), it gives the same figures and
+SIGNOFF PASS again (run s08). The top is not. Its clock tree follows the
+planned distribution from point C. Run r21 holds the inner slices' egress
+buffers above their own slices, out of the strip below the FIFO lanes where
+the detailed router of run r20b had left most of its violations, repairs
+hold once more on the last global route, and (run r21b, commit 11c8d45)
+reads the SDC again once parasitics are in place, so that the port budgets
+count from the same reference register as in sign-off. On its global route
+the top then reaches -24.5 ps of setup at SS (28.5 ps TNS) and +4.4 ps of
+hold at FF (run r21b), against -8.6 ps and -22.3 ps in run r20b. The top's
+new repair stage on the routed database (threshold-voltage swaps, every
+wire kept) is written but has not yet run on a routed top. The detailed
+route of run r21 (on its -44.3 ps database, the floor lowered for that run
+only) was still running when this was written; the top therefore has no new
+routed database, sign-off run or flat skew, and its last routed database
+and whole sign-off run are those of runs r14 and s03. Every open item
+stands in `signoff/pending`. No release run (`make signoff`) has been made
+yet, so there is no release 1.0; it waits for a top that routes.
 
 ## Targets
 
@@ -42,12 +45,12 @@ Each figure names the run that measured it, from the run table in `runs/`.
 | Slice cells (synthesis, CONTEXTS 6) | 52,000 (estimate 26,000) | 34,968 | r01 |
 | `CONTEXTS` | 6 to 8, nearest 26,000 cells | 6 | r01 |
 | Top cells, own logic (synthesis) | 28,000 (estimate 14,000) | 22,785 | r06 |
-| Slice setup WNS at SS, sign-off | 0 | +6.5 ps | s06 |
-| Slice hold WNS at FF, sign-off | 0 | +9.9 ps | s06 |
+| Slice setup WNS at SS, sign-off | 0 | +6.5 ps | s06, s08 |
+| Slice hold WNS at FF, sign-off | 0 | +9.9 ps | s06, s08 |
 | Slice DRC and LVS | clean | clean | s06 |
 | Top setup / hold, extracted | 0 | -484.6 ps SS / -112.6 ps SS, -82.0 ps FF | r14 |
 | Top setup / hold, global route before repair, on the signed-off slice | 0 | -258.5 ps SS / -116.8 ps FF | r18 |
-| Top setup / hold, global route after repair, on the signed-off slice | 0 | -8.6 ps SS / -22.3 ps FF | r20b |
+| Top setup / hold, global route after repair, on the signed-off slice | 0 | -24.5 ps SS (TNS -28.5 ps) / +4.4 ps FF | r21b |
 | Top clock regions against the slices' registers | planned distribution | -15 to +17 ps at SS on placement parasitics; +31 to +60 ps more on the global route, the arbiter's tree +125 ps | r18 |
 | Top clock arrivals on the global route against the tree-stage estimate | about 20 ps | mean +32.2 ps, largest +71.6 ps, on r18's tree stage at 10% capacity reduction (missed) | r20 |
 | Flat timing, both levels | 0 | SS -462.6 ps setup, -120.8 ps hold; FF -4.4 ps setup, -82.0 ps hold | r14 |
