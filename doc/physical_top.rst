@@ -391,14 +391,17 @@ beside the lanes. The placer then drew their 2,048 data registers into the
 strip between the slices and the lanes, with the arbiter and the lanes'
 write side, at up to 51% cell density at placement in one 20 um tile, and
 the detailed router left 118 of its 179 violations in that strip (record of
-run r20). Since run r21 they are held in blocks as well, centred on their
-own slice. Under the lanes there is room for 24 register rows (at a 1 um
-margin below the lanes), so these two blocks are 92.5 um wide, which keeps
-the outer blocks' register pitch of about 2.1 um. In the placement probe of
-run r21 (the slice's views taken from its placement), the densest 20 um
-tile of the north band falls from 51% to 40%, the two tiles at the strip's
-centre (x 280 to 320 um) from 51% and 44% to 23% or less, and setup at
-placement from -111.1 to -47.2 ps at SS.
+run r20). Run r21 held them in blocks of 24 rows under the lanes, 92.5 um
+wide; that moved the router's violations to the strip's flanks (4,356 of
+6,174 markers under the lanes after the third pass). Since then the inner
+blocks keep the outer blocks' shape, 60 um by 37 rows, and stand beside the
+lanes on their slice's outer side, 2 um clear of them. In the probe of run
+r21c the strip under the lanes then drops out of the eight densest 20 um
+tiles of the north band (FIFO tiles lead at 42%), the share of M3 tracks
+that the global route takes there falls from 0.33 to 0.56 to 0.11 to 0.45,
+and setup TNS at placement halves (-15,023 to -7,495 ps at SS). The
+horizontal layers stay about three quarters full there, since the four
+buffers' words still cross the strip to the lanes' pins.
 
 9. Scan
 =======

@@ -49,6 +49,7 @@ r20b   top        c91a5fc, setup on last GR  grt        -8.6      -91.2      -22
 r21p   top        3edcaca, placement views   grt        (-22.1)   (-1,641)   (-11.9)    0          .     .          r21
 r21    top        3edcaca, buffer blocks     grt        -44.3     -6,510.5   +5.9 FF    0          .     .          r21
 r21b   top        11c8d45, SDC read again    grt        -24.5     -28.5      +4.4 FF    0          .     .          r21
+r21c   top        blocks beside the lanes    placement  -102.1    -7,495     -7.3       .          .     .          r21
 =====  =========  =========================  =========  ========  =========  =========  =========  ====  =========  ================================
 
 2. Function runs

@@ -199,3 +199,61 @@ the arbiter's ``OR4x1``, which shows 358 ps), a slice chain's output stage
 register at -3.8 and ``eg_slice_q[0]`` at -0.2. The long net is the one
 that run r21's probe found at -78.3; the resizer's last pass left it
 without a repeater.
+
+6. Detailed route of run r21
+============================
+
+Run r21's database (setup -44.3 at SS on its global route) was routed in
+detail with the floor lowered to -50 ps for this run only (``make
+THREADS=14 top-route TOP_ROUTE_FLOOR=-50``), so that the router's behaviour
+on the relieved placement could be read while the SDC was being fixed. Its
+violation counts after each pass track those of run r20b closely:
+
+=====  ==========  ==========
+Pass   r21         r20b
+=====  ==========  ==========
+1      27,921      24,505
+2      7,651       5,512
+3      6,174       4,669
+4      1,801       1,335
+5      953         838
+6      529         576
+=====  ==========  ==========
+
+The markers moved with the buffers. After the third pass 4,356 of 6,174
+lay under the lanes (x 238 to 393 um, y 233.6 to 261.4 um), and after the
+sixth 364 of 529, most of them in the tiles at x 240 to 280 um and 360 to
+400 um, where the inner blocks stood under the lanes; the tile at x 280 to
+320 um, which held 118 of r20b's last 179, held 19. The markers after the
+sixth pass were 141 ``Rect Only``, 118 metal spacing, 115 shorts, 106
+end-of-line keep-outs and 28 cut spacing.
+
+7. Blocks beside the lanes (probe r21c)
+=======================================
+
+The inner blocks were then given the outer blocks' shape (60 um by 37 rows)
+and set beside the lanes on their slice's outer side, 2 um clear of them
+(x 176.0 to 236.0 um for slice 1 and 395.3 to 455.3 um for slice 2,
+each overlapping its slice's ``out_data`` pin span). On r21's synthesis and
+floorplan:
+
+=========================================  ======================  ======================
+Figure                                     r21                     r21c
+=========================================  ======================  ======================
+Setup at placement, SS                     -100.2, TNS -15,023     -102.1, TNS -7,495
+Densest tiles of the north band            41% (buffer 1, x        42% (FIFO, above the
+                                           240-260 under the       lanes); strip not in
+                                           lanes), 36%, 34% in     the first eight
+                                           the strip
+Strip tiles, share of M3 tracks            0.33 to 0.56            0.11 to 0.45
+Strip tiles, share of M4 and M6 tracks     0.73 to 0.79, 0.61 to   0.68 to 0.76, 0.60 to
+                                           0.72                    0.70
+Strip tiles, sum over M2 to M7             2.38 to 3.03            2.02 to 2.71
+=========================================  ======================  ======================
+
+The track shares come from a global route of each placed database at the
+flow's 10% reduction, counted from the stored guides per 20 um tile over
+x 200 to 420 um, y 240 to 260 um. The horizontal layers stay about three
+quarters full in both, since all four buffers' words still cross the strip
+to the lanes' pins; the vertical layers and the cell density, where the
+router failed, fall.

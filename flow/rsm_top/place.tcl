@@ -51,15 +51,15 @@ set scan_flops [scan_swap {u_scan_stage.*}]
 # Placement regions made the placer diverge (GPL-0305). A block is tall,
 # with registers on every fourth row, so that the 512-bit words leave it
 # sideways without crowding. A 12 um strip stalled global routing (run r14).
-# Under the lanes the block has fewer rows, and is widened to keep the
-# outer blocks' register pitch.
+# The inner blocks stand beside the lanes, not under them: set under the
+# lanes with fewer rows (run r21), they moved the detailed router's
+# violations to the strip's flanks.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set block_rows    37
 set block_spacing 4
 set block_width   [expr {round(60.0 * $dbu)}]
-set lane_margin   [expr {round(1.0 * $dbu)}]
-set row_height    [[[lindex [$block getRows] 0] getSite] getHeight]
+set lane_margin   [expr {round(2.0 * $dbu)}]
 set lanes [lmap inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "fakeregfile_64x64"} continue
     $inst getBBox
@@ -89,28 +89,24 @@ foreach slice {0 1 2 3} {
         if {$y <= [$box yMax]} continue
         set y
     }]]
-    # Rows below the lowest lane over the block's span; the block keeps its
-    # area as it loses rows
+    # A block that would lie under the lanes is moved sideways, clear of
+    # them, on its slice's outer side, and keeps its rows
     set rows_here $block_rows
     set width     $block_width
-    while 1 {
-        set x_start [expr {([$box xMin] + [$box xMax] - $width) / 2}]
-        set ceiling [[$block getDieArea] yMax]
-        foreach lane $lanes {
-            if {[$lane xMax] <= $x_start || [$lane xMin] >= $x_start + $width || [$lane yMin] <= [$box yMax]} continue
-            set ceiling [expr {min($ceiling, [$lane yMin] - $lane_margin)}]
+    set x_start [expr {([$box xMin] + [$box xMax] - $width) / 2}]
+    set lanes_above [lmap lane $lanes { if {[$lane yMin] <= [$box yMax]} continue; set lane }]
+    if {[llength $lanes_above]} {
+        set lanes_x0 [tcl::mathfunc::min {*}[lmap lane $lanes_above { $lane xMin }]]
+        set lanes_x1 [tcl::mathfunc::max {*}[lmap lane $lanes_above { $lane xMax }]]
+        if {$x_start < $lanes_x1 && $x_start + $width > $lanes_x0} {
+            if {[$box xMin] + [$box xMax] < $lanes_x0 + $lanes_x1} {
+                set x_start [expr {$lanes_x0 - $lane_margin - $width}]
+            } else {
+                set x_start [expr {$lanes_x1 + $lane_margin}]
+            }
         }
-        set free [llength [lmap y $above {
-            if {$y + $row_height > $ceiling} continue
-            set y
-        }]]
-        set fit [expr {min($block_rows, ($free - 1) / $block_spacing)}]
-        if {$fit == $rows_here} break
-        if {$fit < $rows_here} {
-            set rows_here $fit
-            set width [expr {round($block_width * double($block_rows) / $rows_here)}]
-        } else {
-            error "place.tcl: egress buffer $slice block found more rows on a wider span"
+        if {$x_start + $width <= [$box xMin] || $x_start >= [$box xMax]} {
+            error "place.tcl: egress buffer $slice block cannot stand beside the lanes above its slice"
         }
     }
     set used {}
