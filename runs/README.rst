@@ -47,9 +47,9 @@ r19    top        54afde4, gate copies       grt        (-228.5)  (-33,240)  (-4
 r20a   top        3a6efc5, capacity 0.10     grt        -85.7     -1,435.4   -19.7 FF   0          .     .          r20
 r20b   top        c91a5fc, setup on last GR  grt        -8.6      -91.2      -22.3 FF   0          .     .          r20
 r21p   top        3edcaca, placement views   grt        (-22.1)   (-1,641)   (-11.9)    0          .     .          r21
-r21    top        3edcaca, buffer blocks     grt        -44.3     -6,510.5   +5.9 FF    0          .     .          r21
+r21    top        3edcaca, buffer blocks     grt        -44.3     -6,510.5   +5.9 FF    0          399   .          r21
 r21b   top        11c8d45, SDC read again    grt        -24.5     -28.5      +4.4 FF    0          .     .          r21
-r21c   top        blocks beside the lanes    placement  -102.1    -7,495     -7.3       .          .     .          r21
+r21c   top        6206ea2, beside the lanes  grt        -20.3     -20.3      +6.0 FF    0          .     .          r21
 =====  =========  =========================  =========  ========  =========  =========  =========  ====  =========  ================================
 
 2. Function runs
@@ -96,7 +96,8 @@ The global-route figures of runs r17b, r18 and r19 are those before the
 route stage's repair, and those of r17, r20a, r20b and r21 are after it.
 Run r21p's figures are in parentheses because it took the slice's views
 from the slice's placement, whose timing is not real; it served only to
-compare placements and repair steps. Run r19's figures are in
+compare placements and repair steps. Run r21's DRC figure is the detailed
+router's count after its seventh pass, when it was stopped. Run r19's figures are in
 parentheses because 52 of its registers had lost their clock, and its change
 was withdrawn (record r18, section 5). Run r17c tried
 ``repair_design -buffer_gain 4.0`` at placement on r17b's grid and stopped

@@ -218,9 +218,13 @@ Pass   r21         r20b
 4      1,801       1,335
 5      953         838
 6      529         576
+7      399         398
 =====  ==========  ==========
 
-The markers moved with the buffers. After the third pass 4,356 of 6,174
+The route was stopped after the seventh pass (1 h 28 min at 14 threads,
+peak 25.4 GB), once its course was clearly that of run r20b, so that the
+placement fix below could be judged on the machine. The markers moved with
+the buffers. After the third pass 4,356 of 6,174
 lay under the lanes (x 238 to 393 um, y 233.6 to 261.4 um), and after the
 sixth 364 of 529, most of them in the tiles at x 240 to 280 um and 360 to
 400 um, where the inner blocks stood under the lanes; the tile at x 280 to
@@ -257,3 +261,46 @@ x 200 to 420 um, y 240 to 260 um. The horizontal layers stay about three
 quarters full in both, since all four buffers' words still cross the strip
 to the lanes' pins; the vertical layers and the cell density, where the
 router failed, fall.
+
+Run r21c then went on through the tree and route stages of commit 6206ea2
+(``make THREADS=2 top-grt``, on r21's synthesis and floorplan):
+
+==========================================  ============================  ============================
+Figure                                      r21b                          r21c
+==========================================  ============================  ============================
+Tree stage after repair                     -33.5 / hold +1.1             -6.5 / hold +1.2
+Global route before repair                  -245.4, TNS -18,565.4         -149.6, TNS -14,053.5
+After setup repair (in memory)              -0.4; hold -20.3              +0.8; hold -4.9
+Same parasitics read as SPEF                +1.6; hold -21.3              +1.1; hold -5.6
+Hold repair                                 531 cells                     314 cells
+After hold repair and a new route           -206.7, TNS -10,442.1         -80.6, TNS -1,468.9
+Setup repaired again on that route          -24.5, TNS -28.5 (38 cells)   -20.3, TNS -20.3 (14 cells)
+Hold repaired again on that route           +4.4 (91 cells)               +6.0 (46 cells)
+==========================================  ============================  ============================
+
+On its last global route r21c has one failing endpoint at SS, at -20.3 ps,
+and meets hold at both corners (+10.4 at SS, +6.0 at FF). The endpoint is
+again an arbiter data register behind egress buffer 3's select path, whose
+last net (46.4 fF) crosses the band unbuffered into an ``OR5x1`` that shows
+321.4 ps. That is the same class as r21b's worst path, and 0.3 ps short of
+the detailed route's floor of -20 ps. It was not routed in detail in this
+session.
+
+8. Findings and next steps
+==========================
+
+- Holding the inner buffers under the lanes moved the detailed router's
+  markers with them; beside the lanes, the strip leaves the densest tiles
+  and the vertical layers there are freed. The horizontal flow under the
+  lanes (about three quarters of M4 and M6) stays, and the next detailed
+  route will show whether the router now clears the strip.
+- Reading the SDC on the route's parasitics (as sign-off does) removed the
+  output registers' failures against ``eg_ready``; hold at FF is now met on
+  the last global route in r21, r21b and r21c.
+- The last setup class on the global route is a single long net per path
+  from egress buffer 3 to the arbiter, which the resizer leaves without a
+  repeater: a maximum wire length for ``repair_design`` is the fix to try
+  first (a probe with 120 um was running at this writing).
+- The route from scratch after hold repair still costs setup (to -80.6 in
+  r21c), which the last incremental repair takes back.
+- The top's repair stage on the routed database has not yet run.

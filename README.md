@@ -19,20 +19,26 @@ streamed to GDS, with +6.5 ps of setup at SS, +9.9 ps of hold at FF and a
 static drop of 0.22% against its 0.5% share; rebuilt from a clean checkout of
 commit a381073 on a new machine (run r21), it gives the same figures and
 SIGNOFF PASS again (run s08). The top is not. Its clock tree follows the
-planned distribution from point C. Run r21 holds the inner slices' egress
-buffers above their own slices, out of the strip below the FIFO lanes where
-the detailed router of run r20b had left most of its violations, repairs
-hold once more on the last global route, and (run r21b, commit 11c8d45)
-reads the SDC again once parasitics are in place, so that the port budgets
-count from the same reference register as in sign-off. On its global route
-the top then reaches -24.5 ps of setup at SS (28.5 ps TNS) and +4.4 ps of
-hold at FF (run r21b), against -8.6 ps and -22.3 ps in run r20b. The top's
+planned distribution from point C. Run r21 repairs hold once more on the
+last global route, and (run r21b, commit 11c8d45) reads the SDC again once
+parasitics are in place, so that the port budgets count from the same
+reference register as in sign-off. On its global route the top then
+reaches -24.5 ps of setup at SS (28.5 ps TNS, three endpoints) and +4.4 ps
+of hold at FF (run r21b), against -8.6 ps and -22.3 ps in run r20b. Run
+r21 also held the inner slices' egress buffers in blocks under the FIFO
+lanes; its detailed route (on an earlier -44.3 ps database, the floor
+lowered for that run only) went from 27,921 to 399 violations in seven
+passes, as run r20b had, with most markers now at those blocks, and was
+stopped. The blocks now stand beside the lanes instead (commit 6206ea2,
+run r21c): on its last global route the top then has -20.3 ps of setup at
+SS on a single endpoint (an unbuffered long net from egress buffer 3 to
+the arbiter) and +6.0 ps of hold at FF; it has not yet been routed in
+detail. The top's
 new repair stage on the routed database (threshold-voltage swaps, every
-wire kept) is written but has not yet run on a routed top. The detailed
-route of run r21 (on its -44.3 ps database, the floor lowered for that run
-only) was still running when this was written; the top therefore has no new
-routed database, sign-off run or flat skew, and its last routed database
-and whole sign-off run are those of runs r14 and s03. Every open item
+wire kept) is written but has not yet run on a routed top. The top
+therefore has no new routed database, sign-off run or flat skew, and its
+last routed database and whole sign-off run are those of runs r14 and s03.
+Every open item
 stands in `signoff/pending`. No release run (`make signoff`) has been made
 yet, so there is no release 1.0; it waits for a top that routes.
 
@@ -50,7 +56,7 @@ Each figure names the run that measured it, from the run table in `runs/`.
 | Slice DRC and LVS | clean | clean | s06 |
 | Top setup / hold, extracted | 0 | -484.6 ps SS / -112.6 ps SS, -82.0 ps FF | r14 |
 | Top setup / hold, global route before repair, on the signed-off slice | 0 | -258.5 ps SS / -116.8 ps FF | r18 |
-| Top setup / hold, global route after repair, on the signed-off slice | 0 | -24.5 ps SS (TNS -28.5 ps) / +4.4 ps FF | r21b |
+| Top setup / hold, global route after repair, on the signed-off slice | 0 | -20.3 ps SS (one endpoint) / +6.0 ps FF | r21c |
 | Top clock regions against the slices' registers | planned distribution | -15 to +17 ps at SS on placement parasitics; +31 to +60 ps more on the global route, the arbiter's tree +125 ps | r18 |
 | Top clock arrivals on the global route against the tree-stage estimate | about 20 ps | mean +32.2 ps, largest +71.6 ps, on r18's tree stage at 10% capacity reduction (missed) | r20 |
 | Flat timing, both levels | 0 | SS -462.6 ps setup, -120.8 ps hold; FF -4.4 ps setup, -82.0 ps hold | r14 |
@@ -125,9 +131,9 @@ and on the slice (tested where it stands, all four copies), the slice flow
 through placement with scan, `signoff run --early` on the placed slice and on
 the top's netlist, the floorplan and scan check of the placed slice, and the
 stage count from the receive macro to the slices. `.ci/run` installs what it
-needs and calls it. On a clean clone of commit 9868152 it passed in 8 min 28 s,
-beside a detailed route of the top on 14 threads (6 min 22 s alone, commit
-79bb8bb).
+needs and calls it. On a clean clone of commit 6206ea2 it passed in 6 min 5 s,
+beside two global-route runs of the top on 2 threads each (8 min 28 s on
+commit 9868152 beside a detailed route on 14 threads).
 
 ## Build
 
