@@ -50,6 +50,7 @@ r21p   top        3edcaca, placement views   grt        (-22.1)   (-1,641)   (-1
 r21    top        3edcaca, buffer blocks     grt        -44.3     -6,510.5   +5.9 FF    0          399   .          r21
 r21b   top        11c8d45, SDC read again    grt        -24.5     -28.5      +4.4 FF    0          .     .          r21
 r21c   top        6206ea2, beside the lanes  grt        -20.3     -20.3      +6.0 FF    0          .     .          r21
+r21d   top        11c8d45, max wire 120 um   grt        -26.3     -2,373.2   +1.3 FF    0          .     .          r21
 =====  =========  =========================  =========  ========  =========  =========  =========  ====  =========  ================================
 
 2. Function runs

@@ -299,8 +299,16 @@ session.
   the last global route in r21, r21b and r21c.
 - The last setup class on the global route is a single long net per path
   from egress buffer 3 to the arbiter, which the resizer leaves without a
-  repeater: a maximum wire length for ``repair_design`` is the fix to try
-  first (a probe with 120 um was running at this writing).
+  repeater. A probe with ``repair_design -max_wire_length 120`` at
+  placement and in the route stage (run r21d, on r21's synthesis, commit 11c8d45
+  otherwise) added 843 buffers at placement and ended its route stages at
+  -26.3 ps (TNS -2,373.2) and +1.3 ps of hold at FF, worse than r21b
+  (-24.5, TNS -28.5), so it was not taken. The next try is a repeater on
+  those nets alone, or the arbiter's mux nearer the lanes' pins.
 - The route from scratch after hold repair still costs setup (to -80.6 in
   r21c), which the last incremental repair takes back.
 - The top's repair stage on the routed database has not yet run.
+- r21c's detailed route was started at the end of the session at 12
+  threads with the floor lowered to -25 ps for that probe only; its first
+  pass left 24,460 violations (r21 27,921, r20b 24,505), and it ends with
+  the session.
