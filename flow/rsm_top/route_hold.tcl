@@ -27,8 +27,13 @@ detailed_placement
 check_placement -verbose
 
 # Routed again from scratch, as incremental global routing stopped on hold
-# buffers in the slice (GRT-0228).
-global_route -congestion_report_file $reports/6_grt_congestion_repair.rpt -verbose
+# buffers in the slice (GRT-0228). The router's layer assignment counts each
+# layer's resistance: without it, this route took the 340 um net from egress
+# buffer 3's read mux to the arbiter from M5 and M6 down to M2 to M4, and
+# setup at SS went from +1.1 to -80.6 ps, -20.3 ps after repair (run r21c);
+# with it, -10.2 and +5.0 ps after repair, with 2.5% less global-route wire (run r22).
+global_route -congestion_report_file $reports/6_grt_congestion_repair.rpt -verbose \
+    -resistance_aware
 estimate_parasitics -global_routing
 puts $report "port budgets from [read_top_sdc]"
 puts $report [timing_line "global route, hold repaired"]
