@@ -620,9 +620,13 @@ session, which then writes them as SPEF. Hold is repaired in a session of
 its own that reads that SPEF: in the first session the resizer routes
 again every net it touches, and its hold repair made no progress in an
 hour (runs r13 and r18), while from the SPEF it took under a minute. The
-cells are legalized, and the top is routed globally again from scratch. That
-route takes some nets round the strip below the lanes again (setup -17.0 to
--85.7 ps in run r20a), so setup is repaired once more on it, with the cells
+cells are legalized, and the top is routed globally again from scratch,
+with the router's resistance-aware layer assignment. Without it, that route
+took long nets down from M5 and M6 to M2 to M4 and round the strip below the
+lanes (setup -17.0 to -85.7 ps in run r20a; +1.1 to -80.6 ps in run r21c,
+the worst a 340 um net from egress buffer 3's read mux to the arbiter on M2
+to M4); with it, setup went to -10.2 ps on the same database (probe r22).
+Setup is repaired once more on this route, with the cells
 that kept their place locked and only the touched nets routed again. Hold
 is then repaired once more the same way: run r20b had no repair after the
 new route and left -22.3 ps at FF, and in run r21's probe on the slice's

@@ -51,6 +51,8 @@ r21    top        3edcaca, buffer blocks     grt        -44.3     -6,510.5   +5.
 r21b   top        11c8d45, SDC read again    grt        -24.5     -28.5      +4.4 FF    0          .     .          r21
 r21c   top        6206ea2, beside the lanes  grt        -20.3     -20.3      +6.0 FF    0          .     .          r21
 r21d   top        11c8d45, max wire 120 um   grt        -26.3     -2,373.2   +1.3 FF    0          .     .          r21
+r22p   top        6206ea2, resistance-aware  grt        +5.0      0          +6.0 FF    0          .     .          r22
+r22    top        0b930ff, resistance-aware  grt        +5.0      0          +6.0 FF    0          .     .          r22
 =====  =========  =========================  =========  ========  =========  =========  =========  ====  =========  ================================
 
 2. Function runs

@@ -1,0 +1,90 @@
+..
+   ===========================================================================
+   r22_top_resistance_aware.rst: layer assignment of the top's last global
+   route, and the detailed route that follows it
+   ===========================================================================
+
+============================================
+r22: Resistance-Aware Route and Routed Top
+============================================
+
+1. Runs
+=======
+
+Run r22p is a probe on run r21c's database (commit 6206ea2): the hold stage
+(``route_hold.tcl``) was run again from r21c's setup-repaired global route
+in three scratch copies, with one option added to its global route from
+scratch after the first hold repair. Run r22 is the top of commit 0b930ff,
+which takes the chosen option, built from r21c's tree stage (``make
+THREADS=14 top-route``: the route stage, the hold stage and the detailed
+route). Timing is at SS for setup and at FF for hold, in ps. The probe
+scripts are not committed.
+
+2. The failing net of run r21c
+==============================
+
+Run r21c ended its last global route with one failing endpoint,
+``u_egress.u_arbiter.data_q[230]`` at -20.3 ps. On its path the select of
+egress buffer 3 (x 423 to 574 um) reaches the buffer's read mux
+(``OAI22x1`` at x 573.8 um), whose bit goes west through two buffers to the
+arbiter's ``OR5x1`` at x 234.5 um: the last buffer (x 428.8 um) drives a
+single load 194 um away, 46.4 fF, with 321.4 ps on the ``OR5x1`` arc. The
+probe read that net's route guides in the two databases of the stage:
+
+======================================  =========================================
+Database                                Guides of the net to the ``OR5x1``
+======================================  =========================================
+Setup-repaired route (route stage)      M5 risers, M6 runs, x 237 to 429 um
+Last route (from scratch, hold stage)   M2 and M3 runs, M4 short, up to y 295 um
+======================================  =========================================
+
+The route from scratch after the first hold repair had moved the net to the
+thin layers, and the setup repair on that route did not buffer it again.
+Setup at SS went from +1.1 ps (SPEF of the first route) to -80.6 ps after
+that route, and -20.3 ps after the second repair.
+
+3. Probe r22p: the option of the last global route
+==================================================
+
+Each copy ran the whole hold stage with one change to its global route
+from scratch. The two options are the global router's own: timing-driven
+preference for the most critical nets in congestion iterations, and
+layer assignment that counts each layer's resistance.
+
+===================================  ============  ============  ===========  ==============
+Option of the route from scratch     After route   After repair  Hold at FF   Wire (um)
+===================================  ============  ============  ===========  ==============
+none (run r21c)                      -80.6         -20.3         +6.0         1,169,161
+``-critical_nets_percentage 10``     -80.6         -20.3         +6.0         1,169,161
+``-resistance_aware``                -10.2         +5.0          +6.0         1,139,562
+both                                 -10.2         +5.0          +6.0         1,139,562
+===================================  ============  ============  ===========  ==============
+
+The critical-net option changed nothing (the net had +1 ps before the route
+and was not among the congested ones). The resistance-aware assignment
+keeps long nets on the upper layers; it has no overflow, 2.5% less wire,
+and M2 to M7 at 19.3, 7.6, 19.6, 3.4, 17.6 and 1.5% of their capacity
+against 18.9, 8.4, 20.6, 4.7, 17.0 and 1.0% without it. Commit 0b930ff
+takes it alone.
+
+4. Run r22: route stage and hold stage
+======================================
+
+The route stage gives r21c's figures exactly (same commit for that stage,
+same database). The hold stage:
+
+==============================================  ============  ============  =============
+Step                                            Setup at SS   Hold at FF    Cells added
+==============================================  ============  ============  =============
+Route stage, setup repaired (first route)       +0.8          -4.9          .
+SPEF read again, hold stage                     +1.1          -5.6          .
+Hold repair                                     .             .             314
+Route from scratch, resistance-aware            -10.2         +1.4          .
+Setup repaired again                            +5.0          +1.4          1
+Hold repaired again                             +5.0          +6.0          63
+==============================================  ============  ============  =============
+
+Setup TNS is 0 at the end, global-route overflow 0, and the slices' clock
+stands 4.3 ps before the mean of the top's registers (r21c: 14.8 ps). The
+worst endpoints are now the output registers behind ``eg_ready`` (+5.0 ps,
+``eg_data_q[20]``). The stage took 8.6 and 10.6 minutes at 14 threads.
