@@ -497,8 +497,11 @@ registers still come early, a short trim of delay buffers ahead of its tap
 makes up the difference. The top's insertion delay is then the slice's
 insertion delay plus the trunk and the slice spine.
 
-The trunk, riser and spine wires take a non-default rule of double width and
-spacing on M5 to M7. The plan routes or guides them before signal routing,
+The trunk, riser and spine wires take a non-default rule of double spacing.
+At double width as well (runs r17 to r22), each wide wire met
+its vias in a notch that the kit's rectangle-only rule forbids on M2 to M7,
+and the detailed router never cleared those markers: 432 of the 1,047 left
+after seven passes of run r22, all on these nets. The plan routes or guides them before signal routing,
 so that global routing cannot detour them; the flow does not, since the
 global router has no order of its own for clock nets, and a route of the
 clock nets alone followed by an incremental route of the rest crashed

@@ -310,8 +310,12 @@ dict for {region tap} $taps {
 # Non-default rule
 # ----------------------------------------------------------------------------
 
-# Trunk, riser, spines and taps at double width and spacing
-create_ndr -name clock_distribution -spacing {*2} -width {*2}
+# Trunk, riser, spines and taps at double spacing. At double width too,
+# each wide wire met its vias in a notch that the kit's rectangle-only rule
+# (LEF58 RECTONLY, M2 to M7) forbids: 432 of the 1,047 markers left after
+# seven detailed-route passes in run r22, all on these nets, and falling by
+# a few a pass.
+create_ndr -name clock_distribution -spacing {*2}
 foreach net $distribution_nets {
     assign_ndr -ndr clock_distribution -net [$net getName]
 }
