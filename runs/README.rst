@@ -52,7 +52,8 @@ r21b   top        11c8d45, SDC read again    grt        -24.5     -28.5      +4.
 r21c   top        6206ea2, beside the lanes  grt        -20.3     -20.3      +6.0 FF    0          .     .          r21
 r21d   top        11c8d45, max wire 120 um   grt        -26.3     -2,373.2   +1.3 FF    0          .     .          r21
 r22p   top        6206ea2, resistance-aware  grt        +5.0      0          +6.0 FF    0          .     .          r22
-r22    top        0b930ff, resistance-aware  grt        +5.0      0          +6.0 FF    0          .     .          r22
+r22    top        0b930ff, resistance-aware  grt        +5.0      0          +6.0 FF    0          774   .          r22
+r23    top        1d10eb0, single-width NDR  grt        +5.4      0          +6.0 FF    0          .     .          r22
 =====  =========  =========================  =========  ========  =========  =========  =========  ====  =========  ================================
 
 2. Function runs
@@ -100,7 +101,8 @@ route stage's repair, and those of r17, r20a, r20b and r21 are after it.
 Run r21p's figures are in parentheses because it took the slice's views
 from the slice's placement, whose timing is not real; it served only to
 compare placements and repair steps. Run r21's DRC figure is the detailed
-router's count after its seventh pass, when it was stopped. Run r19's figures are in
+router's count after its seventh pass, when it was stopped, and run r22's
+after its tenth. Run r19's figures are in
 parentheses because 52 of its registers had lost their clock, and its change
 was withdrawn (record r18, section 5). Run r17c tried
 ``repair_design -buffer_gain 4.0`` at placement on r17b's grid and stopped

@@ -88,3 +88,70 @@ Setup TNS is 0 at the end, global-route overflow 0, and the slices' clock
 stands 4.3 ps before the mean of the top's registers (r21c: 14.8 ps). The
 worst endpoints are now the output registers behind ``eg_ready`` (+5.0 ps,
 ``eg_data_q[20]``). The stage took 8.6 and 10.6 minutes at 14 threads.
+
+5. Run r22: detailed route
+==========================
+
+The detailed route (64 passes at most, floor -20 ps, 14 threads) started
+from the +5.0 ps database. The router's marker count after each pass is
+given below, beside run r21 (commit 3edcaca, blocks under the lanes), with
+the markers of the kit's rectangle-only rule (LEF58 RECTONLY, M2 to M7)
+counted apart.
+
+======  ==============  ==============  ==============  ==============
+Pass    r22 markers     r22 RECTONLY    r21 markers     r21 RECTONLY
+======  ==============  ==============  ==============  ==============
+1       24,248          .               27,921          .
+2       7,769           812             7,651           287
+3       6,821           754             6,174           244
+4       2,657           568             1,801           195
+5       1,504           471             953             156
+6       1,181           444             529             141
+7       1,047           432             399             138
+8       934             426             .               .
+9       849             405             .               .
+10      774             390             .               .
+======  ==============  ==============  ==============  ==============
+
+Every rectangle-only marker lies on a net of the clock distribution
+(trunk, riser, spines, delay line and taps), 306 of the 432 after pass 7
+on M5 and 114 on M4, each a notch of some 24 by 27 nm where a wire of the
+distribution's non-default rule, at double width, meets a via. The router
+removed a few a pass and would not have cleared them within its 64 passes;
+run r21's 138 were of the same kind. The other markers lie mostly in the
+strip below the lanes (x 360 to 400 um and 240 to 280 um, M2 and M4 shorts
+and end-of-line spacing) and fell by about 70 a pass, 615 after pass 7 and
+384 after pass 10.
+
+Commit 1d10eb0 keeps the distribution's double spacing and drops its
+double width. The run was stopped after pass 10 for the run that takes it.
+
+6. Run r23: distribution at single width
+========================================
+
+Run r23 is the top of commit 1d10eb0, built from r22's placement through
+the tree stage and both route stages (``make THREADS=4 top-grt``) while
+r22's detailed route went on. The tree's estimate on placement parasitics
+(tree stage report) and the route stages' figures are given below.
+
+=================================================  ============  ============
+Figure                                             r22           r23
+=================================================  ============  ============
+Slice pins' clock arrival, SS                      499.9         534.9
+Slices' registers, SS                              840.4         875.3
+Receive macro's clock pin, SS                      864.5         895.8
+Largest spread of a tap's registers, SS            33.4          33.4
+Tree stage setup at SS / hold at FF                -6.5 / +1.2   -15.1 / +2.4
+First global route, setup at SS before repair      -149.6        -246.9
+First global route, setup at SS after repair       +0.8          -13.5
+Route from scratch after hold repair, setup        -10.2         -12.9
+Last global route, setup at SS                     +5.0          +5.4
+Last global route, hold at FF                      +6.0          +6.0
+Slices against the top's registers, last route     -4.3          -7.2
+Hold cells added on the route stages               314 + 63      339 + 147
+=================================================  ============  ============
+
+At single width the distribution's wires have twice the resistance, and
+the whole tree arrives some 35 ps later at SS, the slices and the top's
+regions alike, so their balance stands. The global route has no overflow.
+The detailed route of run r23 started at 05:30 with 14 threads.
