@@ -155,3 +155,34 @@ At single width the distribution's wires have twice the resistance, and
 the whole tree arrives some 35 ps later at SS, the slices and the top's
 regions alike, so their balance stands. The global route has no overflow.
 The detailed route of run r23 started at 05:30 with 14 threads.
+
+7. Run r23: detailed route
+==========================
+
+The detailed route of run r23 (64 passes at most, floor -20 ps, 14
+threads) started at 05:30 from the +5.4 ps database. Its marker count after
+each pass is given below, beside run r22's, with the end time of each pass.
+
+======  ==============  ==============  ==========
+Pass    r23 markers     r22 markers     r23 ended
+======  ==============  ==============  ==========
+1       23,296          24,248          06:01
+2       7,033           7,769           06:19
+3       5,990           6,821           06:36
+4       1,894           2,657           06:49
+5       1,206           1,504           06:56
+6       785             1,181           07:00
+7       640             1,047           07:05
+8       525             934             07:09
+9       417             849             07:15
+10      304             774             07:21
+11      187             .               07:26
+12      76              .               07:31
+======  ==============  ==============  ==========
+
+No rectangle-only marker appeared. After pass 8, 469 of the 525 markers
+lay in the strip between the slices and the FIFO lanes (y 233.6 to
+261.4 um), mostly M2 shorts and end-of-line keep-outs beside the arbiter's
+data registers and the selected data nets, and the count then fell by
+about a quarter a pass or faster. The repair stage and the finish are
+chained after the route in the same build folder.

@@ -19,26 +19,25 @@ streamed to GDS, with +6.5 ps of setup at SS, +9.9 ps of hold at FF and a
 static drop of 0.22% against its 0.5% share; rebuilt from a clean checkout of
 commit a381073 on a new machine (run r21), it gives the same figures and
 SIGNOFF PASS again (run s08). The top is not. Its clock tree follows the
-planned distribution from point C. Run r21 repairs hold once more on the
-last global route, and (run r21b, commit 11c8d45) reads the SDC again once
-parasitics are in place, so that the port budgets count from the same
-reference register as in sign-off. On its global route the top then
-reaches -24.5 ps of setup at SS (28.5 ps TNS, three endpoints) and +4.4 ps
-of hold at FF (run r21b), against -8.6 ps and -22.3 ps in run r20b. Run
-r21 also held the inner slices' egress buffers in blocks under the FIFO
-lanes; its detailed route (on an earlier -44.3 ps database, the floor
-lowered for that run only) went from 27,921 to 399 violations in seven
-passes, as run r20b had, with most markers now at those blocks, and was
-stopped. The blocks now stand beside the lanes instead (commit 6206ea2,
-run r21c): on its last global route the top then has -20.3 ps of setup at
-SS on a single endpoint (an unbuffered long net from egress buffer 3 to
-the arbiter) and +6.0 ps of hold at FF; it has not yet been routed in
-detail. The top's
-new repair stage on the routed database (threshold-voltage swaps, every
-wire kept) is written but has not yet run on a routed top. The top
-therefore has no new routed database, sign-off run or flat skew, and its
-last routed database and whole sign-off run are those of runs r14 and s03.
-Every open item
+planned distribution from point C. On its last global route, after the
+route stages' setup and hold repair, the top of commit 1d10eb0 has +5.4 ps
+of setup at SS and +6.0 ps of hold at FF with no overflow (run r23). Two
+changes got it there. The global route from scratch after the first hold
+repair now assigns layers by their resistance (commit 0b930ff): without
+it, that route moved long nets such as the 340 um net from egress buffer
+3's read mux to the arbiter from M5 and M6 down to M2 to M4, which left
+-20.3 ps after repair (run r21c). And the clock distribution's non-default
+rule keeps double spacing but no longer double width (commit 1d10eb0):
+each wide wire met its vias in a notch that the kit's rectangle-only rule
+forbids, which the detailed router never cleared (390 of 774 markers after
+ten passes of run r22, 138 of 399 in run r21). The detailed route of run
+r23 has no such marker; it went from 23,296 violations after its first
+pass to 76 after its twelfth, most of them in the strip between the slices and the
+FIFO lanes, and it was still running when these figures were written. The
+top's repair stage on the routed database (threshold-voltage swaps, every
+wire kept) has not yet run on a routed top. The top therefore has no new
+routed database, sign-off run or flat skew, and its last routed database
+and whole sign-off run are those of runs r14 and s03. Every open item
 stands in `signoff/pending`. No release run (`make signoff`) has been made
 yet, so there is no release 1.0; it waits for a top that routes.
 
@@ -56,7 +55,7 @@ Each figure names the run that measured it, from the run table in `runs/`.
 | Slice DRC and LVS | clean | clean | s06 |
 | Top setup / hold, extracted | 0 | -484.6 ps SS / -112.6 ps SS, -82.0 ps FF | r14 |
 | Top setup / hold, global route before repair, on the signed-off slice | 0 | -258.5 ps SS / -116.8 ps FF | r18 |
-| Top setup / hold, global route after repair, on the signed-off slice | 0 | -20.3 ps SS (one endpoint) / +6.0 ps FF | r21c |
+| Top setup / hold, global route after repair, on the signed-off slice | 0 | +5.4 ps SS / +6.0 ps FF | r23 |
 | Top clock regions against the slices' registers | planned distribution | -15 to +17 ps at SS on placement parasitics; +31 to +60 ps more on the global route, the arbiter's tree +125 ps | r18 |
 | Top clock arrivals on the global route against the tree-stage estimate | about 20 ps | mean +32.2 ps, largest +71.6 ps, on r18's tree stage at 10% capacity reduction (missed) | r20 |
 | Flat timing, both levels | 0 | SS -462.6 ps setup, -120.8 ps hold; FF -4.4 ps setup, -82.0 ps hold | r14 |
@@ -131,9 +130,8 @@ and on the slice (tested where it stands, all four copies), the slice flow
 through placement with scan, `signoff run --early` on the placed slice and on
 the top's netlist, the floorplan and scan check of the placed slice, and the
 stage count from the receive macro to the slices. `.ci/run` installs what it
-needs and calls it. On a clean clone of commit 6206ea2 it passed in 6 min 5 s,
-beside two global-route runs of the top on 2 threads each (8 min 28 s on
-commit 9868152 beside a detailed route on 14 threads).
+needs and calls it. On a clean clone of commit 027da2a it passed in 7 min 20 s,
+beside a detailed route of the top on 14 threads.
 
 ## Build
 
