@@ -309,8 +309,12 @@ feed is the top's drop at that slice's supply feed plus the slice's own worst
 drop, for each rail and each slice.
 
 The slice meets its share with core M5 straps every 2.7 um (Physical
-Slice, section 5). The top misses its share, with its worst drop at the FIFO
-lanes (``u_egress.u_fifo.g_lane[5]`` and ``[6]``).
+Slice, section 5). The top missed its share in run s03, with its worst drop
+at the FIFO lanes (``u_egress.u_fifo.g_lane[5]`` and ``[6]``). Each lane
+now has M5 straps every 1.08 um and M7 straps of its own, which took a
+lane's drop from 1.02% to 0.62% in a grid experiment on a placed top, but
+cells of the north band still reached 1.49% on VDD and 1.80% on VSS in that
+experiment, against the top's 1.5%.
 
 The power on the testbench's workload run is 778.2 mW for the whole block,
 slices included (run s03), and 125.7 mW for one slice (run s06). It rests on
@@ -344,7 +348,11 @@ stops if the macro's abstract lacks an obstruction on any of M1 to M7.
 
 The whole sign-off run of the top found 42 markers of V7.AUX.1 in the grid's
 M7 to M8 vias at x 402.5 um, y 50.1 um, by the north-east corner of the halo
-(run s03). Their cause is not yet read.
+(run s03). The macro's grid halo ended 20 nm over an M8 strap, and the grid
+generator put V7 cuts in that overlap. The halo edge now falls in the middle
+of the strap (Physical Top, section 6.1), which left no marker in a grid
+experiment on a placed top; no sign-off run has yet read a routed top with
+it.
 
 9. Scan
 =======

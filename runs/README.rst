@@ -54,6 +54,8 @@ r21d   top        11c8d45, max wire 120 um   grt        -26.3     -2,373.2   +1.
 r22p   top        6206ea2, resistance-aware  grt        +5.0      0          +6.0 FF    0          .     .          r22
 r22    top        0b930ff, resistance-aware  grt        +5.0      0          +6.0 FF    0          774   .          r22
 r23    top        1d10eb0, single-width NDR  grt        +5.4      0          +6.0 FF    0          .     .          r22
+r24s   slice      6ded77d, release run       final      +5.9      0          +9.9 FF    0          0     .          r24
+r24    top        6ded77d, release run       grt        +5.3      0          .          0          .     .          r24
 =====  =========  =========================  =========  ========  =========  =========  =========  ====  =========  ================================
 
 2. Function runs
@@ -153,6 +155,8 @@ s06    rsm_slice  r16 final, caeeb8a        FAIL       ir (stale pending row onl
 s07    rsm_slice  r16 final, 79bb8bb        PASS       none (28 passed)
 s08    rsm_slice  r21 slice, a381073        PASS       none (28 passed); slice rebuilt from a clean
                                                        checkout, figures equal to s07's
+s09    rsm_slice  r24 slice, 6ded77d        PASS       none (28 passed); release run, figures equal
+                                                       to s08's
 =====  =========  ========================  =========  ==============================================
 
 Run s03 is the first whole run of the top, on the routed top of run r14

@@ -41,6 +41,14 @@ and whole sign-off run are those of runs r14 and s03. Every open item
 stands in `signoff/pending`. No release run (`make signoff`) has been made
 yet, so there is no release 1.0; it waits for a top that routes.
 
+The first release run (`make signoff` from a clean clone of commit 6ded77d,
+run r24) rebuilt the slice in 3 h 02 min at 14 threads, and its sign-off run
+s09 gives SIGNOFF PASS with the figures of s08. The top reached +5.3 ps of
+setup at SS on its last global route, and its detailed route was still
+running when the session ended, so the run has no end and no release. At
+these stage times the release run cannot finish in its 5 hours; the
+record of run r24 gives the times and the slowest steps.
+
 ## Targets
 
 Each figure names the run that measured it, from the run table in `runs/`.
