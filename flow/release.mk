@@ -12,10 +12,9 @@
 # started, since its make would rebuild them.
 RELEASE := $(BUILD)/release
 
-# Steps at once, threads and sign-off jobs, for 15 cores and 48 GB. A step
-# that nothing runs beside (the slice flow and its views, the top's detailed
-# route and its finish) takes 14 threads; the top's flow to global route
-# shares the machine with the slice's sign-off run.
+# Steps at once, threads and sign-off jobs, for 15 cores and 48 GB. The
+# top's detailed route and its finish run alone and take 14 threads. The
+# slice's detailed routes were slower at 14 threads than at 8 (run r24).
 RELEASE_STEPS         := 2
 RELEASE_ALONE_THREADS := 14
 RELEASE_FLOW_THREADS  := 8
@@ -52,7 +51,7 @@ RELEASE_TARGETS_top-route      := top-route
 RELEASE_TARGETS_top-finish     := top-finish
 RELEASE_TARGETS_top-abstract   := top-abstract
 
-RELEASE_THREADS_slice-flow     := $(RELEASE_ALONE_THREADS)
+RELEASE_THREADS_slice-flow     := $(RELEASE_FLOW_THREADS)
 RELEASE_THREADS_slice-abstract := $(RELEASE_FLOW_THREADS)
 RELEASE_THREADS_top-flow       := $(RELEASE_FLOW_THREADS)
 RELEASE_THREADS_top-route      := $(RELEASE_ROUTE_THREADS)
