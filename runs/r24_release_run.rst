@@ -41,12 +41,16 @@ Top detailed route, 14 threads      running      23,764 violations after pass 1
 
 At 14 threads the slice's detailed routes took 63 and 80 minutes, against
 52 and 65 minutes at 8 threads in runs r16 and r15, with the same passes
-and the same result. Each pass used about 13 cores for its whole length, so
-the router gains nothing beyond 8 threads here. The slice flow therefore
-takes 3 hours of a 5 hour budget, and the release run cannot meet its limit
-with these stage times. The slice steps go back to 8 threads in the next
-release run, and the slice's two full detailed routes are the first time to
-win.
+and the same result. This section first took the difference for the thread
+count. Runs r15 and r16 ran on the machine that was replaced before this
+run, and the record of run r25 shows this machine about twice as slow per
+pass as the old one at the same thread count (the top's detailed route),
+so the comparison mixed two machines and shows nothing about threads. The
+slice flow takes 3 hours of a 5 hour budget on this machine, and the
+release run cannot meet its limit with these stage times. The slice steps
+went back to 8 threads (commit 9d041c2) on that mixed comparison; which
+count is faster here has not been measured. The slice's two full detailed
+routes are the first time to win.
 
 3. Probes beside the run
 ========================

@@ -49,6 +49,17 @@ running when the session ended, so the run has no end and no release. At
 these stage times the release run cannot finish in its 5 hours; the
 record of run r24 gives the times and the slowest steps.
 
+The top of run r24 was routed on in its own folder (run r25). Its detailed
+route had 72 markers after thirteen passes and 4 h 30 min, against 2 h 01
+min for twelve passes of the same top in run r23: this machine is about
+twice as slow per pass as the one that it replaced, so the release run's
+stage times of run r24 are this machine's, and the earlier reading that
+the router gains nothing beyond 8 threads mixed the two machines. The top's
+repair stage, finish and sign-off run follow the route; their figures are
+not in this commit. A probe that routes only the changed nets in the
+slice's repair stage (record of run r25, section 3) was stopped before its
+first pass ended and is not on `main`.
+
 ## Targets
 
 Each figure names the run that measured it, from the run table in `runs/`.
