@@ -149,8 +149,8 @@ and on the slice (tested where it stands, all four copies), the slice flow
 through placement with scan, `signoff run --early` on the placed slice and on
 the top's netlist, the floorplan and scan check of the placed slice, and the
 stage count from the receive macro to the slices. `.ci/run` installs what it
-needs and calls it. On a clean clone of commit 027da2a it passed in 7 min 20 s,
-beside a detailed route of the top on 14 threads.
+needs and calls it. On a clean clone of commit f29c16e it passed in 11 min 45 s,
+beside the tail of a detailed route of the top on 14 threads (run r25).
 
 ## Build
 
