@@ -56,7 +56,7 @@ r22    top        0b930ff, resistance-aware  grt        +5.0      0          +6.
 r23    top        1d10eb0, single-width NDR  grt        +5.4      0          +6.0 FF    0          .     .          r22
 r24s   slice      6ded77d, release run       final      +5.9      0          +9.9 FF    0          0     .          r24
 r24    top        6ded77d, release run       grt        +5.3      0          .          0          .     .          r24
-r25    top        6ded77d, r24 continued     route      .         .          .          .          72    .          r25
+r25    top        6ded77d, r24 continued     route      .         .          .          .          60    .          r25
 =====  =========  =========================  =========  ========  =========  =========  =========  ====  =========  ================================
 
 2. Function runs

@@ -42,9 +42,12 @@ Pass    r25 markers     r25 time    r23 markers
 11      159             11.6 min    187
 12      138             13.0 min    76
 13      72              7.4 min     .
+14      60              75.8 min    .
 ======  ==============  ==========  ==============
 
-The thirteen passes took 4 h 30 min. Run r23's twelve took 2 h 01 min.
+The first thirteen passes took 4 h 30 min. Run r23's twelve took 2 h 01
+min. Pass 14 took 75.8 minutes for 76.7 minutes of processor time, so one
+worker ran alone for most of it; which region held it was not read.
 
 Passes 1 to 4 took about twice as long as in run r23 with the same thread
 count and nearly the same markers, and the ratio of processor time to
@@ -97,6 +100,6 @@ branch ``probe-slice-eco-incremental``, not on ``main``.
 4. Not run
 ==========
 
-At the time of writing, the top's detailed route was in its fourteenth
-pass. Its repair stage, finish, GDS and sign-off run follow it in the same
+At the time of writing, the top's detailed route was in its fifteenth
+pass, with 60 markers. Its repair stage, finish, GDS and sign-off run follow it in the same
 folder; they are not part of this record unless a later section gives them.
