@@ -19,6 +19,7 @@
     "rtl/rsm_status.sv",
     "rtl/rsm_scan_stage.sv",
     "rtl/rsm_egress_buffer.sv",
+    "rtl/rsm_word_merge.sv",
     "rtl/rsm_egress_arbiter.sv",
     "rtl/rsm_egress_fifo.sv",
     "rtl/rsm_egress_output.sv",

@@ -29,6 +29,8 @@ Module                      Instances                             Function
 ``rsm_egress``              ``u_egress``                          Egress band
 ``rsm_egress_buffer``       ``u_egress/g_buffer[k].u_buffer``     Two-word receive buffer of slice ``k``
 ``rsm_egress_arbiter``      ``u_egress/u_arbiter``                Round-robin arbiter, selected word register
+``rsm_word_merge``          ``u_egress/u_arbiter/u_west``,        OR of two slices' words
+                            ``u_egress/u_arbiter/u_east``
 ``rsm_egress_fifo``         ``u_egress/u_fifo``                   64-entry FIFO with bypass
 ``rsm_fifo_lane``           ``u_egress/u_fifo/g_lane[i].u_lane``  64 bits of each FIFO entry
 ``rsm_egress_output``       ``u_egress/u_output``                 Output and skid registers
@@ -196,7 +198,12 @@ grant releases the entry at the edge where it is made, and each buffer
 registers which of its entries was taken. In the next cycle each buffer drives
 that entry through an AND-OR, or zero when nothing was taken, and the OR of
 the four is loaded into the selected word register together with a valid flag
-and the slice number. The 512-bit select is thus driven from registers, and
+and the slice number. The data words meet by halves: ``u_west`` merges slices
+0 and 1, ``u_east`` slices 2 and 3, and a last OR merges the halves. Synthesis
+maps each half on its own, so that each bit keeps one OR per half, and
+placement draws it towards the half's inner buffer: one word per half, and not
+four, then runs along the strip below the FIFO lanes to every lane (record of
+run r27). The 512-bit select is thus driven from registers, and
 the selected word register is the only source of the FIFO write data.
 
 A word granted at edge ``t`` is in the selected word register from ``t + 1``

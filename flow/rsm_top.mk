@@ -15,6 +15,7 @@ TOP_RTL := rtl/rsm_pkg.sv \
            rtl/rsm_scan_stage.sv \
            rtl/rsm_fifo_lane.sv \
            rtl/rsm_egress_buffer.sv \
+           rtl/rsm_word_merge.sv \
            rtl/rsm_egress_arbiter.sv \
            rtl/rsm_egress_fifo.sv \
            rtl/rsm_egress_output.sv \

@@ -59,6 +59,15 @@ if {$units} {
     }
 }
 
+# The arbiter's word merges are mapped as modules of their own and flattened
+# after mapping, so that each keeps one OR per bit. Mapped with the rest, the
+# OR of the four slices' words was rebuilt as OR3 and OR4 cells of all four,
+# and every slice's word ran to every FIFO lane (record of run r27).
+set merges [split [string trim [tee -q -s result.string select -list-mod rsm_word_merge*]] "\n"]
+foreach module $merges {
+    setattr -mod -set keep_hierarchy 1 $module
+}
+
 # ----------------------------------------------------------------------------
 # Generic synthesis
 # ----------------------------------------------------------------------------
@@ -98,6 +107,11 @@ close $file
 set delay_target [expr {round($::env(SYNTH_PERIOD) * 0.75)}]
 abc -D $delay_target -constr $constraints {*}$lib_args {*}$dont_use \
     -script "+strash;dch;map,{D},-B,0.9;topo;stime,-c;buffer,-c;upsize,-c,{D};dnsize,-c,{D}"
+
+foreach module $merges {
+    setattr -mod -unset keep_hierarchy $module
+}
+if {[llength $merges]} { flatten }
 
 splitnets
 opt_clean -purge

@@ -38,6 +38,8 @@ module rsm_egress_arbiter (
   logic [6:0]   merged_bytes;
   logic [2:0]   merged_context;
   logic [511:0] merged_data;
+  logic [511:0] west_data;
+  logic [511:0] east_data;
   logic         valid_q;
   logic         sop_q;
   logic         eop_q;
@@ -83,19 +85,35 @@ module rsm_egress_arbiter (
   // The buffers send a granted word one cycle after the grant, zero
   // otherwise, so an OR merges them. Registering it here keeps the grant
   // fan-out and the FIFO and bypass in separate cycles.
+  //
+  // The data words meet by halves first: west (slices 0 and 1) and east
+  // (slices 2 and 3). One word per half then runs along the strip below the
+  // FIFO lanes, where each of the four had run to every lane (record of run
+  // r27).
+  rsm_word_merge u_west (
+    .first  (taken_data[0]),
+    .second (taken_data[1]),
+    .merged (west_data)
+  );
+
+  rsm_word_merge u_east (
+    .first  (taken_data[2]),
+    .second (taken_data[3]),
+    .merged (east_data)
+  );
+
   always_comb begin
     merged_sop     = 1'b0;
     merged_eop     = 1'b0;
     merged_bytes   = '0;
     merged_context = '0;
-    merged_data    = '0;
     for (int slice = 0; slice < rsm_pkg::SLICES; slice++) begin
       merged_sop     = merged_sop | taken_sop[slice];
       merged_eop     = merged_eop | taken_eop[slice];
       merged_bytes   = merged_bytes | taken_bytes[slice];
       merged_context = merged_context | taken_context[slice];
-      merged_data    = merged_data | taken_data[slice];
     end
+    merged_data = west_data | east_data;
   end
 
   always_ff @(posedge core_clk) begin
