@@ -637,8 +637,16 @@ placement views this last pass took hold at FF from -33.4 to -11.9 ps with
 160 cells, in seconds, since few paths are left to it. The nets are renamed apart from their
 drivers before the first global route, so that the SPEF annotates every net
 when it is read. Detailed routing follows the guides stored with the route
-stage's database, starts only when that stage's setup at SS is within
-20 ps, and fails on any violation that the router leaves.
+stage's database and starts only when that stage's setup at SS is within
+20 ps. It runs in two steps, each with its own database. The first
+(``make top-route-first``) routes from the global route for 13 passes and
+writes its database with the markers left in it: 72 after thirteen passes
+and 4 h 30 min at 14 threads in runs r25 and r26. The second loads that
+database and runs the router again; the router keeps every wire that it
+reads and mends the markers, and the step fails on any violation left. A
+session that ends during the second step thus loses only that step. The
+router counts its passes from 0 and stops after the pass numbered by its
+``-droute_end_iter`` option, so N passes end at N - 1 (record of run r26).
 
 The port budgets count from the register whose clock arrival lies nearest
 the mean when the SDC is read, and sign-off reads the SDC on its extracted
@@ -670,6 +678,6 @@ layout, so their cells stay empty. Until the slice has been streamed, its
 cell stays empty as well, and the stream log names every empty cell.
 
 ``TOP_ROUTE_FLOOR``, ``TOP_ROUTE_ITERATIONS`` and ``TOP_ROUTE_KEEP`` lower the
-setup floor, cap the router's iterations and let its markers through to the
-finish. Run r14e uses all three, only to reach a GDS and a whole sign-off
+setup floor, cap the second routing step's iterations and let its markers
+through to the finish; ``TOP_ROUTE_PASSES`` sets the first step's passes. Run r14e uses all three, only to reach a GDS and a whole sign-off
 run of the top, and its record lists what the router left.

@@ -42,7 +42,7 @@ TOP_STAGE_ENV = QT_QPA_PLATFORM=offscreen \
                 SLICE_VIEWS=$(SLICE_ABSTRACT) \
                 SERDES_VIEWS=$(SERDES_VIEWS)
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-grt top-route top-eco top-finish \
+.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-grt top-route-first top-route top-eco top-finish \
         top-bumps top-grid-drop
 
 top-synth:     $(TOP)/1_synth.v
@@ -51,6 +51,7 @@ top-pdn:       $(TOP)/3_pdn.odb
 top-place:     $(TOP)/4_place.odb
 top-cts:       $(TOP)/5_cts.odb
 top-grt:       $(TOP)/6_grt.odb
+top-route-first: $(TOP)/6_route_first.odb
 top-route:     $(TOP)/6_route.odb
 top-eco:       $(TOP)/6_eco.odb
 top-finish:    $(TOP)/6_final.gds
@@ -108,10 +109,13 @@ $(TOP)/5_cts.odb: $(TOP)/.cts.stamp
 	$(TOP_STAGE_ENV) $(TIME) $(TOP_REPORTS)/5_cts.time \
 	    $(OPENROAD) -log $(TOP_REPORTS)/5_cts.log flow/rsm_top/cts.tcl
 
-# Setup at SS, in ps, below which detailed routing does not start, the
-# detailed router's last iteration, and whether its violations stop the flow
-# (0) or not (1)
+# Setup at SS, in ps, below which detailed routing does not start; the
+# router's passes in the first routing step, whose database is saved with
+# its markers; the last iteration of the second step, which resumes on it;
+# and whether markers left after the second step stop the flow (0) or not
+# (1). Thirteen passes took 4 h 30 min and left 72 markers in run r25.
 TOP_ROUTE_FLOOR      := -20
+TOP_ROUTE_PASSES     := 13
 TOP_ROUTE_ITERATIONS := 64
 TOP_ROUTE_KEEP       := 0
 TOP_ROUTE_SCRIPTS    := flow/rsm_top/route_settings.tcl flow/clock_balance.tcl
@@ -127,12 +131,20 @@ $(TOP)/6_grt.odb: $(TOP)/.grt.stamp
 	$(TOP_STAGE_ENV) $(TIME) $(TOP_REPORTS)/6_grt_hold.time \
 	    $(OPENROAD) -log $(TOP_REPORTS)/6_grt_hold.log flow/rsm_top/route_hold.tcl
 
-$(TOP)/.route.stamp: $(TOP)/6_grt.odb FORCE
-	$(call stamp,$< flow/rsm_top/detail_route.tcl $(TOP_ROUTE_SCRIPTS) $(TOP_SDC) $(FLOW_COMMON) $(TOP_BLOCK_VIEWS),$(TOP_ROUTE_FLOOR) $(TOP_ROUTE_ITERATIONS) $(TOP_ROUTE_KEEP))
+$(TOP)/.route_first.stamp: $(TOP)/6_grt.odb FORCE
+	$(call stamp,$< flow/rsm_top/detail_route.tcl $(TOP_ROUTE_SCRIPTS) $(TOP_SDC) $(FLOW_COMMON) $(TOP_BLOCK_VIEWS),$(TOP_ROUTE_FLOOR) $(TOP_ROUTE_PASSES))
+
+$(TOP)/6_route_first.odb: $(TOP)/.route_first.stamp
+	$(TOP_STAGE_ENV) ROUTE_STEP=first ROUTE_SETUP_FLOOR=$(TOP_ROUTE_FLOOR) ROUTE_PASSES=$(TOP_ROUTE_PASSES) \
+	    $(TIME) $(TOP_REPORTS)/6_route_first.time \
+	    $(OPENROAD) -log $(TOP_REPORTS)/6_route_first.log flow/rsm_top/detail_route.tcl
+
+$(TOP)/.route.stamp: $(TOP)/6_route_first.odb FORCE
+	$(call stamp,$< flow/rsm_top/detail_route.tcl $(TOP_ROUTE_SCRIPTS) $(TOP_SDC) $(FLOW_COMMON) $(TOP_BLOCK_VIEWS),$(TOP_ROUTE_ITERATIONS) $(TOP_ROUTE_KEEP))
 
 $(TOP)/6_route.odb: $(TOP)/.route.stamp
-	$(TOP_STAGE_ENV) ROUTE_SETUP_FLOOR=$(TOP_ROUTE_FLOOR) ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) \
-	    ROUTE_KEEP_VIOLATIONS=$(TOP_ROUTE_KEEP) $(TIME) $(TOP_REPORTS)/6_route.time \
+	$(TOP_STAGE_ENV) ROUTE_STEP=repair ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) ROUTE_KEEP_VIOLATIONS=$(TOP_ROUTE_KEEP) \
+	    $(TIME) $(TOP_REPORTS)/6_route.time \
 	    $(OPENROAD) -log $(TOP_REPORTS)/6_route.log flow/rsm_top/detail_route.tcl
 
 # Repair on extracted parasitics by threshold-voltage swaps, with every wire
