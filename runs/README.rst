@@ -57,6 +57,8 @@ r23    top        1d10eb0, single-width NDR  grt        +5.4      0          +6.
 r24s   slice      6ded77d, release run       final      +5.9      0          +9.9 FF    0          0     .          r24
 r24    top        6ded77d, release run       grt        +5.3      0          .          0          .     .          r24
 r25    top        6ded77d, r24 continued     route      .         .          .          .          60    .          r25
+r26    top        6ded77d, route again       route      .         .          .          .          .     .          r26
+r27    top        0bb60bb, merge by halves   grt        +5.1      0          +6.1 FF    0          .     .          r27
 =====  =========  =========================  =========  ========  =========  =========  =========  ====  =========  ================================
 
 2. Function runs
@@ -78,6 +80,7 @@ b06    1aec39a, eg_ready select   ``signoff run signoff/rsm_top.toml --only     
                                   lock,design,bench,mutants,coverage``
 b07    7e99eac, chain stages      same, as two runs (``lock,design,bench`` and        99          14          30/30, 20/20
                                   ``mutants,coverage``)
+b08    0bb60bb, merge by halves   same, as two runs, one thread                       99          14          30/30, 20/20
 =====  =========================  ==================================================  ==========  ==========  ==============
 
 Run b01's mutant analysis first left two control survivors (a configuration
@@ -93,6 +96,13 @@ Run b07 is the first on the RTL with the slice chain stages in
 coverage 448 of 448). The bench cannot see the stage registers, since the
 slices leave their scan ports unused in the RTL, so ``make
 check-scan-stages`` checks them (see the Checks document, section 8).
+
+Run r26 repeated the first two passes of run r25's detailed route, with
+the same markers (23,764 and 7,238), and was stopped for run r27.
+
+Run b08 is the first on the RTL whose arbiter merges the slices' words by
+halves (``rsm_word_merge``, record of run r27). Bench, mutants and coverage
+pass as before (line coverage 447 of 447, branches 149 of 149).
 
 Run r06 differs from r05 only in the floorplan: the receive macro's origin is
 put on its own 0.192 um pin grid, and the slices and lanes on the M4 and M5

@@ -101,18 +101,22 @@ Sign-off runs (s01 to s04) are listed in `runs/README.rst`, section 3.
 
 ## RTL freeze
 
-The RTL is frozen at commit 7e99eac. The bench passes all fifteen items,
-every drawn mutant is caught (30 of 30 and 20 of 20, run b07), and line and
-branch coverage are 100% at both levels (448 lines and 149 branches at the
+The RTL is frozen at commit 0bb60bb. The bench passes all fifteen items,
+every drawn mutant is caught (30 of 30 and 20 of 20, run b08), and line and
+branch coverage are 100% at both levels (447 lines and 149 branches at the
 top). Two changes followed the first freeze at 0e9eae2. Commit 1aec39a makes
 `eg_ready` select load or hold at the egress output registers instead of
 enabling their clock gate, because the gate's clock ran about 190 ps ahead of
 its 526 registers and that enable missed setup by up to 243 ps (runs r12 and
 r13). Commit 7e99eac moves the slice chain stage registers from a placement
 step into the RTL (`rsm_scan_stage`), so that the equivalence and RTL proofs
-see the same registers as the netlist (run s03 failed both on them). A later
-RTL change needs a reason from a report, a review or a failing test, and goes
-into the run table.
+see the same registers as the netlist (run s03 failed both on them). Commit
+0bb60bb has the arbiter merge the slices' words by halves (`rsm_word_merge`)
+before the last OR: the four 512-bit words had each run to all eight FIFO
+lanes along the strip below them, where most of the top's detailed-route
+markers lay, and the halves cut the nets crossing that strip by about half
+(record of run r27). A later RTL change needs a reason from a report, a
+review or a failing test, and goes into the run table.
 
 ## Layout of the repository
 
