@@ -59,6 +59,7 @@ r24    top        6ded77d, release run       grt        +5.3      0          .  
 r25    top        6ded77d, r24 continued     route      .         .          .          .          60    .          r25
 r26    top        6ded77d, route again       route      .         .          .          .          .     .          r26
 r27    top        0bb60bb, merge by halves   grt        +5.1      0          +6.1 FF    0          .     .          r27
+r27r   top        5b02f13, two-step route    route      .         .          .          .          0     .          r27
 =====  =========  =========================  =========  ========  =========  =========  =========  ====  =========  ================================
 
 2. Function runs

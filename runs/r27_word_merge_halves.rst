@@ -111,5 +111,49 @@ thread for most of their time.
 4. Detailed route
 =================
 
-The detailed route of the new top (two steps, commit 5ba9f0f, 14 threads)
-started at 22:58, and run r26 was stopped for it.
+The detailed route of the new top (commit 5b02f13, ``make THREADS=14
+top-route-first``) started at 22:58, and run r26 was stopped for it. It
+routed the top without a marker in eight passes and 1 h 57 min (7,032 s,
+pin access included, peak 22.6 GB), so the second routing step had nothing
+to route. Run r25 on the top of run r24 is given beside it.
+
+======  ===========  ==========  ===========  ==========
+Pass    r27 markers  r27 time    r25 markers  r25 time
+======  ===========  ==========  ===========  ==========
+1       13,305       26.4 min    23,764       40.5 min
+2       1,996        37.6 min    7,238        65.5 min
+3       1,173        18.0 min    6,293        39.5 min
+4       47           8.7 min     2,055        27.8 min
+5       14           10.0 min    1,121        14.0 min
+6       9            6.0 min     747          8.7 min
+7       9            2.3 min     560          8.2 min
+8       0            5.5 min     465          7.1 min
+======  ===========  ==========  ===========  ==========
+
+After the second pass, 681 of the 1,996 markers lay in the strip
+(y 234 to 262 um), against 5,181 of 7,238 in run r25. The largest group
+then lay at y 50 to 70 um (874), by the receive macro's first-stage
+registers, which had been the second group in run r25 as well (591).
+
+5. Repair stage and finish
+==========================
+
+The repair stage (``make top-eco``, part of ``make THREADS=14 top-finish``)
+ran on a routed top for the first time, and took 107 s:
+
+=============================================  ===============  ==============
+Step                                           Setup at SS      Hold at FF
+=============================================  ===============  ==============
+Extracted, routed                              -38.3 (TNS       -1.8 (TNS
+                                               -284.0)          -1.9)
+After 24 threshold-voltage swaps for setup     +6.8             -1.8
+Hold swaps                                     none possible    -1.8
+=============================================  ===============  ==============
+
+The one failing hold path at FF runs from ``scan_in[13]`` through eight RVT
+hold buffers to the scan input of ``u_config0.value_q[0]``, the first
+register of its chain, whose clock comes from a leaf buffer with a 73.2 ps
+stage delay. Every cell of the path is already RVT, so the stage's swap
+from LVT to RVT cannot mend it. The finish (163 s) and the GDS followed;
+the finished top has 34,426 cells of 5,885.7 um2, 14,561 LVT and 19,865
+RVT, no SLVT.

@@ -11,54 +11,44 @@ flags to the macro for fabric flow control, and merges the slices onto a
 512-bit valid/ready egress port through a 64-entry FIFO of eight two-port
 register-file macros.
 
-![routed top, run r14](runs/pictures/rsm_top_route.png)
+![routed top, run r27](runs/pictures/rsm_top_route.png)
 
 The design is **not signed off**. The slice is: its whole sign-off run s07
 gives SIGNOFF PASS on the slice of run r16 (commit 79bb8bb), routed clean and
 streamed to GDS, with +6.5 ps of setup at SS, +9.9 ps of hold at FF and a
 static drop of 0.22% against its 0.5% share; rebuilt from a clean checkout of
 commit a381073 on a new machine (run r21), it gives the same figures and
-SIGNOFF PASS again (run s08). The top is not. Its clock tree follows the
-planned distribution from point C. On its last global route, after the
-route stages' setup and hold repair, the top of commit 1d10eb0 has +5.4 ps
-of setup at SS and +6.0 ps of hold at FF with no overflow (run r23). Two
-changes got it there. The global route from scratch after the first hold
-repair now assigns layers by their resistance (commit 0b930ff): without
-it, that route moved long nets such as the 340 um net from egress buffer
-3's read mux to the arbiter from M5 and M6 down to M2 to M4, which left
--20.3 ps after repair (run r21c). And the clock distribution's non-default
-rule keeps double spacing but no longer double width (commit 1d10eb0):
-each wide wire met its vias in a notch that the kit's rectangle-only rule
-forbids, which the detailed router never cleared (390 of 774 markers after
-ten passes of run r22, 138 of 399 in run r21). The detailed route of run
-r23 has no such marker; it went from 23,296 violations after its first
-pass to 76 after its twelfth, most of them in the strip between the slices and the
-FIFO lanes, and it was still running when these figures were written. The
-top's repair stage on the routed database (threshold-voltage swaps, every
-wire kept) has not yet run on a routed top. The top therefore has no new
-routed database, sign-off run or flat skew, and its last routed database
-and whole sign-off run are those of runs r14 and s03. Every open item
-stands in `signoff/pending`. No release run (`make signoff`) has been made
-yet, so there is no release 1.0; it waits for a top that routes.
+SIGNOFF PASS again (run s08). The top is not yet.
 
-The first release run (`make signoff` from a clean clone of commit 6ded77d,
-run r24) rebuilt the slice in 3 h 02 min at 14 threads, and its sign-off run
-s09 gives SIGNOFF PASS with the figures of s08. The top reached +5.3 ps of
-setup at SS on its last global route, and its detailed route was still
-running when the session ended, so the run has no end and no release. At
-these stage times the release run cannot finish in its 5 hours; the
-record of run r24 gives the times and the slowest steps.
+Most of the top's detailed-route markers, and most of the time of its
+passes, lay in the strip between the slices and the FIFO lanes, where each
+egress buffer's 512-bit word ran to all eight lanes. Since commit 0bb60bb
+the arbiter merges the words by halves first (`rsm_word_merge`, west and
+east), which halves the nets crossing that strip (record of run r27). The
+top of commit 5b02f13, built on the slice of run r24 (SIGNOFF PASS, run
+s09), has +5.1 ps of setup at SS and +6.1 ps of hold at FF on its last
+global route with no overflow, and its detailed route ends **without a
+marker after eight passes and 1 h 57 min** at 14 threads (run r27). The
+same top before the change (runs r25 and r26, commit 6ded77d) still had 72
+markers after thirteen passes and 4 h 30 min. The detailed route now runs
+in two saved steps (13 passes, then a step that reloads the database and
+mends what is left, skipped when nothing is), so that the end of a session
+during the second step no longer loses the first (commit 5ba9f0f).
 
-The top of run r24 was routed on in its own folder (run r25). Its detailed
-route had 72 markers after thirteen passes and 4 h 30 min, against 2 h 01
-min for twelve passes of the same top in run r23: this machine is about
-twice as slow per pass as the one that it replaced, so the release run's
-stage times of run r24 are this machine's, and the earlier reading that
-the router gains nothing beyond 8 threads mixed the two machines. The top's
-repair stage, finish and sign-off run follow the route; their figures are
-not in this commit. A probe that routes only the changed nets in the
-slice's repair stage (record of run r25, section 3) was stopped before its
-first pass ended and is not on `main`.
+The repair stage ran on a routed top for the first time: after extraction
+the top had -38.3 ps of setup at SS, which 24 threshold-voltage swaps took
+to +6.8 ps; hold at FF is -1.8 ps (TNS -1.9 ps) on the path from
+`scan_in[13]` through eight RVT hold buffers to the first register of its
+chain, which the stage cannot mend by a swap (run r27). The finished top
+has 34,426 cells, 0% SLVT. Its sign-off runs are in the record of run r27
+and in `signoff/pending` as far as they had ended when this was written.
+The last whole sign-off run of the top is still s03 (run r14).
+
+No release run has ended, so there is no release 1.0. At this machine's
+stage times (slice flow 3 h 02 min, record of run r24; top flow to global
+route about 65 min, which gains nothing from threads, record of run r27;
+top detailed route 1 h 57 min; repair, finish and GDS 6 min) the release
+run takes over 6 h 10 min before the top's sign-off run, over its 5 hours.
 
 ## Targets
 
