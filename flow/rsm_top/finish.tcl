@@ -37,7 +37,30 @@ foreach vt $vt_flavors {
     foreach name {FILLER FILLERxp5} { lappend fillers ${name}_ASAP7_75t_[string index $vt 0] }
 }
 filler_placement $fillers
+
+# global_connect passes over instances marked dont-touch, such as the port
+# buffers of placement, which left their supply pins on no net (run r27). The
+# mark is lifted for the connection and set again.
+set touched {}
+foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+        $inst setDoNotTouch 0
+        lappend touched $inst
+    }
+}
 global_connect
+foreach inst $touched { $inst setDoNotTouch 1 }
+set loose {}
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            lappend loose "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+}
+if {[llength $loose]} {
+    error "finish.tcl: [llength $loose] supply pins on no net: [lrange $loose 0 9]"
+}
 check_placement -verbose
 
 # ----------------------------------------------------------------------------
