@@ -157,3 +157,39 @@ stage delay. Every cell of the path is already RVT, so the stage's swap
 from LVT to RVT cannot mend it. The finish (163 s) and the GDS followed;
 the finished top has 34,426 cells of 5,885.7 um2, 14,561 LVT and 19,865
 RVT, no SLVT.
+
+6. Flat checks and the first sign-off run
+=========================================
+
+The project's flat checks on the finished top with the slice of run r24:
+
+=======================================  ===================  ==================
+Check                                    SS                   FF
+=======================================  ===================  ==================
+Flat skew (``make check-skew``),         103.1 ps, fails      76.1 ps, passes
+limit 100 ps
+Flat setup (``make check-flat-timing``)  -12.4 ps, TNS        +137.7 ps
+                                         -181.3 ps
+Flat hold                                +4.7 ps              -0.0 ps, fails
+=======================================  ===================  ==================
+
+Run r14 had 403.3 ps of flat skew at SS and -462.6 ps of flat setup. The
+earliest register at SS is in egress buffer 0 and the latest in slice 1.
+The worst flat setup path runs from ``eg_ready`` into the output registers
+through a BUFx4 RVT clone that drives eight loads in 96 ps.
+
+A whole sign-off run of this top was started at 01:20 with ``--record``
+and a partial one (timing, clocks, layout and IR classes) beside it. By
+01:37 they gave: lock, size, structure, design, bench, coverage, gatesim
+(24 of 24), mutants and placement pass; equiv and rtl pass in every item
+and fail only because ``signoff/pending`` still held their rows, which were
+then removed; ``rebuilt`` could not run, since the top's bump file had not
+been built in this folder (``make top-bumps`` then gave a file equal to the
+committed one); and ``ir`` could not count the current of 14 port buffers
+whose supply pins were on no net. The finish's ``global_connect`` had
+passed over them, since placement marks them dont-touch. Both runs were
+stopped, commit d31c78e lifts the mark for the connection and stops the
+finish on any supply pin left on no net (it fails on the database of this
+run, with 28 such pins), and the finish and the whole sign-off run were
+started again at 01:40. Their results are not in this record unless a
+later section gives them.

@@ -40,9 +40,16 @@ the top had -38.3 ps of setup at SS, which 24 threshold-voltage swaps took
 to +6.8 ps; hold at FF is -1.8 ps (TNS -1.9 ps) on the path from
 `scan_in[13]` through eight RVT hold buffers to the first register of its
 chain, which the stage cannot mend by a swap (run r27). The finished top
-has 34,426 cells, 0% SLVT. Its sign-off runs are in the record of run r27
-and in `signoff/pending` as far as they had ended when this was written.
-The last whole sign-off run of the top is still s03 (run r14).
+has 34,426 cells, 0% SLVT. Flat skew across both levels is 103.1 ps at SS
+(76.1 ps at FF) against 100 ps, and flat timing with all five SPEFs has
+-12.4 ps of setup at SS, on `eg_ready` into the output registers, and
+-0.0 ps of hold at FF (run r14: 403.3 ps and -462.6 ps). The first
+sign-off run of this top found the finish leaving the 14 port buffers'
+supply pins on no net; commit d31c78e fixes the finish, and its whole
+sign-off run was running when this was written (record of run r27,
+section 6). Equivalence and the RTL proof pass on it, so their pending
+rows are gone. The last whole sign-off run of the top that ended is still
+s03 (run r14).
 
 No release run has ended, so there is no release 1.0. At this machine's
 stage times (slice flow 3 h 02 min, record of run r24; top flow to global
@@ -62,13 +69,13 @@ Each figure names the run that measured it, from the run table in `runs/`.
 | Slice setup WNS at SS, sign-off | 0 | +6.5 ps | s06, s08 |
 | Slice hold WNS at FF, sign-off | 0 | +9.9 ps | s06, s08 |
 | Slice DRC and LVS | clean | clean | s06 |
-| Top setup / hold, extracted | 0 | -484.6 ps SS / -112.6 ps SS, -82.0 ps FF | r14 |
+| Top setup / hold, extracted, after the repair stage | 0 | +6.8 ps SS / +4.7 ps SS, -1.8 ps FF on one scan input path (missed; project reports, not sign-off) | r27 |
 | Top setup / hold, global route before repair, on the signed-off slice | 0 | -258.5 ps SS / -116.8 ps FF | r18 |
-| Top setup / hold, global route after repair, on the signed-off slice | 0 | +5.4 ps SS / +6.0 ps FF | r23 |
+| Top setup / hold, global route after repair, on the signed-off slice | 0 | +5.1 ps SS / +6.1 ps FF | r27 |
 | Top clock regions against the slices' registers | planned distribution | -15 to +17 ps at SS on placement parasitics; +31 to +60 ps more on the global route, the arbiter's tree +125 ps | r18 |
 | Top clock arrivals on the global route against the tree-stage estimate | about 20 ps | mean +32.2 ps, largest +71.6 ps, on r18's tree stage at 10% capacity reduction (missed) | r20 |
-| Flat timing, both levels | 0 | SS -462.6 ps setup, -120.8 ps hold; FF -4.4 ps setup, -82.0 ps hold | r14 |
-| Top DRC | clean | router 0 violations; sign-off 42 V7.AUX.1 markers by the receive macro's halo | r14, s03 |
+| Flat timing, both levels | 0 | SS -12.4 ps setup, +4.7 ps hold; FF +137.7 ps setup, -0.0 ps hold (missed) | r27 |
+| Top DRC | clean | router 0 violations after 8 passes, 1 h 57 min; last sign-off DRC 42 V7.AUX.1 markers by the receive macro's halo (s03) | r27, s03 |
 | Top LVS | clean | clean | s03 |
 | Egress load, four streams at full rate | at least 95% | 99% | b04, s02 |
 | Latency, last beat to first egress word | at most 16 cycles | 14 | b04, s02 |
@@ -82,7 +89,7 @@ Each figure names the run that measured it, from the run table in `runs/`.
 | Static IR, slice share | 0.5% | 0.22% VDD, 0.21% VSS | s06 |
 | Slice power on the workload run | estimate about 125 mW | 125.7 mW | s06 |
 | Top power on the workload run, slices included | . | 778.2 mW | s03 |
-| Skew across the hierarchy | 100 ps | 403.3 ps SS, 260.8 ps FF, flat (`make check-skew`) | r14 |
+| Skew across the hierarchy | 100 ps | 103.1 ps SS (missed), 76.1 ps FF, flat (`make check-skew`) | r27 |
 | SLVT share | at most 28% | 0%, both levels | r10, r14 |
 | Scan chains flushed | every chain | 16 of 16 through the final netlists of both levels, 39,530 flops (`make check-scan-top`) | r14 |
 
