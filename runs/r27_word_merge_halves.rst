@@ -193,3 +193,16 @@ finish on any supply pin left on no net (it fails on the database of this
 run, with 28 such pins), and the finish and the whole sign-off run were
 started again at 01:40. Their results are not in this record unless a
 later section gives them.
+
+7. Whole sign-off run s10
+=========================
+
+The whole sign-off run of the finished top of commit d31c78e
+(``signoff run signoff/rsm_top.toml --record -j 12``) started at 01:44. By
+02:10 these classes had ended: lock, rebuilt, size, design, structure,
+equiv, bench, coverage, rtl, gatesim (24 of 24), mutants and placement pass;
+crossings passes in every item and fails only because
+``signoff/pending`` still held its row, which was then removed; antenna
+does not apply (the kit has no antenna rules). The timing, clock,
+electrical, layout, power and drop classes had not ended at the time of
+writing.
