@@ -206,3 +206,29 @@ crossings passes in every item and fails only because
 does not apply (the kit has no antenna rules). The timing, clock,
 electrical, layout, power and drop classes had not ended at the time of
 writing.
+
+By 03:15 these classes had ended as well:
+
+==============  ========  ====================================================
+Class           Verdict   Figure
+==============  ========  ====================================================
+grid            pass      7 of 7
+lvs             pass      7 of 7, metal and vias traced to the cells' pins
+parasitics      pass      3 of 3
+corners         pass      11 of 11
+macros          pass      15 of 15
+power           pass      3 of 3
+exceptions      pass      3 of 3
+constrained     pass      19 of 19
+sdc             pass      20 of 20
+drc             pass      every item; failed only on its pending row, which
+                          was then removed (s03: 42 V7.AUX.1 markers)
+slack           open      hold at FF -1.7 ps in func and shift, 2 of 20,195
+                          endpoints, the ``scan_in[13]`` path above; every
+                          setup check passes
+electrical      open      192 pins over the 320 ps slew limit at SS (worst
+                          420.9 ps; s03: 363, worst 766.4 ps), and one macro
+                          input pin at 12.39 fF against 11.52 fF
+clocks          open      port register skew 54.6 ps at SS against 44.45 ps,
+                          ``u_reset.pin_q``; clock slew passes
+==============  ========  ====================================================
