@@ -45,11 +45,14 @@ has 34,426 cells, 0% SLVT. Flat skew across both levels is 103.1 ps at SS
 -12.4 ps of setup at SS, on `eg_ready` into the output registers, and
 -0.0 ps of hold at FF (run r14: 403.3 ps and -462.6 ps). The first
 sign-off run of this top found the finish leaving the 14 port buffers'
-supply pins on no net; commit d31c78e fixes the finish, and its whole
-sign-off run was running when this was written (record of run r27,
-section 6). Equivalence and the RTL proof pass on it, so their pending
-rows are gone. The last whole sign-off run of the top that ended is still
-s03 (run r14).
+supply pins on no net; commit d31c78e fixes the finish. Its whole
+sign-off run s10 (record of run r27, section 7) passes equivalence, the RTL
+proof, crossings, DRC, LVS, grid, power and parasitics, whose pending rows
+are gone; it leaves slack open only on two hold endpoints at FF (-1.7 ps,
+the `scan_in[13]` path), electrical on 192 slew pins at SS (worst
+420.9 ps), and clocks on one port register's skew (54.6 ps against
+44.45 ps). The drop, routing and level classes had not ended when this was
+written.
 
 No release run has ended, so there is no release 1.0. At this machine's
 stage times (slice flow 3 h 02 min, record of run r24; top flow to global
@@ -75,8 +78,8 @@ Each figure names the run that measured it, from the run table in `runs/`.
 | Top clock regions against the slices' registers | planned distribution | -15 to +17 ps at SS on placement parasitics; +31 to +60 ps more on the global route, the arbiter's tree +125 ps | r18 |
 | Top clock arrivals on the global route against the tree-stage estimate | about 20 ps | mean +32.2 ps, largest +71.6 ps, on r18's tree stage at 10% capacity reduction (missed) | r20 |
 | Flat timing, both levels | 0 | SS -12.4 ps setup, +4.7 ps hold; FF +137.7 ps setup, -0.0 ps hold (missed) | r27 |
-| Top DRC | clean | router 0 violations after 8 passes, 1 h 57 min; last sign-off DRC 42 V7.AUX.1 markers by the receive macro's halo (s03) | r27, s03 |
-| Top LVS | clean | clean | s03 |
+| Top DRC | clean | router 0 violations after 8 passes, 1 h 57 min; sign-off DRC clean (s03 had 42 V7.AUX.1 markers) | r27, s10 |
+| Top LVS | clean | clean | s10 |
 | Egress load, four streams at full rate | at least 95% | 99% | b04, s02 |
 | Latency, last beat to first egress word | at most 16 cycles | 14 | b04, s02 |
 | Macro to slice input register | 3 cycles | 3 (`make check-stages`) | r06 |
