@@ -232,3 +232,7 @@ electrical      open      192 pins over the 320 ps slew limit at SS (worst
 clocks          open      port register skew 54.6 ps at SS against 44.45 ps,
                           ``u_reset.pin_q``; clock slew passes
 ==============  ========  ====================================================
+
+The drop class ended at 03:40: it passes in every item, with a static drop
+of 1.26% on VDD and 1.28% on VSS against the top's 1.5% share (s03: 2.32%
+and 1.88%), and failed only on its pending row, which was then removed.

@@ -47,11 +47,11 @@ has 34,426 cells, 0% SLVT. Flat skew across both levels is 103.1 ps at SS
 sign-off run of this top found the finish leaving the 14 port buffers'
 supply pins on no net; commit d31c78e fixes the finish. Its whole
 sign-off run s10 (record of run r27, section 7) passes equivalence, the RTL
-proof, crossings, DRC, LVS, grid, power and parasitics, whose pending rows
-are gone; it leaves slack open only on two hold endpoints at FF (-1.7 ps,
+proof, crossings, DRC, LVS, grid, power, parasitics and the static drop
+(1.26% VDD, 1.28% VSS against 1.5%), whose pending rows are gone; it leaves slack open only on two hold endpoints at FF (-1.7 ps,
 the `scan_in[13]` path), electrical on 192 slew pins at SS (worst
 420.9 ps), and clocks on one port register's skew (54.6 ps against
-44.45 ps). The drop, routing and level classes had not ended when this was
+44.45 ps). The routing and level classes had not ended when this was
 written.
 
 No release run has ended, so there is no release 1.0. At this machine's
@@ -88,7 +88,7 @@ Each figure names the run that measured it, from the run table in `runs/`.
 | Slice utilization, project definition | 54% | 56.7% routed, after 2,800 hold buffers (missed) | r16 |
 | Channels between slices | at most 12 um | 10.368 um | r11 |
 | Top outline aspect | about 2:1 | 2.00:1 (630.72 x 315.36 um) | r11 |
-| Static IR, top share | 1.5% | 2.32% VDD, 1.88% VSS, worst at the FIFO lanes (missed) | s03 |
+| Static IR, top share | 1.5% | 1.26% VDD, 1.28% VSS | s10 |
 | Static IR, slice share | 0.5% | 0.22% VDD, 0.21% VSS | s06 |
 | Slice power on the workload run | estimate about 125 mW | 125.7 mW | s06 |
 | Top power on the workload run, slices included | . | 778.2 mW | s03 |
