@@ -169,6 +169,9 @@ s08    rsm_slice  r21 slice, a381073        PASS       none (28 passed); slice r
                                                        checkout, figures equal to s07's
 s09    rsm_slice  r24 slice, 6ded77d        PASS       none (28 passed); release run, figures equal
                                                        to s08's
+s10    rsm_top    r27 final, d31c78e        FAIL       crossings, ir, drc (stale pending rows only);
+                                                       open: slack, clocks, electrical, levels
+                                                       (23 passed)
 =====  =========  ========================  =========  ==============================================
 
 Run s03 is the first whole run of the top, on the routed top of run r14
@@ -181,6 +184,17 @@ V7 markers by the receive macro's halo, a static drop of 2.32% on VDD, the
 slice scan inputs behind the chain-stage registers in both proofs, the tied
 slot flags as crossings, and the slice's failing run under ``levels``. Power
 on the workload run is 778.2 mW.
+
+Run s10 is the first whole run of a top routed without a marker (run r27,
+with the slice of run r24), in 2 h 3 min at ``-j 12``. Crossings, drop and
+DRC pass in every item and failed only on their stale pending rows, since
+removed: the static drop is 1.26% on VDD and 1.28% on VSS. Slack misses
+only on hold at FF (-1.7 ps, two endpoints on the ``scan_in[13]`` path),
+electrical on 192 slew pins at SS (worst 420.9 ps) and one macro input at
+12.39 fF, clocks on one port register's skew (54.6 ps against 44.45 ps),
+and levels because the slice's GDS in this build folder was copied from
+run r24's and no slice run of this folder judged it. Setup passes at every
+corner (+6.8 ps at SS) and power on the workload run is 269.4 mW.
 
 Run s04 repeats the slice's whole run after the RTL change of commit
 1aec39a, which its bench reads, on the same slice of run r10. Its verdict is

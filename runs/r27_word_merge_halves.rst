@@ -236,3 +236,10 @@ clocks          open      port register skew 54.6 ps at SS against 44.45 ps,
 The drop class ended at 03:40: it passes in every item, with a static drop
 of 1.26% on VDD and 1.28% on VSS against the top's 1.5% share (s03: 2.32%
 and 1.88%), and failed only on its pending row, which was then removed.
+
+The run ended at 03:47 with SIGNOFF FAIL: 23 classes pass; crossings, ir
+and drc fail only on the pending rows removed since; slack, clocks and
+electrical are open with the figures above; routing passes (6 of 6); and
+levels is open, since the slice's GDS in this folder is a copy of run
+r24's, which no slice run of this folder judged. Setup passes at every
+corner (+6.8 ps at SS), and power on the workload run is 269.4 mW.

@@ -51,8 +51,11 @@ proof, crossings, DRC, LVS, grid, power, parasitics and the static drop
 (1.26% VDD, 1.28% VSS against 1.5%), whose pending rows are gone; it leaves slack open only on two hold endpoints at FF (-1.7 ps,
 the `scan_in[13]` path), electrical on 192 slew pins at SS (worst
 420.9 ps), and clocks on one port register's skew (54.6 ps against
-44.45 ps). The routing and level classes had not ended when this was
-written.
+44.45 ps). Routing passes; levels is open because the slice's GDS in that
+build folder is a copy of run r24's that no slice run there judged. The
+run's verdict is SIGNOFF FAIL only through the three pending rows since
+removed; with them gone it would be open on slack, clocks, electrical and
+levels.
 
 No release run has ended, so there is no release 1.0. At this machine's
 stage times (slice flow 3 h 02 min, record of run r24; top flow to global
@@ -91,7 +94,7 @@ Each figure names the run that measured it, from the run table in `runs/`.
 | Static IR, top share | 1.5% | 1.26% VDD, 1.28% VSS | s10 |
 | Static IR, slice share | 0.5% | 0.22% VDD, 0.21% VSS | s06 |
 | Slice power on the workload run | estimate about 125 mW | 125.7 mW | s06 |
-| Top power on the workload run, slices included | . | 778.2 mW | s03 |
+| Top power on the workload run, slices included | . | 269.4 mW | s10 |
 | Skew across the hierarchy | 100 ps | 103.1 ps SS (missed), 76.1 ps FF, flat (`make check-skew`) | r27 |
 | SLVT share | at most 28% | 0%, both levels | r10, r14 |
 | Scan chains flushed | every chain | 16 of 16 through the final netlists of both levels, 39,530 flops (`make check-scan-top`) | r14 |
