@@ -658,16 +658,51 @@ route stages, the repair stage and the finish now read the SDC again once
 the parasitics of their route or extraction are in place, and their report
 names the reference register.
 
-The repair stage on the routed top (``make top-eco``) extracts the
-parasitics, repairs setup at SS with the resizer's threshold-voltage swaps
-alone, and repairs hold at FF by swapping LVT cells on each failing path to
-RVT, nearest the endpoint first, undoing any swap that leaves less than
-5 ps of setup through the cell. The two views of a cell differ only in
-their implant layers, so every wire stands as routed, and the top is not
-routed again: the slice's repair stage routes its whole die again on the
-old guides, which the top's detailed route time (hours, record of run r20)
-does not allow. The stage stops on any other change to a cell and writes
-its swaps into the routed database, which the finish reads.
+The repair stage on the routed top (``make top-eco``) runs in two sessions.
+The first extracts the routed top and writes the SPEF; extraction drops the
+router's patches from the database in memory, so the second loads the routed
+database as written and reads that SPEF for both corners. The second session
+then edits, in this order:
+
+- Clock repeaters. A clock net whose cell sinks lie over 40 um from its
+  driver and see over 60 ps of slew at SS gets a BUFx12 for those sinks,
+  half way from the driver to their centre. In run r27 one level-2 buffer
+  of the receive stage's tree drove three leaf buffers 120 to 136 um away,
+  whose inputs saw 141 ps of slew, and the reset pin's register below them
+  came 54.6 ps after the mean of the port registers. Macro clock pins are
+  left alone: a first try that took the FIFO lanes' clock pins, slow for
+  their own capacitance, delayed the lanes and left hold at FF 22.5 ps
+  short on about 1,500 paths into them (record of run r28).
+- Skew delays. Register and FIFO lane clock pins that arrive before the
+  first percentile of the top's registers at SS get a BUFx12 beside their
+  driver. In run r27 the flat spread at SS was 103.1 ps, from 40 early
+  registers and one FIFO lane (790.4 to 799 ps) to slice 1's latest
+  register (893.5 ps), while the top's registers from the first percentile
+  up arrived from 800 ps. The slices' own registers cannot be timed here:
+  the slice pin plus the view's largest insertion read 23 ps short of the
+  flat figure.
+- Slew and capacitance: ``repair_design`` with margins of 20% and 15%,
+  then a BUFx4 at the pin of each net that a block drives and on which a
+  load still sees over 300 ps at SS, since the resizer leaves those nets.
+  In run r27, 146 of the 192 pins over the limit were the receive stage's
+  inverters driving 140 to 170 um to the slices, and 11 were slice outputs
+  into egress buffers 1 and 2.
+- Setup at SS to a margin of 15 ps and hold at FF to 8 ps, by the
+  resizer, with no buffer removed. The setup margin covers the flat run's
+  ``eg_ready`` paths, 12.4 ps short in run r27 where the top alone had
+  6.8 ps; the hold margin covers the 4 to 6 ps by which hold inside a level
+  reads worse flat than alone.
+
+Cells that kept their place and master are locked while the new and resized
+cells are legalized. The nets on any pin of an added, resized or moved cell
+lose their wires, the global route is updated incrementally, and the
+detailed router routes them. It runs its first passes over the whole top
+whatever the change (record of run r28). The stage stops on any marker left.
+The new route is extracted and the last repairs swap threshold voltage
+alone, setup to a margin of 10 ps and hold by the RVT swap of LVT cells on
+failing paths, nearest the endpoint first; the two views of a cell differ
+only in their implant layers, so the swaps go into the routed database as
+written, which the finish reads.
 
 The finish places plain fillers (``FILLER`` and ``FILLERxp5``), joins every
 supply pin, writes the final database, DEF and netlist, and extracts the

@@ -1,18 +1,32 @@
 # ============================================================================
-# eco.tcl: top repair on extracted parasitics by threshold-voltage swaps
+# eco.tcl: top repair on extracted parasitics, with an incremental route
 # ============================================================================
 
 source [file join [file dirname [info script]] route_settings.tcl]
 
+set block_step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : ""}]
+if {$block_step ni {extract edit}} { error "eco.tcl: ECO_STEP is extract or edit, not '$block_step'" }
+
+# ----------------------------------------------------------------------------
+# Extraction, in a session of its own
+# ----------------------------------------------------------------------------
+
+# Extraction drops the router's patches from the database in memory, so the
+# edits below are made in a second session on the routed database as
+# written, with this session's SPEF.
+if {$block_step eq "extract"} {
+    load_top $design_dir/6_route.odb
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $design_dir/6_eco_before.spef
+    stage_done eco_extract
+    exit
+}
+
 load_top $design_dir/6_route.odb
-
 set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
 
-# The slice's repair stage routes its whole die again on the old guides.
-# The top's detailed route takes hours (record of run r20), so its repair
-# makes no change that needs a wire: each edit swaps a cell between its LVT
-# and RVT views, which differ only in their implant layers, and every wire
-# stands as routed. LVT is faster, so setup takes LVT and hold takes RVT.
 proc flavour_twin {master} {
     if {[regexp {^(.*_ASAP7_75t_)L$} $master -> stem]} { return ${stem}R }
     if {[regexp {^(.*_ASAP7_75t_)R$} $master -> stem]} { return ${stem}L }
@@ -27,21 +41,283 @@ proc cell_signature {inst} {
     list [[$inst getMaster] getName] $nets
 }
 
+# Slew and capacitance misses at each corner, as the resizer counts them
+proc electrical_line {label} {
+    set line $label
+    foreach corner {slow fast} {
+        report_check_types -max_slew -max_capacitance -violators -scenes $corner > $::reports/6_eco_electrical_$corner.rpt
+        set file [open $::reports/6_eco_electrical_$corner.rpt]
+        append line [format "\n  %-6s slew or capacitance violations %d" $corner [regexp -all {VIOLATED} [read $file]]]
+        close $file
+    }
+    return $line
+}
+
 # ----------------------------------------------------------------------------
-# Extraction
+# Edits on extracted parasitics
 # ----------------------------------------------------------------------------
 
-# The kit has one set of extraction rules, read for each corner.
+# Placement estimates come first, so that the nets that the edits make are
+# timed with a wire; the SPEF then covers every routed net.
+estimate_parasitics -placement
+foreach corner {slow fast} {
+    read_spef -corner $corner $design_dir/6_eco_before.spef
+}
+set report [open $reports/6_eco.rpt w]
+puts $report "port budgets from [read_top_sdc]"
+puts $report [timing_line "extracted"]
+puts $report [electrical_line "extracted"]
+flush $report
+
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+global_route -start_incremental
+
+# Clock nets. The tree builder left some clusters far from their driver: in
+# run r27 one level-2 buffer drove three leaf buffers 120 to 136 um away,
+# whose inputs then saw 141 ps of slew at SS and 44 ps of wire, and the
+# registers below them (the reset pin's register, the first register of a
+# scan chain) came 55 ps after the mean of the port registers. Each clock
+# net whose cell sinks lie over clock_sink_distance from the driver and see
+# more than clock_sink_slew at SS gets a repeater for those sinks, half way
+# from the driver to their centre. Macro clock pins are left as the tree
+# built them: a first try that also took the FIFO lanes' clock pins (slow
+# for their own capacitance, not for distance) delayed the lanes and left
+# hold at FF 22.5 ps short on 1,500 paths into them.
+set clock_sink_slew     60.0
+set clock_sink_distance 40.0
+set clock_repeater      BUFx12_ASAP7_75t_$vt_primary
+set repeaters {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} continue
+    lassign [[$driver getInst] getLocation] dx dy
+    set slow_sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
+        set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {$pin eq ""} continue
+        lassign [[$iterm getInst] getLocation] x y
+        set distance [expr {(abs($x - $dx) + abs($y - $dy)) / double($dbu)}]
+        if {$distance > $clock_sink_distance && [get_property $pin slew_max] > $clock_sink_slew} {
+            lappend slow_sinks $iterm
+        }
+    }
+    if {![llength $slow_sinks]} continue
+    set sx 0.0; set sy 0.0
+    foreach iterm $slow_sinks {
+        lassign [[$iterm getInst] getLocation] x y
+        set sx [expr {$sx + $x}]; set sy [expr {$sy + $y}]
+    }
+    set n [llength $slow_sinks]
+    set x [expr {($dx + $sx / $n) / 2.0 / $dbu}]
+    set y [expr {($dy + $sy / $n) / 2.0 / $dbu}]
+    set loads [lmap iterm $slow_sinks { get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }]
+    set name clock_eco_[llength $repeaters]
+    insert_buffer -buffer_cell $clock_repeater -net [get_nets [$net getName]] -load_pins $loads \
+        -location [list $x $y] -buffer_name $name -net_name ${name}_net
+    lappend repeaters [format "%s: %d sinks of %s at %.1f, %.1f um" $name $n [$net getName] $x $y]
+}
+puts $report "clock repeaters [llength $repeaters]"
+foreach line $repeaters { puts $report "  $line" }
+puts $report [timing_line "clock repeaters"]
+flush $report
+
+# Flat skew. The tree centres the top's regions on the slices' latest
+# registers, and a few of its sinks came early: in run r27 the flat spread
+# at SS was 103.1 ps, from 40 registers of egress buffer 0's control and the
+# scan stage and three FIFO lanes (790.4 to 799 ps) to slice 1's latest
+# register (893.5 ps), while the top's registers from the first percentile
+# up arrived from 800 ps. The slices' own arrivals cannot be read here: the
+# slice pin plus the view's largest insertion gave 870.4 ps at SS, 23 ps
+# short of the flat figure. Register and FIFO lane clock pins that arrive
+# before the first percentile of the top's registers therefore get a delay
+# buffer beside their driver, of the tree's own size: a first try with
+# BUFx4 gave two FIFO lanes' clock pins 336 ps of slew at SS.
+set skew_delay BUFx12_ASAP7_75t_$vt_primary
+proc skew_sink {iterm} {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock]} { return [expr {[$master getName] ne "rsm_slice"}] }
+    return [regexp {^(SDF|DFF)} [$master getName]]
+}
+set arrivals {}
+foreach inst [$block getInsts] {
+    if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+        lappend arrivals [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+    }
+}
+set arrivals [lsort -real $arrivals]
+set floor [lindex $arrivals [expr {int([llength $arrivals] * 0.01)}]]
+set skew_delays {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set early {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm; continue }
+        if {![skew_sink $iterm]} continue
+        set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {$pin ne "" && [get_property $pin arrival_max_rise] < $floor} { lappend early $pin }
+    }
+    if {$driver eq "" || ![llength $early]} continue
+    lassign [[$driver getInst] getLocation] x y
+    set name clock_skew_delay_[llength $skew_delays]
+    insert_buffer -buffer_cell $skew_delay -net [get_nets [$net getName]] -load_pins $early \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name ${name}_net
+    lappend skew_delays [format "%s: %d sinks of %s" $name [llength $early] [$net getName]]
+}
+puts $report [format "top registers %d, first percentile %.1f ps at SS (earliest %.1f ps), skew delays %d" \
+    [llength $arrivals] $floor [lindex $arrivals 0] [llength $skew_delays]]
+foreach line $skew_delays { puts $report "  $line" }
+puts $report [timing_line "skew delays"]
+flush $report
+
+# Signal nets. The margins allow for the difference between the estimate of
+# a new net and its extraction. Setup repair removes no buffer (the port
+# buffers stay), and hold is repaired to a margin for the flat run, where
+# hold inside a level came 4 to 6 ps worse than alone.
+repair_design -slew_margin 20 -cap_margin 15
+
+# The resizer leaves nets that a slice drives: on 11 of them the slice's
+# output driver gave the top's loads up to 329 ps of slew at SS (run r27).
+# Each net that a block drives and on which a load sees more than
+# block_net_slew at SS gets a buffer at the block's pin.
+set block_net_slew 300.0
+set block_buffers {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+    set driver ""
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm; continue }
+        set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {$pin ne ""} { set worst [expr {max($worst, [get_property $pin slew_max])}] }
+    }
+    if {$driver eq "" || ![[[$driver getInst] getMaster] isBlock] || $worst <= $block_net_slew} continue
+    set box [$driver getBBox]
+    set x [$box xCenter]
+    set y [$box yCenter]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_$vt_primary -net [get_nets [$net getName]] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name block_buffer -net_name block_buffered
+    lappend block_buffers [format "%s (%.1f ps)" [$net getName] $worst]
+}
+puts $report "block output nets buffered [llength $block_buffers]"
+foreach line $block_buffers { puts $report "  $line" }
+puts $report [timing_line "slew and capacitance repaired"]
+puts $report [electrical_line "slew and capacitance repaired"]
+flush $report
+repair_timing -setup -setup_margin 15 -skip_buffer_removal
+puts $report [timing_line "setup repaired"]
+flush $report
+repair_timing -hold -hold_margin 8 -skip_buffer_removal
+puts $report [timing_line "hold repaired"]
+flush $report
+
+# ----------------------------------------------------------------------------
+# Legalization
+# ----------------------------------------------------------------------------
+
+# Cells that kept their place and master are locked, so that only new and
+# resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+set added {}
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+        lappend added $inst
+    } elseif {[dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+        lappend changed $inst
+    }
+}
+set removed [expr {[dict size $before] + [llength $added] - [llength [$block getInsts]]}]
+if {$removed} { error "eco.tcl: repair on the routed top removed $removed cells" }
+puts $report [format "cells added %d, changed or moved %d" [llength $added] [llength $changed]]
+puts $report [timing_line "legalized"]
+flush $report
+
+# New cells join the supplies; the port buffers keep their dont-touch mark.
+global_connect
+
+# ----------------------------------------------------------------------------
+# Incremental route
+# ----------------------------------------------------------------------------
+
+global_route -end_incremental -congestion_report_file $reports/6_eco_congestion.rpt
+
+# The router keeps the wires that it reads and routes the nets that have
+# none: every net on a pin of an added, resized or moved cell loses its wires.
+set rerouted {}
+foreach inst [concat $added $changed] {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        dict set rerouted [$net getName] $net
+    }
+}
+foreach net [dict values $rerouted] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts $report [format "nets rerouted %d" [dict size $rerouted]]
+flush $report
+
+if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "edits"} {
+    close $report
+    puts [exec cat $reports/6_eco.rpt]
+    puts "eco.tcl: stopped before detailed routing (ECO_STOP=edits); no database written"
+    exit
+}
+
+detailed_route \
+    -output_drc $reports/6_eco_drc.rpt \
+    -drc_report_iter_step 1 \
+    -verbose 1
+if {![file exists $reports/6_eco_drc.rpt]} { error "eco.tcl: no marker report $reports/6_eco_drc.rpt" }
+set file [open $reports/6_eco_drc.rpt]
+set violations [regexp -all -line {^\s*violation type:} [read $file]]
+close $file
+puts $report "detailed route violations $violations"
+flush $report
+if {$violations} { error "eco.tcl: $violations routing violations after the incremental route" }
+write_db $design_dir/6_eco_routed.odb
+
+# ----------------------------------------------------------------------------
+# Extraction of the new route
+# ----------------------------------------------------------------------------
+
+# The last repairs swap threshold voltage alone on the extracted new route:
+# the L and R views differ only in their implant layers, so every wire
+# stands as routed.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $design_dir/6_eco.spef
 foreach corner {slow fast} {
     read_spef -corner $corner $design_dir/6_eco.spef
 }
-
-set report [open $reports/6_eco.rpt w]
 puts $report "port budgets from [read_top_sdc]"
-puts $report [timing_line "extracted"]
+puts $report [timing_line "rerouted, extracted"]
+puts $report [electrical_line "rerouted, extracted"]
 flush $report
 
 set signatures {}
@@ -57,7 +333,7 @@ foreach inst [$block getInsts] {
 # follows each swap, and crashes on it outside an incremental session (as in
 # the slice's repair stage).
 global_route -start_incremental
-repair_timing -setup -sequence vt_swap -skip_pin_swap -skip_last_gasp -setup_margin 5
+repair_timing -setup -sequence vt_swap -skip_pin_swap -skip_last_gasp -setup_margin 10
 global_route -end_incremental
 puts $report [timing_line "setup swaps"]
 flush $report
@@ -154,7 +430,7 @@ if {[llength [$block getInsts]] != [dict size $signatures]} { error "eco.tcl: re
 # Extraction dropped the router's patches from the database in memory, so
 # the swaps go into the routed database as written.
 set routed [odb::dbDatabase_create]
-odb::read_db $routed $design_dir/6_route.odb
+odb::read_db $routed $design_dir/6_eco_routed.odb
 set routed_block [[$routed getChip] getBlock]
 foreach {name master} $swaps {
     [$routed_block findInst $name] swapMaster [$routed findMaster $master]
@@ -164,6 +440,7 @@ odb::dbDatabase_destroy $routed
 
 puts $report [format "swaps written %d" [expr {[llength $swaps] / 2}]]
 puts $report [timing_line "repaired"]
+puts $report [electrical_line "repaired"]
 close $report
 puts [exec cat $reports/6_eco.rpt]
 
