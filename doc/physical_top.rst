@@ -694,10 +694,13 @@ then edits, in this order:
   reads worse flat than alone.
 
 Cells that kept their place and master are locked while the new and resized
-cells are legalized. The nets on any pin of an added, resized or moved cell
-lose their wires, the global route is updated incrementally, and the
-detailed router routes them. It runs its first passes over the whole top
-whatever the change (record of run r28). The stage stops on any marker left.
+cells are legalized, and the global route is updated incrementally. Every
+signal net then loses its wires and keeps its guides, and the detailed
+router routes the whole top again, as the slice's repair stage does: with
+the wires kept on all but the touched nets, the router still ran its first
+pass over the whole top and stopped on a pin of an untouched register
+without an access point (DRT-1231, record of run r28). The whole route took
+2 h 11 min at 14 threads in run r28. The stage stops on any marker left.
 The new route is extracted and the last repairs swap threshold voltage
 alone, setup to a margin of 10 ps and hold by the RVT swap of LVT cells on
 failing paths, nearest the endpoint first; the two views of a cell differ

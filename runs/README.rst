@@ -172,6 +172,9 @@ s09    rsm_slice  r24 slice, 6ded77d        PASS       none (28 passed); release
 s10    rsm_top    r27 final, d31c78e        FAIL       crossings, ir, drc (stale pending rows only);
                                                        open: slack, clocks, electrical, levels
                                                        (23 passed)
+s11    rsm_slice  r24 slice, 1d69bec        PASS       none (28 passed); the copy of run r24's slice
+                                                       in run r27's build folder, figures equal to
+                                                       s09's
 =====  =========  ========================  =========  ==============================================
 
 Run s03 is the first whole run of the top, on the routed top of run r14
@@ -195,6 +198,11 @@ electrical on 192 slew pins at SS (worst 420.9 ps) and one macro input at
 and levels because the slice's GDS in this build folder was copied from
 run r24's and no slice run of this folder judged it. Setup passes at every
 corner (+6.8 ps at SS) and power on the workload run is 269.4 mW.
+
+Run s11 judges the slice in the build folder of runs r27 and r28, a copy of
+run r24's slice, so that the top's ``levels`` check finds a slice run of its
+own folder ('signoff help levels'). It passes every class in 28 minutes at
+``-j 6``, with the figures of run s09.
 
 Run s04 repeats the slice's whole run after the RTL change of commit
 1aec39a, which its bench reads, on the same slice of run r10. Its verdict is

@@ -260,13 +260,17 @@ flush $report
 global_connect
 
 # ----------------------------------------------------------------------------
-# Incremental route
+# Route
 # ----------------------------------------------------------------------------
 
 global_route -end_incremental -congestion_report_file $reports/6_eco_congestion.rpt
 
-# The router keeps the wires that it reads and routes the nets that have
-# none: every net on a pin of an added, resized or moved cell loses its wires.
+# Every signal net loses its wires and keeps its guides, and the detailed
+# router routes the whole top again on them, as the slice's repair stage
+# does. Run r28 first took the wires off only the nets on a pin of an added,
+# resized or moved cell: the router ran its first pass over the whole top
+# all the same, and stopped 23 minutes in on a pin of an untouched register
+# beside the new cells (DRT-1231, no access point).
 set rerouted {}
 foreach inst [concat $added $changed] {
     foreach iterm [$inst getITerms] {
@@ -275,11 +279,12 @@ foreach inst [concat $added $changed] {
         dict set rerouted [$net getName] $net
     }
 }
-foreach net [dict values $rerouted] {
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-puts $report [format "nets rerouted %d" [dict size $rerouted]]
+puts $report [format "nets on edited cells %d, every signal net routed again" [dict size $rerouted]]
 flush $report
 
 if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "edits"} {
