@@ -76,106 +76,10 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-# Clock nets. The tree builder left some clusters far from their driver: in
-# run r27 one level-2 buffer drove three leaf buffers 120 to 136 um away,
-# whose inputs then saw 141 ps of slew at SS and 44 ps of wire, and the
-# registers below them (the reset pin's register, the first register of a
-# scan chain) came 55 ps after the mean of the port registers. Each clock
-# net whose cell sinks lie over clock_sink_distance from the driver and see
-# more than clock_sink_slew at SS gets a repeater for those sinks, half way
-# from the driver to their centre. Macro clock pins are left as the tree
-# built them: a first try that also took the FIFO lanes' clock pins (slow
-# for their own capacitance, not for distance) delayed the lanes and left
-# hold at FF 22.5 ps short on 1,500 paths into them.
-set clock_sink_slew     60.0
-set clock_sink_distance 40.0
-set clock_repeater      BUFx12_ASAP7_75t_$vt_primary
-set repeaters {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver ""
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { set driver $iterm }
-    }
-    if {$driver eq ""} continue
-    lassign [[$driver getInst] getLocation] dx dy
-    set slow_sinks {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
-        set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-        if {$pin eq ""} continue
-        lassign [[$iterm getInst] getLocation] x y
-        set distance [expr {(abs($x - $dx) + abs($y - $dy)) / double($dbu)}]
-        if {$distance > $clock_sink_distance && [get_property $pin slew_max] > $clock_sink_slew} {
-            lappend slow_sinks $iterm
-        }
-    }
-    if {![llength $slow_sinks]} continue
-    set sx 0.0; set sy 0.0
-    foreach iterm $slow_sinks {
-        lassign [[$iterm getInst] getLocation] x y
-        set sx [expr {$sx + $x}]; set sy [expr {$sy + $y}]
-    }
-    set n [llength $slow_sinks]
-    set x [expr {($dx + $sx / $n) / 2.0 / $dbu}]
-    set y [expr {($dy + $sy / $n) / 2.0 / $dbu}]
-    set loads [lmap iterm $slow_sinks { get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }]
-    set name clock_eco_[llength $repeaters]
-    insert_buffer -buffer_cell $clock_repeater -net [get_nets [$net getName]] -load_pins $loads \
-        -location [list $x $y] -buffer_name $name -net_name ${name}_net
-    lappend repeaters [format "%s: %d sinks of %s at %.1f, %.1f um" $name $n [$net getName] $x $y]
-}
-puts $report "clock repeaters [llength $repeaters]"
-foreach line $repeaters { puts $report "  $line" }
+# Clock repeaters and skew delays (route_settings.tcl)
+clock_repeaters $report
 puts $report [timing_line "clock repeaters"]
-flush $report
-
-# Flat skew. The tree centres the top's regions on the slices' latest
-# registers, and a few of its sinks came early: in run r27 the flat spread
-# at SS was 103.1 ps, from 40 registers of egress buffer 0's control and the
-# scan stage and three FIFO lanes (790.4 to 799 ps) to slice 1's latest
-# register (893.5 ps), while the top's registers from the first percentile
-# up arrived from 800 ps. The slices' own arrivals cannot be read here: the
-# slice pin plus the view's largest insertion gave 870.4 ps at SS, 23 ps
-# short of the flat figure. Register and FIFO lane clock pins that arrive
-# before the first percentile of the top's registers therefore get a delay
-# buffer beside their driver, of the tree's own size: a first try with
-# BUFx4 gave two FIFO lanes' clock pins 336 ps of slew at SS.
-set skew_delay BUFx12_ASAP7_75t_$vt_primary
-proc skew_sink {iterm} {
-    set master [[$iterm getInst] getMaster]
-    if {[$master isBlock]} { return [expr {[$master getName] ne "rsm_slice"}] }
-    return [regexp {^(SDF|DFF)} [$master getName]]
-}
-set arrivals {}
-foreach inst [$block getInsts] {
-    if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
-        lappend arrivals [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
-    }
-}
-set arrivals [lsort -real $arrivals]
-set floor [lindex $arrivals [expr {int([llength $arrivals] * 0.01)}]]
-set skew_delays {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver ""
-    set early {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { set driver $iterm; continue }
-        if {![skew_sink $iterm]} continue
-        set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-        if {$pin ne "" && [get_property $pin arrival_max_rise] < $floor} { lappend early $pin }
-    }
-    if {$driver eq "" || ![llength $early]} continue
-    lassign [[$driver getInst] getLocation] x y
-    set name clock_skew_delay_[llength $skew_delays]
-    insert_buffer -buffer_cell $skew_delay -net [get_nets [$net getName]] -load_pins $early \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name ${name}_net
-    lappend skew_delays [format "%s: %d sinks of %s" $name [llength $early] [$net getName]]
-}
-puts $report [format "top registers %d, first percentile %.1f ps at SS (earliest %.1f ps), skew delays %d" \
-    [llength $arrivals] $floor [lindex $arrivals 0] [llength $skew_delays]]
-foreach line $skew_delays { puts $report "  $line" }
+skew_delays $report
 puts $report [timing_line "skew delays"]
 flush $report
 
@@ -185,32 +89,8 @@ flush $report
 # hold inside a level came 4 to 6 ps worse than alone.
 repair_design -slew_margin 20 -cap_margin 15
 
-# The resizer leaves nets that a slice drives: on 11 of them the slice's
-# output driver gave the top's loads up to 329 ps of slew at SS (run r27).
-# Each net that a block drives and on which a load sees more than
-# block_net_slew at SS gets a buffer at the block's pin.
-set block_net_slew 300.0
-set block_buffers {}
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND CLOCK}} continue
-    set driver ""
-    set worst 0.0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { set driver $iterm; continue }
-        set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-        if {$pin ne ""} { set worst [expr {max($worst, [get_property $pin slew_max])}] }
-    }
-    if {$driver eq "" || ![[[$driver getInst] getMaster] isBlock] || $worst <= $block_net_slew} continue
-    set box [$driver getBBox]
-    set x [$box xCenter]
-    set y [$box yCenter]
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_$vt_primary -net [get_nets [$net getName]] \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name block_buffer -net_name block_buffered
-    lappend block_buffers [format "%s (%.1f ps)" [$net getName] $worst]
-}
-puts $report "block output nets buffered [llength $block_buffers]"
-foreach line $block_buffers { puts $report "  $line" }
+# Nets that a block drives (route_settings.tcl)
+block_net_buffers $report
 puts $report [timing_line "slew and capacitance repaired"]
 puts $report [electrical_line "slew and capacitance repaired"]
 flush $report
@@ -294,17 +174,23 @@ if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "edits"} {
     exit
 }
 
-detailed_route \
-    -output_drc $reports/6_eco_drc.rpt \
-    -drc_report_iter_step 1 \
-    -verbose 1
-if {![file exists $reports/6_eco_drc.rpt]} { error "eco.tcl: no marker report $reports/6_eco_drc.rpt" }
-set file [open $reports/6_eco_drc.rpt]
-set violations [regexp -all -line {^\s*violation type:} [read $file]]
-close $file
-puts $report "detailed route violations $violations"
-flush $report
-if {$violations} { error "eco.tcl: $violations routing violations after the incremental route" }
+# With no cell added, resized or moved, the routed database stands as it
+# is: the router would run its first passes over the whole top for nothing.
+if {[dict size $rerouted]} {
+    detailed_route \
+        -output_drc $reports/6_eco_drc.rpt \
+        -drc_report_iter_step 1 \
+        -verbose 1
+    if {![file exists $reports/6_eco_drc.rpt]} { error "eco.tcl: no marker report $reports/6_eco_drc.rpt" }
+    set file [open $reports/6_eco_drc.rpt]
+    set violations [regexp -all -line {^\s*violation type:} [read $file]]
+    close $file
+    puts $report "detailed route violations $violations"
+    flush $report
+    if {$violations} { error "eco.tcl: $violations routing violations after the incremental route" }
+} else {
+    puts $report "no net to route again"
+}
 write_db $design_dir/6_eco_routed.odb
 
 # ----------------------------------------------------------------------------

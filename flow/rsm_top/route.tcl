@@ -37,7 +37,22 @@ flush $report
 # route_hold.tcl instead, in a session of its own that reads the parasitics
 # written here as SPEF, where the same repair took under a minute (record
 # of run r20). The files end in _slow.spef and _fast.spef.
-repair_design
+#
+# The clock edits of the repair stage come first here, where they cost no
+# detailed route (route_settings.tcl), and slew and capacitance are repaired
+# with the repair stage's margins: with none, 192 pins of run r27 stood over
+# the slew limit once extracted (sign-off run s10, record of run r28). On
+# global-route parasitics the resizer legalizes each buffer that it inserts,
+# and the first one stopped the session in the detailed placer (signal 8 in
+# pointOffMacro) until a placement check had set the placer up. An
+# incremental session of the global router, as in the repair stage, stopped
+# in setup repair (GRT-0228).
+check_placement
+clock_repeaters $report
+skew_delays $report
+puts $report [timing_line "global route, clock repeaters and skew delays"]
+repair_design -slew_margin 20 -cap_margin 15
+block_net_buffers $report
 repair_timing -setup
 estimate_parasitics -global_routing -spef_file $design_dir/6_grt_setup.spef
 puts $report [timing_line "global route, setup repaired"]

@@ -77,3 +77,144 @@ proc slice_lag {} {
     set slices [mean_of [lmap pin [get_pins u_slice*/core_clk] { get_property $pin arrival_max_rise }]]
     return [expr {$slices + $insertion - [mean_of $arrivals]}]
 }
+
+# ----------------------------------------------------------------------------
+# Clock and block-net edits of the route and repair stages
+# ----------------------------------------------------------------------------
+
+# Each proc edits the top in the session's database, writes what it did to
+# the open report channel and returns the number of cells that it added.
+
+proc sta_pin {iterm} {
+    return [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+# Clock repeaters. The tree builder left some clusters far from their
+# driver: in run r27 one level-2 buffer drove three leaf buffers 120 to
+# 136 um away, whose inputs then saw 141 ps of slew at SS and 44 ps of wire,
+# and the registers below them (the reset pin's register, the first register
+# of a scan chain) came 55 ps after the mean of the port registers. Each
+# clock net whose cell sinks lie over 40 um from the driver and see more
+# than 60 ps at SS gets a BUFx12 for those sinks, half way from the driver
+# to their centre. Only buffer and inverter sinks count. A first try that
+# also took the FIFO lanes' clock pins (slow for their own capacitance, not
+# for distance) delayed the lanes and left hold at FF 22.5 ps short on about
+# 1,500 paths into them (record of run r28); on the global route, a
+# repeater ahead of the reset pin's register alone, 55 um from its leaf
+# buffer, made it later still and hold at FF from that pin -37.4 ps.
+proc clock_repeaters {report} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set repeaters {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq ""} continue
+        lassign [[$driver getInst] getLocation] dx dy
+        set sinks {}
+        set sx 0.0
+        set sy 0.0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] || ![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} continue
+            set pin [sta_pin $iterm]
+            if {$pin eq ""} continue
+            lassign [[$iterm getInst] getLocation] x y
+            set distance [expr {(abs($x - $dx) + abs($y - $dy)) / double($dbu)}]
+            if {$distance > 40.0 && [get_property $pin slew_max] > 60.0} {
+                lappend sinks $pin
+                set sx [expr {$sx + $x}]
+                set sy [expr {$sy + $y}]
+            }
+        }
+        if {![llength $sinks]} continue
+        set n [llength $sinks]
+        set x [expr {($dx + $sx / $n) / 2.0 / $dbu}]
+        set y [expr {($dy + $sy / $n) / 2.0 / $dbu}]
+        set name clock_repeater_[llength $repeaters]
+        insert_buffer -buffer_cell BUFx12_ASAP7_75t_$::vt_primary -net [get_nets [$net getName]] \
+            -load_pins $sinks -location [list $x $y] -buffer_name $name -net_name ${name}_net
+        lappend repeaters [format "%s: %d sinks of %s at %.1f, %.1f um" $name $n [$net getName] $x $y]
+    }
+    puts $report "clock repeaters [llength $repeaters]"
+    foreach line $repeaters { puts $report "  $line" }
+    return [llength $repeaters]
+}
+
+# Skew delays. The tree centres the top's regions on the slices' latest
+# registers, and a few of its sinks came early: in run r27 the flat spread
+# at SS was 103.1 ps, from 40 registers of egress buffer 0's control and the
+# scan stage and three FIFO lanes (790.4 to 799 ps) to slice 1's latest
+# register (893.5 ps), while the top's registers from the first percentile
+# up arrived from 800 ps. The slices' own arrivals cannot be read at the
+# top: the slice pin plus the view's largest insertion gave 870.4 ps at SS,
+# 23 ps short of the flat figure. Register and FIFO lane clock pins that
+# arrive before the first percentile of the top's registers therefore get a
+# BUFx12 beside their driver, of the tree's own size: a first try with BUFx4
+# gave two FIFO lanes' clock pins 336 ps of slew at SS.
+proc skew_delays {report} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set arrivals {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+            lappend arrivals [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+        }
+    }
+    set arrivals [lsort -real $arrivals]
+    set floor [lindex $arrivals [expr {int([llength $arrivals] * 0.01)}]]
+    set delays {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver ""
+        set early {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm; continue }
+            set master [[$iterm getInst] getMaster]
+            if {[$master isBlock] ? [$master getName] eq "rsm_slice" : ![regexp {^(SDF|DFF)} [$master getName]]} continue
+            set pin [sta_pin $iterm]
+            if {$pin ne "" && [get_property $pin arrival_max_rise] < $floor} { lappend early $pin }
+        }
+        if {$driver eq "" || ![llength $early]} continue
+        lassign [[$driver getInst] getLocation] x y
+        set name clock_skew_delay_[llength $delays]
+        insert_buffer -buffer_cell BUFx12_ASAP7_75t_$::vt_primary -net [get_nets [$net getName]] -load_pins $early \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name ${name}_net
+        lappend delays [format "%s: %d sinks of %s" $name [llength $early] [$net getName]]
+    }
+    puts $report [format "top registers %d, first percentile %.1f ps at SS (earliest %.1f ps), skew delays %d" \
+        [llength $arrivals] $floor [lindex $arrivals 0] [llength $delays]]
+    foreach line $delays { puts $report "  $line" }
+    return [llength $delays]
+}
+
+# Block-driven nets. The resizer leaves nets that a block drives: on 11 of
+# them the slice's output driver gave the top's loads up to 329 ps of slew
+# at SS (run r27). Each net that a block drives and on which a load sees
+# more than 300 ps at SS gets a BUFx4 at the block's pin.
+proc block_net_buffers {report} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set buffered {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+        set driver ""
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm; continue }
+            set pin [sta_pin $iterm]
+            if {$pin ne ""} { set worst [expr {max($worst, [get_property $pin slew_max])}] }
+        }
+        if {$driver eq "" || ![[[$driver getInst] getMaster] isBlock] || $worst <= 300.0} continue
+        set box [$driver getBBox]
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_$::vt_primary -net [get_nets [$net getName]] \
+            -location [list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}]] \
+            -buffer_name block_buffer -net_name block_buffered
+        lappend buffered [format "%s (%.1f ps)" [$net getName] $worst]
+    }
+    puts $report "block output nets buffered [llength $buffered]"
+    foreach line $buffered { puts $report "  $line" }
+    return [llength $buffered]
+}
