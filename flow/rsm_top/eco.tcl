@@ -159,10 +159,14 @@ foreach inst [concat $added $changed] {
         dict set rerouted [$net getName] $net
     }
 }
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+# With no cell added, resized or moved, the routed database stands as it
+# is, and the route is skipped.
+if {[dict size $rerouted]} {
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
 }
 puts $report [format "nets on edited cells %d, every signal net routed again" [dict size $rerouted]]
 flush $report
@@ -174,8 +178,6 @@ if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "edits"} {
     exit
 }
 
-# With no cell added, resized or moved, the routed database stands as it
-# is: the router would run its first passes over the whole top for nothing.
 if {[dict size $rerouted]} {
     detailed_route \
         -output_drc $reports/6_eco_drc.rpt \
@@ -187,7 +189,7 @@ if {[dict size $rerouted]} {
     close $file
     puts $report "detailed route violations $violations"
     flush $report
-    if {$violations} { error "eco.tcl: $violations routing violations after the incremental route" }
+    if {$violations} { error "eco.tcl: $violations routing violations after the route" }
 } else {
     puts $report "no net to route again"
 }
