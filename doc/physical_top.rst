@@ -658,21 +658,36 @@ route stages, the repair stage and the finish now read the SDC again once
 the parasitics of their route or extraction are in place, and their report
 names the reference register.
 
+The route stage makes the repair stage's clock and block-net edits (below)
+on the global route, ahead of its setup repair, and repairs slew and
+capacitance with the same margins, where no detailed route is lost to
+them. On the global route of run r27's tree this placed four clock
+repeaters and twelve skew delays and ended at +5.3 ps of setup at SS and
++6.0 ps of hold at FF with no overflow (run r27: +5.1 and +6.1 ps; probe
+recorded with run r28). The resizer legalizes each buffer it inserts on
+global-route parasitics, and the first insertion stopped the session in
+the detailed placer (signal 8) until a placement check had set the placer
+up; an incremental session of the global router stopped in setup repair
+(GRT-0228). No top has yet been routed in detail from this stage.
+
 The repair stage on the routed top (``make top-eco``) runs in two sessions.
 The first extracts the routed top and writes the SPEF; extraction drops the
 router's patches from the database in memory, so the second loads the routed
 database as written and reads that SPEF for both corners. The second session
 then edits, in this order:
 
-- Clock repeaters. A clock net whose cell sinks lie over 40 um from its
-  driver and see over 60 ps of slew at SS gets a BUFx12 for those sinks,
-  half way from the driver to their centre. In run r27 one level-2 buffer
+- Clock repeaters. A clock net whose buffer and inverter sinks lie over
+  40 um from its driver and see over 60 ps of slew at SS gets a BUFx12
+  for those sinks, half way from the driver to their centre. In run r27 one level-2 buffer
   of the receive stage's tree drove three leaf buffers 120 to 136 um away,
   whose inputs saw 141 ps of slew, and the reset pin's register below them
   came 54.6 ps after the mean of the port registers. Macro clock pins are
   left alone: a first try that took the FIFO lanes' clock pins, slow for
   their own capacitance, delayed the lanes and left hold at FF 22.5 ps
-  short on about 1,500 paths into them (record of run r28).
+  short on about 1,500 paths into them (record of run r28). Run r28 took
+  register sinks as well; on the global route a repeater ahead of the
+  reset pin's register alone, 55 um from its leaf buffer, made it later
+  still, so registers no longer count.
 - Skew delays. Register and FIFO lane clock pins that arrive before the
   first percentile of the top's registers at SS get a BUFx12 beside their
   driver. In run r27 the flat spread at SS was 103.1 ps, from 40 early
@@ -700,7 +715,8 @@ router routes the whole top again, as the slice's repair stage does: with
 the wires kept on all but the touched nets, the router still ran its first
 pass over the whole top and stopped on a pin of an untouched register
 without an access point (DRT-1231, record of run r28). The whole route took
-2 h 11 min at 14 threads in run r28. The stage stops on any marker left.
+2 h 11 min at 14 threads in run r28. A stage that edits nothing keeps
+every wire and skips the route. The stage stops on any marker left.
 The new route is extracted and the last repairs swap threshold voltage
 alone, setup to a margin of 10 ps and hold by the RVT swap of LVT cells on
 failing paths, nearest the endpoint first; the two views of a cell differ

@@ -60,6 +60,8 @@ r25    top        6ded77d, r24 continued     route      .         .          .  
 r26    top        6ded77d, route again       route      .         .          .          .          .     .          r26
 r27    top        0bb60bb, merge by halves   grt        +5.1      0          +6.1 FF    0          .     .          r27
 r27r   top        5b02f13, two-step route    route      .         .          .          .          0     .          r27
+r28    top        b8b08f8, routed repair     route      +6.6      0          -1.6 FF    .          0     .          r28
+r28g   top        68c67a1, edits at grt      grt        +5.3      0          +6.0 FF    0          .     .          r28
 =====  =========  =========================  =========  ========  =========  =========  =========  ====  =========  ================================
 
 2. Function runs

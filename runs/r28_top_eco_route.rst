@@ -156,3 +156,59 @@ the port budgets count from; the swap pass finds no LVT cell on the path.
 The configuration registers' clocks are no earlier than in run r27, where
 ``u_config0.value_q[0]`` arrived at 534.3 ps at FF; whether this register
 hangs below the new repeater has not been read.
+
+6. Flat checks
+==============
+
+``make check-skew check-flat-timing`` on run r28's final databases and the
+slice of run r24:
+
+=======================================  ===================  ===================
+Figure                                   Run r27              Run r28
+=======================================  ===================  ===================
+Flat skew at SS (limit 100 ps)           103.1 ps             106.2 ps
+Earliest clock pin at SS                 790.4 ps, egress     789.7 ps, FIFO
+                                         buffer 0 register    lane 1
+Top registers at SS                      790.4 to 876.8 ps    800.3 to 889.1 ps
+FIFO lanes at SS                         791.1 to 833.1 ps    789.7 to 839.3 ps
+Slices' registers at SS, latest          893.5 ps             895.9 ps
+Flat skew at FF                          76.1 ps              72.0 ps
+Flat setup at SS                         -12.4 ps             -39.1 ps
+Flat hold at SS                          +4.7 ps              +7.0 ps
+=======================================  ===================  ===================
+
+The skew delays lifted the top's early registers (the earliest now at
+800.3 ps), but FIFO lane 1 came 14 ps earlier than in run r27: a delay
+went ahead of two of the four lane clock pins on its driver's net, and the
+pins left on that net saw less load. The latest top register came later
+(889.1 ps), and the slices' latest 2.4 ps later on the new route, so the
+flat skew grew by 3.1 ps. The worst flat setup path is now a scan path from
+the scan stage's ``in_q[11]`` to slice 3's chain through placement buffers
+of 115 and 125 ps on the new route (BUFx3 RVT on long nets), which the top
+alone times against the slice's view with slack.
+
+7. Verdict and what follows
+===========================
+
+Run r28 mends the slew misses (192 to 11) and the macro pin's capacitance
+on the top's own reports, but not the hold miss at FF (-1.6 ps, one
+endpoint), and it makes flat skew and flat setup worse. It is an attempt on
+the classes slack (hold), clocks (port register skew) and flat skew, and it
+is not the top's best for them: run r27 stays the reference for those
+figures. A whole route costs over two hours at this stage, so edits on the
+routed top cannot be iterated within a session.
+
+The edits therefore move ahead of detailed routing: the route stage now
+makes the clock repeaters, skew delays and block-net buffers on the global
+route and repairs slew with the same margins, and the repair stage skips
+its route when it edits nothing. A probe of the route stage on run r27's
+tree, with repeaters on buffer and inverter sinks only (the rule that
+followed this run), placed four repeaters and twelve skew delays and ended
+at +5.3 ps of setup at SS and +6.0 ps of hold at FF with no overflow (run
+r27: +5.1 and +6.1 ps). No top has been routed in detail from it yet. The
+skew delays must leave the FIFO lanes' driver nets whole (a delay for all
+of a driver's pins or none), and the configuration registers' leaf needs
+its own reading before the next route.
+
+Sign-off run s12 on run r28's final database was started at 08:52 with
+``-j 12``; its result is recorded in the run table when it ends.

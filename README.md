@@ -11,7 +11,7 @@ flags to the macro for fabric flow control, and merges the slices onto a
 512-bit valid/ready egress port through a 64-entry FIFO of eight two-port
 register-file macros.
 
-![routed top, run r27](runs/pictures/rsm_top_route.png)
+![routed top, run r28](runs/pictures/rsm_top_route.png)
 
 The design is **not signed off**. The slice is: its whole sign-off run s07
 gives SIGNOFF PASS on the slice of run r16 (commit 79bb8bb), routed clean and
@@ -57,6 +57,26 @@ run's verdict is SIGNOFF FAIL only through the three pending rows since
 removed; with them gone it would be open on slack, clocks, electrical and
 levels.
 
+Run r28 gave the top's repair stage cell edits and a route: clock
+repeaters where the tree builder left leaf buffers 120 to 136 um from their
+driver, delays ahead of the earliest clock pins, slew repair with margins
+and buffers at the slices' outputs, setup and hold to margins, then the
+whole top routed again on its guides (0 markers, 2 h 11 min) and swaps on
+its extraction. On its own reports the slew misses at SS fall from 192 to
+11 and setup at SS is +6.6 ps, but hold at FF still misses by 1.6 ps on one
+scan input path (`scan_in[14]`, the neighbour of run r27's), flat skew is
+106.2 ps at SS (a FIFO lane came earlier when a delay took its neighbour
+off its clock driver's net) and flat setup -39.1 ps at SS on a scan path
+into slice 3 (record of run r28). Run r27 therefore stays the reference
+for hold, flat skew and flat timing. Since a route costs over two hours at
+that stage, the same edits now run in the route stage on the global route,
+where a probe on run r27's tree closed at +5.3 ps setup at SS and +6.0 ps
+hold at FF with no overflow; no top has been routed from it yet. The
+slice's sign-off run s11 passes in the build folder of runs r27 and r28,
+so that the top's `levels` check has a slice run of its own folder; the
+whole sign-off run s12 of run r28's top was started at 08:52 and is listed
+in the run table when it ends.
+
 No release run has ended, so there is no release 1.0. At this machine's
 stage times (slice flow 3 h 02 min, record of run r24; top flow to global
 route about 65 min, which gains nothing from threads, record of run r27;
@@ -75,12 +95,13 @@ Each figure names the run that measured it, from the run table in `runs/`.
 | Slice setup WNS at SS, sign-off | 0 | +6.5 ps | s06, s08 |
 | Slice hold WNS at FF, sign-off | 0 | +9.9 ps | s06, s08 |
 | Slice DRC and LVS | clean | clean | s06 |
-| Top setup / hold, extracted, after the repair stage | 0 | +6.8 ps SS / +4.7 ps SS, -1.8 ps FF on one scan input path (missed; project reports, not sign-off) | r27 |
+| Top setup / hold, extracted, after the repair stage | 0 | +6.8 ps SS / +4.7 ps SS, -1.8 ps FF on one scan input path (missed; project reports, not sign-off); run r28: +6.6 ps SS / +7.0 ps SS, -1.6 ps FF on one scan input path (missed) | r27, r28 |
+| Top pins over the slew limit at SS | 0 | 192, worst 420.9 ps (sign-off run s10); 11, worst 372.5 ps (run r28, repair stage report, missed) | s10, r28 |
 | Top setup / hold, global route before repair, on the signed-off slice | 0 | -258.5 ps SS / -116.8 ps FF | r18 |
 | Top setup / hold, global route after repair, on the signed-off slice | 0 | +5.1 ps SS / +6.1 ps FF | r27 |
 | Top clock regions against the slices' registers | planned distribution | -15 to +17 ps at SS on placement parasitics; +31 to +60 ps more on the global route, the arbiter's tree +125 ps | r18 |
 | Top clock arrivals on the global route against the tree-stage estimate | about 20 ps | mean +32.2 ps, largest +71.6 ps, on r18's tree stage at 10% capacity reduction (missed) | r20 |
-| Flat timing, both levels | 0 | SS -12.4 ps setup, +4.7 ps hold; FF +137.7 ps setup, -0.0 ps hold (missed) | r27 |
+| Flat timing, both levels | 0 | SS -12.4 ps setup, +4.7 ps hold; FF +137.7 ps setup, -0.0 ps hold (missed); run r28: SS -39.1 ps setup, +7.0 ps hold (missed) | r27, r28 |
 | Top DRC | clean | router 0 violations after 8 passes, 1 h 57 min; sign-off DRC clean (s03 had 42 V7.AUX.1 markers) | r27, s10 |
 | Top LVS | clean | clean | s10 |
 | Egress load, four streams at full rate | at least 95% | 99% | b04, s02 |
@@ -95,7 +116,7 @@ Each figure names the run that measured it, from the run table in `runs/`.
 | Static IR, slice share | 0.5% | 0.22% VDD, 0.21% VSS | s06 |
 | Slice power on the workload run | estimate about 125 mW | 125.7 mW | s06 |
 | Top power on the workload run, slices included | . | 269.4 mW | s10 |
-| Skew across the hierarchy | 100 ps | 103.1 ps SS (missed), 76.1 ps FF, flat (`make check-skew`) | r27 |
+| Skew across the hierarchy | 100 ps | 103.1 ps SS (missed), 76.1 ps FF, flat (`make check-skew`); run r28: 106.2 ps SS (missed), 72.0 ps FF | r27, r28 |
 | SLVT share | at most 28% | 0%, both levels | r10, r14 |
 | Scan chains flushed | every chain | 16 of 16 through the final netlists of both levels, 39,530 flops (`make check-scan-top`) | r14 |
 
