@@ -80,8 +80,11 @@ in the run table when it ends.
 No release run has ended, so there is no release 1.0. At this machine's
 stage times (slice flow 3 h 02 min, record of run r24; top flow to global
 route about 65 min, which gains nothing from threads, record of run r27;
-top detailed route 1 h 57 min; repair, finish and GDS 6 min) the release
-run takes over 6 h 10 min before the top's sign-off run, over its 5 hours.
+top detailed route 1 h 57 min; repair, finish and GDS 6 min when the
+repair stage only swaps) the release run takes over 6 h 10 min before the
+top's sign-off run, over its 5 hours. A repair stage that edits cells adds a
+whole route again (2 h 18 min in run r28), which is why its edits now run in
+the route stage on the global route.
 
 ## Targets
 
