@@ -175,6 +175,8 @@ Slices' registers at SS, latest          893.5 ps             895.9 ps
 Flat skew at FF                          76.1 ps              72.0 ps
 Flat setup at SS                         -12.4 ps             -39.1 ps
 Flat hold at SS                          +4.7 ps              +7.0 ps
+Flat setup at FF                         +137.7 ps            +136.8 ps
+Flat hold at FF                          -0.0 ps              +1.5 ps
 =======================================  ===================  ===================
 
 The skew delays lifted the top's early registers (the earliest now at
@@ -191,7 +193,7 @@ alone times against the slice's view with slack.
 ===========================
 
 Run r28 mends the slew misses (192 to 11) and the macro pin's capacitance
-on the top's own reports, but not the hold miss at FF (-1.6 ps, one
+on the top's own reports, and flat hold at FF (+1.5 ps), but not the hold miss at FF (-1.6 ps, one
 endpoint), and it makes flat skew and flat setup worse. It is an attempt on
 the classes slack (hold), clocks (port register skew) and flat skew, and it
 is not the top's best for them: run r27 stays the reference for those

@@ -104,7 +104,7 @@ Each figure names the run that measured it, from the run table in `runs/`.
 | Top setup / hold, global route after repair, on the signed-off slice | 0 | +5.1 ps SS / +6.1 ps FF | r27 |
 | Top clock regions against the slices' registers | planned distribution | -15 to +17 ps at SS on placement parasitics; +31 to +60 ps more on the global route, the arbiter's tree +125 ps | r18 |
 | Top clock arrivals on the global route against the tree-stage estimate | about 20 ps | mean +32.2 ps, largest +71.6 ps, on r18's tree stage at 10% capacity reduction (missed) | r20 |
-| Flat timing, both levels | 0 | SS -12.4 ps setup, +4.7 ps hold; FF +137.7 ps setup, -0.0 ps hold (missed); run r28: SS -39.1 ps setup, +7.0 ps hold (missed) | r27, r28 |
+| Flat timing, both levels | 0 | SS -12.4 ps setup, +4.7 ps hold; FF +137.7 ps setup, -0.0 ps hold (missed); run r28: SS -39.1 ps setup, +7.0 ps hold; FF +136.8 ps setup, +1.5 ps hold (missed) | r27, r28 |
 | Top DRC | clean | router 0 violations after 8 passes, 1 h 57 min; sign-off DRC clean (s03 had 42 V7.AUX.1 markers) | r27, s10 |
 | Top LVS | clean | clean | s10 |
 | Egress load, four streams at full rate | at least 95% | 99% | b04, s02 |
