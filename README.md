@@ -180,8 +180,8 @@ and on the slice (tested where it stands, all four copies), the slice flow
 through placement with scan, `signoff run --early` on the placed slice and on
 the top's netlist, the floorplan and scan check of the placed slice, and the
 stage count from the receive macro to the slices. `.ci/run` installs what it
-needs and calls it. On a clean clone of commit f7d4d3f it passed in 10 min 3 s,
-beside a detailed route of the top on 14 threads (run r27).
+needs and calls it. On a clean clone of commit b777c63 it passed in 11 min 1 s,
+beside the top's whole sign-off run s12 at `-j 12`.
 
 ## Build
 
