@@ -154,8 +154,13 @@ buffers, the same structure as in run r27 on the neighbouring chain. That
 register's clock arrives at 538.9 ps at FF, 102 ps after the register that
 the port budgets count from; the swap pass finds no LVT cell on the path.
 The configuration registers' clocks are no earlier than in run r27, where
-``u_config0.value_q[0]`` arrived at 534.3 ps at FF; whether this register
-hangs below the new repeater has not been read.
+``u_config0.value_q[0]`` arrived at 534.3 ps at FF. A walk up the clock net
+of ``u_config0.enable_q[5]`` on the final database finds it below the new
+repeater: the tap ``clock_tap_stage2_0`` stands at x 134 um, its tree runs
+east to level-2 buffers at x 192 to 195 um and back west to leaf buffers
+at x 56 to 71 um, and the repeater (x 129 um) adds a stage to that detour
+without shortening it. The cure is a shorter tree for those leaves, driven
+from a buffer of the tap's own level near x 134 um, not a repeater.
 
 6. Flat checks
 ==============
