@@ -177,6 +177,10 @@ s10    rsm_top    r27 final, d31c78e        FAIL       crossings, ir, drc (stale
 s11    rsm_slice  r24 slice, 1d69bec        PASS       none (28 passed); the copy of run r24's slice
                                                        in run r27's build folder, figures equal to
                                                        s09's
+s12    rsm_top    r28 final, b8b08f8        not read   started 08:52; 15 classes passed by 10:13,
+                                                       slack (hold -1.2 ps FF) and electrical (11
+                                                       slew pins) failing in its reports; see the
+                                                       record of run r28
 =====  =========  ========================  =========  ==============================================
 
 Run s03 is the first whole run of the top, on the routed top of run r14

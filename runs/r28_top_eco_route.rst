@@ -218,4 +218,12 @@ of a driver's pins or none), and the configuration registers' leaf needs
 its own reading before the next route.
 
 Sign-off run s12 on run r28's final database was started at 08:52 with
-``-j 12``; its result is recorded in the run table when it ends.
+``-j 12``. By 10:13 it had passed lock, rebuilt, design, structure, equiv,
+bench, coverage, rtl, gatesim, mutants, crossings, power, LVS, grid and
+placement, and its func-mode timing reports at SS and FF were written:
+setup +6.6 ps at SS, hold -1.2 ps at FF on the ``scan_in[14]`` path, 11
+pins over the slew limit at SS (worst ``_25093_/Y`` at 372.5 ps), and no
+capacitance miss (worst ``u_serdes_rx/rx1_data[8]`` at 7.83 fF against
+11.52 fF). Those figures were read from the run's report files while it
+went on; its shift mode, TT, clocks, levels, routing, drop and DRC, and its
+verdict, had not ended and were not read.
