@@ -74,8 +74,9 @@ where a probe on run r27's tree closed at +5.3 ps setup at SS and +6.0 ps
 hold at FF with no overflow; no top has been routed from it yet. The
 slice's sign-off run s11 passes in the build folder of runs r27 and r28,
 so that the top's `levels` check has a slice run of its own folder; the
-whole sign-off run s12 of run r28's top was started at 08:52 and is listed
-in the run table when it ends.
+whole sign-off run s12 of run r28's top was started at 08:52; its verdict
+was not read, and the record of run r28 gives the classes it had passed
+and its timing reports (hold -1.2 ps at FF, 11 slew pins at SS).
 
 No release run has ended, so there is no release 1.0. At this machine's
 stage times (slice flow 3 h 02 min, record of run r24; top flow to global
