@@ -477,7 +477,16 @@ North top spine   delay line, riser, then east and west along the north band    
 
 Each region of sinks has its own tap, at the centre of its sinks, and its own
 local tree. The configuration, status, reset and scan stage registers join
-the nearest region of their band. The regions are listed in the table below.
+the nearest region of their band. A region whose sinks lie in groups more
+than 40 um apart along x is split at each such gap: the largest group keeps
+the region, and each other group becomes a region of its own, with its own
+tap at its centre, and without a tree below it when it has fewer than four
+sinks. Without the split (run r28), eight of slice 0's stage 2 registers, the
+configuration registers and the reset pin's register lay 130 to 200 um west
+of the rest of their region; the tree builder hung their leaves on a level-2
+buffer 120 um east of them, and the first register of a scan chain came
+100 ps after the port registers' reference at FF. The regions are listed in
+the table below.
 
 ======  ==============================================================================
 Band    Regions
@@ -674,7 +683,10 @@ The repair stage on the routed top (``make top-eco``) runs in two sessions.
 The first extracts the routed top and writes the SPEF; extraction drops the
 router's patches from the database in memory, so the second loads the routed
 database as written and reads that SPEF for both corners. The second session
-then edits, in this order:
+edits only where the extracted top misses: setup or hold below zero at
+either corner, or a slew or capacitance violation. An edit costs a whole
+detailed route of the top, and the skew delays below would find pins under
+the first percentile on every run. Where it edits, it does so in this order:
 
 - Clock repeaters. A clock net whose buffer and inverter sinks lie over
   40 um from its driver and see over 60 ps of slew at SS gets a BUFx12
@@ -690,7 +702,9 @@ then edits, in this order:
   still, so registers no longer count.
 - Skew delays. Register and FIFO lane clock pins that arrive before the
   first percentile of the top's registers at SS get a BUFx12 beside their
-  driver. In run r27 the flat spread at SS was 103.1 ps, from 40 early
+  driver. The clock pins of the lanes on one driver move together: run r28
+  delayed lane 0's pins alone, and lane 1, left lighter on the same driver,
+  came 14 ps earlier and set the flat spread (106.2 ps at SS). In run r27 the flat spread at SS was 103.1 ps, from 40 early
   registers and one FIFO lane (790.4 to 799 ps) to slice 1's latest
   register (893.5 ps), while the top's registers from the first percentile
   up arrived from 800 ps. The slices' own registers cannot be timed here:

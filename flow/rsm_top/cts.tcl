@@ -161,6 +161,54 @@ foreach sink $others {
     dict lappend regions [lindex $best 1] $sink
 }
 
+# A region's tap stands at the centre of its sinks. Where the sinks lie in
+# groups far apart along x, the tap falls between them and the tree builder
+# runs its branches out and back: in run r28, eight of slice 0's stage 2
+# registers, the configuration registers that joined stage 2 as their
+# nearest region and the reset pin's register lay 130 to 200 um west of
+# the rest; their leaf buffers hung on a level-2 buffer at x 192 um, fed
+# from the tap at x 134 um, and the first register of a scan chain came
+# 100 ps after the port registers' reference at FF (hold -1.6 ps on its
+# scan input). Each region is split wherever two sinks next to each other
+# along x lie more than region_gap apart; the largest group keeps the
+# region's name and each other group becomes a region of its own, with its
+# own tap at its centre.
+set region_gap 40.0
+set split_regions {}
+dict for {region sinks} $regions {
+    set groups {}
+    set group {}
+    set last ""
+    foreach sink [lsort -real -index 1 $sinks] {
+        if {$last ne "" && [lindex $sink 1] - $last > $region_gap} {
+            lappend groups $group
+            set group {}
+        }
+        lappend group $sink
+        set last [lindex $sink 1]
+    }
+    lappend groups $group
+    set largest 0
+    for {set k 1} {$k < [llength $groups]} {incr k} {
+        if {[llength [lindex $groups $k]] > [llength [lindex $groups $largest]]} { set largest $k }
+    }
+    set part 1
+    for {set k 0} {$k < [llength $groups]} {incr k} {
+        set group [lindex $groups $k]
+        if {$k == $largest} {
+            dict set split_regions $region $group
+            continue
+        }
+        lassign [region_centre $group] x y
+        set name ${region}_part$part
+        incr part
+        dict set split_regions $name $group
+        puts [format "region %s split: %s, %d sinks at x %.1f to %.1f um, centre %.1f, %.1f um" $region $name \
+            [llength $group] [lindex $group 0 1] [lindex $group end 1] $x $y]
+    }
+}
+set regions $split_regions
+
 # ----------------------------------------------------------------------------
 # Buffers and lines
 # ----------------------------------------------------------------------------
@@ -328,8 +376,11 @@ foreach net $distribution_nets {
 # output is made a clock of its own for the run, so that the builder treats
 # the gated branches below it as in a stock tree, balanced against the free
 # registers; the distribution above stays as built.
+# A region of fewer than four sinks (a group split off above) has no tree:
+# its tap drives its sinks directly.
 delete_clock [all_clocks]
 dict for {region net} $tap_nets {
+    if {[llength [dict get $regions $region]] < 4} continue
     create_clock -name tap_$region -period 889 [get_pins clock_tap_$region/Y]
 }
 

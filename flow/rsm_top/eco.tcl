@@ -44,11 +44,14 @@ proc cell_signature {inst} {
 # Slew and capacitance misses at each corner, as the resizer counts them
 proc electrical_line {label} {
     set line $label
+    set ::electrical_misses 0
     foreach corner {slow fast} {
         report_check_types -max_slew -max_capacitance -violators -scenes $corner > $::reports/6_eco_electrical_$corner.rpt
         set file [open $::reports/6_eco_electrical_$corner.rpt]
-        append line [format "\n  %-6s slew or capacitance violations %d" $corner [regexp -all {VIOLATED} [read $file]]]
+        set count [regexp -all {VIOLATED} [read $file]]
         close $file
+        incr ::electrical_misses $count
+        append line [format "\n  %-6s slew or capacitance violations %d" $corner $count]
     }
     return $line
 }
@@ -74,76 +77,92 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-global_route -start_incremental
-
-# Clock repeaters and skew delays (route_settings.tcl)
-clock_repeaters $report
-puts $report [timing_line "clock repeaters"]
-skew_delays $report
-puts $report [timing_line "skew delays"]
-flush $report
-
-# Signal nets. The margins allow for the difference between the estimate of
-# a new net and its extraction. Setup repair removes no buffer (the port
-# buffers stay), and hold is repaired to a margin for the flat run, where
-# hold inside a level came 4 to 6 ps worse than alone.
-repair_design -slew_margin 20 -cap_margin 15
-
-# Nets that a block drives (route_settings.tcl)
-block_net_buffers $report
-puts $report [timing_line "slew and capacitance repaired"]
-puts $report [electrical_line "slew and capacitance repaired"]
-flush $report
-repair_timing -setup -setup_margin 15 -skip_buffer_removal
-puts $report [timing_line "setup repaired"]
-flush $report
-repair_timing -hold -hold_margin 8 -skip_buffer_removal
-puts $report [timing_line "hold repaired"]
-flush $report
-
-# ----------------------------------------------------------------------------
-# Legalization
-# ----------------------------------------------------------------------------
-
-# Cells that kept their place and master are locked, so that only new and
-# resized cells move.
-set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
+# The edits run only where the extracted route misses: setup or hold below
+# zero at either corner, or a slew or capacitance violation. An edit costs a
+# whole detailed route of the top (2 h 11 min in run r28), and the route
+# stage makes the same clock and block-net edits on the global route; the
+# skew delays would find pins below the first percentile on every run.
+set edit [expr {$::electrical_misses > 0}]
+foreach corner {slow fast} {
+    if {[worst_slack -max -corner $corner] < 0 || [worst_slack -min -corner $corner] < 0} { set edit 1 }
 }
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement -verbose
+puts $report [expr {$edit ? "extracted route misses: edits" : "extracted route meets setup, hold, slew and capacitance: no edit"}]
+flush $report
 
 set added {}
 set changed {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name]} {
-        lappend added $inst
-    } elseif {[dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
-        lappend changed $inst
+if {$edit} {
+    global_route -start_incremental
+
+    # Clock repeaters and skew delays (route_settings.tcl)
+    clock_repeaters $report
+    puts $report [timing_line "clock repeaters"]
+    skew_delays $report
+    puts $report [timing_line "skew delays"]
+    flush $report
+
+    # Signal nets. The margins allow for the difference between the estimate of
+    # a new net and its extraction. Setup repair removes no buffer (the port
+    # buffers stay), and hold is repaired to a margin for the flat run, where
+    # hold inside a level came 4 to 6 ps worse than alone.
+    repair_design -slew_margin 20 -cap_margin 15
+
+    # Nets that a block drives (route_settings.tcl)
+    block_net_buffers $report
+    puts $report [timing_line "slew and capacitance repaired"]
+    puts $report [electrical_line "slew and capacitance repaired"]
+    flush $report
+    repair_timing -setup -setup_margin 15 -skip_buffer_removal
+    puts $report [timing_line "setup repaired"]
+    flush $report
+    repair_timing -hold -hold_margin 8 -skip_buffer_removal
+    puts $report [timing_line "hold repaired"]
+    flush $report
+
+    # ----------------------------------------------------------------------------
+    # Legalization
+    # ----------------------------------------------------------------------------
+
+    # Cells that kept their place and master are locked, so that only new and
+    # resized cells move.
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
     }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    check_placement -verbose
+
+    set added {}
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name]} {
+            lappend added $inst
+        } elseif {[dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+            lappend changed $inst
+        }
+    }
+    set removed [expr {[dict size $before] + [llength $added] - [llength [$block getInsts]]}]
+    if {$removed} { error "eco.tcl: repair on the routed top removed $removed cells" }
+    puts $report [format "cells added %d, changed or moved %d" [llength $added] [llength $changed]]
+    puts $report [timing_line "legalized"]
+    flush $report
+
+    # New cells join the supplies; the port buffers keep their dont-touch mark.
+    global_connect
+
+    # ----------------------------------------------------------------------------
+    # Route
+    # ----------------------------------------------------------------------------
+
+    global_route -end_incremental -congestion_report_file $reports/6_eco_congestion.rpt
 }
-set removed [expr {[dict size $before] + [llength $added] - [llength [$block getInsts]]}]
-if {$removed} { error "eco.tcl: repair on the routed top removed $removed cells" }
-puts $report [format "cells added %d, changed or moved %d" [llength $added] [llength $changed]]
-puts $report [timing_line "legalized"]
-flush $report
-
-# New cells join the supplies; the port buffers keep their dont-touch mark.
-global_connect
-
-# ----------------------------------------------------------------------------
-# Route
-# ----------------------------------------------------------------------------
-
-global_route -end_incremental -congestion_report_file $reports/6_eco_congestion.rpt
 
 # Every signal net loses its wires and keeps its guides, and the detailed
 # router routes the whole top again on them, as the slice's repair stage

@@ -101,7 +101,11 @@ proc sta_pin {iterm} {
 # for distance) delayed the lanes and left hold at FF 22.5 ps short on about
 # 1,500 paths into them (record of run r28); on the global route, a
 # repeater ahead of the reset pin's register alone, 55 um from its leaf
-# buffer, made it later still and hold at FF from that pin -37.4 ps.
+# buffer, made it later still and hold at FF from that pin -37.4 ps. The
+# distribution that the tree stage builds (trunk, riser, spines, taps and
+# their delays, named clock_*) has its own repeaters and is left alone: on
+# the global route of run r29's first route stage a repeater on the riser's
+# last net took six north taps 20 ps later than the trims had set them.
 proc clock_repeaters {report} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -112,7 +116,7 @@ proc clock_repeaters {report} {
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} { set driver $iterm }
         }
-        if {$driver eq ""} continue
+        if {$driver eq "" || [string match clock_* [[$driver getInst] getName]]} continue
         lassign [[$driver getInst] getLocation] dx dy
         set sinks {}
         set sx 0.0
@@ -153,7 +157,15 @@ proc clock_repeaters {report} {
 # 23 ps short of the flat figure. Register and FIFO lane clock pins that
 # arrive before the first percentile of the top's registers therefore get a
 # BUFx12 beside their driver, of the tree's own size: a first try with BUFx4
-# gave two FIFO lanes' clock pins 336 ps of slew at SS.
+# gave two FIFO lanes' clock pins 336 ps of slew at SS. A pin qualifies
+# only when it is more than skew_delay_depth before the first percentile:
+# the buffer adds about 20 ps, so a pin less early ends later than the
+# percentile by more than it was early. On the global route of run r29's
+# first route stage, with the top's registers from 875.5 ps and the first
+# percentile at 879.3 ps, thirteen delays on the arbiter's gated leaves
+# took setup at SS from -69.9 to -128.7 ps and hold at FF from +0.3 to
+# -29.9 ps (TNS -8,460 ps).
+set skew_delay_depth 10.0
 proc skew_delays {report} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -164,19 +176,33 @@ proc skew_delays {report} {
         }
     }
     set arrivals [lsort -real $arrivals]
-    set floor [lindex $arrivals [expr {int([llength $arrivals] * 0.01)}]]
+    set percentile [lindex $arrivals [expr {int([llength $arrivals] * 0.01)}]]
+    set floor [expr {$percentile - $::skew_delay_depth}]
     set delays {}
     foreach net [$block getNets] {
         if {[$net getSigType] ne "CLOCK"} continue
         set driver ""
         set early {}
+        set lanes {}
+        set early_lane 0
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} { set driver $iterm; continue }
             set master [[$iterm getInst] getMaster]
             if {[$master isBlock] ? [$master getName] eq "rsm_slice" : ![regexp {^(SDF|DFF)} [$master getName]]} continue
             set pin [sta_pin $iterm]
-            if {$pin ne "" && [get_property $pin arrival_max_rise] < $floor} { lappend early $pin }
+            if {$pin eq ""} continue
+            set is_early [expr {[get_property $pin arrival_max_rise] < $floor}]
+            if {[$master isBlock]} {
+                lappend lanes $pin
+                if {$is_early} { set early_lane 1 }
+            } elseif {$is_early} {
+                lappend early $pin
+            }
         }
+        # The FIFO lanes' clock pins on one driver move together: run r28
+        # delayed lane 0's pins alone, and lane 1, left lighter on the same
+        # driver, came 14 ps earlier than before and set the flat spread.
+        if {$early_lane} { set early [concat $early $lanes] }
         if {$driver eq "" || ![llength $early]} continue
         lassign [[$driver getInst] getLocation] x y
         set name clock_skew_delay_[llength $delays]
@@ -184,8 +210,8 @@ proc skew_delays {report} {
             -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name ${name}_net
         lappend delays [format "%s: %d sinks of %s" $name [llength $early] [$net getName]]
     }
-    puts $report [format "top registers %d, first percentile %.1f ps at SS (earliest %.1f ps), skew delays %d" \
-        [llength $arrivals] $floor [lindex $arrivals 0] [llength $delays]]
+    puts $report [format "top registers %d, first percentile %.1f ps at SS (earliest %.1f ps), delays below %.1f ps: %d" \
+        [llength $arrivals] $percentile [lindex $arrivals 0] $floor [llength $delays]]
     foreach line $delays { puts $report "  $line" }
     return [llength $delays]
 }
