@@ -677,7 +677,12 @@ recorded with run r28). The resizer legalizes each buffer it inserts on
 global-route parasitics, and the first insertion stopped the session in
 the detailed placer (signal 8) until a placement check had set the placer
 up; an incremental session of the global router stopped in setup repair
-(GRT-0228). No top has yet been routed in detail from this stage.
+(GRT-0228). Run r29 is the first top routed in detail from this stage: on
+its tree no clock repeater and no skew delay qualified under the rules
+below, and the stage ended at +4.3 ps of setup at SS and +6.1 ps of hold
+at FF with 257 cells of hold repair and no overflow. Once extracted, that
+top had -20.5 ps of setup at SS, -0.6 ps of hold at FF and 151 pins over
+the slew limit (record of run r29).
 
 The repair stage on the routed top (``make top-eco``) runs in two sessions.
 The first extracts the routed top and writes the SPEF; extraction drops the
@@ -699,10 +704,18 @@ the first percentile on every run. Where it edits, it does so in this order:
   short on about 1,500 paths into them (record of run r28). Run r28 took
   register sinks as well; on the global route a repeater ahead of the
   reset pin's register alone, 55 um from its leaf buffer, made it later
-  still, so registers no longer count.
-- Skew delays. Register and FIFO lane clock pins that arrive before the
-  first percentile of the top's registers at SS get a BUFx12 beside their
-  driver. The clock pins of the lanes on one driver move together: run r28
+  still, so registers no longer count. The distribution that the tree
+  stage builds (trunk, riser, spines, taps and their delays) has its own
+  repeaters and is left alone: in run r29 a repeater on the riser's last
+  net would have taken six north buffers later than the trims had set
+  them.
+- Skew delays. Register and FIFO lane clock pins that arrive more than
+  10 ps before the first percentile of the top's registers at SS get a
+  BUFx12 beside their driver. A buffer adds about 20 ps, so a pin less
+  early would end later than the percentile by more than it was early: in
+  run r29's first route stage, thirteen delays ahead of 91 pins up to
+  3.8 ps early took setup at SS from -69.9 to -128.7 ps and hold at FF
+  from +0.3 to -29.9 ps. The clock pins of the lanes on one driver move together: run r28
   delayed lane 0's pins alone, and lane 1, left lighter on the same driver,
   came 14 ps earlier and set the flat spread (106.2 ps at SS). In run r27 the flat spread at SS was 103.1 ps, from 40 early
   registers and one FIFO lane (790.4 to 799 ps) to slice 1's latest
@@ -730,7 +743,10 @@ the wires kept on all but the touched nets, the router still ran its first
 pass over the whole top and stopped on a pin of an untouched register
 without an access point (DRT-1231, record of run r28). The whole route took
 2 h 11 min at 14 threads in run r28. A stage that edits nothing keeps
-every wire and skips the route. The stage stops on any marker left.
+every wire and skips the route. ``make top-eco ECO_EDITS=none`` skips the
+edits whatever the extraction gives, so that a routed top can be finished
+and judged as it stands when a whole route does not fit; a top so made is
+an attempt (run r29). The stage stops on any marker left.
 The new route is extracted and the last repairs swap threshold voltage
 alone, setup to a margin of 10 ps and hold by the RVT swap of LVT cells on
 failing paths, nearest the endpoint first; the two views of a cell differ

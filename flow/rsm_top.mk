@@ -151,13 +151,16 @@ $(TOP)/6_route.odb: $(TOP)/.route.stamp
 # Repair on extracted parasitics: extraction in a session of its own, then
 # the edits, an incremental route of the nets that they touch, and
 # threshold-voltage swaps on the new route's extraction
+# ECO_EDITS=none finishes the routed top without edits (eco.tcl).
+ECO_EDITS :=
+
 $(TOP)/.eco.stamp: $(TOP)/6_route.odb FORCE
-	$(call stamp,$< flow/rsm_top/eco.tcl $(TOP_ROUTE_SCRIPTS) $(TOP_SDC) $(FLOW_COMMON) $(TOP_BLOCK_VIEWS),)
+	$(call stamp,$< flow/rsm_top/eco.tcl $(TOP_ROUTE_SCRIPTS) $(TOP_SDC) $(FLOW_COMMON) $(TOP_BLOCK_VIEWS),$(ECO_EDITS))
 
 $(TOP)/6_eco.odb: $(TOP)/.eco.stamp
 	$(TOP_STAGE_ENV) ECO_STEP=extract $(TIME) $(TOP_REPORTS)/6_eco_extract.time \
 	    $(OPENROAD) -log $(TOP_REPORTS)/6_eco_extract.log flow/rsm_top/eco.tcl
-	$(TOP_STAGE_ENV) ECO_STEP=edit $(TIME) $(TOP_REPORTS)/6_eco.time \
+	$(TOP_STAGE_ENV) ECO_STEP=edit ECO_EDITS=$(ECO_EDITS) $(TIME) $(TOP_REPORTS)/6_eco.time \
 	    $(OPENROAD) -log $(TOP_REPORTS)/6_eco.log flow/rsm_top/eco.tcl
 
 $(TOP)/.finish.stamp: $(TOP)/6_eco.odb FORCE

@@ -62,6 +62,7 @@ r27    top        0bb60bb, merge by halves   grt        +5.1      0          +6.
 r27r   top        5b02f13, two-step route    route      .         .          .          .          0     .          r27
 r28    top        b8b08f8, routed repair     route      +6.6      0          -1.6 FF    .          0     .          r28
 r28g   top        68c67a1, edits at grt      grt        +5.3      0          +6.0 FF    0          .     .          r28
+r29g   top        0666bff, tree split        grt        +4.3      0          +6.1 FF    0          .     .          r29
 =====  =========  =========================  =========  ========  =========  =========  =========  ====  =========  ================================
 
 2. Function runs
@@ -177,10 +178,12 @@ s10    rsm_top    r27 final, d31c78e        FAIL       crossings, ir, drc (stale
 s11    rsm_slice  r24 slice, 1d69bec        PASS       none (28 passed); the copy of run r24's slice
                                                        in run r27's build folder, figures equal to
                                                        s09's
-s12    rsm_top    r28 final, b8b08f8        not read   started 08:52; 15 classes passed by 10:13,
+s12    rsm_top    r28 final, b8b08f8        none       started 08:52; 15 classes passed by 10:13,
                                                        slack (hold -1.2 ps FF) and electrical (11
-                                                       slew pins) failing in its reports; see the
-                                                       record of run r28
+                                                       slew pins) failing in its reports; the
+                                                       session ended before its verdict and no
+                                                       report was written; see the record of run
+                                                       r28
 =====  =========  ========================  =========  ==============================================
 
 Run s03 is the first whole run of the top, on the routed top of run r14
@@ -241,3 +244,15 @@ bars: bit 0 of ``open_slot``'s reset value inverted, and ``pointer``'s reset
 value. Both registers are written by every start cell before they are read,
 so no input sequence can show either change; this was reasoned from the RTL
 and is not proved.
+
+4. Hand-off runs
+================
+
+``make handoff`` ran to its end for the first time on run r28's final
+databases and the slice of run r24 in their build folder (commit b8b08f8),
+after ``make top-abstract`` (4 min 40 s): 8 min 30 s at 4 threads, with
+every view of the hand-off table, the flattened top, both modes' resolved
+SDC of each level and the slice port budgets (2,268 rows beside the flat
+slack). Its generated README gives no top verdict, since that folder's top
+sign-off run had written no report. The release run has not yet made a
+hand-off.

@@ -86,7 +86,16 @@ set edit [expr {$::electrical_misses > 0}]
 foreach corner {slow fast} {
     if {[worst_slack -max -corner $corner] < 0 || [worst_slack -min -corner $corner] < 0} { set edit 1 }
 }
-puts $report [expr {$edit ? "extracted route misses: edits" : "extracted route meets setup, hold, slew and capacitance: no edit"}]
+# ECO_EDITS=none skips the edits whatever the extraction gives, so that a
+# routed top can be finished and judged as it stands when there is no time
+# for a whole route; the swaps below still run. A top so made is an attempt,
+# and its run record says so.
+if {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""} {
+    if {$::env(ECO_EDITS) ne "none"} { error "eco.tcl: ECO_EDITS is none or empty, not '$::env(ECO_EDITS)'" }
+    if {$edit} { puts $report "extracted route misses, edits skipped (ECO_EDITS=none)" }
+    set edit 0
+}
+puts $report [expr {$edit ? "extracted route misses: edits" : "no edit"}]
 flush $report
 
 set added {}

@@ -99,14 +99,14 @@ Each figure names the run that measured it, from the run table in `runs/`.
 | Slice setup WNS at SS, sign-off | 0 | +6.5 ps | s06, s08 |
 | Slice hold WNS at FF, sign-off | 0 | +9.9 ps | s06, s08 |
 | Slice DRC and LVS | clean | clean | s06 |
-| Top setup / hold, extracted, after the repair stage | 0 | +6.8 ps SS / +4.7 ps SS, -1.8 ps FF on one scan input path (missed; project reports, not sign-off); run r28: +6.6 ps SS / +7.0 ps SS, -1.6 ps FF on one scan input path (missed) | r27, r28 |
-| Top pins over the slew limit at SS | 0 | 192, worst 420.9 ps (sign-off run s10); 11, worst 372.5 ps (run r28, repair stage report, missed) | s10, r28 |
+| Top setup / hold, extracted, after the repair stage | 0 | +6.8 ps SS / +4.7 ps SS, -1.8 ps FF on one scan input path (missed; project reports, not sign-off); run r28: +6.6 ps SS / +7.0 ps SS, -1.6 ps FF on one scan input path (missed); run r29, swaps only: +11.6 ps SS / -3.3 ps SS, -0.6 ps FF (missed) | r27, r28, r29 |
+| Top pins over the slew limit at SS | 0 | 192, worst 420.9 ps (sign-off run s10); 11, worst 372.5 ps (run r28, repair stage report, missed); 151, worst 541.1 ps (run r29, repair stage report, missed) | s10, r28, r29 |
 | Top setup / hold, global route before repair, on the signed-off slice | 0 | -258.5 ps SS / -116.8 ps FF | r18 |
-| Top setup / hold, global route after repair, on the signed-off slice | 0 | +5.1 ps SS / +6.1 ps FF | r27 |
+| Top setup / hold, global route after repair, on the signed-off slice | 0 | +5.1 ps SS / +6.1 ps FF; run r29: +4.3 ps SS / +6.1 ps FF | r27, r29 |
 | Top clock regions against the slices' registers | planned distribution | -15 to +17 ps at SS on placement parasitics; +31 to +60 ps more on the global route, the arbiter's tree +125 ps | r18 |
 | Top clock arrivals on the global route against the tree-stage estimate | about 20 ps | mean +32.2 ps, largest +71.6 ps, on r18's tree stage at 10% capacity reduction (missed) | r20 |
-| Flat timing, both levels | 0 | SS -12.4 ps setup, +4.7 ps hold; FF +137.7 ps setup, -0.0 ps hold (missed); run r28: SS -39.1 ps setup, +7.0 ps hold; FF +136.8 ps setup, +1.5 ps hold (missed) | r27, r28 |
-| Top DRC | clean | router 0 violations after 8 passes, 1 h 57 min; sign-off DRC clean (s03 had 42 V7.AUX.1 markers) | r27, s10 |
+| Flat timing, both levels | 0 | SS -12.4 ps setup, +4.7 ps hold; FF +137.7 ps setup, -0.0 ps hold (missed); run r28: SS -39.1 ps setup, +7.0 ps hold; FF +136.8 ps setup, +1.5 ps hold (missed); run r29: SS -11.5 ps setup, +6.4 ps hold; FF +131.7 ps setup, -0.6 ps hold (missed) | r27, r28, r29 |
+| Top DRC | clean | router 0 violations after 8 passes, 1 h 57 min; sign-off DRC clean (s03 had 42 V7.AUX.1 markers); run r29: 1 marker after 13 passes (the tree builder's double-spacing rule beside a rail), passed on by hand | r27, s10, r29 |
 | Top LVS | clean | clean | s10 |
 | Egress load, four streams at full rate | at least 95% | 99% | b04, s02 |
 | Latency, last beat to first egress word | at most 16 cycles | 14 | b04, s02 |
@@ -120,7 +120,7 @@ Each figure names the run that measured it, from the run table in `runs/`.
 | Static IR, slice share | 0.5% | 0.22% VDD, 0.21% VSS | s06 |
 | Slice power on the workload run | estimate about 125 mW | 125.7 mW | s06 |
 | Top power on the workload run, slices included | . | 269.4 mW | s10 |
-| Skew across the hierarchy | 100 ps | 103.1 ps SS (missed), 76.1 ps FF, flat (`make check-skew`); run r28: 106.2 ps SS (missed), 72.0 ps FF | r27, r28 |
+| Skew across the hierarchy | 100 ps | 103.1 ps SS (missed), 76.1 ps FF, flat (`make check-skew`); run r28: 106.2 ps SS (missed), 72.0 ps FF; run r29: 95.4 ps SS, 71.7 ps FF (met) | r27, r28, r29 |
 | SLVT share | at most 28% | 0%, both levels | r10, r14 |
 | Scan chains flushed | every chain | 16 of 16 through the final netlists of both levels, 39,530 flops (`make check-scan-top`) | r14 |
 
