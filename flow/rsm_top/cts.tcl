@@ -384,11 +384,16 @@ dict for {region net} $tap_nets {
     create_clock -name tap_$region -period 889 [get_pins clock_tap_$region/Y]
 }
 
+# The local trees take no non-default rule: in run r29 the builder gave its
+# nets one of double spacing, and the net between two of its abutting delay
+# buffers below the arbiter's tap, routed on M2 beside the supply rail, kept
+# a spacing marker through every pass of the detailed route.
 set tree_buffers [lmap drive {4 8 12} { format BUFx%d_ASAP7_75t_%s $drive $vt_primary }]
 clock_tree_synthesis \
     -buf_list $tree_buffers \
     -root_buf [lindex $tree_buffers end] \
     -sink_clustering_enable \
+    -apply_ndr none \
     -repair_clock_nets
 
 # The tree builder left one copy of egress buffer 0's lower clock gate with

@@ -47,13 +47,22 @@ flush $report
 # pointOffMacro) until a placement check had set the placer up. An
 # incremental session of the global router, as in the repair stage, stopped
 # in setup repair (GRT-0228).
+#
+# The margins allow for the difference between the global route and the
+# extracted detailed route. In run r29 setup at SS went from +4.3 ps on the
+# global route to -20.5 ps extracted (a configuration decode path whose
+# fanout net of eight grew from an estimated to a 133.8 ps stage), and 151
+# pins at SS stood over the slew limit once extracted after a repair with
+# 20% of slew margin on the global route, 150 of them the receive stage's
+# inverters driving 140 to 174 um to the slices. Those long nets are cut at
+# 100 um whatever their estimate, and setup is repaired to 20 ps.
 check_placement
 clock_repeaters $report
 skew_delays $report
 puts $report [timing_line "global route, clock repeaters and skew delays"]
-repair_design -slew_margin 20 -cap_margin 15
+repair_design -slew_margin 20 -cap_margin 15 -max_wire_length $::route_wire_length
 block_net_buffers $report
-repair_timing -setup
+repair_timing -setup -setup_margin $::route_setup_margin
 estimate_parasitics -global_routing -spef_file $design_dir/6_grt_setup.spef
 puts $report [timing_line "global route, setup repaired"]
 close $report

@@ -20,7 +20,7 @@ puts $report [timing_line "global route parasitics read again"]
 flush $report
 
 set cells_before [llength [[ord::get_db_block] getInsts]]
-repair_timing -hold -hold_margin 6
+repair_timing -hold -hold_margin $::route_hold_margin
 puts $report [format "hold buffers and resized cells: %d cells added" \
     [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}]]
 detailed_placement
@@ -72,10 +72,10 @@ proc repair_on_route {args} {
     estimate_parasitics -global_routing
     return [expr {[llength [[ord::get_db_block] getInsts]] - [dict size $before]}]
 }
-set added [repair_on_route -setup -setup_margin 5 -skip_buffer_removal]
+set added [repair_on_route -setup -setup_margin $::route_setup_margin -skip_buffer_removal]
 puts $report [timing_line "global route, setup repaired again ($added cells added)"]
 flush $report
-set added [repair_on_route -hold -hold_margin 6]
+set added [repair_on_route -hold -hold_margin $::route_hold_margin]
 puts $report [timing_line "global route, hold repaired again ($added cells added)"]
 flush $report
 

@@ -21,6 +21,15 @@ proc set_top_route_layers {} {
     set_global_routing_layer_adjustment M2-M7 $::top_layer_adjustment
 }
 
+# Margins of the route stage's repairs on the global route, against the
+# extracted detailed route (route.tcl, route_hold.tcl): setup at SS in ps,
+# hold in ps, and the longest signal wire in um. In run r29 hold at FF went
+# from +6.1 ps on the global route to -0.6 ps extracted, and setup at SS
+# from +4.3 to -20.5 ps (route.tcl).
+set route_setup_margin 20
+set route_hold_margin  8
+set route_wire_length  100
+
 # The top with both corners, its blocks' views and the functional SDC
 proc load_top {database} {
     read_kit {slow fast}
