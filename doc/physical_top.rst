@@ -522,7 +522,9 @@ was 32 ps and the largest 72 ps, which is not yet within that.
 
 Below each tap the tree builder clocks that tap's sinks only, to one leaf
 target, from ``BUFx4``, ``BUFx8`` and ``BUFx12`` (LVT), with clock wires
-estimated on M5. A clock gate stands in the cluster of registers that it
+estimated on M5 and no non-default rule: in run r29 the builder's own rule
+of double spacing left a marker that no routing pass could mend, on the
+net between two abutting delay buffers beside a supply rail. A clock gate stands in the cluster of registers that it
 gates. A gate of more than 64 registers is copied at placement, one copy for
 each further group of 64 in x order, each at its group's centre, so that no
 gate heads a deep subtree that takes its clock far ahead of its enable (the
@@ -682,7 +684,15 @@ its tree no clock repeater and no skew delay qualified under the rules
 below, and the stage ended at +4.3 ps of setup at SS and +6.1 ps of hold
 at FF with 257 cells of hold repair and no overflow. Once extracted, that
 top had -20.5 ps of setup at SS, -0.6 ps of hold at FF and 151 pins over
-the slew limit (record of run r29).
+the slew limit (record of run r29). The stage therefore repairs setup at SS
+to a margin of 20 ps and hold at FF to 8 ps, for the gap of 24.8 and 6.7 ps
+that run r29 measured between the global route and the extraction, and
+cuts every signal wire at 100 um whatever its estimate: 150 of those slew
+pins were the receive stage's inverters driving 140 to 174 um to the
+slices, over a slew margin of 20% on the global route. On run r29's tree
+this stage (probe r29p) put 2,517 buffers on long wires and ended at
++20.1 ps of setup at SS and +8.0 ps of hold at FF, with no overflow; no top
+has yet been routed in detail from it.
 
 The repair stage on the routed top (``make top-eco``) runs in two sessions.
 The first extracts the routed top and writes the SPEF; extraction drops the

@@ -63,6 +63,8 @@ r27r   top        5b02f13, two-step route    route      .         .          .  
 r28    top        b8b08f8, routed repair     route      +6.6      0          -1.6 FF    .          0     .          r28
 r28g   top        68c67a1, edits at grt      grt        +5.3      0          +6.0 FF    0          .     .          r28
 r29g   top        0666bff, tree split        grt        +4.3      0          +6.1 FF    0          .     .          r29
+r29    top        9470ab4, swaps only        final      +11.6     0          -3.3 SS    .          1     .          r29
+r29p   top        1e5270c, route margins     grt        +20.1     0          +8.0 FF    0          .     .          r29
 =====  =========  =========================  =========  ========  =========  =========  =========  ====  =========  ================================
 
 2. Function runs
@@ -184,6 +186,13 @@ s12    rsm_top    r28 final, b8b08f8        none       started 08:52; 15 classes
                                                        session ended before its verdict and no
                                                        report was written; see the record of run
                                                        r28
+s13    rsm_slice  r24 slice, 0666bff        PASS       none (29 passed); the copy of run r24's slice
+                                                       in run r29's build folder, 2 h 17 min at
+                                                       ``-j 1`` beside the top's detailed route
+s14    rsm_top    r29 final, 9470ab4        not read   started 14:03 at ``-j 12``; by 15:20: open on
+                                                       slack (hold -3.5 ps SS, -0.6 ps FF) and
+                                                       electrical (151 slew pins), clocks failing only
+                                                       on its stale pending row, 20 classes passed
 =====  =========  ========================  =========  ==============================================
 
 Run s03 is the first whole run of the top, on the routed top of run r14

@@ -218,3 +218,29 @@ is the top's own (``row_q[0]`` into the arbiter).
 - The top's tree is balanced on estimates that extraction puts about
   45 ps early against the slices, which is the flat setup miss on
   ``eg_ready`` and most of the remaining flat skew.
+
+10. Probe r29p: the route stage with margins
+============================================
+
+The route stage of commit 1e5270c repairs setup at SS to 20 ps and hold at
+FF to 8 ps, and cuts signal wires at 100 um; the tree stage gives the local
+trees no non-default rule. The route stage alone was run on run r29's tree
+at 1 thread (33 min and 8 min), with the figures below (``6_route.rpt``).
+
+=========================================  ==========  ==========  =========  =========
+Step                                       Setup SS    Setup FF    Hold SS    Hold FF
+=========================================  ==========  ==========  =========  =========
+global route                               -69.9       +145.3      +7.0       +0.3
+slew repair, 2,517 wire buffers,           -73.2       +146.9      +8.8       +0.3
+setup repair to 20 ps
+global-route parasitics read again         -68.1       +147.7      +8.6       -0.7
+hold repair to 8 ps (477 cells)            -17.6       +143.1      +8.1       +3.4
+setup and hold repaired again (36 cells)   +20.1       +143.1      +14.1      +8.0
+=========================================  ==========  ==========  =========  =========
+
+The resizer warned that a wire length limit under 178 um adds wire delay,
+and found 2,016 wires over 100 um. The first setup repair's own table
+ended at -1.7 ps against its 20 ps margin, while the stage's report reads
+-73.2 ps after it; the cause was not read. The global route has no
+overflow. Run r30 builds the top from the tree stage with this flow; it
+had not ended when this record was written.

@@ -11,7 +11,7 @@ flags to the macro for fabric flow control, and merges the slices onto a
 512-bit valid/ready egress port through a 64-entry FIFO of eight two-port
 register-file macros.
 
-![routed top, run r28](runs/pictures/rsm_top_route.png)
+![routed top, run r29](runs/pictures/rsm_top_route.png)
 
 The design is **not signed off**. The slice is: its whole sign-off run s07
 gives SIGNOFF PASS on the slice of run r16 (commit 79bb8bb), routed clean and
@@ -20,72 +20,54 @@ static drop of 0.22% against its 0.5% share; rebuilt from a clean checkout of
 commit a381073 on a new machine (run r21), it gives the same figures and
 SIGNOFF PASS again (run s08). The top is not yet.
 
-Most of the top's detailed-route markers, and most of the time of its
-passes, lay in the strip between the slices and the FIFO lanes, where each
-egress buffer's 512-bit word ran to all eight lanes. Since commit 0bb60bb
-the arbiter merges the words by halves first (`rsm_word_merge`, west and
-east), which halves the nets crossing that strip (record of run r27). The
-top of commit 5b02f13, built on the slice of run r24 (SIGNOFF PASS, run
-s09), has +5.1 ps of setup at SS and +6.1 ps of hold at FF on its last
-global route with no overflow, and its detailed route ends **without a
-marker after eight passes and 1 h 57 min** at 14 threads (run r27). The
-same top before the change (runs r25 and r26, commit 6ded77d) still had 72
-markers after thirteen passes and 4 h 30 min. The detailed route now runs
-in two saved steps (13 passes, then a step that reloads the database and
-mends what is left, skipped when nothing is), so that the end of a session
-during the second step no longer loses the first (commit 5ba9f0f).
+The top's latest build is run r29 (commit 9470ab4, on the slice of run
+r24). Its tree stage splits each clock region at gaps of over 40 um, so
+that no far group of registers hangs on a tree fed from the other side,
+which was the cause of run r28's hold miss; its route stage makes the
+clock and block-net edits on the global route, where it closed at +4.3 ps
+of setup at SS and +6.1 ps of hold at FF with no overflow. The detailed
+route left one marker after 13 passes and 2 h 9 min at 14 threads, a
+spacing of the tree builder's own double-spacing rule beside a supply rail,
+which the second routing step could not mend without routing the whole top
+again; the database was passed on by hand with that marker (record of run
+r29, section 6), so run r29 is an attempt and not a sign-off database. On
+its extraction the top missed setup at SS by 20.5 ps, hold by 3.3 ps at SS
+and 0.6 ps at FF, and had 151 pins over the slew limit, 150 of them the
+receive stage's inverters that drive the slices' inputs. The repair
+stage's edits would have cost a whole route again, so the top was finished
+with threshold-voltage swaps only: setup +11.6 ps at SS, hold -3.3 ps at
+SS and -0.6 ps at FF, 151 slew pins. Flat skew passes for the first time
+(95.4 ps at SS, 71.7 ps at FF, `make check-skew`); flat timing misses
+setup at SS by 11.5 ps on `eg_ready` into the output registers and hold at
+FF by 0.6 ps. Its whole sign-off run s14 had not ended when this was
+written: by then 20 classes had passed (LVS not yet read), setup passed
+at every corner, hold missed by 3.5 ps at SS (`scan_in[15]`) and 0.6 ps at
+FF, electrical on the 151 slew pins, and `clocks` passed every item, the
+port register skew included, failing only on its pending row, since
+removed (run table, section 3).
 
-The repair stage ran on a routed top for the first time: after extraction
-the top had -38.3 ps of setup at SS, which 24 threshold-voltage swaps took
-to +6.8 ps; hold at FF is -1.8 ps (TNS -1.9 ps) on the path from
-`scan_in[13]` through eight RVT hold buffers to the first register of its
-chain, which the stage cannot mend by a swap (run r27). The finished top
-has 34,426 cells, 0% SLVT. Flat skew across both levels is 103.1 ps at SS
-(76.1 ps at FF) against 100 ps, and flat timing with all five SPEFs has
--12.4 ps of setup at SS, on `eg_ready` into the output registers, and
--0.0 ps of hold at FF (run r14: 403.3 ps and -462.6 ps). The first
-sign-off run of this top found the finish leaving the 14 port buffers'
-supply pins on no net; commit d31c78e fixes the finish. Its whole
-sign-off run s10 (record of run r27, section 7) passes equivalence, the RTL
-proof, crossings, DRC, LVS, grid, power, parasitics and the static drop
-(1.26% VDD, 1.28% VSS against 1.5%), whose pending rows are gone; it leaves slack open only on two hold endpoints at FF (-1.7 ps,
-the `scan_in[13]` path), electrical on 192 slew pins at SS (worst
-420.9 ps), and clocks on one port register's skew (54.6 ps against
-44.45 ps). Routing passes; levels is open because the slice's GDS in that
-build folder is a copy of run r24's that no slice run there judged. The
-run's verdict is SIGNOFF FAIL only through the three pending rows since
-removed; with them gone it would be open on slack, clocks, electrical and
-levels.
-
-Run r28 gave the top's repair stage cell edits and a route: clock
-repeaters where the tree builder left leaf buffers 120 to 136 um from their
-driver, delays ahead of the earliest clock pins, slew repair with margins
-and buffers at the slices' outputs, setup and hold to margins, then the
-whole top routed again on its guides (0 markers, 2 h 11 min) and swaps on
-its extraction. On its own reports the slew misses at SS fall from 192 to
-11 and setup at SS is +6.6 ps, but hold at FF still misses by 1.6 ps on one
-scan input path (`scan_in[14]`, the neighbour of run r27's), flat skew is
-106.2 ps at SS (a FIFO lane came earlier when a delay took its neighbour
-off its clock driver's net) and flat setup -39.1 ps at SS on a scan path
-into slice 3 (record of run r28). Run r27 therefore stays the reference
-for hold, flat skew and flat timing. Since a route costs over two hours at
-that stage, the same edits now run in the route stage on the global route,
-where a probe on run r27's tree closed at +5.3 ps setup at SS and +6.0 ps
-hold at FF with no overflow; no top has been routed from it yet. The
-slice's sign-off run s11 passes in the build folder of runs r27 and r28,
-so that the top's `levels` check has a slice run of its own folder; the
-whole sign-off run s12 of run r28's top was started at 08:52; its verdict
-was not read, and the record of run r28 gives the classes it had passed
-and its timing reports (hold -1.2 ps at FF, 11 slew pins at SS).
+The causes read from run r29 set the next run, whose flow is on `main` and
+was probed to the global route only (probe r29p: setup +20.1 ps at SS,
+hold +8.0 ps at FF, no overflow, 2,517 buffers on wires over 100 um): the
+route stage repairs to margins that cover the gap to the extraction
+(24.8 ps of setup at SS and 6.7 ps of hold at FF in run r29) and cuts
+signal wires at 100 um, and the local trees take no non-default rule. The
+top's registers on extraction arrive about 45 ps earlier against the
+slices' than the tree stage estimated, which is the flat setup miss; that
+is not yet addressed. Runs r27 (the first top routed without a marker;
+sign-off run s10, open only on slack, clocks, electrical and levels) and
+r28 (edits and a whole route in the repair stage) are recorded in `runs/`.
 
 No release run has ended, so there is no release 1.0. At this machine's
-stage times (slice flow 3 h 02 min, record of run r24; top flow to global
-route about 65 min, which gains nothing from threads, record of run r27;
-top detailed route 1 h 57 min; repair, finish and GDS 6 min when the
-repair stage only swaps) the release run takes over 6 h 10 min before the
-top's sign-off run, over its 5 hours. A repair stage that edits cells adds a
-whole route again (2 h 18 min in run r28), which is why its edits now run in
-the route stage on the global route.
+stage times (slice flow 3 h 02 min, record of run r24; top synthesis to
+placement about 15 min and tree and route stages 29 min, run r29; top
+detailed route 2 h 9 min at 14 threads, run r29; repair, finish and GDS
+8 min when the repair stage only swaps, run r29) the release run takes
+about 6 h before the top's sign-off run (about 2 h), over its 5 hours. A
+repair stage that edits cells adds a whole route again (2 h 18 min in run
+r28), which is why the route stage now repairs to margins. The hand-off
+(`make handoff`) ran to its end on run r28's databases (runs table,
+section 4).
 
 ## Targets
 
