@@ -65,6 +65,7 @@ r28g   top        68c67a1, edits at grt      grt        +5.3      0          +6.
 r29g   top        0666bff, tree split        grt        +4.3      0          +6.1 FF    0          .     .          r29
 r29    top        9470ab4, swaps only        final      +11.6     0          -3.3 SS    .          1     .          r29
 r29p   top        1e5270c, route margins     grt        +20.1     0          +8.0 FF    0          .     .          r29
+r30g   top        917e78c, route margins     grt        +20.2     0          +8.3 FF    0          .     .          .
 =====  =========  =========================  =========  ========  =========  =========  =========  ====  =========  ================================
 
 2. Function runs
@@ -189,10 +190,9 @@ s12    rsm_top    r28 final, b8b08f8        none       started 08:52; 15 classes
 s13    rsm_slice  r24 slice, 0666bff        PASS       none (29 passed); the copy of run r24's slice
                                                        in run r29's build folder, 2 h 17 min at
                                                        ``-j 1`` beside the top's detailed route
-s14    rsm_top    r29 final, 9470ab4        not read   started 14:03 at ``-j 12``; by 15:20: open on
-                                                       slack (hold -3.5 ps SS, -0.6 ps FF) and
-                                                       electrical (151 slew pins), clocks failing only
-                                                       on its stale pending row, 20 classes passed
+s14    rsm_top    r29 final, 9470ab4        FAIL       clocks, levels (stale pending rows only);
+                                                       open: slack (hold -3.5 ps SS, -0.6 ps FF),
+                                                       electrical (151 slew pins); 26 passed
 =====  =========  ========================  =========  ==============================================
 
 Run s03 is the first whole run of the top, on the routed top of run r14
@@ -216,6 +216,20 @@ electrical on 192 slew pins at SS (worst 420.9 ps) and one macro input at
 and levels because the slice's GDS in this build folder was copied from
 run r24's and no slice run of this folder judged it. Setup passes at every
 corner (+6.8 ps at SS) and power on the workload run is 269.4 mW.
+
+Run s14 judges run r29's top, an attempt (one router marker passed on by
+hand, the repair stage's edits skipped), in its own build folder beside
+slice run s13, in 2 h at ``-j 12``. Equivalence, RTL, DRC, LVS, routing,
+crossings, grid, power and the static drop pass; its routing check holds
+nets with a non-default rule to the LEF's spacing, so the router's one
+marker is not a miss there. ``clocks`` passes every item, the port register
+skew included, and ``levels`` passes with the slice run of the same folder;
+both failed only on their pending rows, since removed. Slack is open on
+hold alone (-3.5 ps at SS on ``scan_in[15]`` into a repeat register, -0.6 ps
+at FF on a FIFO row into the arbiter) and electrical on 151 slew pins at SS.
+Power on the workload run is 772.0 mW with each slice counted at its own
+run's 125.7 mW; run s10's 269.4 mW is that figure less the four slices'
+502.8 mW.
 
 Run s11 judges the slice in the build folder of runs r27 and r28, a copy of
 run r24's slice, so that the top's ``levels`` check finds a slice run of its

@@ -39,12 +39,15 @@ with threshold-voltage swaps only: setup +11.6 ps at SS, hold -3.3 ps at
 SS and -0.6 ps at FF, 151 slew pins. Flat skew passes for the first time
 (95.4 ps at SS, 71.7 ps at FF, `make check-skew`); flat timing misses
 setup at SS by 11.5 ps on `eg_ready` into the output registers and hold at
-FF by 0.6 ps. Its whole sign-off run s14 had not ended when this was
-written: by then 20 classes had passed (LVS not yet read), setup passed
-at every corner, hold missed by 3.5 ps at SS (`scan_in[15]`) and 0.6 ps at
-FF, electrical on the 151 slew pins, and `clocks` passed every item, the
-port register skew included, failing only on its pending row, since
-removed (run table, section 3).
+FF by 0.6 ps. Its whole sign-off run s14 (2 h at `-j 12`) ends SIGNOFF
+FAIL with 26 classes passed, DRC, LVS, routing, crossings and the static
+drop among them: `clocks` and `levels` pass in every item and failed only
+on their pending rows, since removed (the port register skew of runs r27
+and r28 is gone, and the slice run s13 of the same build folder passes);
+it is open on slack (every setup check passes, +11.6 ps at SS; hold misses
+by 3.5 ps at SS on `scan_in[15]` and by 0.6 ps at FF) and on electrical
+(the 151 slew pins). Its routing check holds nets with a non-default rule
+to the LEF's spacing, so the router's one marker is no sign-off miss.
 
 The causes read from run r29 set the next run, whose flow is on `main` and
 was probed to the global route only (probe r29p: setup +20.1 ps at SS,
@@ -54,7 +57,11 @@ route stage repairs to margins that cover the gap to the extraction
 signal wires at 100 um, and the local trees take no non-default rule. The
 top's registers on extraction arrive about 45 ps earlier against the
 slices' than the tree stage estimated, which is the flat setup miss; that
-is not yet addressed. Runs r27 (the first top routed without a marker;
+is not yet addressed. Run r30, this flow from the tree stage (commit
+917e78c), reached the global route at +20.2 ps of setup at SS and +8.3 ps
+of hold at FF with no overflow; its detailed route was stopped 9 minutes in
+to leave memory to sign-off run s14 (41 of 47 GB in use), and started again
+after it. Runs r27 (the first top routed without a marker;
 sign-off run s10, open only on slack, clocks, electrical and levels) and
 r28 (edits and a whole route in the repair stage) are recorded in `runs/`.
 
@@ -88,8 +95,8 @@ Each figure names the run that measured it, from the run table in `runs/`.
 | Top clock regions against the slices' registers | planned distribution | -15 to +17 ps at SS on placement parasitics; +31 to +60 ps more on the global route, the arbiter's tree +125 ps | r18 |
 | Top clock arrivals on the global route against the tree-stage estimate | about 20 ps | mean +32.2 ps, largest +71.6 ps, on r18's tree stage at 10% capacity reduction (missed) | r20 |
 | Flat timing, both levels | 0 | SS -12.4 ps setup, +4.7 ps hold; FF +137.7 ps setup, -0.0 ps hold (missed); run r28: SS -39.1 ps setup, +7.0 ps hold; FF +136.8 ps setup, +1.5 ps hold (missed); run r29: SS -11.5 ps setup, +6.4 ps hold; FF +131.7 ps setup, -0.6 ps hold (missed) | r27, r28, r29 |
-| Top DRC | clean | router 0 violations after 8 passes, 1 h 57 min; sign-off DRC clean (s03 had 42 V7.AUX.1 markers); run r29: 1 marker after 13 passes (the tree builder's double-spacing rule beside a rail), passed on by hand | r27, s10, r29 |
-| Top LVS | clean | clean | s10 |
+| Top DRC | clean | router 0 violations after 8 passes, 1 h 57 min; sign-off DRC clean (s03 had 42 V7.AUX.1 markers); run r29: 1 marker after 13 passes (the tree builder's double-spacing rule beside a rail), passed on by hand; sign-off DRC and routing pass on it | r27, s10, r29, s14 |
+| Top LVS | clean | clean | s10, s14 |
 | Egress load, four streams at full rate | at least 95% | 99% | b04, s02 |
 | Latency, last beat to first egress word | at most 16 cycles | 14 | b04, s02 |
 | Macro to slice input register | 3 cycles | 3 (`make check-stages`) | r06 |
@@ -101,7 +108,7 @@ Each figure names the run that measured it, from the run table in `runs/`.
 | Static IR, top share | 1.5% | 1.26% VDD, 1.28% VSS | s10 |
 | Static IR, slice share | 0.5% | 0.22% VDD, 0.21% VSS | s06 |
 | Slice power on the workload run | estimate about 125 mW | 125.7 mW | s06 |
-| Top power on the workload run, slices included | . | 269.4 mW | s10 |
+| Top power on the workload run, slices included | . | 772.0 mW with each slice at its own run's 125.7 mW (run s10: 269.4 mW, which is that figure less the four slices' 502.8 mW) | s14, s10 |
 | Skew across the hierarchy | 100 ps | 103.1 ps SS (missed), 76.1 ps FF, flat (`make check-skew`); run r28: 106.2 ps SS (missed), 72.0 ps FF; run r29: 95.4 ps SS, 71.7 ps FF (met) | r27, r28, r29 |
 | SLVT share | at most 28% | 0%, both levels | r10, r14 |
 | Scan chains flushed | every chain | 16 of 16 through the final netlists of both levels, 39,530 flops (`make check-scan-top`) | r14 |
