@@ -244,3 +244,16 @@ ended at -1.7 ps against its 20 ps margin, while the stage's report reads
 -73.2 ps after it; the cause was not read. The global route has no
 overflow. Run r30 builds the top from the tree stage with this flow; it
 had not ended when this record was written.
+
+11. Sign-off run s14
+====================
+
+The whole sign-off run of this top (run table, section 3) passes 26
+classes. ``clocks`` passes every item, the port register skew included,
+which run s10 had failed on the reset pin's register (54.6 ps against
+44.45 ps); ``levels`` passes with the slice run s13 of the same build
+folder. Both failed only on their pending rows, since removed. Slack is
+open on hold alone (-3.5 ps at SS, -0.6 ps at FF) and electrical on the
+151 slew pins of section 7. The routing check holds nets with a
+non-default rule to the LEF's spacing, and DRC passes, so the router's one
+marker of section 6 is not a sign-off miss.
