@@ -170,8 +170,8 @@ and on the slice (tested where it stands, all four copies), the slice flow
 through placement with scan, `signoff run --early` on the placed slice and on
 the top's netlist, the floorplan and scan check of the placed slice, and the
 stage count from the receive macro to the slices. `.ci/run` installs what it
-needs and calls it. On a clean clone of commit b777c63 it passed in 11 min 1 s,
-beside the top's whole sign-off run s12 at `-j 12`.
+needs and calls it. On a clean clone of commit fd2a03e it passed in 14 min 48 s,
+beside the top's detailed route at 14 threads (commit b777c63: 11 min 1 s).
 
 ## Build
 
