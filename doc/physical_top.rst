@@ -698,10 +698,18 @@ The repair stage on the routed top (``make top-eco``) runs in two sessions.
 The first extracts the routed top and writes the SPEF; extraction drops the
 router's patches from the database in memory, so the second loads the routed
 database as written and reads that SPEF for both corners. The second session
-edits only where the extracted top misses: setup or hold below zero at
-either corner, or a slew or capacitance violation. An edit costs a whole
-detailed route of the top, and the skew delays below would find pins under
-the first percentile on every run. Where it edits, it does so in this order:
+first swaps threshold voltage on the extracted route as it stands (setup to
+a margin of 10 ps at SS, hold by the RVT swap of LVT cells on failing paths
+at FF, as described below): a swap needs no new wire. It then edits only
+where the swapped top still misses: setup or hold below zero at either
+corner, or a slew or capacitance violation. An edit costs a whole detailed
+route of the top, and the skew delays below would find pins under the first
+percentile on every run. A top that no longer misses after the swaps gets
+them written into the routed database as read, and its extraction stands
+for the finished top. On run r29's routed top the swaps alone took setup at
+SS from -20.5 to +11.6 ps (8 cells) in 2 min and found no LVT cell to swap
+on the failing hold paths (probe of the stage on that database). Where it
+edits, it does so in this order:
 
 - Clock repeaters. A clock net whose buffer and inverter sinks lie over
   40 um from its driver and see over 60 ps of slew at SS gets a BUFx12
@@ -757,11 +765,11 @@ every wire and skips the route. ``make top-eco ECO_EDITS=none`` skips the
 edits whatever the extraction gives, so that a routed top can be finished
 and judged as it stands when a whole route does not fit; a top so made is
 an attempt (run r29). The stage stops on any marker left.
-The new route is extracted and the last repairs swap threshold voltage
-alone, setup to a margin of 10 ps and hold by the RVT swap of LVT cells on
-failing paths, nearest the endpoint first; the two views of a cell differ
-only in their implant layers, so the swaps go into the routed database as
-written, which the finish reads.
+The new route is extracted and the swaps run again on it: setup to a
+margin of 10 ps and hold by the RVT swap of LVT cells on failing paths,
+nearest the endpoint first; the two views of a cell differ only in their
+implant layers, so the swaps go into the routed database as written, which
+the finish reads.
 
 The finish places plain fillers (``FILLER`` and ``FILLERxp5``), joins every
 supply pin, writes the final database, DEF and netlist, and extracts the

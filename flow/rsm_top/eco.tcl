@@ -57,6 +57,142 @@ proc electrical_line {label} {
 }
 
 # ----------------------------------------------------------------------------
+# Threshold-voltage swaps
+# ----------------------------------------------------------------------------
+
+# The swaps need no new wire: the L and R views of a cell differ only in
+# their implant layers. They therefore come first on the extracted route,
+# before any edit that costs a whole detailed route, and again on the new
+# route after such edits.
+set hold_target  3.0
+set setup_margin 5.0
+set time_scale [expr {1e-12 / [sta::time_ui_sta 1.0] }]
+proc ps {value} { return [expr {$value * $::time_scale}] }
+
+# Path ends go stale once a cell is swapped, so each pass first reads the
+# endpoint and the cells of every failing path, and then works from pins.
+proc pin_or_port {name is_port} {
+    if {$is_port} { return [get_ports $name] }
+    return [get_pins $name]
+}
+
+proc cell_signatures {} {
+    set signatures {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set signatures [$inst getName] [cell_signature $inst]
+    }
+    return $signatures
+}
+
+proc threshold_swaps {report label} {
+    # Setup: the resizer's own swaps, limited to threshold voltage. The
+    # global router follows each swap, and crashes on it outside an
+    # incremental session (as in the slice's repair stage).
+    global_route -start_incremental
+    repair_timing -setup -sequence vt_swap -skip_pin_swap -skip_last_gasp -setup_margin 10
+    global_route -end_incremental
+    puts $report [timing_line "$label, setup swaps"]
+    flush $report
+
+    # Hold: the resizer repairs hold with buffers only, so hold is repaired
+    # here by swapping LVT cells on each failing path at FF to RVT, nearest
+    # the endpoint first, while the setup slack through the cell at SS stays
+    # above the margin. A swap that leaves less is undone.
+    set hold_swaps 0
+    set hold_undone 0
+    set tried {}
+    for {set pass 1} {$pass <= 20} {incr pass} {
+        set failing {}
+        foreach end [find_timing_paths -path_delay min -corner fast -slack_max [sta::time_sta_ui [expr {$::hold_target * 1e-12}]] \
+                         -group_path_count 2000 -endpoint_path_count 1] {
+            set endpoint [get_property $end endpoint]
+            set cells {}
+            foreach point [lreverse [get_property $end points]] {
+                set pin [get_property $point pin]
+                if {[get_property $pin is_port]} continue
+                set cell [get_full_name [get_cells -of_objects $pin]]
+                if {$cell ni $cells} { lappend cells $cell }
+            }
+            lappend failing [list [get_full_name $endpoint] [get_property $endpoint is_port] $cells]
+        }
+        if {![llength $failing]} break
+        set swapped 0
+        foreach path $failing {
+            lassign $path endpoint is_port cells
+            set endpoint [pin_or_port $endpoint $is_port]
+            foreach inst_name $cells {
+                if {[ps [get_property $endpoint slack_min]] >= $::hold_target} break
+                if {[dict exists $tried $inst_name]} continue
+                dict set tried $inst_name 1
+                set inst [sta::sta_to_db_inst [get_cells $inst_name]]
+                set master [[$inst getMaster] getName]
+                if {![string match *_L $master] || [[$inst getMaster] isSequential]} continue
+                set outputs [lmap iterm [$inst getITerms] {
+                    if {![$iterm isOutputSignal]} continue
+                    get_pins "$inst_name/[[$iterm getMTerm] getName]"
+                }]
+                if {![llength $outputs]} continue
+                replace_cell [get_cells $inst_name] [flavour_twin $master]
+                if {[ps [get_property [lindex $outputs 0] slack_max]] < $::setup_margin} {
+                    replace_cell [get_cells $inst_name] $master
+                    incr hold_undone
+                    continue
+                }
+                incr hold_swaps
+                incr swapped
+            }
+        }
+        puts $report [timing_line "$label, hold swaps, pass $pass ($swapped cells)"]
+        flush $report
+        if {!$swapped} break
+    }
+    puts $report [format "%s: hold swaps %d, undone for setup %d" $label $hold_swaps $hold_undone]
+    flush $report
+}
+
+# The swaps made since SIGNATURES go into the routed database SOURCE as
+# written, since extraction drops the router's patches from the database in
+# memory; anything but a swap between the two views of a cell stops the
+# stage.
+proc write_swapped {source signatures} {
+    set block [ord::get_db_block]
+    set swaps {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $signatures $name]} { error "eco.tcl: repair on the routed top added $name" }
+        lassign [dict get $signatures $name] old old_nets
+        lassign [cell_signature $inst] master nets
+        if {$nets ne $old_nets} { error "eco.tcl: repair on the routed top rewired $name" }
+        if {$old eq $master} continue
+        if {[flavour_twin $old] ne $master} {
+            error "eco.tcl: repair on the routed top changed $name from $old to $master"
+        }
+        lappend swaps $name $master
+    }
+    if {[llength [$block getInsts]] != [dict size $signatures]} { error "eco.tcl: repair on the routed top removed cells" }
+    set routed [odb::dbDatabase_create]
+    odb::read_db $routed $source
+    set routed_block [[$routed getChip] getBlock]
+    foreach {name master} $swaps {
+        [$routed_block findInst $name] swapMaster [$routed findMaster $master]
+    }
+    odb::write_db $routed $::design_dir/6_eco.odb
+    odb::dbDatabase_destroy $routed
+    puts $::report [format "swaps written %d" [expr {[llength $swaps] / 2}]]
+}
+
+proc final_reports {} {
+    puts $::report [timing_line "repaired"]
+    puts $::report [electrical_line "repaired"]
+    close $::report
+    puts [exec cat $::reports/6_eco.rpt]
+    foreach corner {slow fast} {
+        report_checks -corner $corner -path_delay min -group_path_count 10 -digits 1 > $::reports/6_eco_hold_$corner.rpt
+    }
+    report_checks -corner slow -path_delay max -group_path_count 10 -digits 1 > $::reports/6_eco_setup_slow.rpt
+}
+
+# ----------------------------------------------------------------------------
 # Edits on extracted parasitics
 # ----------------------------------------------------------------------------
 
@@ -72,31 +208,49 @@ puts $report [timing_line "extracted"]
 puts $report [electrical_line "extracted"]
 flush $report
 
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
+# Threshold-voltage swaps first, on the extracted route as it stands
+set routed_signatures [cell_signatures]
+threshold_swaps $report "extracted"
+puts $report [electrical_line "extracted, swapped"]
+flush $report
 
-# The edits run only where the extracted route misses: setup or hold below
-# zero at either corner, or a slew or capacitance violation. An edit costs a
-# whole detailed route of the top (2 h 11 min in run r28), and the route
-# stage makes the same clock and block-net edits on the global route; the
-# skew delays would find pins below the first percentile on every run.
+# The edits run only where the swapped route still misses: setup or hold
+# below zero at either corner, or a slew or capacitance violation. An edit
+# costs a whole detailed route of the top (2 h 11 min in run r28), and the
+# route stage makes the same clock and block-net edits on the global route;
+# the skew delays would find pins below the first percentile on every run.
 set edit [expr {$::electrical_misses > 0}]
 foreach corner {slow fast} {
     if {[worst_slack -max -corner $corner] < 0 || [worst_slack -min -corner $corner] < 0} { set edit 1 }
 }
 # ECO_EDITS=none skips the edits whatever the extraction gives, so that a
 # routed top can be finished and judged as it stands when there is no time
-# for a whole route; the swaps below still run. A top so made is an attempt,
-# and its run record says so.
+# for a whole route; the swaps above still stand. A top so made is an
+# attempt, and its run record says so.
 if {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""} {
     if {$::env(ECO_EDITS) ne "none"} { error "eco.tcl: ECO_EDITS is none or empty, not '$::env(ECO_EDITS)'" }
-    if {$edit} { puts $report "extracted route misses, edits skipped (ECO_EDITS=none)" }
+    if {$edit} { puts $report "swapped route misses, edits skipped (ECO_EDITS=none)" }
     set edit 0
 }
-puts $report [expr {$edit ? "extracted route misses: edits" : "no edit"}]
+puts $report [expr {$edit ? "swapped route misses: edits" : "no edit"}]
 flush $report
+
+# Without edits the swaps go into the routed database, and the extracted
+# parasitics stand for the finished top.
+if {!$edit} {
+    write_swapped $design_dir/6_route.odb $routed_signatures
+    final_reports
+    file delete -force $design_dir/6_eco_routed.odb
+    stage_done eco
+    exit
+}
+
+# Place and master of every cell after the swaps, so that the edits below
+# can tell their own cells
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
 
 set added {}
 set changed {}
@@ -241,133 +395,9 @@ puts $report [timing_line "rerouted, extracted"]
 puts $report [electrical_line "rerouted, extracted"]
 flush $report
 
-set signatures {}
-foreach inst [$block getInsts] {
-    dict set signatures [$inst getName] [cell_signature $inst]
-}
-
-# ----------------------------------------------------------------------------
-# Setup
-# ----------------------------------------------------------------------------
-
-# The resizer's own swaps, limited to threshold voltage. The global router
-# follows each swap, and crashes on it outside an incremental session (as in
-# the slice's repair stage).
-global_route -start_incremental
-repair_timing -setup -sequence vt_swap -skip_pin_swap -skip_last_gasp -setup_margin 10
-global_route -end_incremental
-puts $report [timing_line "setup swaps"]
-flush $report
-
-# ----------------------------------------------------------------------------
-# Hold
-# ----------------------------------------------------------------------------
-
-# The resizer repairs hold with buffers only, so hold is repaired here by
-# swapping LVT cells on each failing path at FF to RVT, nearest the endpoint
-# first, while the setup slack through the cell at SS stays above the
-# margin. A swap that leaves less is undone.
-set hold_target  3.0
-set setup_margin 5.0
-set time_scale [expr {1e-12 / [sta::time_ui_sta 1.0] }]
-proc ps {value} { return [expr {$value * $::time_scale}] }
-
-# Path ends go stale once a cell is swapped, so each pass first reads the
-# endpoint and the cells of every failing path, and then works from pins.
-proc pin_or_port {name is_port} {
-    if {$is_port} { return [get_ports $name] }
-    return [get_pins $name]
-}
-
-set hold_swaps 0
-set hold_undone 0
-set tried {}
-for {set pass 1} {$pass <= 20} {incr pass} {
-    set failing {}
-    foreach end [find_timing_paths -path_delay min -corner fast -slack_max [sta::time_sta_ui [expr {$hold_target * 1e-12}]] \
-                     -group_path_count 2000 -endpoint_path_count 1] {
-        set endpoint [get_property $end endpoint]
-        set cells {}
-        foreach point [lreverse [get_property $end points]] {
-            set pin [get_property $point pin]
-            if {[get_property $pin is_port]} continue
-            set cell [get_full_name [get_cells -of_objects $pin]]
-            if {$cell ni $cells} { lappend cells $cell }
-        }
-        lappend failing [list [get_full_name $endpoint] [get_property $endpoint is_port] $cells]
-    }
-    if {![llength $failing]} break
-    set swapped 0
-    foreach path $failing {
-        lassign $path endpoint is_port cells
-        set endpoint [pin_or_port $endpoint $is_port]
-        foreach inst_name $cells {
-            if {[ps [get_property $endpoint slack_min]] >= $hold_target} break
-            if {[dict exists $tried $inst_name]} continue
-            dict set tried $inst_name 1
-            set inst [sta::sta_to_db_inst [get_cells $inst_name]]
-            set master [[$inst getMaster] getName]
-            if {![string match *_L $master] || [[$inst getMaster] isSequential]} continue
-            set outputs [lmap iterm [$inst getITerms] {
-                if {![$iterm isOutputSignal]} continue
-                get_pins "$inst_name/[[$iterm getMTerm] getName]"
-            }]
-            if {![llength $outputs]} continue
-            replace_cell [get_cells $inst_name] [flavour_twin $master]
-            if {[ps [get_property [lindex $outputs 0] slack_max]] < $setup_margin} {
-                replace_cell [get_cells $inst_name] $master
-                incr hold_undone
-                continue
-            }
-            incr hold_swaps
-            incr swapped
-        }
-    }
-    puts $report [timing_line "hold swaps, pass $pass ($swapped cells)"]
-    flush $report
-    if {!$swapped} break
-}
-puts $report [format "hold swaps %d, undone for setup %d" $hold_swaps $hold_undone]
-
-# ----------------------------------------------------------------------------
-# Routed database with the swaps
-# ----------------------------------------------------------------------------
-
-set swaps {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $signatures $name]} { error "eco.tcl: repair on the routed top added $name" }
-    lassign [dict get $signatures $name] old old_nets
-    lassign [cell_signature $inst] master nets
-    if {$nets ne $old_nets} { error "eco.tcl: repair on the routed top rewired $name" }
-    if {$old eq $master} continue
-    if {[flavour_twin $old] ne $master} {
-        error "eco.tcl: repair on the routed top changed $name from $old to $master"
-    }
-    lappend swaps $name $master
-}
-if {[llength [$block getInsts]] != [dict size $signatures]} { error "eco.tcl: repair on the routed top removed cells" }
-
-# Extraction dropped the router's patches from the database in memory, so
-# the swaps go into the routed database as written.
-set routed [odb::dbDatabase_create]
-odb::read_db $routed $design_dir/6_eco_routed.odb
-set routed_block [[$routed getChip] getBlock]
-foreach {name master} $swaps {
-    [$routed_block findInst $name] swapMaster [$routed findMaster $master]
-}
-odb::write_db $routed $design_dir/6_eco.odb
-odb::dbDatabase_destroy $routed
-
-puts $report [format "swaps written %d" [expr {[llength $swaps] / 2}]]
-puts $report [timing_line "repaired"]
-puts $report [electrical_line "repaired"]
-close $report
-puts [exec cat $reports/6_eco.rpt]
-
-foreach corner {slow fast} {
-    report_checks -corner $corner -path_delay min -group_path_count 10 -digits 1 > $reports/6_eco_hold_$corner.rpt
-}
-report_checks -corner slow -path_delay max -group_path_count 10 -digits 1 > $reports/6_eco_setup_slow.rpt
+set signatures [cell_signatures]
+threshold_swaps $report "rerouted"
+write_swapped $design_dir/6_eco_routed.odb $signatures
+final_reports
 file delete $design_dir/6_eco.spef
 stage_done eco
