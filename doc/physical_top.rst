@@ -694,11 +694,11 @@ this stage (probe r29p) put 2,517 buffers on long wires and ended at
 +20.1 ps of setup at SS and +8.0 ps of hold at FF, with no overflow; no top
 has yet been routed in detail from it.
 
-The repair stage on the routed top (``make top-eco``) runs in two sessions.
-The first extracts the routed top and writes the SPEF; extraction drops the
-router's patches from the database in memory, so the second loads the routed
-database as written and reads that SPEF for both corners. The second session
-first swaps threshold voltage on the extracted route as it stands (setup to
+The repair stage on the routed top (``make top-eco``) runs in up to three
+sessions. The first extracts the routed top and writes the SPEF; extraction
+drops the router's patches from the database in memory, so the second loads
+the routed database as written and reads that SPEF for both corners. The
+second session first swaps threshold voltage on the extracted route as it stands (setup to
 a margin of 10 ps at SS, hold by the RVT swap of LVT cells on failing paths
 at FF, as described below): a swap needs no new wire. It then edits only
 where the swapped top still misses: setup or hold below zero at either
@@ -708,8 +708,11 @@ percentile on every run. A top that no longer misses after the swaps gets
 them written into the routed database as read, and its extraction stands
 for the finished top. On run r29's routed top the swaps alone took setup at
 SS from -20.5 to +11.6 ps (8 cells) in 2 min and found no LVT cell to swap
-on the failing hold paths (probe of the stage on that database). Where it
-edits, it does so in this order:
+on the failing hold paths (probe of the stage on that database). A top
+that still misses goes, with its swaps, to a third session for the edits:
+in the same session, after the swaps' incremental global route, a second
+incremental route stopped the resizer on a net whose route reached one of
+its two pins (RSZ-0074, run r30). The edits come in this order:
 
 - Clock repeaters. A clock net whose buffer and inverter sinks lie over
   40 um from its driver and see over 60 ps of slew at SS gets a BUFx12

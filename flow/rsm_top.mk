@@ -149,9 +149,10 @@ $(TOP)/6_route.odb: $(TOP)/.route.stamp
 	    $(OPENROAD) -log $(TOP_REPORTS)/6_route.log flow/rsm_top/detail_route.tcl
 
 # Repair on extracted parasitics: extraction in a session of its own, then
-# the edits, an incremental route of the nets that they touch, and
-# threshold-voltage swaps on the new route's extraction
-# ECO_EDITS=none finishes the routed top without edits (eco.tcl).
+# threshold-voltage swaps, which write 6_eco.odb where they leave no miss,
+# and otherwise the edits, a whole route and swaps on the new route's
+# extraction in a third session (eco.tcl).
+# ECO_EDITS=none finishes the routed top without edits.
 ECO_EDITS :=
 
 $(TOP)/.eco.stamp: $(TOP)/6_route.odb FORCE
@@ -160,8 +161,13 @@ $(TOP)/.eco.stamp: $(TOP)/6_route.odb FORCE
 $(TOP)/6_eco.odb: $(TOP)/.eco.stamp
 	$(TOP_STAGE_ENV) ECO_STEP=extract $(TIME) $(TOP_REPORTS)/6_eco_extract.time \
 	    $(OPENROAD) -log $(TOP_REPORTS)/6_eco_extract.log flow/rsm_top/eco.tcl
-	$(TOP_STAGE_ENV) ECO_STEP=edit ECO_EDITS=$(ECO_EDITS) $(TIME) $(TOP_REPORTS)/6_eco.time \
-	    $(OPENROAD) -log $(TOP_REPORTS)/6_eco.log flow/rsm_top/eco.tcl
+	$(TOP_STAGE_ENV) ECO_STEP=swap ECO_EDITS=$(ECO_EDITS) $(TIME) $(TOP_REPORTS)/6_eco_swap.time \
+	    $(OPENROAD) -log $(TOP_REPORTS)/6_eco_swap.log flow/rsm_top/eco.tcl
+	if [ ! -f $@ ]; then \
+	    $(TOP_STAGE_ENV) ECO_STEP=edit $(TIME) $(TOP_REPORTS)/6_eco.time \
+	        $(OPENROAD) -log $(TOP_REPORTS)/6_eco.log flow/rsm_top/eco.tcl; \
+	fi
+	test -f $@
 
 $(TOP)/.finish.stamp: $(TOP)/6_eco.odb FORCE
 	$(call stamp,$< flow/rsm_top/finish.tcl flow/net_names.tcl $(TOP_SDC) $(FLOW_COMMON) $(TOP_BLOCK_VIEWS),)

@@ -4,16 +4,21 @@
 
 source [file join [file dirname [info script]] route_settings.tcl]
 
+# Three sessions: extraction; threshold-voltage swaps, which finish the top
+# where they leave no miss; and edits with a whole route where they do. The
+# edits get a session of their own: after the swaps' incremental global
+# route, a second one stopped in repair_design on a net whose global route
+# reached only one of its two pins (RSZ-0074, run r30).
 set block_step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : ""}]
-if {$block_step ni {extract edit}} { error "eco.tcl: ECO_STEP is extract or edit, not '$block_step'" }
+if {$block_step ni {extract swap edit}} { error "eco.tcl: ECO_STEP is extract, swap or edit, not '$block_step'" }
 
 # ----------------------------------------------------------------------------
 # Extraction, in a session of its own
 # ----------------------------------------------------------------------------
 
 # Extraction drops the router's patches from the database in memory, so the
-# edits below are made in a second session on the routed database as
-# written, with this session's SPEF.
+# swaps and edits below are made in later sessions on the routed database
+# as written, with this session's SPEF.
 if {$block_step eq "extract"} {
     load_top $design_dir/6_route.odb
     define_process_corner -ext_model_index 0 X
@@ -23,7 +28,7 @@ if {$block_step eq "extract"} {
     exit
 }
 
-load_top $design_dir/6_route.odb
+load_top [expr {$block_step eq "swap" ? "$design_dir/6_route.odb" : "$design_dir/6_eco_swapped.odb"}]
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
@@ -154,7 +159,7 @@ proc threshold_swaps {report label} {
 # written, since extraction drops the router's patches from the database in
 # memory; anything but a swap between the two views of a cell stops the
 # stage.
-proc write_swapped {source signatures} {
+proc write_swapped {source signatures output} {
     set block [ord::get_db_block]
     set swaps {}
     foreach inst [$block getInsts] {
@@ -176,7 +181,7 @@ proc write_swapped {source signatures} {
     foreach {name master} $swaps {
         [$routed_block findInst $name] swapMaster [$routed findMaster $master]
     }
-    odb::write_db $routed $::design_dir/6_eco.odb
+    odb::write_db $routed $output
     odb::dbDatabase_destroy $routed
     puts $::report [format "swaps written %d" [expr {[llength $swaps] / 2}]]
 }
@@ -202,48 +207,63 @@ estimate_parasitics -placement
 foreach corner {slow fast} {
     read_spef -corner $corner $design_dir/6_eco_before.spef
 }
-set report [open $reports/6_eco.rpt w]
-puts $report "port budgets from [read_top_sdc]"
-puts $report [timing_line "extracted"]
-puts $report [electrical_line "extracted"]
-flush $report
+if {$block_step eq "swap"} {
+    file delete -force $design_dir/6_eco.odb $design_dir/6_eco_swapped.odb $design_dir/6_eco_routed.odb
+    set report [open $reports/6_eco.rpt w]
+    puts $report "port budgets from [read_top_sdc]"
+    puts $report [timing_line "extracted"]
+    puts $report [electrical_line "extracted"]
+    flush $report
 
-# Threshold-voltage swaps first, on the extracted route as it stands
-set routed_signatures [cell_signatures]
-threshold_swaps $report "extracted"
-puts $report [electrical_line "extracted, swapped"]
-flush $report
+    # Threshold-voltage swaps first, on the extracted route as it stands
+    set routed_signatures [cell_signatures]
+    threshold_swaps $report "extracted"
+    puts $report [electrical_line "extracted, swapped"]
+    flush $report
 
-# The edits run only where the swapped route still misses: setup or hold
-# below zero at either corner, or a slew or capacitance violation. An edit
-# costs a whole detailed route of the top (2 h 11 min in run r28), and the
-# route stage makes the same clock and block-net edits on the global route;
-# the skew delays would find pins below the first percentile on every run.
-set edit [expr {$::electrical_misses > 0}]
-foreach corner {slow fast} {
-    if {[worst_slack -max -corner $corner] < 0 || [worst_slack -min -corner $corner] < 0} { set edit 1 }
-}
-# ECO_EDITS=none skips the edits whatever the extraction gives, so that a
-# routed top can be finished and judged as it stands when there is no time
-# for a whole route; the swaps above still stand. A top so made is an
-# attempt, and its run record says so.
-if {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""} {
-    if {$::env(ECO_EDITS) ne "none"} { error "eco.tcl: ECO_EDITS is none or empty, not '$::env(ECO_EDITS)'" }
-    if {$edit} { puts $report "swapped route misses, edits skipped (ECO_EDITS=none)" }
-    set edit 0
-}
-puts $report [expr {$edit ? "swapped route misses: edits" : "no edit"}]
-flush $report
+    # The edits run only where the swapped route still misses: setup or hold
+    # below zero at either corner, or a slew or capacitance violation. An edit
+    # costs a whole detailed route of the top (2 h 11 min in run r28), and the
+    # route stage makes the same clock and block-net edits on the global route;
+    # the skew delays would find pins below the first percentile on every run.
+    set edit [expr {$::electrical_misses > 0}]
+    foreach corner {slow fast} {
+        if {[worst_slack -max -corner $corner] < 0 || [worst_slack -min -corner $corner] < 0} { set edit 1 }
+    }
+    # ECO_EDITS=none skips the edits whatever the extraction gives, so that a
+    # routed top can be finished and judged as it stands when there is no time
+    # for a whole route; the swaps above still stand. A top so made is an
+    # attempt, and its run record says so.
+    if {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""} {
+        if {$::env(ECO_EDITS) ne "none"} { error "eco.tcl: ECO_EDITS is none or empty, not '$::env(ECO_EDITS)'" }
+        if {$edit} { puts $report "swapped route misses, edits skipped (ECO_EDITS=none)" }
+        set edit 0
+    }
+    puts $report [expr {$edit ? "swapped route misses: edits" : "no edit"}]
+    flush $report
 
-# Without edits the swaps go into the routed database, and the extracted
-# parasitics stand for the finished top.
-if {!$edit} {
-    write_swapped $design_dir/6_route.odb $routed_signatures
-    final_reports
-    file delete -force $design_dir/6_eco_routed.odb
-    stage_done eco
+    # Without edits the swaps go into the routed database, and the extracted
+    # parasitics stand for the finished top. With edits, the swapped routed
+    # database goes to the edit session.
+    if {!$edit} {
+        write_swapped $design_dir/6_route.odb $routed_signatures $design_dir/6_eco.odb
+        final_reports
+        stage_done eco
+        exit
+    }
+    write_swapped $design_dir/6_route.odb $routed_signatures $design_dir/6_eco_swapped.odb
+    close $report
+    stage_done eco_swap
     exit
 }
+
+# The edit session reads the swapped routed database and the same SPEF,
+# since the swaps changed no wire.
+set report [open $reports/6_eco.rpt a]
+puts $report "port budgets from [read_top_sdc]"
+puts $report [timing_line "swapped, read again for the edits"]
+puts $report [electrical_line "swapped, read again for the edits"]
+flush $report
 
 # Place and master of every cell after the swaps, so that the edits below
 # can tell their own cells
@@ -252,6 +272,7 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
+set edit 1
 set added {}
 set changed {}
 if {$edit} {
@@ -397,7 +418,7 @@ flush $report
 
 set signatures [cell_signatures]
 threshold_swaps $report "rerouted"
-write_swapped $design_dir/6_eco_routed.odb $signatures
+write_swapped $design_dir/6_eco_routed.odb $signatures $design_dir/6_eco.odb
 final_reports
-file delete $design_dir/6_eco.spef
+file delete $design_dir/6_eco.spef $design_dir/6_eco_swapped.odb
 stage_done eco
