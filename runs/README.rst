@@ -65,7 +65,10 @@ r28g   top        68c67a1, edits at grt      grt        +5.3      0          +6.
 r29g   top        0666bff, tree split        grt        +4.3      0          +6.1 FF    0          .     .          r29
 r29    top        9470ab4, swaps only        final      +11.6     0          -3.3 SS    .          1     .          r29
 r29p   top        1e5270c, route margins     grt        +20.1     0          +8.0 FF    0          .     .          r29
-r30g   top        917e78c, route margins     grt        +20.2     0          +8.3 FF    0          .     .          .
+r30g   top        917e78c, route margins     grt        +20.2     0          +8.3 FF    0          .     .          r30
+r30a   top        51b7321, swaps only        final      +14.3     0          -7.4 SS    .          0     .          r30
+r30    top        51b7321, edits, reroute    final      +16.6     0          +6.3 FF    .          0     .          r30
+r31t   top        672c7c7, own wire figures  tree       -0.1      -0.1       +2.3 FF    .          .     .          r30
 =====  =========  =========================  =========  ========  =========  =========  =========  ====  =========  ================================
 
 2. Function runs
