@@ -196,6 +196,11 @@ s13    rsm_slice  r24 slice, 0666bff        PASS       none (29 passed); the cop
 s14    rsm_top    r29 final, 9470ab4        FAIL       clocks, levels (stale pending rows only);
                                                        open: slack (hold -3.5 ps SS, -0.6 ps FF),
                                                        electrical (151 slew pins); 26 passed
+s15    rsm_top    r30a final, 51b7321       none       stopped after 1 h 25 min with 22 classes
+                                                       passed, electrical and clocks failing on
+                                                       stale pending rows only, slack open on one
+                                                       hold endpoint (-5.0 ps SS); no verdict
+s16    rsm_top    r30 final, 51b7321        PASS       none (30 passed); 1 h 52 min at ``-j 10``
 =====  =========  ========================  =========  ==============================================
 
 Run s03 is the first whole run of the top, on the routed top of run r14
@@ -233,6 +238,16 @@ at FF on a FIFO row into the arbiter) and electrical on 151 slew pins at SS.
 Power on the workload run is 772.0 mW with each slice counted at its own
 run's 125.7 mW; run s10's 269.4 mW is that figure less the four slices'
 502.8 mW.
+
+Run s16 judges run r30's top, made by ``make top-finish`` from the
+committed flow with no override (the repair stage's edits and a whole
+route), in its own build folder, whose ``levels`` check reads a copy of
+slice run s13's folder (the same slice GDS). It gives SIGNOFF PASS with 30
+classes: setup +16.6 ps at SS, hold +6.3 ps at FF and +18.7 ps at SS in
+func and shift, no slew or capacitance miss, DRC, LVS and routing clean, a
+static drop of 1.34%, clock skew 49.9 ps and port skew 27.2 ps, power
+774.2 mW with each slice at its own run's power. The pending rows of the
+top were removed before it.
 
 Run s11 judges the slice in the build folder of runs r27 and r28, a copy of
 run r24's slice, so that the top's ``levels`` check finds a slice run of its

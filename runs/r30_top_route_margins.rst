@@ -147,7 +147,33 @@ the top's own (+18.7 ps at SS, +6.3 ps at FF).
 6. Sign-off runs
 ================
 
-(to be completed)
+Sign-off run s15 judged r30a in its build folder at ``-j 5``, beside the
+edit session's route. Its ``levels`` check reads the slice run of the same
+folder, which is a copy of slice run s13's folder from run r29's build
+folder: the slice's GDS is the same file (MD5 a7eb18c9...), and no slice
+run was made in this folder. It was stopped after 1 h 25 min, when r30 was
+ready for its own run, with these classes judged: lock, rebuilt, size,
+structure, design, equiv, coverage, bench, crossings, rtl, gatesim,
+mutants, placement, grid, lvs, power, parasitics, corners, exceptions,
+constrained, sdc and macros passed. ``electrical`` and ``clocks`` passed
+every item and failed only on their pending rows, which the run read from
+the branch before sign-off run s14's changes. ``slack`` was open on its
+pending row with one endpoint: hold from ``scan_in[15]`` into
+``u_rx0.repeat_data_q[127]/SI``, -5.0 ps at SS, -2.6 ps at TT, -3.2 ps at
+FF, in func and shift. The classes not listed here (DRC, routing, ir and
+levels among them) were not reached; no verdict and no record row were
+written.
+
+Sign-off run s16 judged r30 in its own build folder at ``-j 10`` (1 h 52
+min), with the top's ``slack`` and ``electrical`` pending rows removed and
+the same copied slice run for ``levels``: **SIGNOFF PASS**, 30 classes
+passed (frozen, antenna, faults and record not applicable). Its figures:
+setup +16.6 ps at SS, +114.1 ps at TT and +148.9 ps at FF; hold +18.7 ps
+at SS, +12.4 ps at TT and +6.3 ps at FF, in func and shift; no slew or
+capacitance miss; DRC, LVS and routing clean; static drop 1.34% (9.4 mV);
+clock skew 49.9 ps and port skew 27.2 ps; 37,103 placed cells, 694,586 um
+of wire; power 774.2 mW on the workload run with each slice at its own
+run's power.
 
 7. Clock estimates against extraction
 =====================================
@@ -192,4 +218,18 @@ registers at 837.3 ps. No route has been made from it yet.
 8. What this run decided
 ========================
 
-(to be completed)
+- The route stage's margins hold: setup at SS went from +20.2 ps on the
+  global route to -9.1 ps extracted (a gap of 29.3 ps, run r29's 24.8 ps)
+  and hold at FF from +8.3 to -3.9 ps (a gap of 12.2 ps, on the one path
+  that the 100 um cut had made faster); the 100 um cut left no slew pin.
+- With no non-default rule on the local trees the detailed route ends
+  with no marker, in 1 h 14 min at 14 threads, and again after the repair
+  stage's whole route.
+- Threshold-voltage swaps mend setup on the extracted route without new
+  wires; the one hold miss needed the edits and a whole route (1 h 43 min).
+  The repair stage now runs them in that order, in separate sessions.
+- The tree's balance on M5 estimates leaves the north band's registers
+  early once extracted, which set the reference of the port budgets 117 ps
+  before the repeat register of the one hold miss. The tree stage on
+  ``main`` balances on the distribution's own wire figures (section 7);
+  its first route is the next run.

@@ -11,70 +11,61 @@ flags to the macro for fabric flow control, and merges the slices onto a
 512-bit valid/ready egress port through a 64-entry FIFO of eight two-port
 register-file macros.
 
-![routed top, run r29](runs/pictures/rsm_top_route.png)
+![routed top, run r30](runs/pictures/rsm_top_route.png)
 
-The design is **not signed off**. The slice is: its whole sign-off run s07
+Both levels are signed off: the top by sign-off run s16 on run r30 (built
+from commit 51b7321, before the tree-stage change now on `main`), the slice
+as follows. The slice: its whole sign-off run s07
 gives SIGNOFF PASS on the slice of run r16 (commit 79bb8bb), routed clean and
 streamed to GDS, with +6.5 ps of setup at SS, +9.9 ps of hold at FF and a
 static drop of 0.22% against its 0.5% share; rebuilt from a clean checkout of
 commit a381073 on a new machine (run r21), it gives the same figures and
-SIGNOFF PASS again (run s08). The top is not yet.
+SIGNOFF PASS again (run s08).
 
-The top's latest build is run r29 (commit 9470ab4, on the slice of run
-r24). Its tree stage splits each clock region at gaps of over 40 um, so
-that no far group of registers hangs on a tree fed from the other side,
-which was the cause of run r28's hold miss; its route stage makes the
-clock and block-net edits on the global route, where it closed at +4.3 ps
-of setup at SS and +6.1 ps of hold at FF with no overflow. The detailed
-route left one marker after 13 passes and 2 h 9 min at 14 threads, a
-spacing of the tree builder's own double-spacing rule beside a supply rail,
-which the second routing step could not mend without routing the whole top
-again; the database was passed on by hand with that marker (record of run
-r29, section 6), so run r29 is an attempt and not a sign-off database. On
-its extraction the top missed setup at SS by 20.5 ps, hold by 3.3 ps at SS
-and 0.6 ps at FF, and had 151 pins over the slew limit, 150 of them the
-receive stage's inverters that drive the slices' inputs. The repair
-stage's edits would have cost a whole route again, so the top was finished
-with threshold-voltage swaps only: setup +11.6 ps at SS, hold -3.3 ps at
-SS and -0.6 ps at FF, 151 slew pins. Flat skew passes for the first time
-(95.4 ps at SS, 71.7 ps at FF, `make check-skew`); flat timing misses
-setup at SS by 11.5 ps on `eg_ready` into the output registers and hold at
-FF by 0.6 ps. Its whole sign-off run s14 (2 h at `-j 12`) ends SIGNOFF
-FAIL with 26 classes passed, DRC, LVS, routing, crossings and the static
-drop among them: `clocks` and `levels` pass in every item and failed only
-on their pending rows, since removed (the port register skew of runs r27
-and r28 is gone, and the slice run s13 of the same build folder passes);
-it is open on slack (every setup check passes, +11.6 ps at SS; hold misses
-by 3.5 ps at SS on `scan_in[15]` and by 0.6 ps at FF) and on electrical
-(the 151 slew pins). Its routing check holds nets with a non-default rule
-to the LEF's spacing, so the router's one marker is no sign-off miss.
+The top's latest build is run r30 (commit 51b7321, on the slice of run
+r24). Its route stage repairs setup at SS to 20 ps and hold at FF to 8 ps
+on the global route and cuts every signal wire at 100 um (+20.2 ps and
++8.3 ps, no overflow), and its local trees take no non-default rule. The
+detailed route ended with no marker after 8 passes (1 h 14 min at 14
+threads). On its extraction the top missed setup at SS by 9.1 ps, which six
+threshold-voltage swaps mended (+14.3 ps), and hold by 7.4 ps at SS and
+3.9 ps at FF on one scan input path; no pin stood over the slew limit. The
+repair stage now swaps first and edits only where the swapped top still
+misses, the edits in a session of their own: 74 cells, a whole route again
+with no marker (1 h 36 min at 10 threads), and on that extraction setup
++16.6 ps at SS, hold +18.7 ps at SS and +6.3 ps at FF, no slew pin (record
+of run r30). The same top finished with the swaps alone (r30a, an attempt)
+passed flat timing at both corners for the first time (setup +7.0 ps and
+hold +9.0 ps at SS, hold +0.7 ps at FF) and flat skew (92.9 ps at SS,
+70.6 ps at FF). Run r30's whole sign-off run s16 (1 h 52 min at `-j 10`)
+gives **SIGNOFF PASS** with 30 classes passed: setup +16.6 ps at SS, hold
++6.3 ps at FF (+18.7 ps at SS), no slew miss, DRC, LVS and routing clean, a
+static drop of 1.34%, clock skew 49.9 ps, power 774.2 mW with the slices
+counted at their own runs; its `levels` check read a copy of slice run
+s13's folder, on the same slice GDS (record of run r30, section 6). Flat timing and flat skew pass on it as well
+(setup +7.8 ps at SS, hold +6.3 ps at FF, skew 93.4 ps at SS; `make
+check-flat-timing`, `make check-skew`).
 
-The causes read from run r29 set the next run, whose flow is on `main` and
-was probed to the global route only (probe r29p: setup +20.1 ps at SS,
-hold +8.0 ps at FF, no overflow, 2,517 buffers on wires over 100 um): the
-route stage repairs to margins that cover the gap to the extraction
-(24.8 ps of setup at SS and 6.7 ps of hold at FF in run r29) and cuts
-signal wires at 100 um, and the local trees take no non-default rule. The
-top's registers on extraction arrive about 45 ps earlier against the
-slices' than the tree stage estimated, which is the flat setup miss; that
-is not yet addressed. Run r30, this flow from the tree stage (commit
-917e78c), reached the global route at +20.2 ps of setup at SS and +8.3 ps
-of hold at FF with no overflow; its detailed route was stopped 9 minutes in
-to leave memory to sign-off run s14 (41 of 47 GB in use), and started again
-after it. Runs r27 (the first top routed without a marker;
-sign-off run s10, open only on slack, clocks, electrical and levels) and
-r28 (edits and a whole route in the repair stage) are recorded in `runs/`.
+The tree stage on `main` (commit 672c7c7) sets its delays on placement
+parasitics in which the clock distribution's own nets take the resistance
+and capacitance per um that run r29's extraction gave them: on the M5
+estimate the distribution's long-wire stages came 2 to 7 ps slow each, so
+the top's registers behind the riser arrived about 45 ps early against the
+slices once extracted. Checked on run r30's extraction, which did not set
+the figures, the estimate's error at the slice pins, taps and region means
+fell from 34 to 81 ps to 1 to 26 ps. Its tree stage has run (r31t); no
+route has been made from it. Runs r27 to r29 are recorded in `runs/`.
 
 No release run has ended, so there is no release 1.0. At this machine's
 stage times (slice flow 3 h 02 min, record of run r24; top synthesis to
-placement about 15 min and tree and route stages 29 min, run r29; top
-detailed route 2 h 9 min at 14 threads, run r29; repair, finish and GDS
-8 min when the repair stage only swaps, run r29) the release run takes
-about 6 h before the top's sign-off run (about 2 h), over its 5 hours. A
-repair stage that edits cells adds a whole route again (2 h 18 min in run
-r28), which is why the route stage now repairs to margins. The hand-off
-(`make handoff`) ran to its end on run r28's databases (runs table,
-section 4).
+placement about 15 min, tree stage 13 min and route stage 44 min, runs r29
+and r30; top detailed route 1 h 14 min at 14 threads with no marker, run
+r30; repair, finish and GDS about 10 min when the repair stage only swaps,
+run r30) the release run takes about 5 h before the top's sign-off run
+(about 2 h), at its 5 hours. A repair stage that edits cells adds a whole
+route again (1 h 43 min at 10 threads in run r30), which is why the route
+stage repairs to margins. The hand-off (`make handoff`) ran to its end on
+run r28's databases (runs table, section 4).
 
 ## Targets
 
@@ -88,15 +79,16 @@ Each figure names the run that measured it, from the run table in `runs/`.
 | Slice setup WNS at SS, sign-off | 0 | +6.5 ps | s06, s08 |
 | Slice hold WNS at FF, sign-off | 0 | +9.9 ps | s06, s08 |
 | Slice DRC and LVS | clean | clean | s06 |
-| Top setup / hold, extracted, after the repair stage | 0 | +6.8 ps SS / +4.7 ps SS, -1.8 ps FF on one scan input path (missed; project reports, not sign-off); run r28: +6.6 ps SS / +7.0 ps SS, -1.6 ps FF on one scan input path (missed); run r29, swaps only: +11.6 ps SS / -3.3 ps SS, -0.6 ps FF (missed) | r27, r28, r29 |
-| Top pins over the slew limit at SS | 0 | 192, worst 420.9 ps (sign-off run s10); 11, worst 372.5 ps (run r28, repair stage report, missed); 151, worst 541.1 ps (run r29, repair stage report, missed) | s10, r28, r29 |
+| Top setup / hold, extracted, after the repair stage | 0 | +6.8 ps SS / +4.7 ps SS, -1.8 ps FF on one scan input path (missed; project reports, not sign-off); run r28: +6.6 ps SS / +7.0 ps SS, -1.6 ps FF on one scan input path (missed); run r29, swaps only: +11.6 ps SS / -3.3 ps SS, -0.6 ps FF (missed); run r30, edits and a whole route: +16.6 ps SS / +18.7 ps SS, +6.3 ps FF (met; project reports) | r27, r28, r29, r30 |
+| Top pins over the slew limit at SS | 0 | 192, worst 420.9 ps (sign-off run s10); 11, worst 372.5 ps (run r28, repair stage report, missed); 151, worst 541.1 ps (run r29, repair stage report, missed); 0 at SS and FF (run r30, repair stage report; sign-off run s15 on r30a: electrical passes every item) | s10, r28, r29, r30, s15 |
 | Top setup / hold, global route before repair, on the signed-off slice | 0 | -258.5 ps SS / -116.8 ps FF | r18 |
-| Top setup / hold, global route after repair, on the signed-off slice | 0 | +5.1 ps SS / +6.1 ps FF; run r29: +4.3 ps SS / +6.1 ps FF | r27, r29 |
+| Top setup / hold, global route after repair, on the signed-off slice | 0 | +5.1 ps SS / +6.1 ps FF; run r29: +4.3 ps SS / +6.1 ps FF; run r30 (margins 20 / 8 ps): +20.2 ps SS / +8.3 ps FF | r27, r29, r30 |
 | Top clock regions against the slices' registers | planned distribution | -15 to +17 ps at SS on placement parasitics; +31 to +60 ps more on the global route, the arbiter's tree +125 ps | r18 |
 | Top clock arrivals on the global route against the tree-stage estimate | about 20 ps | mean +32.2 ps, largest +71.6 ps, on r18's tree stage at 10% capacity reduction (missed) | r20 |
-| Flat timing, both levels | 0 | SS -12.4 ps setup, +4.7 ps hold; FF +137.7 ps setup, -0.0 ps hold (missed); run r28: SS -39.1 ps setup, +7.0 ps hold; FF +136.8 ps setup, +1.5 ps hold (missed); run r29: SS -11.5 ps setup, +6.4 ps hold; FF +131.7 ps setup, -0.6 ps hold (missed) | r27, r28, r29 |
-| Top DRC | clean | router 0 violations after 8 passes, 1 h 57 min; sign-off DRC clean (s03 had 42 V7.AUX.1 markers); run r29: 1 marker after 13 passes (the tree builder's double-spacing rule beside a rail), passed on by hand; sign-off DRC and routing pass on it | r27, s10, r29, s14 |
-| Top LVS | clean | clean | s10, s14 |
+| Flat timing, both levels | 0 | SS -12.4 ps setup, +4.7 ps hold; FF +137.7 ps setup, -0.0 ps hold (missed); run r28: SS -39.1 ps setup, +7.0 ps hold; FF +136.8 ps setup, +1.5 ps hold (missed); run r29: SS -11.5 ps setup, +6.4 ps hold; FF +131.7 ps setup, -0.6 ps hold (missed); run r30a: SS +7.0 ps setup, +9.0 ps hold; FF +148.9 ps setup, +0.7 ps hold (met); run r30: SS +7.8 ps setup, +18.7 ps hold; FF +148.9 ps setup, +6.3 ps hold (met) | r27, r28, r29, r30 |
+| Top DRC | clean | router 0 violations after 8 passes, 1 h 57 min; sign-off DRC clean (s03 had 42 V7.AUX.1 markers); run r29: 1 marker after 13 passes (the tree builder's double-spacing rule beside a rail), passed on by hand; sign-off DRC and routing pass on it; run r30: 0 after 8 passes, 1 h 14 min, and 0 after the repair stage's whole route | r27, s10, r29, s14, r30 |
+| Top LVS | clean | clean | s10, s14, s16 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 classes; setup +16.6 ps SS, hold +6.3 ps FF, static drop 1.34% | s16 |
 | Egress load, four streams at full rate | at least 95% | 99% | b04, s02 |
 | Latency, last beat to first egress word | at most 16 cycles | 14 | b04, s02 |
 | Macro to slice input register | 3 cycles | 3 (`make check-stages`) | r06 |
@@ -109,7 +101,7 @@ Each figure names the run that measured it, from the run table in `runs/`.
 | Static IR, slice share | 0.5% | 0.22% VDD, 0.21% VSS | s06 |
 | Slice power on the workload run | estimate about 125 mW | 125.7 mW | s06 |
 | Top power on the workload run, slices included | . | 772.0 mW with each slice at its own run's 125.7 mW (run s10: 269.4 mW, which is that figure less the four slices' 502.8 mW) | s14, s10 |
-| Skew across the hierarchy | 100 ps | 103.1 ps SS (missed), 76.1 ps FF, flat (`make check-skew`); run r28: 106.2 ps SS (missed), 72.0 ps FF; run r29: 95.4 ps SS, 71.7 ps FF (met) | r27, r28, r29 |
+| Skew across the hierarchy | 100 ps | 103.1 ps SS (missed), 76.1 ps FF, flat (`make check-skew`); run r28: 106.2 ps SS (missed), 72.0 ps FF; run r29: 95.4 ps SS, 71.7 ps FF (met); run r30a: 92.9 ps SS, 70.6 ps FF (met); run r30: 93.4 ps SS, 70.8 ps FF (met) | r27, r28, r29, r30 |
 | SLVT share | at most 28% | 0%, both levels | r10, r14 |
 | Scan chains flushed | every chain | 16 of 16 through the final netlists of both levels, 39,530 flops (`make check-scan-top`) | r14 |
 
@@ -170,8 +162,8 @@ and on the slice (tested where it stands, all four copies), the slice flow
 through placement with scan, `signoff run --early` on the placed slice and on
 the top's netlist, the floorplan and scan check of the placed slice, and the
 stage count from the receive macro to the slices. `.ci/run` installs what it
-needs and calls it. On a clean clone of commit fd2a03e it passed in 14 min 48 s,
-beside the top's detailed route at 14 threads (commit b777c63: 11 min 1 s).
+needs and calls it. On a clean clone of commit a75f72a it passed in 12 min 13 s,
+beside the top's sign-off run at `-j 10` (commit b777c63: 11 min 1 s alone).
 
 ## Build
 
