@@ -175,6 +175,13 @@ clock skew 49.9 ps and port skew 27.2 ps; 37,103 placed cells, 694,586 um
 of wire; power 774.2 mW on the workload run with each slice at its own
 run's power.
 
+The project's other checks ran on r30's build folder after s16 (``make
+check-fourstate check-scan-stages check-stages check-top-floorplan
+check-slvt check-scan check-ir-sum``) and all passed: the scan flush of all
+16 top chains and 3 slice chains through the final netlists, 0% SLVT at
+both levels (placed databases), and the drop summed per rail at each
+slice's feed at most 1.38% (VDD, slice 3) against 2%.
+
 7. Clock estimates against extraction
 =====================================
 
