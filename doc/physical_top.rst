@@ -520,25 +520,6 @@ global route must lie within about 20 ps of the placement estimate on which
 the delay line and the taps were set: in run r20's probe the mean difference
 was 32 ps and the largest 72 ps, which is not yet within that.
 
-The delay line, the band delays, the trims and the macro clock drivers are
-set on placement parasitics in which the distribution's own nets (those of
-the double-spacing rule) take their own resistance and capacitance per um,
-and every other net the platform's figures, with clock wires on M5. On M5
-figures the distribution's stages came 2 to 7 ps slower each than
-extracted: in run r29 the extracted arrivals were 33 to 78 ps earlier than
-that estimate, the taps behind the riser the most, so that the top's
-registers came about 45 ps early against the slices. Per um of the
-placement estimate's length, run r29's extraction of the distribution's
-nets gave 0.01623 kohm and 0.1410 fF horizontally (2,010 um) and 0.01690
-kohm and 0.1303 fF vertically (the riser, 369 um), against M5's 0.0193 and
-0.1716. The stage writes the placement SPEF twice, with those figures and
-with the platform's, takes the distribution's nets from the first into the
-second and reads the result for both corners. Run r30's routed top, whose
-distribution was routed anew, was not used to set them; on it the
-extracted arrivals at the slice pins, taps and region means were 34 to 81
-ps earlier than the M5 estimate and 1 to 26 ps earlier than the estimate
-with these figures (probe on its routed database and extraction).
-
 Below each tap the tree builder clocks that tap's sinks only, to one leaf
 target, from ``BUFx4``, ``BUFx8`` and ``BUFx12`` (LVT), with clock wires
 estimated on M5 and no non-default rule: in run r29 the builder's own rule

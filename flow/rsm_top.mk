@@ -104,7 +104,7 @@ $(TOP)/4_place.odb: $(TOP)/.place.stamp
 # ----------------------------------------------------------------------------
 
 $(TOP)/.cts.stamp: $(TOP)/4_place.odb FORCE
-	$(call stamp,$< flow/rsm_top/cts.tcl flow/scan_stitch.tcl flow/clock_balance.tcl flow/net_names.tcl $(TOP_SDC) $(FLOW_COMMON) $(TOP_BLOCK_VIEWS),)
+	$(call stamp,$< flow/rsm_top/cts.tcl flow/scan_stitch.tcl flow/clock_balance.tcl $(TOP_SDC) $(FLOW_COMMON) $(TOP_BLOCK_VIEWS),)
 
 $(TOP)/5_cts.odb: $(TOP)/.cts.stamp
 	$(TOP_STAGE_ENV) $(TIME) $(TOP_REPORTS)/5_cts.time \
@@ -124,7 +124,7 @@ TOP_ROUTE_SCRIPTS    := flow/rsm_top/route_settings.tcl flow/clock_balance.tcl
 # Global route and setup repair, then hold repair in a session of its own
 # that reads the global route's parasitics as SPEF
 $(TOP)/.grt.stamp: $(TOP)/5_cts.odb FORCE
-	$(call stamp,$< flow/rsm_top/route.tcl flow/rsm_top/route_hold.tcl flow/net_names.tcl $(TOP_ROUTE_SCRIPTS) $(TOP_SDC) $(FLOW_COMMON) $(TOP_BLOCK_VIEWS),)
+	$(call stamp,$< flow/rsm_top/route.tcl flow/rsm_top/route_hold.tcl $(TOP_ROUTE_SCRIPTS) $(TOP_SDC) $(FLOW_COMMON) $(TOP_BLOCK_VIEWS),)
 
 $(TOP)/6_grt.odb: $(TOP)/.grt.stamp
 	$(TOP_STAGE_ENV) $(TIME) $(TOP_REPORTS)/6_grt.time \

@@ -5,7 +5,6 @@
 source [file join [file dirname [info script]] .. common.tcl]
 source [file join [file dirname [info script]] .. scan_stitch.tcl]
 source [file join [file dirname [info script]] .. clock_balance.tcl]
-source [file join [file dirname [info script]] .. net_names.tcl]
 
 set design_dir $::env(DESIGN_DIR)
 set reports    $::env(REPORTS_DIR)
@@ -370,106 +369,6 @@ foreach net $distribution_nets {
 }
 
 # ----------------------------------------------------------------------------
-# Distribution wires on their own resistance and capacitance
-# ----------------------------------------------------------------------------
-
-# Clock wires are estimated as M5 (set_flow_rc), which suits the local trees:
-# in run r29 their extracted capacitance was 0.96 of that estimate. The
-# distribution's long wires at double spacing extracted lower, and each of
-# their stages came 2 to 7 ps faster than estimated, so that the top's
-# registers behind the riser came 45 ps earlier against the slices than the
-# tree stage had balanced them (record of run r29). Per um of the placement
-# estimate's length, run r29's extraction of the 48 distribution nets gave
-# these figures (kohm and fF per um; M5 is 0.0193 and 0.1716), which the
-# balance below uses for those nets alone: horizontal 2,010 um, vertical
-# (the riser) 369 um.
-set distribution_rc {-h_resistance 0.01623 -h_capacitance 0.1410 -v_resistance 0.01690 -v_capacitance 0.1303}
-
-# SPEF of BASE with the D_NET blocks of NETS (a dict of names) taken from
-# CALIBRATED. Both are written by one session on one netlist, so their name
-# maps must agree; the procedure stops if they do not, or if a net is
-# missing from either.
-proc merge_spef {base calibrated out nets} {
-    set blocks {}
-    set header ""
-    set map {}
-    set body 0
-    set name ""
-    set file [open $calibrated]
-    while {[gets $file line] >= 0} {
-        if {[string match "*D_NET *" $line]} {
-            set body 1
-            set id [lindex $line 1]
-            set name [string map {\\ {}} [expr {[dict exists $map $id] ? [dict get $map $id] : $id}]]
-            if {![dict exists $nets $name]} { set name "" }
-        } elseif {!$body} {
-            if {![string match "*DATE*" $line]} { append header $line \n }
-            if {[regexp {^(\*\d+)\s+(\S+)} $line -> id net_name]} { dict set map $id $net_name }
-        }
-        if {$body && $name ne ""} { dict append blocks $name $line \n }
-        if {$body && [string match "*END*" $line]} { set name "" }
-    }
-    close $file
-    # A net without a load, such as a spine end left without a tap, has no
-    # parasitics in either file.
-    set absent [lmap net [dict keys $nets] { expr {[dict exists $blocks $net] ? [continue] : $net} }]
-    set base_header ""
-    set map {}
-    set body 0
-    set skip 0
-    set file [open $base]
-    set out_file [open $out w]
-    while {[gets $file line] >= 0} {
-        if {[string match "*D_NET *" $line]} {
-            if {!$body && $base_header ne $header} { error "merge_spef: the name maps of $base and $calibrated differ" }
-            set body 1
-            set id [lindex $line 1]
-            set name [string map {\\ {}} [expr {[dict exists $map $id] ? [dict get $map $id] : $id}]]
-            if {$name in $absent} { error "merge_spef: $name is in $base, not in $calibrated" }
-            set skip [dict exists $blocks $name]
-            if {$skip} {
-                puts -nonewline $out_file [dict get $blocks $name]
-                dict unset blocks $name
-            }
-        } elseif {!$body} {
-            if {![string match "*DATE*" $line]} { append base_header $line \n }
-            if {[regexp {^(\*\d+)\s+(\S+)} $line -> id net_name]} { dict set map $id $net_name }
-        }
-        if {!$skip} { puts $out_file $line }
-        if {$body && [string match "*END*" $line]} { set skip 0 }
-    }
-    close $file
-    close $out_file
-    if {[dict size $blocks]} { error "merge_spef: [dict size $blocks] distribution nets not in $base" }
-    return $absent
-}
-
-# Placement parasitics with the distribution's own figures on its nets, for
-# both corners; the next estimate_parasitics replaces them.
-proc estimate_tree_parasitics {} {
-    # A net named after its driver reads back from a SPEF as a pin of that
-    # instance and stays without parasitics (net_names.tcl): a first try left
-    # the distribution's own nets so and put the slice pins 182 ps early.
-    rename_nets_apart
-    set nets {}
-    foreach net [$::block getNets] {
-        set rule [$net getNonDefaultRule]
-        if {$rule ne "NULL" && [$rule getName] eq "clock_distribution"} { dict set nets [$net getName] 1 }
-    }
-    set stem $::design_dir/5_cts_tree
-    set_wire_rc -clock {*}$::distribution_rc
-    estimate_parasitics -placement -spef_file ${stem}_distribution.spef
-    set_flow_rc
-    estimate_parasitics -placement -spef_file ${stem}_base.spef
-    foreach corner {slow fast} {
-        set absent [merge_spef ${stem}_base_$corner.spef ${stem}_distribution_$corner.spef ${stem}_$corner.spef $nets]
-        read_spef -corner $corner ${stem}_$corner.spef
-        file delete ${stem}_base_$corner.spef ${stem}_distribution_$corner.spef ${stem}_$corner.spef
-    }
-    puts "distribution nets at their own figures: [expr {[dict size $nets] - [llength $absent]}], without parasitics: [join $absent { }]"
-}
-
-# ----------------------------------------------------------------------------
 # Local trees
 # ----------------------------------------------------------------------------
 
@@ -581,12 +480,10 @@ proc slice_registers {side} {
 # ----------------------------------------------------------------------------
 
 # Each region's register mean at SS must meet the slices' registers (the
-# slice pin plus the view's insertion), on placement parasitics with the
-# distribution's nets at their own figures (above). The common part goes
-# into the delay line at C, the rest into trims ahead of each tap buffer.
-# Where the top's registers come late instead, the slice spine gets the
-# delay. Two passes: the first takes 27 ps a buffer, the second what the
-# first measured.
+# slice pin plus the view's insertion). The common part goes into the delay
+# line at C, the rest into trims ahead of each tap buffer. Where the top's
+# registers come late instead, the slice spine gets the delay. Two passes:
+# the first takes 27 ps a buffer, the second what the first measured.
 # The output registers take eg_ready with half the cycle and drive the
 # egress ports with 60% of it, so they lag the others by 20 ps, well inside
 # the 44 ps that a port register may stand from the mean.
@@ -621,7 +518,7 @@ proc add_delay {iterm prefix count} {
 }
 
 foreach pass {first second third} {
-    estimate_tree_parasitics
+    estimate_parasitics -placement
     set target [slice_registers max]
     set deficits {}
     dict for {region net} $tap_nets {
@@ -675,7 +572,7 @@ foreach pass {first second third} {
     }
 
     # Measured delay of the buffers added, for the next pass
-    estimate_tree_parasitics
+    estimate_parasitics -placement
     set steps {}
     foreach inst [$block getInsts] {
         if {![regexp {^clock_(trim|delay_line|band_delay|slice_delay)_} [$inst getName]]} continue
@@ -813,7 +710,7 @@ foreach pass {first second} {
         lappend hung [format "%-28s %-40s FF target %6.1f ps, net %6.1f ps, net to pin %5.1f ps, %5.1f um" \
             $name [$net getName] $target $arrival $delay $distance]
     }
-    estimate_tree_parasitics
+    estimate_parasitics -placement
 }
 repair_clock_nets
 estimate_parasitics -placement
@@ -895,8 +792,6 @@ puts $report "tap trims: [join [lmap {region count} $trims { format %s:%d $regio
 puts $report "clock gate copies hung on their original's clock net after the tree builder: [llength $rehung] [join $rehung { }]"
 puts $report [join $hung \n]
 tree_report $report "placement parasitics"
-estimate_tree_parasitics
-tree_report $report "placement parasitics, distribution at its own figures"
 puts $report [format "cells: %d before repair, %d after setup repair, %d after hold repair" \
     $cells_before $cells_setup $cells_hold]
 set cell_area 0.0
