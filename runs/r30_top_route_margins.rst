@@ -200,9 +200,10 @@ capacitance of the 48 distribution nets was 0.82 (horizontal) and 0.76
 tree nets' capacitance was 0.96 of it. The distribution's nets take double
 spacing, so their coupling is lower than the estimate's.
 
-The tree stage (commit 672c7c7) therefore sets its delays on placement
+The tree stage of branch ``distribution-figures`` (commit 672c7c7, not on
+``main``) therefore sets its delays on placement
 parasitics in which the distribution's nets take those figures per um
-(Physical Top, section 10.1). The figures come from run r29; run r30's
+(Physical Top, section 10.1, on that branch). The figures come from run r29; run r30's
 routed top, whose distribution was routed anew, serves as the check:
 
 =====================================  =================  ===================
@@ -238,5 +239,5 @@ registers at 837.3 ps. No route has been made from it yet.
 - The tree's balance on M5 estimates leaves the north band's registers
   early once extracted, which set the reference of the port budgets 117 ps
   before the repeat register of the one hold miss. The tree stage on
-  ``main`` balances on the distribution's own wire figures (section 7);
+  branch ``distribution-figures`` balances on the distribution's own wire figures (section 7);
   its first route is the next run.

@@ -14,7 +14,7 @@ register-file macros.
 ![routed top, run r30](runs/pictures/rsm_top_route.png)
 
 Both levels are signed off: the top by sign-off run s16 on run r30 (built
-from commit 51b7321, before the tree-stage change now on `main`), the slice
+from commit 51b7321, whose flow `main` keeps), the slice
 as follows. The slice: its whole sign-off run s07
 gives SIGNOFF PASS on the slice of run r16 (commit 79bb8bb), routed clean and
 streamed to GDS, with +6.5 ps of setup at SS, +9.9 ps of hold at FF and a
@@ -46,7 +46,8 @@ s13's folder, on the same slice GDS (record of run r30, section 6). Flat timing 
 (setup +7.8 ps at SS, hold +6.3 ps at FF, skew 93.4 ps at SS; `make
 check-flat-timing`, `make check-skew`).
 
-The tree stage on `main` (commit 672c7c7) sets its delays on placement
+The tree stage on branch `distribution-figures` (commit 672c7c7, taken off
+`main` again so that `main` builds the signed-off top) sets its delays on placement
 parasitics in which the clock distribution's own nets take the resistance
 and capacitance per um that run r29's extraction gave them: on the M5
 estimate the distribution's long-wire stages came 2 to 7 ps slow each, so
