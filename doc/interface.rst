@@ -101,6 +101,10 @@ Port               Dir    Width  Edge   Function
 ``out_context``    out    3      north  Context of the packet
 =================  =====  =====  =====  ==============================================
 
+``cfg_enable`` changes only between cells. The slice must not sample a new
+value at either of the two edges after its input register takes a header
+beat, and the top never drives one there.
+
 3. Cells
 ========
 
@@ -177,6 +181,8 @@ following steps are taken in order.
    256, whatever else happens to the cell.
 2. If a packet is open on ``c`` and the cell's sequence differs from the
    expected sequence held before step 1, the open packet is dropped (a gap).
+   Sequence numbers are compared modulo 256, so a run of 256 lost cells of a
+   context, or a multiple, is not seen.
 3. If the cell has start set and a packet is still open on ``c``, the open
    packet is dropped.
 4. If the cell has start set, a free slot of ``c`` is taken (the lower-numbered
@@ -205,12 +211,14 @@ of one packet are sent in order and no beat of another packet comes between
 them; idle cycles may come between beats.
 
 A slot is freed when its last line has been read from the banks. A slice that
-receives one cell every three cycles, of any packet length, with its output
-never stalled, sends every complete packet at the rate it arrives. It never
-runs short of slots while the fabric keeps the rule of section 6 and spreads
-its packets over at least four contexts. A single context cannot take a
-packet every three cycles, since each of its two slots is held from its start
-until the flag loop of section 6 has shown it free again.
+receives one cell every three cycles, in packets of one length, with its
+output never stalled, sends every complete packet at the rate it arrives. It
+never runs short of slots while the fabric keeps the rule of section 6 and
+spreads its packets over at least four contexts. Packets of mixed lengths can
+hold starts back while a long packet is read out, because later packets wait
+behind it. A single context cannot take a packet every three cycles, since
+each of its two slots is held from its start until the flag loop of section 6
+has shown it free again.
 
 4.4 Contexts at or above CONTEXTS
 ---------------------------------
@@ -244,7 +252,9 @@ Address    Name        Bits   Reset       Function
 Clearing bit ``c`` drops the packet open on ``c``, if any, and frees its slot.
 Packets of ``c`` that are already complete still leave. While ``c`` is
 disabled its cells are discarded with no trace, and the flags of its slots are
-low. After ``c`` is enabled again, no packet is open on it, so its cells are
+low. The flags follow a write on the path of section 6: ``fc_slot_free`` shows
+the new mask from edge 8, with edge 0 the launch of the configuration cell's
+beat 0. After ``c`` is enabled again, no packet is open on it, so its cells are
 dropped until a start cell, which also sets the expected sequence.
 
 A configuration cell takes effect between the cells of its stream: every cell
@@ -259,7 +269,9 @@ free and its context is enabled. Because the fabric cannot know which slot a
 start will take, it counts. It may send a start cell for context ``c`` of
 stream ``k`` only while the number of the context's two flags that are high,
 less the start cells it sent for ``c`` within the last ``L`` cycles, is at
-least one. ``L`` is 9.
+least one. ``L`` is 9. For a start launched at edge ``t``, the flags are those
+that the macro sampled at edge ``t - 1``, and the starts are those launched at
+edges ``t - 9`` to ``t - 1``.
 
 ``L`` is the loop from the edge at which the macro launches beat 0 of a start
 cell (edge 0) to the edge at which the macro samples the slot as taken. The
@@ -346,9 +358,8 @@ Up to edge ``t + 2`` the design runs normally. From edge ``t + 3`` to edge
 The first edge of normal operation is ``t' + 3``. The first stream beat that
 is accepted is the one that the top capture register samples at edge
 ``t' + 3``, which the macro launched at edge ``t' + 2``. ``eg_ready`` is first
-used at edge ``t' + 3``. ``fc_slot_free`` shows the free slots of enabled
-contexts from edge ``t' + 5`` on (after the slice, status and output
-registers).
+used at edge ``t' + 3``. ``fc_slot_free`` stays low up to edge ``t' + 4`` and
+shows the free slots of enabled contexts from edge ``t' + 5`` on.
 
 The word that the egress port shows at edge ``t + 3`` was loaded before the
 reset acted. It moves if ``eg_ready`` is high at that edge and is withdrawn

@@ -256,26 +256,27 @@ of ``c`` leaves whole.
 6. Decisions
 ============
 
-The models had to settle the points below, which the specification leaves
-open. Each is stated here in the form the models check.
+The models rest on the points below, each stated in the form the models
+check.
 
 6.1 Counting window
 -------------------
 
-Interface, section 6 says that the fabric counts "the start cells it sent for
-``c`` within the last ``L`` cycles". The models read this as the starts launched
-at edges ``t - 9`` to ``t - 1`` for a start launched at edge ``t``, with the flags
-as the macro sampled them at edge ``t - 1``. With that reading ``L`` of 9 is
-exact. It covers the commits at edges ``t - 4`` to ``t + 4`` that the sample
-cannot show, and 8 fails (section 5.1).
+For a start launched at edge ``t``, Interface, section 6 counts the flags that
+the macro sampled at edge ``t - 1`` and the starts launched at edges ``t - 9``
+to ``t - 1``, and the models use that window. With it ``L`` of 9 is exact. It
+covers the commits at edges ``t - 4`` to ``t + 4`` that the sample cannot
+show, and 8 fails (section 5.1).
 
 6.2 Slot freed at a commit edge
 -------------------------------
 
-Interface, section 9 says that "a start that sees the slot free at its commit
-edge takes it". The models take the slot state as registered before that edge.
-A slot that the read-out frees at the same edge is not seen, and it shows as
-free on the status path from the next edge, which keeps the count rule safe.
+Row 6 of the table in Interface, section 9 counts a slot that the read-out
+frees in the cycle of a start of its context as free from the next edge only,
+so the start takes the other slot or is dropped. The models therefore take the
+slot state as registered before the commit edge. A slot that the read-out
+frees at that edge is not seen by the start, and it shows as free on the
+status path from the next edge, which keeps the count rule safe.
 
 6.3 Parity of beat 2 at the commit
 ----------------------------------
@@ -302,20 +303,21 @@ drop.
 6.5 Sequence aliasing
 ---------------------
 
-A gap is detected by comparing 8-bit sequence numbers (Interface, section 4.2,
-step 2), so a run of 256 lost cells of one context, or any multiple of it, is
-not seen. The models assume fewer than ``SEQ_MOD`` lost cells of a context in a
-row. This limit of the cell format is not stated in the specification.
+Sequence numbers are compared modulo 256 (Interface, section 4.2, step 2), so
+a run of 256 lost cells of one context, or a multiple, is not seen. The models
+assume fewer than ``SEQ_MOD`` lost cells of a context in a row.
 
 6.6 Completion hand-off
 -----------------------
 
-Interface, section 9 says that "a slot completed at an edge is eligible one
-edge later". The pipeline model hands the completion to the queue at the edge
-at which the last words enter the bank request registers (edge 7), so the first
-read request meets the bank write at edge 8 and reads at edge 9. Reads never
-meet a write when the read-out is not stalled, because the words of the next
-cell enter the bank request registers at edge 10 at the earliest.
+Row 2 of the table in Interface, section 9 queues a packet for read-out at the
+edge that registers its last bank write, and its first line reaches the banks
+one edge after that write. The pipeline model hands the completion to the
+queue at the edge at which the last words enter the bank request registers
+(edge 7), so the first read request meets the bank write at edge 8 and reads
+at edge 9. Reads never meet a write when the read-out is not stalled, because
+the words of the next cell enter the bank request registers at edge 10 at the
+earliest.
 
 7. Reference model
 ==================

@@ -172,7 +172,9 @@ Read of a slot before its last write        The first read reaches the banks one
 Slot reused while its lines are read        Released only after its last line is read
 Line buffer refilled before it is drained   A read is asked for only into an empty buffer
 ENABLE bit cleared with a packet open       The packet is dropped and its slot released one edge
-                                            after the register changes
+                                            after the register changes, which must not be at
+                                            either of the two edges after the input register
+                                            takes a header beat (Interface, section 2.3)
 ==========================================  ======================================================
 
 8. Reset, clock gates and scan
@@ -180,9 +182,10 @@ ENABLE bit cleared with a packet open       The packet is dropped and its slot r
 
 ``rst_n`` is registered once in the slice, the third stage of the reset
 tree. That register is the synchronous reset of every control register:
-framing, stage valids, the context table, slot occupancy and flags, queue
-pointers, buffer states and ``out_valid``. ENABLE resets to 0xFF. Data
-registers and the banks are not reset.
+framing, stage valids, the context table, queue pointers, buffer states,
+``out_valid``, slot occupancy, and ``st_slot_free``, which is low while the
+reset acts. ENABLE resets to 0xFF. Data registers and the banks are not
+reset.
 
 The registers that load rarely are clocked through ``rsm_clock_gate``: the
 window, the held words, the bank write data, the line buffers and the output
