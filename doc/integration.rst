@@ -24,12 +24,12 @@ cycles. The macro's views hold only its clock, stream, flag and supply pins
 (Macro Views, section 1.1), so the block offers no pin for the macro's line
 side. Its connection lies outside these views.
 
-The design is not signed off, and its open items stand in
-``signoff/pending``. Each figure below names the layout or sign-off run that
-gave it, from the run table. The release run is the rebuild and sign-off of
-both levels from which the hand-off will be made (``make signoff``, then
-``make handoff``). Figures that it will replace are marked in their tables and
-listed again in section 10.
+The design is not signed off, since no release run (``make signoff`` from a
+clean checkout) has ended. The figures below come from run r30, the routed top
+with the slice of run r24 that sign-off run s16 passed, unless a table names
+another run. The hand-off will be made from the release run (``make
+signoff``, then ``make handoff``). Section 10 lists the figures that rest on
+an estimate or were not measured on run r30.
 
 2. Views
 ========
@@ -39,7 +39,7 @@ that the sign-off runs and the flat timing read, into ``build/handoff/``.
 It never starts the flow, and it fails on a missing view or on a view older
 than the database it came from. Its files are listed in the table below,
 and its generated ``README.rst`` marks each one that is an estimate. The
-run table records no hand-off yet.
+one hand-off so far was made from run r28's databases (run table, section 4).
 
 ==============================  =============================================================
 File                            Content
@@ -121,21 +121,26 @@ Uncertainty                         27 ps setup, 8 ps hold                      
 Derate                              5% on cells and nets, 10% on the FIFO       SDC
                                     lanes' arcs
 Driver assumed at the pin           ``BUFx2_ASAP7_75t_R``                       SDC
-Insertion delay at SS and FF        to be filled from the release run           .
-Register clock arrivals at SS       845 to 945 ps on the global route           run r17 (estimate)
-Skew across the hierarchy           403.3 ps at SS, 260.8 ps at FF, against     run r14,
+Insertion delay at SS               725.0 ps, the arrival at the port budgets'  run r30
+                                    reference register
+                                    ``u_egress.u_output.eg_data_q[298]``
+Insertion delay at FF               not measured                                .
+Register clock arrivals             not measured as a range                     .
+Skew across the hierarchy           93.4 ps at SS, 70.8 ps at FF, against       run r30,
                                     100 ps                                      ``make check-skew``
+Clock skew, port register skew      49.9 ps, 27.2 ps at SS                      run s16
 Slice insertion delay in its view   340.6 ps at SS (307.9 to 373.3 ps)          run r16
-Pin capacitance of ``core_clk``     to be filled from the release run           .
+Pin capacitance of ``core_clk``     not measured                                .
 ==================================  ==========================================  =====================
 
 Every port budget of section 6 counts from the mean clock arrival at the
 block's registers, not from the pin. A chip register on one of those paths
 must therefore see its clock edge when the block's registers see theirs on
 average, which is the clock at the pin delayed by the insertion delay. The
-Physical Top document, section 10, describes the tree. Run r17 built it on
-the slice's views from its tree stage and took it to the global route, so
-its figures are estimates until a routed top exists.
+Physical Top document, section 10, describes the tree. The figures of run
+r30 come from its extracted routed top. The earliest pin of the skew across
+the hierarchy is FIFO lane 6's ``rclk`` and the latest a register of slice 1,
+at both corners.
 
 5. Reset
 ========
@@ -292,35 +297,32 @@ with them.
 -------------------------
 
 The static drop limit of 2% per rail is shared between the levels, because
-their drops add. The shares and the latest figures are given in the table
-below.
+their drops add. The shares and the figures are given in the table below.
 
-=====================  ======  =================  =================  =====================
-Level                  Share   VDD                VSS                Run
-=====================  ======  =================  =================  =====================
-Top                    1.5%    2.32%              1.88%              run s03 (r14)
-Slice                  0.5%    0.22%              0.21%              run s06 (r16)
-Sum at a slice feed    2%      to be filled from  to be filled from  ``make check-ir-sum``
-                               the release run    the release run
-=====================  ======  =================  =================  =====================
+=====================  ======  ========================================  ==========================
+Level                  Share   Drop                                      Run
+=====================  ======  ========================================  ==========================
+Top                    1.5%    1.34% (9.4 mV)                            run s16
+Slice                  0.5%    0.22% VDD, 0.21% VSS                      run s07, on run r16's
+                                                                         slice
+Sum at a slice feed    2%      at most 1.38% (VDD, slice 3)              run r30,
+                                                                         ``make check-ir-sum``
+=====================  ======  ========================================  ==========================
 
 The top's share includes the receive macro's supply pins. The sum at a slice
 feed is the top's drop at that slice's supply feed plus the slice's own worst
 drop, for each rail and each slice.
 
 The slice meets its share with core M5 straps every 2.7 um (Physical
-Slice, section 5). The top missed its share in run s03, with its worst drop
-at the FIFO lanes (``u_egress.u_fifo.g_lane[5]`` and ``[6]``). Each lane
-now has M5 straps every 1.08 um and M7 straps of its own, which took a
-lane's drop from 1.02% to 0.62% in a grid experiment on a placed top, but
-cells of the north band still reached 1.49% on VDD and 1.80% on VSS in that
-experiment, against the top's 1.5%.
+Slice, section 5). The FIFO lanes, where the top's drop is highest, have M5
+straps every 1.08 um and M7 straps of their own. The slice's run on the slice
+of run r24 (s09) passes its share without a recorded figure.
 
-The power on the testbench's workload run is 778.2 mW for the whole block,
-slices included (run s03), and 125.7 mW for one slice (run s06). It rests on
-the specification's assumed powers of the macros, which are 150 mW for the
-receive macro, 10 mW for each of the 32 banks and 4 mW for each of the eight
-lanes.
+The power on the testbench's workload run is 774.2 mW for the whole block,
+with each slice at its own run's 125.7 mW (runs s16 and s09). It is an
+estimate, since it rests on the specification's assumed powers of the
+macros, which are 150 mW for the receive macro, 10 mW for each of the 32
+banks and 4 mW for each of the eight lanes.
 
 8. Receive macro keep-outs
 ==========================
@@ -346,13 +348,9 @@ touches its south edge. The chip must keep the fourth side, a strip 10 um deep
 south of the block from x 225.392 to 405.392 um, free of cells. The floorplan
 stops if the macro's abstract lacks an obstruction on any of M1 to M7.
 
-The whole sign-off run of the top found 42 markers of V7.AUX.1 in the grid's
-M7 to M8 vias at x 402.5 um, y 50.1 um, by the north-east corner of the halo
-(run s03). The macro's grid halo ended 20 nm over an M8 strap, and the grid
-generator put V7 cuts in that overlap. The halo edge now falls in the middle
-of the strap (Physical Top, section 6.1), which left no marker in a grid
-experiment on a placed top; no sign-off run has yet read a routed top with
-it.
+The macro's grid halo ends in the middle of an M8 strap (Physical Top,
+section 6.1), so the grid generator puts no V7 cut in an overlap of the strap
+and the halo edge. Sign-off run s16 finds the top's DRC clean.
 
 9. Scan
 =======
@@ -390,45 +388,37 @@ Chain      Ports                   Content              Flops   Shift cycles   R
 =========  ======================  ===================  ======  =============  ======
 
 The top's chains are stitched again after every tree, so their lengths
-change from run to run, and the figures above were counted after the tree of
-run r08. The flush of run r14 passed all 16 chains, with 39,530 flops and
-stage registers in all (``make check-scan-top``). The length and polarity of
-each chain will be given from the scan trace of the release run.
+change from run to run. The figures above were counted after the tree of run
+r08, and those of run r30 were not recorded. The flush of run r30 passed all
+16 chains of the top and the three of the slice through the final netlists
+(``make check-scan``). The length and polarity of each chain will be given
+from the scan trace of the release run.
 
-10. Estimates and figures awaiting the release run
-==================================================
+10. Estimates and figures not measured
+======================================
 
-The figures below are estimates, or come from layout runs that are not
-final. The release run replaces them.
+The figures below are estimates, or were not measured on run r30 and the
+slice of run r24. The release run is to give the measured ones.
 
-=========================================  ==========================================  =====  =====================
-Figure                                     Latest value                                Run    Status
-=========================================  ==========================================  =====  =====================
-Insertion delay of ``core_clk``            register arrivals 845 to 945 ps at SS on    r17    awaiting the release
-                                           the global route                                   run
-Skew across the hierarchy                  403.3 ps at SS, 260.8 ps at FF              r14    awaiting the release
-                                                                                              run
-Slice insertion delay                      340.6 ps at SS                              r16    signed off (s07)
-Pin capacitance of ``core_clk``            none                                        .      awaiting the release
-                                                                                              run
-Arcs of every port in the Liberty views    none                                        .      awaiting the release
-                                                                                              run
-Positions of the west pins                 free within y 5 to 60.07 um                 .      awaiting the release
-                                                                                              run
-Lengths of chains 12 to 15                 2,318, 2,273, 2,253 and 2,258 flops         r08    awaiting the release
-                                                                                              run
-Lengths of chains 0 to 11                  2,533, 2,534 and 2,534 flops a slice        r10    awaiting the release
-                                                                                              run
-Polarity of every chain                    none                                        .      awaiting the release
-                                                                                              run
-Static drop of the top                     2.32% VDD, 1.88% VSS                        s03    awaiting the release
-                                                                                              run
-Static drop of a slice                     0.22% VDD, 0.21% VSS                        s06    signed off (s07)
-Drop sum at each slice feed                none                                        .      awaiting the release
-                                                                                              run
-Power of the block, workload run           778.2 mW                                    s03    estimate, from the
-                                                                                              assumed macro powers
-Receive macro timing                       578 ps, 311 ps left to the registers        .      estimate, from the
-                                                                                              project's own views
+=========================================  ==========================================  =====  ==============================
+Figure                                     Value                                       Run    Status
+=========================================  ==========================================  =====  ==============================
+Insertion delay of ``core_clk`` at FF      none                                        .      not measured
+Register clock arrivals, earliest and      none                                        .      not measured
+latest, at SS and FF
+Pin capacitance of ``core_clk``            none                                        .      not measured
+Slice insertion delay                      340.6 ps at SS                              r16    not measured on run r24's
+                                                                                              slice
+Static drop of a slice                     0.22% VDD, 0.21% VSS                        s07    not measured on run r24's
+                                                                                              slice
+Arcs of every port in the Liberty views    none                                        .      not listed
+Positions of the west pins                 free within y 5 to 60.07 um                 .      not listed for run r30
+Lengths of chains 12 to 15                 2,318, 2,273, 2,253 and 2,258 flops         r08    not recorded for run r30
+Lengths of chains 0 to 11                  2,533, 2,534 and 2,534 flops a slice        r10    not recorded for run r24
+Polarity of every chain                    none                                        .      not recorded
+Power of the block, workload run           774.2 mW                                    s16    estimate, from the assumed
+                                                                                              macro powers
+Receive macro timing                       578 ps, 311 ps left to the registers        .      estimate, from the project's
+                                                                                              own views
 Bank and FIFO lane arcs                    typical view at every corner, 10% derate    .      estimate
-=========================================  ==========================================  =====  =====================
+=========================================  ==========================================  =====  ==============================

@@ -65,11 +65,17 @@ r28g   top        68c67a1, edits at grt      grt        +5.3      0          +6.
 r29g   top        0666bff, tree split        grt        +4.3      0          +6.1 FF    0          .     .          r29
 r29    top        9470ab4, swaps only        final      +11.6     0          -3.3 SS    .          1     .          r29
 r29p   top        1e5270c, route margins     grt        +20.1     0          +8.0 FF    0          .     .          r29
-r30g   top        917e78c, route margins     grt        +20.2     0          +8.3 FF    0          .     .          r30
-r30a   top        51b7321, swaps only        final      +14.3     0          -7.4 SS    .          0     .          r30
-r30    top        51b7321, edits, reroute    final      +16.6     0          +6.3 FF    .          0     .          r30
+r30g   top        9470ab4 with 1e5270c       grt        +20.2     0          +8.3 FF    0          .     .          r30
+r30a   top        113b36c flow, swaps only   final      +14.3     0          -7.4 SS    .          0     .          r30
+r30    top        113b36c flow, edits        final      +16.6     0          +6.3 FF    .          0     .          r30
 r31t   top        672c7c7, own wire figures  tree       -0.1      -0.1       +2.3 FF    .          .     .          r30
 =====  =========  =========================  =========  ========  =========  =========  =========  ====  =========  ================================
+
+Runs r30g, r30a and r30 were built on a branch whose commits the repository
+does not hold. By the record of run r30 it held commit 9470ab4 with the route
+stage of commit 1e5270c, and from run r30a on the repair stage of commits
+004626f and 113b36c, so ``113b36c flow`` names that content. Run r31t was
+built from commit 672c7c7, which ef1b78e reverted on ``main``.
 
 2. Function runs
 ================
@@ -196,11 +202,11 @@ s13    rsm_slice  r24 slice, 0666bff        PASS       none (29 passed); the cop
 s14    rsm_top    r29 final, 9470ab4        FAIL       clocks, levels (stale pending rows only);
                                                        open: slack (hold -3.5 ps SS, -0.6 ps FF),
                                                        electrical (151 slew pins); 26 passed
-s15    rsm_top    r30a final, 51b7321       none       stopped after 1 h 25 min with 22 classes
+s15    rsm_top    r30a final, 113b36c flow  none       stopped after 1 h 25 min with 22 classes
                                                        passed, electrical and clocks failing on
                                                        stale pending rows only, slack open on one
                                                        hold endpoint (-5.0 ps SS); no verdict
-s16    rsm_top    r30 final, 51b7321        PASS       none (30 passed); 1 h 52 min at ``-j 10``
+s16    rsm_top    r30 final, 113b36c flow   PASS       none (30 passed); 1 h 52 min at ``-j 10``
 =====  =========  ========================  =========  ==============================================
 
 Run s03 is the first whole run of the top, on the routed top of run r14

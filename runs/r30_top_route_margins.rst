@@ -8,9 +8,9 @@ r30: Top Routed with Margins, Repair by Swaps First
 ======================================================
 
 Run r30 builds the top again from the tree stage on the placement of runs
-r27 to r29 and the slice of run r24 (branch of commit 9470ab4 with the route
-stage of commit 1e5270c merged, 917e78c; the repair stage of commits
-004626f and 113b36c). Its route stage repairs setup at SS to 20 ps and hold
+r27 to r29 and the slice of run r24, on a branch of commit 9470ab4 with
+the route stage of commit 1e5270c merged and the repair stage of commits
+004626f and 113b36c. The repository does not hold that branch's commits. Its route stage repairs setup at SS to 20 ps and hold
 at FF to 8 ps on the global route and cuts every signal wire at 100 um; the
 local trees take no non-default rule.
 
@@ -200,10 +200,10 @@ capacitance of the 48 distribution nets was 0.82 (horizontal) and 0.76
 tree nets' capacitance was 0.96 of it. The distribution's nets take double
 spacing, so their coupling is lower than the estimate's.
 
-The tree stage of branch ``distribution-figures`` (commit 672c7c7, not on
-``main``) therefore sets its delays on placement
+The tree stage of commit 672c7c7 (reverted on ``main`` by ef1b78e)
+therefore sets its delays on placement
 parasitics in which the distribution's nets take those figures per um
-(Physical Top, section 10.1, on that branch). The figures come from run r29; run r30's
+(Physical Top, section 10.1, at that commit). The figures come from run r29; run r30's
 routed top, whose distribution was routed anew, serves as the check:
 
 =====================================  =================  ===================
@@ -238,6 +238,6 @@ registers at 837.3 ps. No route has been made from it yet.
   The repair stage now runs them in that order, in separate sessions.
 - The tree's balance on M5 estimates leaves the north band's registers
   early once extracted, which set the reference of the port budgets 117 ps
-  before the repeat register of the one hold miss. The tree stage on
-  branch ``distribution-figures`` balances on the distribution's own wire figures (section 7);
+  before the repeat register of the one hold miss. The tree stage of
+  commit 672c7c7 balances on the distribution's own wire figures (section 7);
   its first route is the next run.

@@ -13,101 +13,67 @@ register-file macros.
 
 ![routed top, run r30](runs/pictures/rsm_top_route.png)
 
-Both levels are signed off: the top by sign-off run s16 on run r30 (built
-from commit 51b7321, whose flow `main` keeps), the slice
-as follows. The slice: its whole sign-off run s07
-gives SIGNOFF PASS on the slice of run r16 (commit 79bb8bb), routed clean and
-streamed to GDS, with +6.5 ps of setup at SS, +9.9 ps of hold at FF and a
-static drop of 0.22% against its 0.5% share; rebuilt from a clean checkout of
-commit a381073 on a new machine (run r21), it gives the same figures and
-SIGNOFF PASS again (run s08).
+## Status
 
-The top's latest build is run r30 (commit 51b7321, on the slice of run
-r24). Its route stage repairs setup at SS to 20 ps and hold at FF to 8 ps
-on the global route and cuts every signal wire at 100 um (+20.2 ps and
-+8.3 ps, no overflow), and its local trees take no non-default rule. The
-detailed route ended with no marker after 8 passes (1 h 14 min at 14
-threads). On its extraction the top missed setup at SS by 9.1 ps, which six
-threshold-voltage swaps mended (+14.3 ps), and hold by 7.4 ps at SS and
-3.9 ps at FF on one scan input path; no pin stood over the slew limit. The
-repair stage now swaps first and edits only where the swapped top still
-misses, the edits in a session of their own: 74 cells, a whole route again
-with no marker (1 h 36 min at 10 threads), and on that extraction setup
-+16.6 ps at SS, hold +18.7 ps at SS and +6.3 ps at FF, no slew pin (record
-of run r30). The same top finished with the swaps alone (r30a, an attempt)
-passed flat timing at both corners for the first time (setup +7.0 ps and
-hold +9.0 ps at SS, hold +0.7 ps at FF) and flat skew (92.9 ps at SS,
-70.6 ps at FF). Run r30's whole sign-off run s16 (1 h 52 min at `-j 10`)
-gives **SIGNOFF PASS** with 30 classes passed: setup +16.6 ps at SS, hold
-+6.3 ps at FF (+18.7 ps at SS), no slew miss, DRC, LVS and routing clean, a
-static drop of 1.34%, clock skew 49.9 ps, power 774.2 mW with the slices
-counted at their own runs; its `levels` check read a copy of slice run
-s13's folder, on the same slice GDS (record of run r30, section 6). Flat timing and flat skew pass on it as well
-(setup +7.8 ps at SS, hold +6.3 ps at FF, skew 93.4 ps at SS; `make
-check-flat-timing`, `make check-skew`).
+The design is not signed off. It is signed off when one `make signoff` run
+from a clean checkout gives SIGNOFF PASS at both levels and the project's own
+checks pass, and no such run has ended yet. The best result of each level is
+given in the table below.
 
-The tree stage on branch `distribution-figures` (commit 672c7c7, taken off
-`main` again so that `main` builds the signed-off top) sets its delays on placement
-parasitics in which the clock distribution's own nets take the resistance
-and capacitance per um that run r29's extraction gave them: on the M5
-estimate the distribution's long-wire stages came 2 to 7 ps slow each, so
-the top's registers behind the riser arrived about 45 ps early against the
-slices once extracted. Checked on run r30's extraction, which did not set
-the figures, the estimate's error at the slice pins, taps and region means
-fell from 34 to 81 ps to 1 to 26 ps. Its tree stage has run (r31t); no
-route has been made from it. Runs r27 to r29 are recorded in `runs/`.
+| Level | Layout run | Sign-off run | Verdict |
+|---|---|---|---|
+| `rsm_slice` | r24, the slice of the release run from a clean clone of commit 6ded77d | s09 in that build folder, s13 on a copy of it | SIGNOFF PASS |
+| `rsm_top` | r30, with the slice of run r24 | s16 | SIGNOFF PASS on a database put together across build folders |
 
-No release run has ended, so there is no release 1.0. At this machine's
-stage times (slice flow 3 h 02 min, record of run r24; top synthesis to
-placement about 15 min, tree stage 13 min and route stage 44 min, runs r29
-and r30; top detailed route 1 h 14 min at 14 threads with no marker, run
-r30; repair, finish and GDS about 10 min when the repair stage only swaps,
-run r30) the release run takes about 5 h before the top's sign-off run
-(about 2 h), at its 5 hours. A repair stage that edits cells adds a whole
-route again (1 h 43 min at 10 threads in run r30), which is why the route
-stage repairs to margins. The hand-off (`make handoff`) ran to its end on
-run r28's databases (runs table, section 4).
+Run r30's top is not a build of one checkout. Its tree stage was run again
+on run r29's inputs over the placement of runs r27 to r29, in a build folder
+seeded with the slice of run r24, and run s16's `levels` check read a copy
+of slice run s13's folder. It was built on a branch whose commit the
+repository does not hold. By its record that branch held commit 9470ab4
+with the route stage of commit 1e5270c and the repair stage of commits
+004626f and 113b36c, which is the flow of commit 113b36c, but without the
+branch commit this cannot be shown by comparing content. Commit 113b36c and
+commit 4d0103d differ only in documents, run records and `signoff/pending`.
+`signoff/pending` is empty, since every check passed in run s16 or on its
+database.
+
+A tree stage that balances the clock on the distribution's own extracted
+wire figures (commit 672c7c7, reverted by ef1b78e) has not been routed
+(record of run r30, section 7).
 
 ## Targets
 
 Each figure names the run that measured it, from the run table in `runs/`.
+Figures are at the SS corner with 5% derates and 27 ps of uncertainty unless
+a corner is named.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Slice cells (synthesis, CONTEXTS 6) | 52,000 (estimate 26,000) | 34,968 | r01 |
+| Slice cells (synthesis, `CONTEXTS` 6) | 52,000 (estimate 26,000) | 34,968 | s09 |
 | `CONTEXTS` | 6 to 8, nearest 26,000 cells | 6 | r01 |
-| Top cells, own logic (synthesis) | 28,000 (estimate 14,000) | 22,785 | r06 |
-| Slice setup WNS at SS, sign-off | 0 | +6.5 ps | s06, s08 |
-| Slice hold WNS at FF, sign-off | 0 | +9.9 ps | s06, s08 |
-| Slice DRC and LVS | clean | clean | s06 |
-| Top setup / hold, extracted, after the repair stage | 0 | +6.8 ps SS / +4.7 ps SS, -1.8 ps FF on one scan input path (missed; project reports, not sign-off); run r28: +6.6 ps SS / +7.0 ps SS, -1.6 ps FF on one scan input path (missed); run r29, swaps only: +11.6 ps SS / -3.3 ps SS, -0.6 ps FF (missed); run r30, edits and a whole route: +16.6 ps SS / +18.7 ps SS, +6.3 ps FF (met; project reports) | r27, r28, r29, r30 |
-| Top pins over the slew limit at SS | 0 | 192, worst 420.9 ps (sign-off run s10); 11, worst 372.5 ps (run r28, repair stage report, missed); 151, worst 541.1 ps (run r29, repair stage report, missed); 0 at SS and FF (run r30, repair stage report; sign-off run s15 on r30a: electrical passes every item) | s10, r28, r29, r30, s15 |
-| Top setup / hold, global route before repair, on the signed-off slice | 0 | -258.5 ps SS / -116.8 ps FF | r18 |
-| Top setup / hold, global route after repair, on the signed-off slice | 0 | +5.1 ps SS / +6.1 ps FF; run r29: +4.3 ps SS / +6.1 ps FF; run r30 (margins 20 / 8 ps): +20.2 ps SS / +8.3 ps FF | r27, r29, r30 |
-| Top clock regions against the slices' registers | planned distribution | -15 to +17 ps at SS on placement parasitics; +31 to +60 ps more on the global route, the arbiter's tree +125 ps | r18 |
-| Top clock arrivals on the global route against the tree-stage estimate | about 20 ps | mean +32.2 ps, largest +71.6 ps, on r18's tree stage at 10% capacity reduction (missed) | r20 |
-| Flat timing, both levels | 0 | SS -12.4 ps setup, +4.7 ps hold; FF +137.7 ps setup, -0.0 ps hold (missed); run r28: SS -39.1 ps setup, +7.0 ps hold; FF +136.8 ps setup, +1.5 ps hold (missed); run r29: SS -11.5 ps setup, +6.4 ps hold; FF +131.7 ps setup, -0.6 ps hold (missed); run r30a: SS +7.0 ps setup, +9.0 ps hold; FF +148.9 ps setup, +0.7 ps hold (met); run r30: SS +7.8 ps setup, +18.7 ps hold; FF +148.9 ps setup, +6.3 ps hold (met) | r27, r28, r29, r30 |
-| Top DRC | clean | router 0 violations after 8 passes, 1 h 57 min; sign-off DRC clean (s03 had 42 V7.AUX.1 markers); run r29: 1 marker after 13 passes (the tree builder's double-spacing rule beside a rail), passed on by hand; sign-off DRC and routing pass on it; run r30: 0 after 8 passes, 1 h 14 min, and 0 after the repair stage's whole route | r27, s10, r29, s14, r30 |
-| Top LVS | clean | clean | s10, s14, s16 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 classes; setup +16.6 ps SS, hold +6.3 ps FF, static drop 1.34% | s16 |
-| Egress load, four streams at full rate | at least 95% | 99% | b04, s02 |
-| Latency, last beat to first egress word | at most 16 cycles | 14 | b04, s02 |
-| Macro to slice input register | 3 cycles | 3 (`make check-stages`) | r06 |
-| Mutants caught (all / control) | 26 of 30 / 14 of 20 | 30 of 30 / 20 of 20 | b06 |
-| Line and branch coverage, both levels | 90% | 100% / 100% | b06 |
-| Slice utilization, project definition | 54% | 56.7% routed, after 2,800 hold buffers (missed) | r16 |
-| Channels between slices | at most 12 um | 10.368 um | r11 |
-| Top outline aspect | about 2:1 | 2.00:1 (630.72 x 315.36 um) | r11 |
-| Static IR, top share | 1.5% | 1.26% VDD, 1.28% VSS | s10 |
-| Static IR, slice share | 0.5% | 0.22% VDD, 0.21% VSS | s06 |
-| Slice power on the workload run | estimate about 125 mW | 125.7 mW | s06 |
-| Top power on the workload run, slices included | . | 772.0 mW with each slice at its own run's 125.7 mW (run s10: 269.4 mW, which is that figure less the four slices' 502.8 mW) | s14, s10 |
-| Skew across the hierarchy | 100 ps | 103.1 ps SS (missed), 76.1 ps FF, flat (`make check-skew`); run r28: 106.2 ps SS (missed), 72.0 ps FF; run r29: 95.4 ps SS, 71.7 ps FF (met); run r30a: 92.9 ps SS, 70.6 ps FF (met); run r30: 93.4 ps SS, 70.8 ps FF (met) | r27, r28, r29, r30 |
-| SLVT share | at most 28% | 0%, both levels | r10, r14 |
-| Scan chains flushed | every chain | 16 of 16 through the final netlists of both levels, 39,530 flops (`make check-scan-top`) | r14 |
+| Top cells, own logic (synthesis) | 28,000 (estimate 14,000) | 24,248 | s16 |
+| Slice outline (54% utilization at RTL freeze) | 25,200 um2 | 24,819.1 um2 | s09 |
+| Top outline | 204,000 um2, about 2:1, channels at most 12 um | 198,904 um2, 2.00:1 (630.72 x 315.36 um), channels 10.368 um | s16, r11 |
+| Slice setup and hold, sign-off | 0 | +6.5 ps SS, +9.9 ps FF | s09 |
+| Top setup and hold, sign-off | 0 | setup +16.6 ps SS, hold +18.7 ps SS and +6.3 ps FF | s16 |
+| Top pins over the slew or capacitance limit | 0 | 0 | s16 |
+| Flat timing, both levels | 0 | setup +7.8 ps SS, +148.9 ps FF; hold +18.7 ps SS, +6.3 ps FF (`make check-flat-timing`) | r30 |
+| Skew across the hierarchy | 100 ps | 93.4 ps SS, 70.8 ps FF (`make check-skew`) | r30 |
+| DRC, LVS and routing, both levels | clean | clean | s09, s16 |
+| Static IR, top share | 1.5% | 1.34% | s16 |
+| Static IR, slice share | 0.5% | passes; 0.22% VDD and 0.21% VSS on the slice of run r16 (s07) | s09 |
+| Static IR summed at each slice feed | 2% | at most 1.38% (VDD, slice 3; `make check-ir-sum`) | r30 |
+| Egress load, four streams at full rate | at least 95% | 99% | s16 |
+| Latency, last beat to first egress word | at most 16 cycles | 14 | s16 |
+| Macro to slice input register | 3 cycles | 3 (`make check-stages`) | r30 |
+| Mutants caught (all / control) | 26 of 30 / 14 of 20 | 30 of 30 / 20 of 20 | b08 |
+| Line and branch coverage, both levels | 90% | 100% / 100% | b08 |
+| SLVT share | at most 28% | 0%, both levels (`make check-slvt`) | r30 |
+| Scan chains flushed | every chain | 16 top chains and 3 slice chains through the final netlists (`make check-scan`) | r30 |
+| Slice power on the workload run | estimate about 125 mW | 125.7 mW | s09 |
+| Top power on the workload run, slices included | . | 774.2 mW, each slice at its own run's power | s16 |
 
-Figures are at the SS corner with 5% derates and 27 ps of uncertainty.
-Sign-off runs (s01 to s04) are listed in `runs/README.rst`, section 3.
+Sign-off runs are listed in `runs/README.rst`, section 3.
 
 ## RTL freeze
 
