@@ -61,13 +61,16 @@ proc balance_gated_branches {gate_pattern buffer step tolerance} {
             $name [llength $arrivals] [expr {-$early}] $count]
         if {!$count} continue
 
-        set inst [$block findInst $name]
+        # The database keeps the brackets of a generate scope escaped, so
+        # the timing name does not find the instance there.
+        set inst [sta::sta_to_db_inst [get_cells $name]]
         set clock_pin [$inst findITerm CLK]
         lassign [$inst getLocation] x y
         for {set k 0} {$k < $count} {incr k} {
             set net [$clock_pin getNet]
             set delay [odb::dbInst_create $block $master clock_balance_${index}_$k]
             set out [odb::dbNet_create $block clock_balance_${index}_$k]
+            if {$delay eq "NULL" || $out eq "NULL"} { error "clock_balance: clock_balance_${index}_$k exists" }
             $out setSigType CLOCK
             $delay setLocation $x $y
             $delay setPlacementStatus PLACED
