@@ -145,7 +145,14 @@ $(SLICE)/5_cts.odb: $(SLICE)/.cts.stamp
 	$(SLICE_STAGE_ENV) $(TIME) $(SLICE_REPORTS)/5_cts.time \
 	    $(OPENROAD) -log $(SLICE_REPORTS)/5_cts.log flow/rsm_slice/cts.tcl
 
-$(SLICE)/.route.stamp: $(SLICE)/5_cts.odb FORCE
+$(SLICE)/.balance.stamp: $(SLICE)/5_cts.odb FORCE
+	$(call stamp,$< flow/rsm_slice/balance.tcl flow/clock_balance.tcl $(SLICE_SDC) $(FLOW_COMMON) $(BANK_VIEWS),)
+
+$(SLICE)/5_balance.odb: $(SLICE)/.balance.stamp
+	$(SLICE_STAGE_ENV) $(TIME) $(SLICE_REPORTS)/5_balance.time \
+	    $(OPENROAD) -log $(SLICE_REPORTS)/5_balance.log flow/rsm_slice/balance.tcl
+
+$(SLICE)/.route.stamp: $(SLICE)/5_balance.odb FORCE
 	$(call stamp,$< flow/rsm_slice/route.tcl flow/clock_balance.tcl $(SLICE_SDC) $(FLOW_COMMON) $(BANK_VIEWS),)
 
 $(SLICE)/6_route.odb: $(SLICE)/.route.stamp

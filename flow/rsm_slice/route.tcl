@@ -8,7 +8,7 @@ source [file join [file dirname [info script]] .. clock_balance.tcl]
 set design_dir $::env(DESIGN_DIR)
 set reports    $::env(REPORTS_DIR)
 
-load_stage $design_dir/5_cts.odb {slow fast}
+load_stage $design_dir/5_balance.odb {slow fast}
 set ::clock_tree_built 1
 read_flow_sdc $::env(SDC_FILE)
 
@@ -39,16 +39,6 @@ global_route -congestion_report_file $reports/6_grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
 set report [open $reports/6_route.rpt w]
 puts $report [timing_line "global route"]
-flush $report
-
-# ----------------------------------------------------------------------------
-# Gated branches
-# ----------------------------------------------------------------------------
-
-# Measured on global-route parasitics, where the tree's wires have their
-# layers; each BUFx12 adds about 27 ps at SS.
-set balanced [balance_gated_branches *u_icg BUFx12_ASAP7_75t_$vt_primary 27.0 12.0]
-puts $report "gated branches delayed: [llength $balanced] ([join [lmap entry $balanced {format {%s %.0f ps %d} {*}$entry}] {, }])"
 flush $report
 
 # ----------------------------------------------------------------------------

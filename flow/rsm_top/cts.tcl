@@ -398,23 +398,33 @@ clock_tree_synthesis \
 
 # The tree builder left one copy of egress buffer 0's lower clock gate with
 # no net on its clock pin, 52 registers then unclocked (run r19), and it was
-# the only one of 70 copies. A gate copy so left is hung on the net of its
-# original's clock pin, the same level of the same tree; any other register
-# or gate without a clock stops the stage.
+# the only one of 70 copies; on this machine's OpenROAD it left the original
+# gate of egress buffer 2 so (release run r32). A gate so left is hung on the
+# net of its original's or first clocked copy's clock pin, the same level of
+# the same tree; any other register or gate without a clock stops the stage.
 set rehung {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {![regexp {^(SDF|DFF|ICG)} $master]} continue
     if {[[$inst findITerm CLK] getNet] ne "NULL"} continue
-    if {![regexp {^(.*)_clone_\d+$} [$inst getName] -> original]
-        || [set source [$block findInst $original]] eq "NULL"
-        || [[$source findITerm CLK] getNet] eq "NULL"} {
-        error "cts.tcl: [$inst getName] has no clock after the tree builder"
+    set name [$inst getName]
+    set sources {}
+    if {[regexp {^(.*)_clone_\d+$} $name -> original]} {
+        lappend sources [$block findInst $original]
+    } elseif {[string match ICG* $master]} {
+        for {set k 1} {[set copy [$block findInst ${name}_clone_$k]] ne "NULL"} {incr k} {
+            lappend sources $copy
+        }
     }
+    set source ""
+    foreach candidate $sources {
+        if {$candidate ne "NULL" && [[$candidate findITerm CLK] getNet] ne "NULL"} { set source $candidate; break }
+    }
+    if {$source eq ""} { error "cts.tcl: $name has no clock after the tree builder" }
     [$inst findITerm CLK] connect [[$source findITerm CLK] getNet]
-    lappend rehung [$inst getName]
+    lappend rehung "$name ([$source getName])"
 }
-puts "clock gate copies hung on their original's clock net: [llength $rehung] [join $rehung { }]"
+puts "clock gates hung on a copy's clock net: [llength $rehung] [join $rehung {, }]"
 
 delete_clock [all_clocks]
 estimate_parasitics -placement
@@ -789,7 +799,7 @@ puts $report [format "delay line %d buffers, slice spine delay %d buffers a side
     $delay_count $slice_delay $step]
 puts $report "band delays: south [dict get $band_delay south], north [dict get $band_delay north] buffers"
 puts $report "tap trims: [join [lmap {region count} $trims { format %s:%d $region $count }] { }]"
-puts $report "clock gate copies hung on their original's clock net after the tree builder: [llength $rehung] [join $rehung { }]"
+puts $report "clock gates hung on a copy's clock net after the tree builder: [llength $rehung] [join $rehung {, }]"
 puts $report [join $hung \n]
 tree_report $report "placement parasitics"
 puts $report [format "cells: %d before repair, %d after setup repair, %d after hold repair" \
