@@ -98,6 +98,15 @@ proc sta_pin {iterm} {
     return [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
 
+# insert_buffer with -load_pins legalizes the new buffer through the
+# detailed placer, which stops the tool (signal 8 in pointOffMacro) until it
+# has run once in the session. On the legal placement here it moves no cell.
+proc ready_load_pin_buffers {} {
+    if {[info exists ::load_pin_buffers_ready]} return
+    detailed_placement
+    set ::load_pin_buffers_ready 1
+}
+
 # Clock repeaters. The tree builder left some clusters far from their
 # driver: in run r27 one level-2 buffer drove three leaf buffers 120 to
 # 136 um away, whose inputs then saw 141 ps of slew at SS and 44 ps of wire,
@@ -147,6 +156,7 @@ proc clock_repeaters {report} {
         set x [expr {($dx + $sx / $n) / 2.0 / $dbu}]
         set y [expr {($dy + $sy / $n) / 2.0 / $dbu}]
         set name clock_repeater_[llength $repeaters]
+        ready_load_pin_buffers
         insert_buffer -buffer_cell BUFx12_ASAP7_75t_$::vt_primary -net [get_nets [$net getName]] \
             -load_pins $sinks -location [list $x $y] -buffer_name $name -net_name ${name}_net
         lappend repeaters [format "%s: %d sinks of %s at %.1f, %.1f um" $name $n [$net getName] $x $y]
@@ -215,6 +225,7 @@ proc skew_delays {report} {
         if {$driver eq "" || ![llength $early]} continue
         lassign [[$driver getInst] getLocation] x y
         set name clock_skew_delay_[llength $delays]
+        ready_load_pin_buffers
         insert_buffer -buffer_cell BUFx12_ASAP7_75t_$::vt_primary -net [get_nets [$net getName]] -load_pins $early \
             -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name ${name}_net
         lappend delays [format "%s: %d sinks of %s" $name [llength $early] [$net getName]]
