@@ -100,8 +100,11 @@ foreach port [$block getBTerms] {
 }
 
 # Setup repair removes no buffer: at routing it took the port buffers off
-# out_ready and scan_in[1]. The margins allow for the new route.
-repair_design -slew_margin 20 -cap_margin 10
+# out_ready and scan_in[1]. The margins allow for the new route, and wires
+# are cut at 100 um: a scan flop's 110 um net to an output buffer and a
+# 146 um net to an out_data port ended at 333 and 326 ps of slew at SS
+# after the new route (release run r32), where setup allows only swaps.
+repair_design -slew_margin 20 -cap_margin 10 -max_wire_length 100
 repair_timing -setup -setup_margin 10 -skip_buffer_removal
 repair_timing -hold -hold_margin 15
 
