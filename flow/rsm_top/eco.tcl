@@ -132,6 +132,9 @@ proc threshold_swaps {report label} {
                 set inst [sta::sta_to_db_inst [get_cells $inst_name]]
                 set master [[$inst getMaster] getName]
                 if {![string match *_L $master] || [[$inst getMaster] isSequential]} continue
+                # A dont_touch cell keeps its master: OpenROAD 26Q2 stopped
+                # on a port buffer's swap (ODB-0368).
+                if {[$inst isDoNotTouch]} continue
                 set outputs [lmap iterm [$inst getITerms] {
                     if {![$iterm isOutputSignal]} continue
                     get_pins "$inst_name/[[$iterm getMTerm] getName]"
