@@ -1,0 +1,135 @@
+..
+   ===========================================================================
+   r32_release_run.rst: release run on a new machine's OpenROAD
+   ===========================================================================
+
+==================================================
+r32: Release Run on a New Machine's OpenROAD
+==================================================
+
+1. Run
+======
+
+The release run (``make signoff``) was started from a clean clone of
+``main`` with ``build/`` a new link, on a new machine whose build folders
+were all empty. The machine's OpenROAD (26Q2, Yosys 0.69) stopped the
+committed flow in four places that no earlier run had met. Each was read
+from the log or a probe, fixed on ``main``, and the run was started again
+in the same build folder from the new commit. The make stamps hash the
+content of each stage's inputs, so a stage whose inputs had not changed was
+kept and the others were made again.
+
+==========  ==========================================================  ===========================
+Start       Commit, result                                              Time
+==========  ==========================================================  ===========================
+a           4d0103d: slice route stage stopped (section 2, item 1)      16 min
+b           e964223: slice route stage stopped (item 2)                 14 min
+c           93b0d1b, then 5427ee2 for the top's files: slice flow       slice flow 2 h 49 min
+            passed, slice sign-off run failed in electrical             (8 threads)
+            (section 3); stopped to make the slice again
+d           b712377: slice repair stage again                           see section 4
+==========  ==========================================================  ===========================
+
+2. Differences of this machine's tools
+======================================
+
+A top probe ran beside the run in a build folder of its own, the top built
+on the slice's placement views as CI builds it (4 threads), so that the top's
+stages met the same tools before the release run reached them. Its timing
+is not the top's, since those views carry no clock tree.
+
+1. ``invalid command name "NULL"`` in the slice's route stage. The database
+   now keeps the brackets of generate scopes escaped
+   (``u_bank.g_bank\[0\].u_data_gate.u_icg``), while the timing name has
+   them bare, so ``findInst`` on the timing name of a clock gate found
+   nothing. The gated-branch balance now takes the instance from the timing
+   object (``sta::sta_to_db_inst``). Commit e964223.
+2. ``[ERROR EST-0104] inconsistent parasitics state`` at the route stage's
+   ``repair_design``, after the gated-branch delays had been added by odb
+   in the same session. A probe on the run's tree-stage database found the
+   same error with a second global route, with an incremental global route
+   around the edits and with a second ``estimate_parasitics``; with
+   placement parasitics, or in a new session, the repair ran. The delays
+   are now added in a stage of their own (``flow/rsm_slice/balance.tcl``,
+   ``5_balance.odb``) and the route stage reads its database. Commit
+   93b0d1b.
+3. The top probe's tree stage stopped: the tree builder left the original
+   lower clock gate of egress buffer 2, entry 0, with no net on its clock
+   pin (in run r19 it had left a copy so). Such a gate is now hung on the
+   clock net of its first clocked copy, as a copy is on its original's.
+   The probe hung two gates. Commit 93b0d1b.
+4. ``insert_buffer`` with ``-load_pins`` stopped the tool with signal 8 in
+   the detailed placer (``pointOffMacro``, from the resizer's legalization
+   of the new buffer), in a probe session on the probe's globally routed
+   top. After one ``detailed_placement`` in the session, which moved no cell
+   (0.0 um displacement on 49,597 cells), it ran. The top's clock repeaters
+   and skew delays now run the placer once before their first buffer.
+   ``insert_buffer -net`` without load pins (port and block-net buffers)
+   ran without it. Commit 5427ee2.
+
+5. The top probe's second detailed-route step, which loads the first
+   step's database and routes on over its wires, stopped with
+   ``[ERROR DRT-1231] Pin ... does not have access point`` (two register
+   pins) in its first pass. The probe's first step had run one pass
+   (``TOP_ROUTE_PASSES=1``, 60 min at 4 threads) and left 37,443 markers. The
+   step runs only when the first leaves markers; in run r30 it left none
+   after 8 passes. This is not fixed: a top whose first step ends with
+   markers stops here.
+6. The repair stage's hold swaps stopped on a port buffer with
+   ``[ERROR ODB-0368] Attempt to change master of dont_touch instance``. The
+   loop now passes over dont_touch cells. Commit 923ff63.
+
+With these fixes the top probe ran its tree stage, route stage, first
+detailed-route step, and (on the first step's database, copied by hand as
+``6_route.odb``) the repair stage's extraction and swap sessions, and its
+edit session through the edits, legalization and removal of the wires,
+where it was stopped before its whole route. The slice's repair stage had
+already routed a whole slice that way.
+
+3. Slice, start c
+=================
+
+The slice's stages ran at 8 threads. The route stage's report
+(``6_route.rpt``) and the repair stage's (``6_eco.rpt``) give the figures
+below, in ps.
+
+===================================  ==========  ==========  =========  ==========
+Step                                 Setup SS    Hold SS     Hold FF    Slew pins
+===================================  ==========  ==========  =========  ==========
+global route                         -51.4       -18.2       -11.9      .
+global route, repaired               -38.0       +8.7        +0.3       .
+global route, resized 3              -4.1        +12.7       -1.2       .
+detailed route, extracted            -14.6       +23.6       -2.0       25 (SS)
+repaired before the whole route      +10.7       +30.5       +15.0      0
+whole route, extracted               -13.3       +32.6       +9.0       2 (SS)
+after 11 threshold-voltage swaps     +6.4        +32.6       +9.0       2 (SS)
+===================================  ==========  ==========  =========  ==========
+
+The route stage's detailed route took 67 min and ended with no violation
+after 8 passes (18,641 violations after the first); the repair stage, with
+one port buffer (``out_ready``), 1,010 cells added and 56 changed, routed
+again in 84 min with no violation after 11 passes, 19.8 GB at its peak. The
+views took 2 min 17 s.
+
+The slice's sign-off run in the release run passed 22 classes in its first
+16 minutes (slack, equivalence, LVS, routing, ir and bench among them) and
+failed electrical on the two
+slew pins at SS: ``_58557_/A`` at 333.6 ps, a BUFx2 beside the south
+edge at the end of a 110 um net from a scan flop's ``QN``
+(``u_readout.g_buffer[1].buffer_q[215]``), and ``_31328_/Y`` at 325.7 ps,
+an INVx2 driving a 146 um net to the ``out_data[65]`` port, against a limit
+of 320 ps. Setup at the slow corner allows only threshold-voltage swaps
+after the whole route, and they do not mend slew. The repair stage now cuts
+wires at 100 um ahead of its whole route (commit b712377), as the top's
+route stage does. The run was stopped with DRC still running, and the
+slice's repair stage was made again.
+
+4. Start d
+==========
+
+To be completed.
+
+5. Not run
+==========
+
+To be completed.
