@@ -69,13 +69,17 @@ r30g   top        9470ab4 with 1e5270c       grt        +20.2     0          +8.
 r30a   top        113b36c flow, swaps only   final      +14.3     0          -7.4 SS    .          0     .          r30
 r30    top        113b36c flow, edits        final      +16.6     0          +6.3 FF    .          0     .          r30
 r31t   top        672c7c7, own wire figures  tree       -0.1      -0.1       +2.3 FF    .          .     .          r30
+r32c   slice      93b0d1b, release run       final      +6.4      0          +9.0 FF    0          0     .          r32
+r32p   top        5427ee2, CI-style probe    route      .         .          .          0          .     .          r32
 =====  =========  =========================  =========  ========  =========  =========  =========  ====  =========  ================================
 
 Runs r30g, r30a and r30 were built on a branch whose commits the repository
 does not hold. By the record of run r30 it held commit 9470ab4 with the route
 stage of commit 1e5270c, and from run r30a on the repair stage of commits
 004626f and 113b36c, so ``113b36c flow`` names that content. Run r31t was
-built from commit 672c7c7, which ef1b78e reverted on ``main``.
+built from commit 672c7c7, which ef1b78e reverted on ``main``. Run r32p is a probe of the top's
+stages on this machine's OpenROAD, on the slice's placement views, so its
+timing is not the top's.
 
 2. Function runs
 ================
@@ -207,6 +211,10 @@ s15    rsm_top    r30a final, 113b36c flow  none       stopped after 1 h 25 min 
                                                        stale pending rows only, slack open on one
                                                        hold endpoint (-5.0 ps SS); no verdict
 s16    rsm_top    r30 final, 113b36c flow   PASS       none (30 passed); 1 h 52 min at ``-j 10``
+s17    rsm_slice  r32c slice, 93b0d1b       none       stopped after 16 min in the release run, with
+                                                       22 classes passed and electrical failed (two
+                                                       slew pins at SS, 333.6 and 325.7 ps); DRC and
+                                                       the classes still running had no verdict
 =====  =========  ========================  =========  ==============================================
 
 Run s03 is the first whole run of the top, on the routed top of run r14

@@ -37,6 +37,18 @@ commit 4d0103d differ only in documents, run records and `signoff/pending`.
 `signoff/pending` is empty, since every check passed in run s16 or on its
 database.
 
+The release run r32 runs on a new machine, whose OpenROAD (26Q2) stopped
+the committed flow in places that no earlier run had met, so the flow of
+run r30 does not run there as it stood. `main` carries the fixes (record of
+run r32, section 2). One is still open: the top's second detailed-route
+step, which runs only when the first leaves markers, stopped on pins without
+an access point (DRT-1231) in a probe. In the release run the slice routed
+clean with +6.4 ps of setup at SS and +9.0 ps of hold at FF, and its
+sign-off run failed in electrical on two pins over the slew limit at SS
+(333.6 and 325.7 ps against 320 ps). The slice's repair stage now cuts
+wires at 100 um, and the run went on from that stage. Run r32 has not
+ended (record of run r32).
+
 A tree stage that balances the clock on the distribution's own extracted
 wire figures (commit 672c7c7, reverted by ef1b78e) has not been routed
 (record of run r30, section 7).
@@ -129,8 +141,8 @@ and on the slice (tested where it stands, all four copies), the slice flow
 through placement with scan, `signoff run --early` on the placed slice and on
 the top's netlist, the floorplan and scan check of the placed slice, and the
 stage count from the receive macro to the slices. `.ci/run` installs what it
-needs and calls it. On a clean clone of commit a75f72a it passed in 12 min 13 s,
-beside the top's sign-off run at `-j 10` (commit b777c63: 11 min 1 s alone).
+needs and calls it. On a clean clone of commit 195541e it passed in 9 min 16 s
+on this machine, beside the release run's slice route.
 
 ## Build
 
