@@ -71,7 +71,7 @@ r30    top        113b36c flow, edits        final      +16.6     0          +6.
 r31t   top        672c7c7, own wire figures  tree       -0.1      -0.1       +2.3 FF    .          .     .          r30
 r32c   slice      93b0d1b, release run       final      +6.4      0          +9.0 FF    0          0     .          r32
 r32p   top        5427ee2, CI-style probe    route      .         .          .          0          .     .          r32
-r32d   slice      b712377, release run       repair     .         .          .          .          .     .          r32
+r32d   slice      b712377, release run       repair     +8.0      0          +7.7 FF    .          0     .          r32
 =====  =========  =========================  =========  ========  =========  =========  =========  ====  =========  ================================
 
 Runs r30g, r30a and r30 were built on a branch whose commits the repository

@@ -130,18 +130,19 @@ slice's repair stage was made again.
 Start d kept every slice stage up to the route stage and made the repair
 stage again with wires cut at 100 um: one port buffer (``out_ready``),
 1,181 cells added and 48 changed, and before the whole route setup +10.3 ps
-at SS, hold +30.5 ps at SS and +15.0 ps at FF, no slew pin. At 09:57, 1 h
-22 min into that route, the router had 34 markers after pass 10
-(19,637 after the first), against none after 11 passes in start c. The top's
+at SS, hold +30.5 ps at SS and +15.0 ps at FF, no slew pin. The whole route
+ended with no marker after 13 passes (19,637 after the first; 11 passes in
+start c), about 1 h 35 min. On its extraction setup was -15.5 ps at SS, and
+22 threshold-voltage swaps took it to +8.0 ps; hold +30.8 ps at SS and
++7.7 ps at FF; no slew pin at either corner. The top's
 files of commit 923ff63 were pulled into the run's checkout before its top
 steps, with no slice file changed.
 
 5. Not run
 ==========
 
-When this record was written the slice's whole route in the repair stage,
-its finish, views and sign-off run, and every top step of the release run
-had not ended or not started. A release run takes longer than a session
+When this record was written the slice's finish, views and sign-off run,
+and every top step of the release run, had not ended or not started. A release run takes longer than a session
 here: the slice alone took 2 h 49 min (start c), and the top's stages
 another 4 to 6 hours at run r30's times. Unless the build folder survives
 into the next session, the run must start from the beginning again.
