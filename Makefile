@@ -174,7 +174,7 @@ $(SLICE)/6_final.odb: $(SLICE)/.finish.stamp
 	$(SLICE_STAGE_ENV) FINISH_SOURCE=6_eco.odb $(TIME) $(SLICE_REPORTS)/6_finish.time \
 	    $(OPENROAD) -log $(SLICE_REPORTS)/6_finish.log flow/rsm_slice/finish.tcl
 
-$(SLICE)/6_final.def $(SLICE)/6_final.v $(SLICE)/6_final.spef: $(SLICE)/6_final.odb
+$(SLICE)/6_final.def $(SLICE)/6_final.v $(SLICE)/6_final.spef: $(SLICE)/6_final.odb ;
 
 # GDS from the final DEF and the kit's cell layouts. The banks ship no
 # layout, so their cell stays empty. The technology file names its LEFs

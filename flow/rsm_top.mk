@@ -176,7 +176,7 @@ $(TOP)/6_final.odb: $(TOP)/.finish.stamp
 	$(TOP_STAGE_ENV) $(TIME) $(TOP_REPORTS)/6_finish.time \
 	    $(OPENROAD) -log $(TOP_REPORTS)/6_finish.log flow/rsm_top/finish.tcl
 
-$(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef: $(TOP)/6_final.odb
+$(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef: $(TOP)/6_final.odb ;
 
 # GDS from the final DEF, the kit's cell layouts and the slice's own GDS. The
 # receive macro is a black box and the kit's FIFO lane and the slice's banks
