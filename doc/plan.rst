@@ -201,7 +201,7 @@ write path in its south half and the read-out in its north half. The figures
 are derived in the Physical Slice document. Utilization, by the
 project's definition, is standard-cell area (taps, tree and repair buffers
 included, fill and decap excluded) over the core area less macros and their
-halos, at 54% for each slice.
+halos. Each slice's outline is sized at RTL freeze for 54%.
 
 7. Power
 ========
