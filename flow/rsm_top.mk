@@ -141,7 +141,7 @@ $(TOP)/6_route_first.odb: $(TOP)/.route_first.stamp
 	    $(OPENROAD) -log $(TOP_REPORTS)/6_route_first.log flow/rsm_top/detail_route.tcl
 
 $(TOP)/.route.stamp: $(TOP)/6_route_first.odb FORCE
-	$(call stamp,$< flow/rsm_top/detail_route.tcl $(TOP_ROUTE_SCRIPTS) $(TOP_SDC) $(FLOW_COMMON) $(TOP_BLOCK_VIEWS),$(TOP_ROUTE_ITERATIONS) $(TOP_ROUTE_KEEP))
+	$(call stamp,$< flow/rsm_top/detail_route.tcl flow/rsm_top/route_resume.tcl $(TOP_ROUTE_SCRIPTS) $(TOP_SDC) $(FLOW_COMMON) $(TOP_BLOCK_VIEWS),$(TOP_ROUTE_ITERATIONS) $(TOP_ROUTE_KEEP))
 
 $(TOP)/6_route.odb: $(TOP)/.route.stamp
 	$(TOP_STAGE_ENV) ROUTE_STEP=repair ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) ROUTE_KEEP_VIOLATIONS=$(TOP_ROUTE_KEEP) \

@@ -62,8 +62,20 @@ if {$step eq "first"} {
 
 # The layers come from set_routing_layers above (M2 to M7). A first step
 # that left no marker leaves the second nothing to route.
+# The second step runs the router through route_resume.tcl, which takes the
+# nets of pins without access point (DRT-1231) from their guides and starts
+# it again, at most ROUTE_RESTARTS times (4 by default).
 if {$step eq "repair" && $first_markers == 0} {
     close [open $drc_file w]
+} elseif {$step eq "repair"} {
+    source [file join [file dirname [info script]] route_resume.tcl]
+    set restarts [expr {[info exists ::env(ROUTE_RESTARTS)] ? $::env(ROUTE_RESTARTS) : 4}]
+    set restarted [route_resume_run $reports/6_route_resume.log $restarts $report \
+        -output_drc $drc_file \
+        -drc_report_iter_step 1 \
+        -droute_end_iter $last \
+        -verbose 1]
+    puts $report "router restarts after DRT-1231 $restarted"
 } else {
     detailed_route \
         -output_drc $drc_file \
