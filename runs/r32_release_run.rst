@@ -27,7 +27,11 @@ b           e964223: slice route stage stopped (item 2)                 14 min
 c           93b0d1b, then 5427ee2 for the top's files: slice flow       slice flow 2 h 49 min
             passed, slice sign-off run failed in electrical             (8 threads)
             (section 3); stopped to make the slice again
-d           b712377: slice repair stage again                           see section 4
+d           b712377: slice repair stage again; slice sign-off run       see section 4
+            failed lvs on a GDS of start c (section 5)
+e           0598b61, then d878647 and 96499bb for the top's second      see section 5
+            detailed-route step: slice sign-off run s18 passed, top
+            steps
 ==========  ==========================================================  ===========================
 
 2. Differences of this machine's tools
@@ -73,8 +77,9 @@ is not the top's, since those views carry no clock tree.
    pins) in its first pass. The probe's first step had run one pass
    (``TOP_ROUTE_PASSES=1``, 60 min at 4 threads) and left 37,443 markers. The
    step runs only when the first leaves markers; in run r30 it left none
-   after 8 passes. This is not fixed: a top whose first step ends with
-   markers stops here.
+   after 8 passes. The step now runs the router through
+   ``flow/rsm_top/route_resume.tcl`` (commits d878647 and 96499bb,
+   section 5).
 6. The repair stage's hold swaps stopped on a port buffer with
    ``[ERROR ODB-0368] Attempt to change master of dont_touch instance``. The
    loop now passes over dont_touch cells. Commit 923ff63.
@@ -138,7 +143,78 @@ start c), about 1 h 35 min. On its extraction setup was -15.5 ps at SS, and
 files of commit 923ff63 were pulled into the run's checkout before its top
 steps, with no slice file changed.
 
-5. Not run
+5. Start e
+==========
+
+The build folder outlived the session, with the checkout laid anew; the
+top's tree stage of start d had been cut off by the session's end. The
+slice's sign-off run of start d had failed lvs: 3,126 cells and 569,426
+wires, vias or pins of the database were not in the GDS. The slice's GDS
+was that of start c (08:01), older than the DEF of start d's finish
+(10:01). The final DEF, netlist and SPEF had a rule with no recipe, and make
+does not read the date of such a target again after its prerequisite is
+made, so the GDS was judged up to date. A make of three files in a scratch
+folder showed the same, and showed that an empty recipe (``;``) mends it.
+Commit 0598b61 gives both levels' rules an empty recipe.
+
+Start e ran ``make signoff`` at 0598b61 in a new clone on the same build
+folder at 10:26. The stamps kept every slice stage; the GDS was streamed
+again (10:27), the views were kept, and the top's synthesis, floorplan and
+placement were kept. The slice's sign-off run (run s18, 6 jobs) gave
+SIGNOFF PASS in 16 min 50 s: setup +8.1 ps and hold +7.7 ps in sign-off's
+timing, cell area 6,364.3 um2, wire length 410,356 um, power 125.6 mW
+(``runs/signoff.csv`` of the run's checkout).
+
+The second detailed-route step was mended on ``main`` while the top's
+stages ran, and pulled into the run's checkout before the first step
+began (d878647, at 10:59) and during it (96499bb, which changes only
+``route_resume.tcl``, a file of the second step's stamp alone). A probe
+ran the second step on the top probe's first-step database (33,347
+markers, 4 threads) with the router's messages copied by ``tee``:
+
+* The router stopped with ``DRT-1231`` 12 minutes in, naming two pins
+  (``u_egress.u_output.skid_data_q[56]/SI`` and
+  ``u_rx1.repeat_data_q[244]/D``); the copy named both.
+* With those two nets' wires destroyed, the router passed both pins and
+  printed ``DRT-1231`` for a third at 30% of pass 0
+  (``u_egress.u_fifo.g_row[24].row_q[7]/D``); the probe was stopped at
+  40%, before the router's stop.
+
+Each restart costs the router's setup and part of pass 0, and a new pin
+may fail each time, so after two such restarts ``route_resume.tcl``
+destroys every signal wire and starts the router from the guides alone, as
+the first step and the repair stage's whole route do; neither met
+``DRT-1231`` on this machine. The probe was stopped to leave the cores
+and memory to the release run's detailed route. A stand-in router on
+the release run's routed slice, which stops with ``DRT-1231`` on chosen
+register pins, took each path of the procedure: a restart after one and
+after two failing pins, the whole route after two restarts and after a
+pin that failed again, the error after a failure of the whole route, and
+the error when the copy names no pin (probe script
+``route_resume_mock.tcl``, not kept in the repository). The real router
+has not run the whole-route path of the second step.
+
+The top's tree stage took 7 min 26 s at 8 threads, its route stage 29 min
+13 s and the hold session 6 min 41 s (``*.time``). The route stage's report
+(``6_route.rpt``) gives, in ps:
+
+========================================  ==========  ==========  =========  =========
+Step                                      Setup SS    Setup FF    Hold SS    Hold FF
+========================================  ==========  ==========  =========  =========
+global route                              -79.6       +138.6      -50.5      -49.5
+setup repaired                            -51.0       +134.9      -50.5      -49.5
+global-route parasitics read again        -44.9       +138.5      -50.6      -49.7
+hold repair (792 cells)                   -12.6       +146.4      +8.4       +3.8
+setup repaired again (30 cells)           -9.4        +146.4      +8.4       +3.8
+hold repaired again (97 cells)            -9.4        +146.1      +12.8      +8.0
+========================================  ==========  ==========  =========  =========
+
+Setup at SS ends 29.6 ps short of run r30's on the same flow, with the
+worst endpoints in the egress output registers (``eg_data_q[65]`` and its
+neighbours); the global route has no overflow. The floor for detailed
+routing is -20 ps, so the first detailed-route step started, at 14 threads.
+
+6. Not run
 ==========
 
 When this record was written the slice's finish, views and sign-off run,
