@@ -43,7 +43,7 @@ TOP_STAGE_ENV = QT_QPA_PLATFORM=offscreen \
                 SLICE_VIEWS=$(SLICE_ABSTRACT) \
                 SERDES_VIEWS=$(SERDES_VIEWS)
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-grt top-route-first top-route top-eco top-finish \
+.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-grt top-route-first top-route top-eco top-skew top-finish \
         top-bumps top-grid-drop
 
 top-synth:     $(TOP)/1_synth.v
@@ -55,6 +55,7 @@ top-grt:       $(TOP)/6_grt.odb
 top-route-first: $(TOP)/6_route_first.odb
 top-route:     $(TOP)/6_route.odb
 top-eco:       $(TOP)/6_eco.odb
+top-skew:      $(TOP)/6_skew.odb
 top-finish:    $(TOP)/6_final.gds
 top-bumps:     $(TOP)/bumps.toml
 top-grid-drop: $(TOP_REPORTS)/grid_drop.rpt
@@ -169,7 +170,19 @@ $(TOP)/6_eco.odb: $(TOP)/.eco.stamp
 	fi
 	test -f $@
 
-$(TOP)/.finish.stamp: $(TOP)/6_eco.odb FORCE
+# Useful skew at the setup endpoints that the repair stage leaves: LVT
+# clock buffers above a failing register swapped to RVT, where hold allows
+# (skew.tcl). Extraction in a session of its own, as in the repair stage.
+$(TOP)/.skew.stamp: $(TOP)/6_eco.odb FORCE
+	$(call stamp,$< flow/rsm_top/skew.tcl $(TOP_ROUTE_SCRIPTS) $(TOP_SDC) $(FLOW_COMMON) $(TOP_BLOCK_VIEWS),)
+
+$(TOP)/6_skew.odb: $(TOP)/.skew.stamp
+	$(TOP_STAGE_ENV) SKEW_STEP=extract $(TIME) $(TOP_REPORTS)/6_skew_extract.time \
+	    $(OPENROAD) -log $(TOP_REPORTS)/6_skew_extract.log flow/rsm_top/skew.tcl
+	$(TOP_STAGE_ENV) SKEW_STEP=swap $(TIME) $(TOP_REPORTS)/6_skew.time \
+	    $(OPENROAD) -log $(TOP_REPORTS)/6_skew.log flow/rsm_top/skew.tcl
+
+$(TOP)/.finish.stamp: $(TOP)/6_skew.odb FORCE
 	$(call stamp,$< flow/rsm_top/finish.tcl flow/net_names.tcl $(TOP_SDC) $(FLOW_COMMON) $(TOP_BLOCK_VIEWS),)
 
 $(TOP)/6_final.odb: $(TOP)/.finish.stamp

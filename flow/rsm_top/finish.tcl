@@ -14,7 +14,7 @@ foreach {corner view} {slow ss fast ff} {
     read_liberty -corner $corner $::env(SLICE_VIEWS)/rsm_slice_$view.lib
     read_liberty -corner $corner $lib_dir/fakeregfile_64x64.lib
 }
-read_db $design_dir/6_eco.odb
+read_db $design_dir/6_skew.odb
 set_flow_rc
 set ::clock_tree_built 1
 read_flow_sdc $::env(SDC_FILE)
