@@ -655,7 +655,16 @@ writes its database with the markers left in it: 72 after thirteen passes
 and 4 h 30 min at 14 threads in runs r25 and r26. The second loads that
 database and runs the router again; the router keeps every wire that it
 reads and mends the markers, and the step fails on any violation left. A
-session that ends during the second step thus loses only that step. The
+session that ends during the second step thus loses only that step. On this
+machine's OpenROAD (26Q2) the second step stopped in its first pass with
+DRT-1231 (a pin without access point) on pins of nets that had no marker
+(record of run r32). The step therefore runs the router through
+``flow/rsm_top/route_resume.tcl``: when the router stops with DRT-1231, the
+nets of the pins that its messages name lose their wires and are routed
+from their guides, and the router starts again; after two such restarts,
+or when a pin fails a second time, every signal wire is destroyed and the
+router starts once more from the guides alone, as the first step does. The
+real router has not yet run that last path. The
 router counts its passes from 0 and stops after the pass numbered by its
 ``-droute_end_iter`` option, so N passes end at N - 1 (record of run r26).
 
@@ -771,8 +780,23 @@ an attempt (run r29). The stage stops on any marker left.
 The new route is extracted and the swaps run again on it: setup to a
 margin of 10 ps and hold by the RVT swap of LVT cells on failing paths,
 nearest the endpoint first; the two views of a cell differ only in their
-implant layers, so the swaps go into the routed database as written, which
-the finish reads.
+implant layers, so the swaps go into the routed database as written.
+
+The useful-skew stage (``make top-skew``, ``flow/rsm_top/skew.tcl``) reads
+that database, extracts it in a session of its own and, in a second,
+delays the capture clock of each register that still misses setup at SS:
+the LVT buffers between the register's clock pin and its clock gate, or
+the distribution, nearest the register first, are swapped to their RVT
+twins, which change no wire. A swap stands only if the endpoint gains,
+hold into every register below the buffer stays at 3 ps or more at both
+corners, and setup from those registers at 1 ps or more; otherwise it is
+undone. On the release run's repaired top (record of run r32) the last
+swaps left six endpoints from ``eg_ready`` into the egress output
+registers up to 3.1 ps short at SS, on paths with no LVT cell left to swap
+and 178 ps in a seven-level buffer tree; four leaf buffers of the output
+gate's first copy, each above 6 to 8 registers, took setup at SS to
++3.4 ps and hold at FF from +7.3 to +6.5 ps. The finish reads this stage's
+database.
 
 The finish places plain fillers (``FILLER`` and ``FILLERxp5``), joins every
 supply pin, writes the final database, DEF and netlist, and extracts the

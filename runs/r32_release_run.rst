@@ -214,7 +214,107 @@ worst endpoints in the egress output registers (``eg_data_q[65]`` and its
 neighbours); the global route has no overflow. The floor for detailed
 routing is -20 ps, so the first detailed-route step started, at 14 threads.
 
-6. Not run
+The first detailed-route step ended with no marker after 7 passes (12,228,
+1,997, 1,045, 12, 3, 3 and 0 markers) in 47 min 34 s at 14 threads, 21.8 GB
+at its peak, so the second step had nothing to route. The repair stage's
+report (``6_eco.rpt``) gives, in ps:
+
+========================================  ==========  ==========  =========  =========
+Step                                      Setup SS    Setup FF    Hold SS    Hold FF
+========================================  ==========  ==========  =========  =========
+detailed route, extracted                 -8.8        +146.1      +7.0       -0.9
+after 9 threshold-voltage swaps           +1.4        +146.1      +7.0       -0.9
+edits: setup repair                       +2.6        +146.1      +7.0       -0.9
+edits: hold repair (72 cells added,       +2.6        +146.1      +17.2      +8.0
+15 changed or moved)
+whole route, extracted                    -3.1        +146.2      +17.4      +7.3
+after the swaps on the new route          -3.1        +146.2      +17.4      +7.3
+========================================  ==========  ==========  =========  =========
+
+No pin was over the slew or capacitance limit at either corner. The hold
+miss at FF was on one endpoint; no clock repeater and no skew delay
+qualified. The whole route ended with no marker after 7 passes (12,177 to
+0), and the edit session took 40 min 53 s at 14 threads, 24.0 GB at its
+peak. The six endpoints short at SS after the whole route all run from
+``eg_ready`` into the egress output registers (``eg_data_q[71]``, -3.1 ps,
+and its neighbours): 445 ps of input delay after the budgets' reference
+register (``u_egress.u_output.skid_data_q[503]``, 827.5 ps at SS), then
+288 ps of which 178 ps lie in a buffer tree of up to seven levels that the
+route stage's repairs had built (101 buffers over 526 loads, some driving a
+single buffer), on cells that are all LVT already, so the swaps found
+nothing. The finish took 2 min 39 s and the GDS 35 s.
+
+The release run went on to the top's views, the project's checks and the
+top's sign-off run (run s19, 10 jobs):
+
+==========================  ======  =====================================================
+Check                       Result  Figures
+==========================  ======  =====================================================
+check-fourstate             pass    .
+check-scan-stages           pass    .
+check-stages                pass    .
+check-top-floorplan         pass    .
+check-slvt                  pass    no SLVT cell at either level
+check-flat-timing           FAIL    setup at SS -30.7 ps (TNS -2,824.8 ps), ``eg_ready``
+                                    to ``eg_data_q[71]``; hold at SS +17.4 ps; the FF
+                                    corner did not run (make stops at the first failure)
+check-skew                  FAIL    101.2 ps at SS against 100 ps, FIFO lane 6's read
+                                    clock (794.7 ps) to a bank register of slice 1
+                                    (895.9 ps); the FF corner did not run
+check-scan                  pass    19 chains traced and flushed, top and slice
+s19 (sign-off, rsm_top)     FAIL    slack: setup at SS -3.228 ps, 6 of 20,195 endpoints
+                                    (10.46 ps in all), ``eg_ready`` to ``eg_data_q[71]``;
+                                    lock, rebuilt, size, structure, design, equiv,
+                                    bench, coverage, rtl, placement, gatesim, mutants,
+                                    crossings, grid, electrical, parasitics, corners,
+                                    power and lvs passed; the run was stopped after
+                                    41 min, before drc, routing, ir and the classes
+                                    after them
+==========================  ======  =====================================================
+
+In flat timing the port budgets count from a register of a slice, whose
+clocks arrive later (835 to 896 ps at SS) than the top's registers (798 to
+860 ps): the reference arrives at 855.1 ps instead of 827.5 ps, and the
+``eg_ready`` paths come 27.6 ps shorter than in the top's own timing. In run
+r30 the two differed by 8.8 ps. On the global route the tree stage had
+balanced the slices' registers to 5.7 ps before the mean of the top's. The
+slice's own tree is longer than in run r16, the last slice whose figure is
+recorded: the slice's clock network latency at SS runs from 366.3 to
+475.9 ps, banks included (``6_final_latency_slow.rpt``), against register
+arrivals of 307.9 to 373.3 ps in run r16.
+
+A new buffer tree for the ``eg_ready`` select was tried in a scratch copy
+of the repair stage's edit session (``ECO_STOP=edits``, not committed): the
+widest buffer-only tree within four cells of the port lost its buffers, and
+the 529 loads got 23 BUFx12f leaves of up to 24 loads, halved along the
+longer side, under 4 BUFx16f. ``remove_buffers`` inside the incremental
+global route stopped the session with GRT-0703 (no segment connects to the
+pin position), and buffers removed by odb made the next ``insert_buffer``
+stop with EST-0104; ahead of the incremental global route the edit ran,
+but setup at SS fell from +1.4 to -193.5 ps, and to -67.3 ps after the
+setup repair, where the old tree gave +2.6 ps, and five of the new nets
+had no guides for the whole route. It was dropped.
+
+6. Start f
+==========
+
+The useful-skew stage (``flow/rsm_top/skew.tcl``, commit b6a3c99) runs after
+the repair stage: on its extraction, the LVT clock buffers above a register
+that misses setup at SS, nearest the register first, are swapped to RVT
+where the endpoint gains and hold into every register below them stays at
+3 ps at both corners. On the repair stage's database it swapped four leaf
+buffers of the output gate's first copy (6 to 8 registers each):
+``eg_data_q[71]`` from -3.1 to +4.2 ps, ``[65]`` from -2.0 to +5.2 ps,
+``[73]`` from -1.8 to +5.5 ps and ``[103]`` from -0.7 to +6.5 ps; setup at SS
++3.4 ps, hold at FF +6.5 ps, no pin over the slew or capacitance limit
+(scratch run on a copy, 1 min 26 s). The flat miss of -30.7 ps is beyond
+what such swaps give.
+
+The run's top sign-off was stopped, its records kept apart, and
+``make signoff`` started again at b6a3c99 in the same checkout and build
+folder at 13:35. The stamps kept every stage up to the repair stage.
+
+7. Not run
 ==========
 
 When this record was written the slice's finish, views and sign-off run,
