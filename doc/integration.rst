@@ -124,23 +124,36 @@ Driver assumed at the pin           ``BUFx2_ASAP7_75t_R``                       
 Insertion delay at SS               725.0 ps, the arrival at the port budgets'  run r30
                                     reference register
                                     ``u_egress.u_output.eg_data_q[298]``
-Insertion delay at FF               not measured                                .
-Register clock arrivals             not measured as a range                     .
+Insertion delay at SS, release run  827.3 ps at the reference register          run r32f, one corner
+                                    ``u_egress.u_arbiter.data_q[51]``           loaded
+Insertion delay at FF, release run  492.9 ps at the reference register          run r32f, one corner
+                                    ``u_egress.u_output.eg_data_q[481]``        loaded
+Register clock arrivals, top        798.5 to 860.1 ps at SS, 478.7 to           run r32f, one corner
+                                    513.1 ps at FF (late)                       loaded
+Register clock arrivals, slices     834.8 to 895.9 ps at SS, 512.3 to           run r32f,
+                                    556.0 ps at FF                              ``make check-skew``
 Skew across the hierarchy           93.4 ps at SS, 70.8 ps at FF, against       run r30,
                                     100 ps                                      ``make check-skew``
+Skew across the hierarchy, release  101.2 ps at SS (misses 100 ps), 80.8 ps     run r32f,
+run                                 at FF                                       ``make check-skew``
 Clock skew, port register skew      49.9 ps, 27.2 ps at SS                      run s16
 Slice insertion delay in its view   340.6 ps at SS (307.9 to 373.3 ps)          run r16
-Pin capacitance of ``core_clk``     not measured                                .
+Pin capacitance of ``core_clk``     1.68 fF at SS, 1.77 fF at TT, 1.91 fF at    run r32f, the top's
+                                    FF                                          Liberty views
 ==================================  ==========================================  =====================
 
 Every port budget of section 6 counts from the mean clock arrival at the
 block's registers, not from the pin. A chip register on one of those paths
 must therefore see its clock edge when the block's registers see theirs on
 average, which is the clock at the pin delayed by the insertion delay. The
-Physical Top document, section 10, describes the tree. The figures of run
-r30 come from its extracted routed top. The earliest pin of the skew across
-the hierarchy is FIFO lane 6's ``rclk`` and the latest a register of slice 1,
-at both corners.
+Physical Top document, section 10, describes the tree. The figures of runs
+r30 and r32f come from their extracted routed tops. The earliest pin of the
+skew across the hierarchy is FIFO lane 6's ``rclk`` and the latest a
+register of slice 1, at both corners, in both runs. The figures of run r32f
+marked "one corner loaded" were read by a probe session in OpenROAD on the
+final database, its SPEF and the SDC, with one corner's views alone; the
+reference register is the one that the SDC takes, nearest the mean arrival
+of the top's registers (record of run r32).
 
 5. Reset
 ========
@@ -368,54 +381,52 @@ inside its slice. These 24 registers have no reset, are no scan flops and
 load at every edge, the capture edge included. An ATPG model must treat them
 as one pipeline stage at each end of those chains.
 
-=========  ======================  ===================  ======  =============  ======
-Chain      Ports                   Content              Flops   Shift cycles   Run
-=========  ======================  ===================  ======  =============  ======
-``3k``     ``scan_in[3k]``,        chain 0 of slice k   2,533   2,535          r10
+=========  ======================  ===================  ======  =============  =========  ======
+Chain      Ports                   Content              Flops   Shift cycles   Polarity   Run
+=========  ======================  ===================  ======  =============  =========  ======
+``3k``     ``scan_in[3k]``,        chain 0 of slice k   2,533   2,535          inverted   r32f
            ``scan_out[3k]``
-``3k+1``   ``scan_in[3k+1]``,      chain 1 of slice k   2,534   2,536          r10
+``3k+1``   ``scan_in[3k+1]``,      chain 1 of slice k   2,534   2,536          direct     r32f
            ``scan_out[3k+1]``
-``3k+2``   ``scan_in[3k+2]``,      chain 2 of slice k   2,534   2,536          r10
+``3k+2``   ``scan_in[3k+2]``,      chain 2 of slice k   2,534   2,536          direct     r32f
            ``scan_out[3k+2]``
-12         ``scan_in[12]``,        top                  2,318   2,318          r08
+12         ``scan_in[12]``,        top                  2,258   2,258          direct     r32f
            ``scan_out[12]``
-13         ``scan_in[13]``,        top                  2,273   2,273          r08
+13         ``scan_in[13]``,        top                  2,273   2,273          inverted   r32f
            ``scan_out[13]``
-14         ``scan_in[14]``,        top                  2,253   2,253          r08
+14         ``scan_in[14]``,        top                  2,299   2,299          inverted   r32f
            ``scan_out[14]``
-15         ``scan_in[15]``,        top                  2,258   2,258          r08
+15         ``scan_in[15]``,        top                  2,272   2,272          direct     r32f
            ``scan_out[15]``
-=========  ======================  ===================  ======  =============  ======
+=========  ======================  ===================  ======  =============  =========  ======
 
 The top's chains are stitched again after every tree, so their lengths
-change from run to run. The figures above were counted after the tree of run
-r08, and those of run r30 were not recorded. The flush of run r30 passed all
-16 chains of the top and the three of the slice through the final netlists
-(``make check-scan``). The length and polarity of each chain will be given
-from the scan trace of the release run.
+change from run to run. The figures above come from the scan trace and
+flush of the release run's final netlists (run r32f, ``make check-scan``),
+which passed all 16 chains of the top and the three of the slice. The
+polarity is that of ``scan_out`` against ``scan_in``.
 
 10. Estimates and figures not measured
 ======================================
 
 The figures below are estimates, or were not measured on run r30 and the
-slice of run r24. The release run is to give the measured ones.
+slice of run r24. Those that the release run r32 measured are given in
+their sections, with run r32f named.
 
 =========================================  ==========================================  =====  ==============================
 Figure                                     Value                                       Run    Status
 =========================================  ==========================================  =====  ==============================
-Insertion delay of ``core_clk`` at FF      none                                        .      not measured
-Register clock arrivals, earliest and      none                                        .      not measured
-latest, at SS and FF
-Pin capacitance of ``core_clk``            none                                        .      not measured
+Insertion delay of ``core_clk`` at FF      492.9 ps (section 4)                        r32f   not measured on run r30
+Register clock arrivals, earliest and      798.5 to 860.1 ps at SS, 478.7 to 513.1 ps  r32f   not measured on run r30
+latest, at SS and FF                       at FF (section 4)
+Pin capacitance of ``core_clk``            1.68 fF at SS (section 4)                   r32f   not measured on run r30
 Slice insertion delay                      340.6 ps at SS                              r16    not measured on run r24's
                                                                                               slice
 Static drop of a slice                     0.22% VDD, 0.21% VSS                        s07    not measured on run r24's
                                                                                               slice
 Arcs of every port in the Liberty views    none                                        .      not listed
 Positions of the west pins                 free within y 5 to 60.07 um                 .      not listed for run r30
-Lengths of chains 12 to 15                 2,318, 2,273, 2,253 and 2,258 flops         r08    not recorded for run r30
-Lengths of chains 0 to 11                  2,533, 2,534 and 2,534 flops a slice        r10    not recorded for run r24
-Polarity of every chain                    none                                        .      not recorded
+Lengths and polarity of the chains         section 9                                   r32f   not recorded for run r30
 Power of the block, workload run           774.2 mW                                    s16    estimate, from the assumed
                                                                                               macro powers
 Receive macro timing                       578 ps, 311 ps left to the registers        .      estimate, from the project's
