@@ -71,7 +71,9 @@ r30    top        113b36c flow, edits        final      +16.6     0          +6.
 r31t   top        672c7c7, own wire figures  tree       -0.1      -0.1       +2.3 FF    .          .     .          r30
 r32c   slice      93b0d1b, release run       final      +6.4      0          +9.0 FF    0          0     .          r32
 r32p   top        5427ee2, CI-style probe    route      .         .          .          0          .     .          r32
-r32d   slice      b712377, release run       repair     +8.0      0          +7.7 FF    .          0     .          r32
+r32d   slice      b712377, release run       final      +8.0      0          +7.7 FF    .          0     6,491.3    r32
+r32e   top        0598b61, release run       final      -3.1      -9.9       +7.3 FF    0          0     6,362.7    r32
+r32f   top        b6a3c99, useful skew       final      +3.2      0          +6.5 FF    0          0     6,362.7    r32
 =====  =========  =========================  =========  ========  =========  =========  =========  ====  =========  ================================
 
 Runs r30g, r30a and r30 were built on a branch whose commits the repository
@@ -80,7 +82,12 @@ stage of commit 1e5270c, and from run r30a on the repair stage of commits
 004626f and 113b36c, so ``113b36c flow`` names that content. Run r31t was
 built from commit 672c7c7, which ef1b78e reverted on ``main``. Run r32p is a probe of the top's
 stages on this machine's OpenROAD, on the slice's placement views, so its
-timing is not the top's.
+timing is not the top's. Runs r32d, r32e and r32f are the slice and the top
+of the release run r32 in one build folder, whose later starts kept the
+stages whose inputs had not changed (record of run r32); r32f is r32e's
+routed top with four clock buffers swapped by the useful-skew stage. Their
+area is the cell area without taps from the finish report, the slice's with
+its 127.0 um2 of taps.
 
 2. Function runs
 ================
@@ -216,6 +223,15 @@ s17    rsm_slice  r32c slice, 93b0d1b       none       stopped after 16 min in t
                                                        22 classes passed and electrical failed (two
                                                        slew pins at SS, 333.6 and 325.7 ps); DRC and
                                                        the classes still running had no verdict
+s18    rsm_slice  r32d slice, 0598b61       PASS       none (28 passed); release run, start e,
+                                                       16 min 50 s at ``-j 6``
+s19    rsm_top    r32e final, 0598b61       none       slack failed (setup at SS -3.2 ps, 6
+                                                       endpoints); 19 classes passed; stopped after
+                                                       41 min, before drc, routing and ir
+s20    rsm_slice  r32d slice, b6a3c99       PASS       none (28 passed); release run, start f, on
+                                                       the database of s18, figures equal
+s21    rsm_top    r32f final, b6a3c99       PASS       none (30 passed); release run, start f,
+                                                       1 h 14 min at ``-j 10``
 =====  =========  ========================  =========  ==============================================
 
 Run s03 is the first whole run of the top, on the routed top of run r14

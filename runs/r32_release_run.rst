@@ -29,9 +29,12 @@ c           93b0d1b, then 5427ee2 for the top's files: slice flow       slice fl
             (section 3); stopped to make the slice again
 d           b712377: slice repair stage again; slice sign-off run       see section 4
             failed lvs on a GDS of start c (section 5)
-e           0598b61, then d878647 and 96499bb for the top's second      see section 5
-            detailed-route step: slice sign-off run s18 passed, top
-            steps
+e           0598b61, then d878647 and 96499bb for the top's second      3 h 8 min to the stop of
+            detailed-route step: slice sign-off run s18 passed; top     the top's sign-off run
+            missed setup by 3.1 ps, flat timing and skew checks
+            failed (section 5)
+f           b6a3c99: useful-skew stage; both sign-off runs passed,      1 h 34 min
+            flat timing and skew checks failed (section 6)
 ==========  ==========================================================  ===========================
 
 2. Differences of this machine's tools
@@ -314,13 +317,99 @@ The run's top sign-off was stopped, its records kept apart, and
 ``make signoff`` started again at b6a3c99 in the same checkout and build
 folder at 13:35. The stamps kept every stage up to the repair stage.
 
-7. Not run
+Start f ran the slice's sign-off run again (run s20, on the database of
+s18; SIGNOFF PASS in 14 min 38 s, figures equal), the useful-skew stage
+(the four swaps above), the finish, the GDS, the top's views, the top's
+sign-off run and the project's checks. The release summary of
+``make signoff`` (``build/release``) reads::
+
+    slice-flow               PASS
+    slice-abstract           PASS
+    top-flow                 PASS
+    top-route                PASS
+    top-finish               PASS
+    top-abstract             PASS
+    rsm_slice-signoff        SIGNOFF PASS rsm_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    rsm_top-signoff          SIGNOFF PASS rsm_top: 30 passed; not applicable: frozen, antenna, faults, record
+    check-fourstate          PASS
+    check-scan-stages        PASS
+    check-stages             PASS
+    check-top-floorplan      PASS
+    check-slvt               PASS
+    check-flat-timing        FAIL
+    check-skew               FAIL
+    check-scan               PASS
+    check-ir-sum             PASS
+    release: FAIL, check-flat-timing, check-skew
+
+Start f took 1 h 34 min, 26.2 GiB at its peak with the top's sign-off
+running. The top's sign-off run s21 took 1 h 14 min at ``-j 10``. Its
+figures (``runs/signoff.csv``, ``report.json``):
+
+=====================================  =========================================
+Figure                                 Value
+=====================================  =========================================
+Setup WNS, ``func``                    +3.5 ps SS, +110.5 ps TT, +146.2 ps FF
+Hold WNS, ``func``                     +17.4 ps SS, +12.3 ps TT, +6.5 ps FF
+Clock skew, port register skew         61.1 ps, 33.1 ps
+Clock arrival (sign-off's figure)      777.4 ps SS, 464.0 ps FF
+Static drop                            1.30% (9.1 mV)
+Power on the workload run              773.7 mW, 734.4 mW of it in the macros'
+                                       assumed powers
+Wire length, vias                      699,864 um, 453,344
+Cells, cell area                       37,062, 6,362.7 um2
+=====================================  =========================================
+
+The project's checks on the final netlists and SPEFs:
+
+* ``check-flat-timing`` at SS: setup -25.4 ps (TNS -3,017.7 ps) on the
+  ``eg_ready`` paths into the egress output registers, hold +17.4 ps. The
+  release run stops the check at the first failing corner; run by hand
+  afterwards (``make -k check-flat-timing-fast check-skew-fast``), FF gave
+  setup +143.4 ps and hold +6.5 ps.
+* ``check-skew``: 101.2 ps at SS against 100 ps (FIFO lane 6's read clock
+  at 794.7 ps to a bank register of slice 1 at 895.9 ps); 80.8 ps at FF by
+  hand.
+* ``check-ir-sum``: at most 1.430% (VDD, slice 1: top 1.211% and slice
+  0.219%) against 2%.
+* ``check-scan``: 16 top chains and 3 slice chains traced and flushed.
+
+Clock figures for the integration notes were read by a probe in OpenROAD
+(``clock_figures.tcl``, not kept) on the final database and SPEF with one
+corner's views loaded: the SDC's reference register is
+``u_egress.u_arbiter.data_q[51]`` at SS, 827.3 ps late, and
+``u_egress.u_output.eg_data_q[481]`` at FF, 492.9 ps; the top's 9,126
+registers arrive from 798.5 to 860.1 ps at SS and 478.7 to 513.1 ps at FF.
+The top's views give ``core_clk`` 1.68, 1.77 and 1.91 fF at SS, TT and FF.
+
+7. What the misses need
+=======================
+
+Both levels pass sign-off from one ``make signoff`` run, and two of the
+project's own checks fail, so the design is not signed off. Both misses
+come from the top's registers arriving before the slices' once the route is
+extracted: 798.5 to 860.1 ps at SS against 834.8 to 895.9 ps, where the tree
+stage had set the slices 5.7 ps before the top's mean on placement
+estimates of the clock wires. Read in the top alone, the port budgets
+count from a top register; read flat, from a slice register 27.6 ps later,
+which the ``eg_ready`` paths lose. A probe on the top of start e read the
+slack of the top's paths across the slice pins at SS: +43.4 ps into the
+slices (a scan path) and +39.7 ps out of them. Two ways are open and neither
+has run:
+
+* Let the top's regions lag the slices' registers in the tree stage by what
+  the extracted route takes from the top's tree (about 35 ps here), so that
+  the top's registers meet the slices' once routed. That shortens the paths
+  into the slices by as much. The tree stage that balanced on the
+  distribution's own extracted wire figures (commit 672c7c7, reverted) was
+  a first step this way.
+* Build the ``eg_ready`` select's buffer tree in the route stage for delay:
+  178 of its 288 ps lay in seven levels of buffers. The try at the repair
+  stage (section 5) left setup worse.
+
+8. Not run
 ==========
 
-When this record was written the slice's finish, views and sign-off run,
-and every top step of the release run, had not ended or not started. A release run takes longer than a session
-here: the slice alone took 2 h 49 min (start c), and the top's stages
-another 4 to 6 hours at run r30's times. Unless the build folder survives
-into the next session, the run must start from the beginning again.
-Nothing of the release run has been signed off, and the figures in the
-README's targets table still come from runs r30, s16 and s09.
+Run r32 is recorded from a build folder whose later starts kept the stages
+whose inputs had not changed; no single start made every stage. The
+hand-off (``make handoff``) was not run, since the release did not pass.

@@ -11,47 +11,48 @@ flags to the macro for fabric flow control, and merges the slices onto a
 512-bit valid/ready egress port through a 64-entry FIFO of eight two-port
 register-file macros.
 
-![routed top, run r30](runs/pictures/rsm_top_route.png)
+![routed top, run r32f](runs/pictures/rsm_top_route.png)
 
 ## Status
 
 The design is not signed off. It is signed off when one `make signoff` run
 from a clean checkout gives SIGNOFF PASS at both levels and the project's own
-checks pass, and no such run has ended yet. The best result of each level is
-given in the table below.
+checks pass. The release run r32 (record of run r32) ended at commit b6a3c99
+with SIGNOFF PASS at both levels (sign-off runs s20 and s21) and two of the
+project's checks failed, both at SS:
+
+- flat timing (`make check-flat-timing`): setup -25.4 ps on the paths from
+  `eg_ready` into the egress output registers;
+- skew across the hierarchy (`make check-skew`): 101.2 ps against 100 ps.
+
+Both misses come from the top's registers arriving before the slices' once
+the route is extracted (798.5 to 860.1 ps against 834.8 to 895.9 ps), which
+the tree stage balanced on estimated clock wires; the record of run r32,
+section 7, gives the two ways open. The hand-off was not made.
 
 | Level | Layout run | Sign-off run | Verdict |
 |---|---|---|---|
-| `rsm_slice` | r24, the slice of the release run from a clean clone of commit 6ded77d | s09 in that build folder, s13 on a copy of it | SIGNOFF PASS |
-| `rsm_top` | r30, with the slice of run r24 | s16 | SIGNOFF PASS on a database put together across build folders |
+| `rsm_slice` | r32d, release run r32 | s20 (s18 on the same database) | SIGNOFF PASS |
+| `rsm_top` | r32f, release run r32, with the slice of r32d | s21 | SIGNOFF PASS; flat timing and skew checks fail |
 
-Run r30's top is not a build of one checkout. Its tree stage was run again
-on run r29's inputs over the placement of runs r27 to r29, in a build folder
-seeded with the slice of run r24, and run s16's `levels` check read a copy
-of slice run s13's folder. It was built on a branch whose commit the
-repository does not hold. By its record that branch held commit 9470ab4
-with the route stage of commit 1e5270c and the repair stage of commits
-004626f and 113b36c, which is the flow of commit 113b36c, but without the
-branch commit this cannot be shown by comparing content. Commit 113b36c and
-commit 4d0103d differ only in documents, run records and `signoff/pending`.
-`signoff/pending` is empty, since every check passed in run s16 or on its
-database.
+Run r32 was made on a new machine in one build folder over six starts: the
+machine's OpenROAD (26Q2) stopped the committed flow in places that no
+earlier run had met, and each stop was fixed on `main` (record of run r32,
+section 2). Each start kept the stages whose inputs' content had not
+changed, and the last ran `make signoff` at b6a3c99 to its end. The top's
+second detailed-route step now starts the router again when it stops on a
+pin without an access point (DRT-1231); its last resort, every wire taken
+from the guides, has run only with a stand-in router, since the release
+run's first step left no marker. The new useful-skew stage swapped four
+clock buffers of the egress output registers to RVT, which took the top
+from -3.2 ps (run s19) to +3.5 ps (run s21) of setup at SS in sign-off.
 
-The release run r32 runs on a new machine, whose OpenROAD (26Q2) stopped
-the committed flow in places that no earlier run had met, so the flow of
-run r30 does not run there as it stood. `main` carries the fixes (record of
-run r32, section 2). One is still open: the top's second detailed-route
-step, which runs only when the first leaves markers, stopped on pins without
-an access point (DRT-1231) in a probe. In the release run the slice routed
-clean with +6.4 ps of setup at SS and +9.0 ps of hold at FF, and its
-sign-off run failed in electrical on two pins over the slew limit at SS
-(333.6 and 325.7 ps against 320 ps). The slice's repair stage now cuts
-wires at 100 um, and the run went on from that stage. Run r32 has not
-ended (record of run r32).
-
-A tree stage that balances the clock on the distribution's own extracted
-wire figures (commit 672c7c7, reverted by ef1b78e) has not been routed
-(record of run r30, section 7).
+Before the release run, the top of run r30 passed sign-off (s16) on a
+database put together across build folders, from a branch whose commit the
+repository does not hold (record of run r30). Its figures stay in the run
+table. A tree stage that balances the clock on the distribution's own
+extracted wire figures (commit 672c7c7, reverted by ef1b78e) has not been
+routed (record of run r30, section 7).
 
 ## Targets
 
@@ -61,29 +62,29 @@ a corner is named.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Slice cells (synthesis, `CONTEXTS` 6) | 52,000 (estimate 26,000) | 34,968 | s09 |
+| Slice cells (synthesis, `CONTEXTS` 6) | 52,000 (estimate 26,000) | 34,968 | s20 |
 | `CONTEXTS` | 6 to 8, nearest 26,000 cells | 6 | r01 |
-| Top cells, own logic (synthesis) | 28,000 (estimate 14,000) | 24,248 | s16 |
-| Slice outline (54% utilization at RTL freeze) | 25,200 um2 | 24,819.1 um2 | s09 |
-| Top outline | 204,000 um2, about 2:1, channels at most 12 um | 198,904 um2, 2.00:1 (630.72 x 315.36 um), channels 10.368 um | s16, r11 |
-| Slice setup and hold, sign-off | 0 | +6.5 ps SS, +9.9 ps FF | s09 |
-| Top setup and hold, sign-off | 0 | setup +16.6 ps SS, hold +18.7 ps SS and +6.3 ps FF | s16 |
-| Top pins over the slew or capacitance limit | 0 | 0 | s16 |
-| Flat timing, both levels | 0 | setup +7.8 ps SS, +148.9 ps FF; hold +18.7 ps SS, +6.3 ps FF (`make check-flat-timing`) | r30 |
-| Skew across the hierarchy | 100 ps | 93.4 ps SS, 70.8 ps FF (`make check-skew`) | r30 |
-| DRC, LVS and routing, both levels | clean | clean | s09, s16 |
-| Static IR, top share | 1.5% | 1.34% | s16 |
-| Static IR, slice share | 0.5% | passes; 0.22% VDD and 0.21% VSS on the slice of run r16 (s07) | s09 |
-| Static IR summed at each slice feed | 2% | at most 1.38% (VDD, slice 3; `make check-ir-sum`) | r30 |
-| Egress load, four streams at full rate | at least 95% | 99% | s16 |
-| Latency, last beat to first egress word | at most 16 cycles | 14 | s16 |
-| Macro to slice input register | 3 cycles | 3 (`make check-stages`) | r30 |
+| Top cells, own logic (synthesis) | 28,000 (estimate 14,000) | 24,248 | s21 |
+| Slice outline (54% utilization at RTL freeze) | 25,200 um2 | 24,819.1 um2 | s20 |
+| Top outline | 204,000 um2, about 2:1, channels at most 12 um | 198,904 um2, 2.00:1 (630.72 x 315.36 um), channels 10.368 um | s21, r11 |
+| Slice setup and hold, sign-off | 0 | +8.1 ps SS, +7.7 ps FF | s20 |
+| Top setup and hold, sign-off | 0 | setup +3.5 ps SS, hold +17.4 ps SS and +6.5 ps FF | s21 |
+| Top pins over the slew or capacitance limit | 0 | 0 | s21 |
+| Flat timing, both levels | 0 | setup -25.4 ps SS (missed), +143.4 ps FF; hold +17.4 ps SS, +6.5 ps FF (`make check-flat-timing`) | r32f |
+| Skew across the hierarchy | 100 ps | 101.2 ps SS (missed), 80.8 ps FF (`make check-skew`) | r32f |
+| DRC, LVS and routing, both levels | clean | clean | s20, s21 |
+| Static IR, top share | 1.5% | 1.30% | s21 |
+| Static IR, slice share | 0.5% | 0.22% VDD, 0.21% VSS | s20 |
+| Static IR summed at each slice feed | 2% | at most 1.43% (VDD, slice 1; `make check-ir-sum`) | r32f |
+| Egress load, four streams at full rate | at least 95% | 99% | s21 |
+| Latency, last beat to first egress word | at most 16 cycles | 14 | s21 |
+| Macro to slice input register | 3 cycles | 3 (`make check-stages`) | r32f |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | 30 of 30 / 20 of 20 | b08 |
 | Line and branch coverage, both levels | 90% | 100% / 100% | b08 |
-| SLVT share | at most 28% | 0%, both levels (`make check-slvt`) | r30 |
-| Scan chains flushed | every chain | 16 top chains and 3 slice chains through the final netlists (`make check-scan`) | r30 |
-| Slice power on the workload run | estimate about 125 mW | 125.7 mW | s09 |
-| Top power on the workload run, slices included | . | 774.2 mW, each slice at its own run's power | s16 |
+| SLVT share | at most 28% | 0%, both levels (`make check-slvt`) | r32f |
+| Scan chains flushed | every chain | 16 top chains and 3 slice chains through the final netlists (`make check-scan`) | r32f |
+| Slice power on the workload run | estimate about 125 mW | 125.6 mW | s20 |
+| Top power on the workload run, slices included | . | 773.7 mW, each slice at its own run's power | s21 |
 
 Sign-off runs are listed in `runs/README.rst`, section 3.
 
