@@ -394,8 +394,18 @@ estimates of the clock wires. Read in the top alone, the port budgets
 count from a top register; read flat, from a slice register 27.6 ps later,
 which the ``eg_ready`` paths lose. A probe on the top of start e read the
 slack of the top's paths across the slice pins at SS: +43.4 ps into the
-slices (a scan path) and +39.7 ps out of them. Two ways are open and neither
-has run:
+slices (a scan path) and +39.7 ps out of them.
+
+The tree stage's report (``5_cts.rpt``) gives the estimate on the global
+route at SS: the slices' registers at 908.9 ps (their pins at 565.9 ps and
+the view's insertion) and the top's regions at means of 896 to 926 ps. Once
+extracted, the top's registers lie 798.5 to 860.1 ps and the slices' 834.8
+to 895.9 ps: the top's own tree came about 88 ps earlier than estimated,
+the path to the slice pins about 44 ps (the slices' arrivals less the
+view's 310.0 to 376.8 ps of insertion). The clock wires are estimated with
+M5's resistance and capacitance, and the top's tree has more of them
+between the port and its registers than the slices' pins have. Two ways are
+open and neither has run:
 
 * Let the top's regions lag the slices' registers in the tree stage by what
   the extracted route takes from the top's tree (about 35 ps here), so that
