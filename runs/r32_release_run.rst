@@ -402,17 +402,34 @@ the view's insertion) and the top's regions at means of 896 to 926 ps. Once
 extracted, the top's registers lie 798.5 to 860.1 ps and the slices' 834.8
 to 895.9 ps: the top's own tree came about 88 ps earlier than estimated,
 the path to the slice pins about 44 ps (the slices' arrivals less the
-view's 310.0 to 376.8 ps of insertion). The clock wires are estimated with
-M5's resistance and capacitance, and the top's tree has more of them
-between the port and its registers than the slices' pins have. Two ways are
-open and neither has run:
+view's 310.0 to 376.8 ps of insertion). A probe on the final top (``rc_cal.tcl``, not kept; SS alone)
+set the clock wires' estimate against the extraction:
 
-* Let the top's regions lag the slices' registers in the tree stage by what
-  the extracted route takes from the top's tree (about 35 ps here), so that
-  the top's registers meet the slices' once routed. That shortens the paths
-  into the slices by as much. The tree stage that balanced on the
-  distribution's own extracted wire figures (commit 672c7c7, reverted) was
-  a first step this way.
+================================  ==================  ==================
+Clock wires                       Top registers,      Slice pins
+                                  mean arrival
+================================  ==================  ==================
+extracted (final SPEF)            826.9 ps            495.1 to 498.2 ps
+placement estimate, M5 (flow)     886.6 ps            536.7 to 538.9 ps
+placement estimate, M6            862.3 ps            514.1 to 515.9 ps
+placement estimate, M7            831.1 ps            491.5 to 493.0 ps
+================================  ==================  ==================
+
+The flow estimates clock wires with M5's resistance and capacitance; the
+top's tree, routed on M4 to M7 with its non-default rule, reads within 5 ps
+of its extraction with M7's. With M5 the top's registers come 60 ps late
+and the slice pins 41 ps, so a tree balanced on that estimate leaves the
+top's registers about 19 ps early. The rest of the 44 ps lies in the
+slice's view: the slices' registers arrive 834.8 to 895.9 ps flat, while
+the pins plus the view's insertion (310.0 to 376.8 ps) give 805 to 875 ps.
+Two ways are open and neither has run:
+
+* Balance the tree on clock wires estimated as routed (M7's figures above)
+  and against the slices' registers as they arrive flat (the view's largest
+  insertion comes nearer than its mean), so that the top's registers meet
+  the slices' once routed. That shortens the paths into the slices by as
+  much. The tree stage that balanced on the distribution's own extracted
+  wire figures (commit 672c7c7, reverted) was a first step this way.
 * Build the ``eg_ready`` select's buffer tree in the route stage for delay:
   178 of its 288 ps lay in seven levels of buffers. The try at the repair
   stage (section 5) left setup worse.
