@@ -142,8 +142,8 @@ and on the slice (tested where it stands, all four copies), the slice flow
 through placement with scan, `signoff run --early` on the placed slice and on
 the top's netlist, the floorplan and scan check of the placed slice, and the
 stage count from the receive macro to the slices. `.ci/run` installs what it
-needs and calls it. On a clean clone of commit 195541e it passed in 9 min 16 s
-on this machine, beside the release run's slice route.
+needs and calls it. On a clean clone of commit 9868e24 it passed in 7 min 26 s
+on this machine.
 
 ## Build
 
