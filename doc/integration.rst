@@ -24,12 +24,15 @@ cycles. The macro's views hold only its clock, stream, flag and supply pins
 (Macro Views, section 1.1), so the block offers no pin for the macro's line
 side. Its connection lies outside these views.
 
-The design is not signed off, since no release run (``make signoff`` from a
-clean checkout) has ended. The figures below come from run r30, the routed top
-with the slice of run r24 that sign-off run s16 passed, unless a table names
-another run. The hand-off will be made from the release run (``make
-signoff``, then ``make handoff``). Section 10 lists the figures that rest on
-an estimate or were not measured on run r30.
+The design is not signed off. The release run r32 (``make signoff``, record
+of run r32) gave SIGNOFF PASS at both levels, and two of the project's
+checks failed at SS: flat timing, by 25.4 ps on the paths from ``eg_ready``
+into the egress output registers, and the skew across the hierarchy,
+101.2 ps against 100 ps. The hand-off (``make handoff``) was not made. The
+figures below come from run r30, the routed top with the slice of run r24
+that sign-off run s16 passed, unless a table names another run; those
+measured on the release run's top name run r32f. Section 10 lists the
+figures that rest on an estimate or were not measured.
 
 2. Views
 ========
