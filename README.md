@@ -28,7 +28,9 @@ project's checks failed, both at SS:
 Both misses come from the top's registers arriving before the slices' once
 the route is extracted (798.5 to 860.1 ps against 834.8 to 895.9 ps), which
 the tree stage balanced on estimated clock wires; the record of run r32,
-section 7, gives the two ways open. The hand-off was not made.
+section 7, gives the two ways open. Both misses stand in `signoff/pending`
+under the project's keys `flat_timing` and `clock_skew_hierarchy`, with
+their figures and cause. The hand-off was not made.
 
 | Level | Layout run | Sign-off run | Verdict |
 |---|---|---|---|
