@@ -17,6 +17,13 @@ foreach {corner view} {slow ss fast ff} {
 }
 read_db $design_dir/4_place.odb
 set_flow_rc
+# The top's tree is routed on M4 to M7 under its non-default rule. With M7's
+# resistance and capacitance its clock wires read within 5 ps of the
+# extracted route; with M5's (the flow's setting, which the slice keeps) the
+# top's registers read 60 ps late and the slice pins 41 ps, and a tree
+# balanced on those left the top's registers early (record of run r32,
+# section 7). This stage balances and repairs on M7's.
+set_wire_rc -clock -layer M7
 set_routing_layers -signal M2-M7 -clock M4-M7
 read_flow_sdc $::env(SDC_FILE)
 set_dont_use $dont_use_cells
@@ -28,17 +35,21 @@ set dbu   [$block getDbUnitsPerMicron]
 # Slice insertion delay
 # ----------------------------------------------------------------------------
 
-# Mean of the view's clock tree paths, from the SS view for max arrivals
-# and the FF view for min arrivals (clock_tree_path is in clock_balance.tcl).
-# A view written before the slice's tree has a minimum of 0, and its slices
-# are then clocked with the top's registers.
+# The view's largest clock tree path, from the SS view for max arrivals and
+# the FF view for min arrivals (clock_tree_path is in clock_balance.tcl).
+# Flat, the slices' registers arrived about 337 to 400 ps after their pins
+# at SS, midway 369 ps, against the view's 310.0 to 376.8 ps: the view's
+# largest path comes 8 ps past that midpoint, its midpoint 25 ps short
+# (record of run r32, section 7). A view written before the slice's tree
+# has a minimum of 0, and its slices are then clocked with the top's
+# registers.
 set slice_insertion {}
 foreach {side view} {max ss min ff} {
     set slice_path [clock_tree_path $::env(SLICE_VIEWS)/rsm_slice_$view.lib]
     if {[dict get $slice_path min] == 0} {
         dict set slice_insertion $side 0.0
     } else {
-        dict set slice_insertion $side [expr {([dict get $slice_path min] + [dict get $slice_path max]) / 2.0}]
+        dict set slice_insertion $side [dict get $slice_path max]
     }
     puts [format "slice view %s clock tree path %.1f to %.1f ps, insertion taken %.1f ps" $view \
         [dict get $slice_path min] [dict get $slice_path max] [dict get $slice_insertion $side]]
