@@ -24,14 +24,15 @@ cycles. The macro's views hold only its clock, stream, flag and supply pins
 (Macro Views, section 1.1), so the block offers no pin for the macro's line
 side. Its connection lies outside these views.
 
-The design is not signed off. The release run r32 (``make signoff``, record
-of run r32) gave SIGNOFF PASS at both levels, and two of the project's
-checks failed at SS: flat timing, by 25.4 ps on the paths from ``eg_ready``
-into the egress output registers, and the skew across the hierarchy,
-101.2 ps against 100 ps. The hand-off (``make handoff``) was not made. The
+The release run r33 (``make signoff`` from a clean checkout, record of run
+r33) gave SIGNOFF PASS at both levels and passed every project check, flat
+timing and the skew across the hierarchy included. It made the top again
+from its tree stage and kept the slice's stages from an earlier run in the
+same build folder, so it did not rebuild every level, and the design is not
+yet called signed off. The hand-off (``make handoff``) was not made. The
 figures below come from run r30, the routed top with the slice of run r24
 that sign-off run s16 passed, unless a table names another run; those
-measured on the release run's top name run r32f. Section 10 lists the
+measured on the release run's top name run r33. Section 10 lists the
 figures that rest on an estimate or were not measured.
 
 2. Views
@@ -127,21 +128,23 @@ Driver assumed at the pin           ``BUFx2_ASAP7_75t_R``                       
 Insertion delay at SS               725.0 ps, the arrival at the port budgets'  run r30
                                     reference register
                                     ``u_egress.u_output.eg_data_q[298]``
-Insertion delay at SS, release run  827.3 ps at the reference register          run r32f, one corner
-                                    ``u_egress.u_arbiter.data_q[51]``           loaded
-Insertion delay at FF, release run  492.9 ps at the reference register          run r32f, one corner
-                                    ``u_egress.u_output.eg_data_q[481]``        loaded
-Register clock arrivals, top        798.5 to 860.1 ps at SS, 478.7 to           run r32f, one corner
-                                    513.1 ps at FF (late)                       loaded
-Register clock arrivals, slices     834.8 to 895.9 ps at SS, 512.3 to           run r32f,
-                                    556.0 ps at FF                              ``make check-skew``
+Insertion delay at SS, release run  812.5 ps at the reference register          run r33, one corner
+                                    ``u_egress.g_buffer[1].u_buffer.``          loaded
+                                    ``g_entry[1].lower_data_q[148]``
+Insertion delay at FF, release run  482.9 ps at the reference register          run r33, one corner
+                                    ``u_rx2.repeat_par_q[6]``                   loaded
+Register clock arrivals, top        787.1 to 840.0 ps at SS, 471.6 to           run r33, one corner
+                                    505.1 ps at FF (late)                       loaded
+Register clock arrivals, slices     779.9 to 839.6 ps at SS, 480.4 to           run r33,
+                                    523.3 ps at FF                              ``make check-skew``
 Skew across the hierarchy           93.4 ps at SS, 70.8 ps at FF, against       run r30,
                                     100 ps                                      ``make check-skew``
-Skew across the hierarchy, release  101.2 ps at SS (misses 100 ps), 80.8 ps     run r32f,
-run                                 at FF                                       ``make check-skew``
-Clock skew, port register skew      49.9 ps, 27.2 ps at SS                      run s16
-Slice insertion delay in its view   340.6 ps at SS (307.9 to 373.3 ps)          run r16
-Pin capacitance of ``core_clk``     1.68 fF at SS, 1.77 fF at TT, 1.91 fF at    run r32f, the top's
+Skew across the hierarchy, release  73.2 ps at SS, 52.8 ps at FF                run r33,
+run                                                                             ``make check-skew``
+Clock skew, port register skew      50.1 ps, 29.5 ps at SS                      run s23
+Slice insertion delay in its view   310.0 to 376.8 ps at SS; the top's tree     run r32d
+                                    takes the largest
+Pin capacitance of ``core_clk``     1.68 fF at SS, 1.77 fF at TT, 1.91 fF at    run r33, the top's
                                     FF                                          Liberty views
 ==================================  ==========================================  =====================
 
@@ -150,13 +153,13 @@ block's registers, not from the pin. A chip register on one of those paths
 must therefore see its clock edge when the block's registers see theirs on
 average, which is the clock at the pin delayed by the insertion delay. The
 Physical Top document, section 10, describes the tree. The figures of runs
-r30 and r32f come from their extracted routed tops. The earliest pin of the
-skew across the hierarchy is FIFO lane 6's ``rclk`` and the latest a
-register of slice 1, at both corners, in both runs. The figures of run r32f
-marked "one corner loaded" were read by a probe session in OpenROAD on the
-final database, its SPEF and the SDC, with one corner's views alone; the
-reference register is the one that the SDC takes, nearest the mean arrival
-of the top's registers (record of run r32).
+r30 and r33 come from their extracted routed tops. On run r33 the skew
+across the hierarchy runs from a register of slice 3 to the receive macro's
+``clk`` at SS, and from a top register to a bank of slice 1 at FF. The
+figures of run r33 marked "one corner loaded" were read by a probe session
+in OpenROAD on the final database, its SPEF and the SDC, with one corner's
+views alone; the reference register is the one that the SDC takes, nearest
+the mean arrival of the top's registers (record of run r33).
 
 5. Reset
 ========
@@ -387,25 +390,25 @@ as one pipeline stage at each end of those chains.
 =========  ======================  ===================  ======  =============  =========  ======
 Chain      Ports                   Content              Flops   Shift cycles   Polarity   Run
 =========  ======================  ===================  ======  =============  =========  ======
-``3k``     ``scan_in[3k]``,        chain 0 of slice k   2,533   2,535          inverted   r32f
+``3k``     ``scan_in[3k]``,        chain 0 of slice k   2,533   2,535          inverted   r33
            ``scan_out[3k]``
-``3k+1``   ``scan_in[3k+1]``,      chain 1 of slice k   2,534   2,536          direct     r32f
+``3k+1``   ``scan_in[3k+1]``,      chain 1 of slice k   2,534   2,536          direct     r33
            ``scan_out[3k+1]``
-``3k+2``   ``scan_in[3k+2]``,      chain 2 of slice k   2,534   2,536          direct     r32f
+``3k+2``   ``scan_in[3k+2]``,      chain 2 of slice k   2,534   2,536          direct     r33
            ``scan_out[3k+2]``
-12         ``scan_in[12]``,        top                  2,258   2,258          direct     r32f
+12         ``scan_in[12]``,        top                  2,239   2,239          inverted   r33
            ``scan_out[12]``
-13         ``scan_in[13]``,        top                  2,273   2,273          inverted   r32f
+13         ``scan_in[13]``,        top                  2,277   2,277          inverted   r33
            ``scan_out[13]``
-14         ``scan_in[14]``,        top                  2,299   2,299          inverted   r32f
+14         ``scan_in[14]``,        top                  2,277   2,277          inverted   r33
            ``scan_out[14]``
-15         ``scan_in[15]``,        top                  2,272   2,272          direct     r32f
+15         ``scan_in[15]``,        top                  2,309   2,309          inverted   r33
            ``scan_out[15]``
 =========  ======================  ===================  ======  =============  =========  ======
 
 The top's chains are stitched again after every tree, so their lengths
 change from run to run. The figures above come from the scan trace and
-flush of the release run's final netlists (run r32f, ``make check-scan``),
+flush of the release run's final netlists (run r33, ``make check-scan``),
 which passed all 16 chains of the top and the three of the slice. The
 polarity is that of ``scan_out`` against ``scan_in``.
 
@@ -413,23 +416,23 @@ polarity is that of ``scan_out`` against ``scan_in``.
 ======================================
 
 The figures below are estimates, or were not measured on run r30 and the
-slice of run r24. Those that the release run r32 measured are given in
-their sections, with run r32f named.
+slice of run r24. Those that the release run r33 measured are given in
+their sections, with run r33 named.
 
 =========================================  ==========================================  =====  ==============================
 Figure                                     Value                                       Run    Status
 =========================================  ==========================================  =====  ==============================
-Insertion delay of ``core_clk`` at FF      492.9 ps (section 4)                        r32f   not measured on run r30
-Register clock arrivals, earliest and      798.5 to 860.1 ps at SS, 478.7 to 513.1 ps  r32f   not measured on run r30
+Insertion delay of ``core_clk`` at FF      482.9 ps (section 4)                        r33    not measured on run r30
+Register clock arrivals, earliest and      787.1 to 840.0 ps at SS, 471.6 to 505.1 ps  r33    not measured on run r30
 latest, at SS and FF                       at FF (section 4)
-Pin capacitance of ``core_clk``            1.68 fF at SS (section 4)                   r32f   not measured on run r30
-Slice insertion delay                      340.6 ps at SS                              r16    not measured on run r24's
+Pin capacitance of ``core_clk``            1.68 fF at SS (section 4)                   r33    not measured on run r30
+Slice insertion delay                      310.0 to 376.8 ps at SS                     r32d   not measured on run r24's
                                                                                               slice
 Static drop of a slice                     0.22% VDD, 0.21% VSS                        s07    not measured on run r24's
                                                                                               slice
 Arcs of every port in the Liberty views    none                                        .      not listed
 Positions of the west pins                 free within y 5 to 60.07 um                 .      not listed for run r30
-Lengths and polarity of the chains         section 9                                   r32f   not recorded for run r30
+Lengths and polarity of the chains         section 9                                   r33    not recorded for run r30
 Power of the block, workload run           774.2 mW                                    s16    estimate, from the assumed
                                                                                               macro powers
 Receive macro timing                       578 ps, 311 ps left to the registers        .      estimate, from the project's

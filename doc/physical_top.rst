@@ -522,7 +522,7 @@ was 32 ps and the largest 72 ps, which is not yet within that.
 
 Below each tap the tree builder clocks that tap's sinks only, to one leaf
 target, from ``BUFx4``, ``BUFx8`` and ``BUFx12`` (LVT), with clock wires
-estimated on M5 and no non-default rule: in run r29 the builder's own rule
+estimated on M7 (section 10.2) and no non-default rule: in run r29 the builder's own rule
 of double spacing left a marker that no routing pass could mend, on the
 net between two abutting delay buffers beside a supply rail. A clock gate stands in the cluster of registers that it
 gates. A gate of more than 64 registers is copied at placement, one copy for
@@ -563,12 +563,26 @@ section 11.
 10.2 Slice insertion delay
 --------------------------
 
-The slice's insertion delay is read from its timing views, as the mean of
-the minimum and maximum clock tree paths of ``core_clk``, from the SS view
-for the slow corner and the FF view for the fast one. The SS view of the
-signed-off slice (run r16) gives 307.9 to 373.3 ps, so 340.6 ps is taken. A view
-written before the slice's tree is built has a minimum of 0, and its slices
-are then clocked with the top's registers.
+The tree stage estimates clock wires with M7's resistance and capacitance.
+The top's tree is routed on M4 to M7 under its non-default rule. On the
+final top of run r32f, M7's estimate put the top's registers at a mean of
+831.1 ps at SS against 826.9 ps extracted, while M5's, the flow's setting
+in the other stages and in the slice, put them 60 ps late and the slice
+pins 41 ps late (record of run r32, section 7).
+
+The slice's insertion delay is read from its timing views, as the largest
+clock tree path of ``core_clk``, from the SS view for the slow corner and
+the FF view for the fast one. The SS view of the signed-off slice (run
+r32d) gives 310.0 to 376.8 ps, so 376.8 ps is taken. Flat, that slice's
+registers arrived about 337 to 400 ps after their pins at SS, midway
+369 ps, so the view's largest path stands 8 ps past the midpoint of the
+flat arrivals, and the midpoint of the view's paths 25 ps short of it. A
+view written before the slice's tree is built has a minimum of 0, and its
+slices are then clocked with the top's registers.
+
+On run r33, balanced so, the top's registers arrive at 787.1 to 840.0 ps
+at SS and the slices' at 779.9 to 839.6 ps, flat and extracted (record of
+run r33, section 5).
 
 10.3 Timing repair
 ------------------
@@ -600,22 +614,30 @@ Skew across the hierarchy, with the macro's  Datasheet, section 4.1       ``make
 ``fc_slot_free`` paths to the macro          setup slack of 0 at SS       the top's sign-off ``slack``
 ===========================================  ===========================  ========================================
 
-The distribution was built in runs r17, r17b and r18 and taken to the
-global route, not yet routed in detail. The figures measured so far are
-given below (ps at SS).
+The figures measured on the release run's top (run r33) are given below
+(ps).
 
 ===========================================  =============================  ======
 Figure                                       Measured                       Run
 ===========================================  =============================  ======
-Region means against the slices' registers   -15 to +17 on placement        r18
-                                             parasitics
-Tree arrivals on the global route against    region means +31 to +60, the   r18
-the placement estimate                       arbiter's +125; latest leaves
-                                             of the arbiter and of egress
-                                             buffer 1 +151 and +180
+Region means against the slices' registers   -14.4 to +18.5 at SS on        r33
+                                             placement parasitics (the
+                                             output registers' 20 ps lag
+                                             included)
+Tree arrivals on the global route against    region means +69 to +104 at    r33
+the placement estimate                       SS, slice pins +72 to +75;
+                                             the top's registers extracted
+                                             at 787.1 to 840.0 against
+                                             793.5 to 850.6 estimated
 Register spread of a slice                   59 (41 between 1% and 99%)     r16
-Hold buffers of the tree stage               2,787 (7,791 in run r14)       r18
+Hold buffers of the tree stage               3,440                          r33
+Skew across the hierarchy                    73.2 at SS, 52.8 at FF         r33
 ===========================================  =============================  ======
+
+The global route's clock arrivals miss the 20 ps of the table above: they
+read late against extraction on runs r32f and r33, so the tree is set
+on placement parasitics with M7's clock wires, which read within 5 ps of
+extraction on run r32f's final top.
 
 11. Routing and finish
 ======================

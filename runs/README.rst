@@ -74,6 +74,7 @@ r32p   top        5427ee2, CI-style probe    route      .         .          .  
 r32d   slice      b712377, release run       final      +8.0      0          +7.7 FF    .          0     6,491.3    r32
 r32e   top        0598b61, release run       final      -3.1      -9.9       +7.3 FF    0          0     6,362.7    r32
 r32f   top        b6a3c99, useful skew       final      +3.2      0          +6.5 FF    0          0     6,362.7    r32
+r33    top        6bd9a1b, tree on M7 RC     final      +11.5     0          +5.0 FF    0          0     6,293.9    r33
 =====  =========  =========================  =========  ========  =========  =========  =========  ====  =========  ================================
 
 Runs r30g, r30a and r30 were built on a branch whose commits the repository
@@ -85,9 +86,11 @@ stages on this machine's OpenROAD, on the slice's placement views, so its
 timing is not the top's. Runs r32d, r32e and r32f are the slice and the top
 of the release run r32 in one build folder, whose later starts kept the
 stages whose inputs had not changed (record of run r32); r32f is r32e's
-routed top with four clock buffers swapped by the useful-skew stage. Their
-area is the cell area without taps from the finish report, the slice's with
-its 127.0 um2 of taps.
+routed top with four clock buffers swapped by the useful-skew stage. Run
+r33 is the top of the release run r33, made again from its tree stage in
+the same build folder with the slice of run r32d (record of run r33).
+Their area is the cell area without taps from the finish report, the
+slice's with its 127.0 um2 of taps.
 
 2. Function runs
 ================
@@ -232,6 +235,10 @@ s20    rsm_slice  r32d slice, b6a3c99       PASS       none (28 passed); release
                                                        the database of s18, figures equal
 s21    rsm_top    r32f final, b6a3c99       PASS       none (30 passed); release run, start f,
                                                        1 h 14 min at ``-j 10``
+s22    rsm_slice  r32d slice, 6bd9a1b       PASS       none (28 passed); release run r33, on the
+                                                       database of s18, figures equal
+s23    rsm_top    r33 final, 6bd9a1b        PASS       none (30 passed); release run r33, 1 h
+                                                       20 min at ``-j 10``
 =====  =========  ========================  =========  ==============================================
 
 Run s03 is the first whole run of the top, on the routed top of run r14
@@ -279,6 +286,13 @@ func and shift, no slew or capacitance miss, DRC, LVS and routing clean, a
 static drop of 1.34%, clock skew 49.9 ps and port skew 27.2 ps, power
 774.2 mW with each slice at its own run's power. The pending rows of the
 top were removed before it.
+
+Runs s22 and s23 are the sign-off runs of the release run r33, in which
+every project check passed as well (record of run r33). The top gives
+setup +11.5 ps at SS, hold +23.7 ps at SS and +5.0 ps at FF, no slew or
+capacitance miss, DRC, LVS and routing clean, a static drop of 1.29%, clock
+skew 50.1 ps and port skew 29.5 ps, power 773.2 mW with each slice at its
+own run's power.
 
 Run s11 judges the slice in the build folder of runs r27 and r28, a copy of
 run r24's slice, so that the top's ``levels`` check finds a slice run of its

@@ -11,50 +11,35 @@ flags to the macro for fabric flow control, and merges the slices onto a
 512-bit valid/ready egress port through a 64-entry FIFO of eight two-port
 register-file macros.
 
-![routed top, run r32f](runs/pictures/rsm_top_route.png)
+![routed top, run r33](runs/pictures/rsm_top_route.png)
 
 ## Status
 
-The design is not signed off. It is signed off when one `make signoff` run
-from a clean checkout gives SIGNOFF PASS at both levels and the project's own
-checks pass. The release run r32 (record of run r32) ended at commit b6a3c99
-with SIGNOFF PASS at both levels (sign-off runs s20 and s21) and two of the
-project's checks failed, both at SS:
+The release run r33 (`make signoff` from a clean checkout at commit 6bd9a1b,
+record of run r33) gave SIGNOFF PASS at both levels (sign-off runs s22 and
+s23), and every project check passed, flat timing and the skew across the
+hierarchy included. `signoff/pending` is empty.
 
-- flat timing (`make check-flat-timing`): setup -25.4 ps on the paths from
-  `eg_ready` into the egress output registers;
-- skew across the hierarchy (`make check-skew`): 101.2 ps against 100 ps.
-
-Both misses come from the top's registers arriving before the slices' once
-the route is extracted (798.5 to 860.1 ps against 834.8 to 895.9 ps), which
-the tree stage balanced on estimated clock wires; the record of run r32,
-section 7, gives the two ways open. Both misses stand in `signoff/pending`
-under the project's keys `flat_timing` and `clock_skew_hierarchy`, with
-their figures and cause. The hand-off was not made.
+The design is not yet called signed off, because that run did not rebuild
+every level: it ran in a build folder of earlier release runs, whose stamps
+hash each stage's inputs, so it made the top again from its tree stage and
+kept the slice's stages (made in run r32 at commits 93b0d1b and b712377)
+and the top's stages up to placement. A `make signoff` from an empty build
+folder has not run on this commit. The hand-off was not made.
 
 | Level | Layout run | Sign-off run | Verdict |
 |---|---|---|---|
-| `rsm_slice` | r32d, release run r32 | s20 (s18 on the same database) | SIGNOFF PASS |
-| `rsm_top` | r32f, release run r32, with the slice of r32d | s21 | SIGNOFF PASS; flat timing and skew checks fail |
+| `rsm_slice` | r32d, kept by release run r33 | s22 (s18 and s20 on the same database) | SIGNOFF PASS |
+| `rsm_top` | r33, release run r33, with the slice of r32d | s23 | SIGNOFF PASS; every project check passes |
 
-Run r32 was made on a new machine in one build folder over six starts: the
-machine's OpenROAD (26Q2) stopped the committed flow in places that no
-earlier run had met, and each stop was fixed on `main` (record of run r32,
-section 2). Each start kept the stages whose inputs' content had not
-changed, and the last ran `make signoff` at b6a3c99 to its end. The top's
-second detailed-route step now starts the router again when it stops on a
-pin without an access point (DRT-1231); its last resort, every wire taken
-from the guides, has run only with a stand-in router, since the release
-run's first step left no marker. The new useful-skew stage swapped four
-clock buffers of the egress output registers to RVT, which took the top
-from -3.2 ps (run s19) to +3.5 ps (run s21) of setup at SS in sign-off.
-
-Before the release run, the top of run r30 passed sign-off (s16) on a
-database put together across build folders, from a branch whose commit the
-repository does not hold (record of run r30). Its figures stay in the run
-table. A tree stage that balances the clock on the distribution's own
-extracted wire figures (commit 672c7c7, reverted by ef1b78e) has not been
-routed (record of run r30, section 7).
+The top's tree stage balances the clock on clock wires estimated with M7's
+resistance and capacitance and against the slice view's largest insertion
+(Physical Top, section 10.2). The top's second detailed-route step starts
+the router again when it stops on a pin without an access point (DRT-1231);
+its last resort, every wire taken from the guides, has run only with a
+stand-in router, since no release run's first step has left a marker. The
+useful-skew stage swaps LVT clock buffers above a register that misses
+setup to RVT; in run r33 no register missed, and it swapped none.
 
 ## Targets
 
@@ -64,29 +49,29 @@ a corner is named.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Slice cells (synthesis, `CONTEXTS` 6) | 52,000 (estimate 26,000) | 34,968 | s20 |
+| Slice cells (synthesis, `CONTEXTS` 6) | 52,000 (estimate 26,000) | 34,968 | s22 |
 | `CONTEXTS` | 6 to 8, nearest 26,000 cells | 6 | r01 |
-| Top cells, own logic (synthesis) | 28,000 (estimate 14,000) | 24,248 | s21 |
-| Slice outline (54% utilization at RTL freeze) | 25,200 um2 | 24,819.1 um2 | s20 |
-| Top outline | 204,000 um2, about 2:1, channels at most 12 um | 198,904 um2, 2.00:1 (630.72 x 315.36 um), channels 10.368 um | s21, r11 |
-| Slice setup and hold, sign-off | 0 | +8.1 ps SS, +7.7 ps FF | s20 |
-| Top setup and hold, sign-off | 0 | setup +3.5 ps SS, hold +17.4 ps SS and +6.5 ps FF | s21 |
-| Top pins over the slew or capacitance limit | 0 | 0 | s21 |
-| Flat timing, both levels | 0 | setup -25.4 ps SS (missed), +143.4 ps FF; hold +17.4 ps SS, +6.5 ps FF (`make check-flat-timing`) | r32f |
-| Skew across the hierarchy | 100 ps | 101.2 ps SS (missed), 80.8 ps FF (`make check-skew`) | r32f |
-| DRC, LVS and routing, both levels | clean | clean | s20, s21 |
-| Static IR, top share | 1.5% | 1.30% | s21 |
-| Static IR, slice share | 0.5% | 0.22% VDD, 0.21% VSS | s20 |
-| Static IR summed at each slice feed | 2% | at most 1.43% (VDD, slice 1; `make check-ir-sum`) | r32f |
-| Egress load, four streams at full rate | at least 95% | 99% | s21 |
-| Latency, last beat to first egress word | at most 16 cycles | 14 | s21 |
-| Macro to slice input register | 3 cycles | 3 (`make check-stages`) | r32f |
+| Top cells, own logic (synthesis) | 28,000 (estimate 14,000) | 24,248 | s23 |
+| Slice outline (54% utilization at RTL freeze) | 25,200 um2 | 24,819.1 um2 | s22 |
+| Top outline | 204,000 um2, about 2:1, channels at most 12 um | 198,904 um2, 2.00:1 (630.72 x 315.36 um), channels 10.368 um | s23, r11 |
+| Slice setup and hold, sign-off | 0 | +8.1 ps SS, +7.7 ps FF | s22 |
+| Top setup and hold, sign-off | 0 | setup +11.5 ps SS, hold +23.7 ps SS and +5.0 ps FF | s23 |
+| Top pins over the slew or capacitance limit | 0 | 0 | s23 |
+| Flat timing, both levels | 0 | setup +11.5 ps SS, +149.2 ps FF; hold +23.7 ps SS, +5.0 ps FF (`make check-flat-timing`) | r33 |
+| Skew across the hierarchy | 100 ps | 73.2 ps SS, 52.8 ps FF (`make check-skew`) | r33 |
+| DRC, LVS and routing, both levels | clean | clean | s22, s23 |
+| Static IR, top share | 1.5% | 1.29% | s23 |
+| Static IR, slice share | 0.5% | 0.22% VDD, 0.21% VSS | s22 |
+| Static IR summed at each slice feed | 2% | at most 1.43% (VDD, slice 1; `make check-ir-sum`) | r33 |
+| Egress load, four streams at full rate | at least 95% | 99% | s23 |
+| Latency, last beat to first egress word | at most 16 cycles | 14 | s23 |
+| Macro to slice input register | 3 cycles | 3 (`make check-stages`) | r33 |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | 30 of 30 / 20 of 20 | b08 |
 | Line and branch coverage, both levels | 90% | 100% / 100% | b08 |
-| SLVT share | at most 28% | 0%, both levels (`make check-slvt`) | r32f |
-| Scan chains flushed | every chain | 16 top chains and 3 slice chains through the final netlists (`make check-scan`) | r32f |
-| Slice power on the workload run | estimate about 125 mW | 125.6 mW | s20 |
-| Top power on the workload run, slices included | . | 773.7 mW, each slice at its own run's power | s21 |
+| SLVT share | at most 28% | 0%, both levels (`make check-slvt`) | r33 |
+| Scan chains flushed | every chain | 16 top chains and 3 slice chains through the final netlists (`make check-scan`) | r33 |
+| Slice power on the workload run | estimate about 125 mW | 125.6 mW | s22 |
+| Top power on the workload run, slices included | . | 773.2 mW, each slice at its own run's power | s23 |
 
 Sign-off runs are listed in `runs/README.rst`, section 3.
 
