@@ -129,7 +129,7 @@ and on the slice (tested where it stands, all four copies), the slice flow
 through placement with scan, `signoff run --early` on the placed slice and on
 the top's netlist, the floorplan and scan check of the placed slice, and the
 stage count from the receive macro to the slices. `.ci/run` installs what it
-needs and calls it. On a clean clone of commit 9868e24 it passed in 7 min 26 s
+needs and calls it. On a clean clone of commit 303f7ee it passed in 7 min 15 s
 on this machine.
 
 ## Build
