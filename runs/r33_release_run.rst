@@ -70,7 +70,7 @@ run r32f, global route, repaired     -9.4        +12.8       +8.0       -5.7
 
 The global route took 26 min 33 s and its hold session 6 min 39 s, with no
 overflow. The first detailed-route step (14 threads) took 49 min, ended
-with no violation after five passes (11,852 after the first), 21.1 GB at
+with no violation after five passes (11,852 after the first), 20.1 GiB at
 its peak, so the second step did not run.
 
 4. Repair, useful-skew and finish stages
@@ -87,7 +87,7 @@ edits (250 cells added), estimated   +19.2       +22.6       +8.0
 whole route, extracted               +11.5       +23.7       +5.0
 ===================================  ==========  ==========  =========
 
-The whole route ended with no violation after five passes, 23.8 GB at its
+The whole route ended with no violation after five passes, 22.7 GiB at its
 peak; the stage took 40 min 45 s. No pin missed its slew or capacitance
 limit. The useful-skew stage swapped no clock buffer (no endpoint missed
 setup), so ``6_skew.odb`` holds the repair stage's design. The finish stage
@@ -97,8 +97,9 @@ A probe on the first detailed-route step's database and the repair stage's
 first extraction (netlist written from ``6_route_first.odb``, not kept) ran
 the project's flat checks at SS: skew 79.5 ps, and flat timing setup
 -9.2 ps (the top's own figure at that point) and hold -0.7 ps on
-``scan_in[15]`` into ``u_rx0.repeat_data_q[127]``, which the repair stage's
-hold repair took to the figures below.
+``scan_in[15]`` into ``u_rx0.repeat_data_q[127]``. On the final top, after
+the repair stage's edits and whole route, flat hold at SS is +23.7 ps
+(below).
 
 5. Sign-off runs and checks
 ===========================
